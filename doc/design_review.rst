@@ -1,0 +1,181 @@
+bremen-rx design review
+=======================
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it and were given only the requirements and the
+plan. They worked concrete cases through it and reported the faults they could
+show. A second review of the plan, also by reading alone, added six cases. Each
+finding below has its failing case, its severity, the fix taken into the
+specification (or the reason for none) and the test or run that covers it.
+Testbench runs are named by their plusargs, as in the test plan.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Flits A (5) and B (6) arrive back to back and an error turns B's number
+       into 14. B fails its beat-0 check before A's verdict. NAK(6) loses A if
+       A fails, and NAK(5) duplicates A if it passes.
+     - critical
+     - A NAK waits for every earlier verdict and carries the committed
+       expected number. The drop state ends on that number.
+     - pipeline model; bench run ``test=errors``
+   * - 2
+     - Flit N fails, NAK(N) is sent, then the resend fails too or the NAK is
+       lost. The receiver drops everything and returns no credit, so the link
+       stops.
+     - critical
+     - The NAK repeats when a dropped flit carries the expected number and on
+       the NAK timer. The transmitter replays on its own timer.
+     - link model; bench run ``test=replay``
+   * - 3
+     - VC 1 holds 16 flits. A VC 0 flit arrives with its VC field flipped to 1
+       and overwrites a stored flit before its CRC fails.
+     - critical
+     - A flit is written only when its header's VC has a free slot, and is
+       otherwise dropped unwritten.
+     - bench run ``test=credits``
+   * - 4
+     - Beat k of an arriving flit meets a read on SRAM k. The deferred write
+       was to come from the output register, which holds the read beat.
+     - major
+     - A write-hold register of 256 data bits and its address.
+     - RTL assertion; bench run ``test=credits``
+   * - 5
+     - With VCs 0, 0, 1, 2, 3, 1, 2, 3 and so on, every new flit finds its VC
+       empty and the output free at beat 0, so buffered VC 0 flits wait until
+       a marker gap and VC 0 runs out of link credits.
+     - major
+     - A buffered flit with its verdict and credit claims the output a cycle
+       ahead of its read and goes before any bypass.
+     - pipeline model; bench run ``test=starve``
+   * - 6
+     - Bypass blocked while the VC had a flit awaiting its verdict, so a
+       single-VC stream buffered every second flit and idled five cycles in
+       eight (282.5 Gb/s against 288).
+     - major
+     - Only flits waiting in the buffer block bypass.
+     - bench run ``test=starve`` (single-VC rate)
+   * - 7
+     - The credit window of about eight cycles was twice the round trip, and a
+       station added for timing without changing it would overspend the
+       crossbar.
+     - major
+     - The window and the north station depth are one RTL constant.
+     - RTL assertion; the crossbar model's room check in every run
+   * - 8
+     - Lane buffer pointers and lock flops gated by valid get no edge while
+       ``rst_n`` is low with valid low, and keep stale state.
+     - major
+     - Every clock gate is enabled while its domain's reset is asserted.
+     - four-state reset simulation; bench run ``test=resets``
+   * - 9
+     - A core reset alone restored the counters to full while the crossbar
+       still held flits and returned their credits, so counters wrapped. A
+       flit open at the crossbar was never closed, and partitions left reset
+       three cycles after the top.
+     - major
+     - Counters reset to 0 and gain credit only from returns. The core reset
+       is shared with the crossbar ingress and the link partners, and every
+       core register leaves reset on the same edge.
+     - bench run ``test=resets``
+   * - 10
+     - At about 2 W/mm2 the top alone drops over 2%, and a partition about
+       0.2%, so the planned split was the wrong way round.
+     - major
+     - 0.5% for a partition and 2.5% for the top, with bumps modelled as
+       source points under each pad.
+     - sign-off IR drop at both levels and the project's sum of the two
+   * - 11
+     - The 264 inputs of each SRAM need 50 ps of hold, three to five buffers
+       each, 6 to 10% of the partition's cell area.
+     - major
+     - The SRAMs are clocked about 50 ps early on their own branch, and the
+       HB delay cells are allowed.
+     - the project's hold-buffer share script at each level
+   * - 12
+     - At y = 210 um the north pair's pins were a fraction of a pitch off the
+       top's tracks.
+     - minor
+     - Partition sizes and origins on multiples of 1.728 um in x and 8.64 um
+       in y.
+     - the floorplan check in CI
+   * - 13
+     - A rate taken only between markers passes a design that stalls at every
+       marker.
+     - minor
+     - The cluster figure spans at least two marker periods of 1,024 words,
+       and the specification states the 575-word minimum.
+     - the ``cluster_gbps`` goal of bench run ``test=workload``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A lost ACK and a timer resend of an accepted flit spend a credit that
+       never returns. A NAK repeat that crosses the accepted resend restores a
+       credit and the count reaches 17 for 16 slots.
+     - critical
+     - A flit spends its credit on its first transmission only, replays spend
+       none, a NAK restores none, and the receiver returns the credit once
+       when the accepted copy frees its slot.
+     - link model; bench run ``test=replay``
+   * - 2
+     - After a lost ACK the transmitter's timer resends accepted flits. A
+       silent drop hangs the link, and a NAK for each starts replays that
+       never end.
+     - critical
+     - A good flit up to 512 numbers behind the expected one is a duplicate:
+       dropped and answered by the last ACK, with no NAK. At most 512 flits
+       are unacknowledged.
+     - link model; bench run ``test=replay``
+   * - 3
+     - Crossbar credits announced before the cluster leaves reset are ignored
+       and lost for good.
+     - major
+     - Inputs are accepted from the sixth edge after ``rst_n`` rises, and the
+       crossbar holds its first credit until the seventh.
+     - bench run ``test=resets`` (credit in the first permitted cycle)
+   * - 4
+     - A lane stops inside a forwarded flit. The flit holds the output, gets
+       no verdict and is never closed at the crossbar.
+     - major
+     - On loss of alignment the open flit is completed with zero beats to its
+       last beat, fails and is cancelled. Framing restarts after the next
+       marker.
+     - bench run ``test=lanes``
+   * - 5
+     - Markers found by value remove payload equal to the marker, and every
+       resend fails again. The marker period was ambiguous by one word.
+     - major
+     - The marker period counts the data words between markers and is a
+       multiple of four. Lock needs two markers exactly one period apart, and
+       after lock markers are removed by position only.
+     - bench run ``test=lanes``
+   * - 6
+     - A core reset shorter than an ``apb_pclk`` period clears the core side of
+       a handshake unseen, and the APB side completes a write that was never
+       made.
+     - major
+     - Minimum reset lengths, either reset alone returns both sides of the
+       handshake to idle, and core reset ends a pending access with
+       ``apb_pslverr``.
+     - bench run ``test=apb_resets``

@@ -1,0 +1,320 @@
+bremen-rx specification
+=======================
+
+bremen-rx is the receive cluster of a 72-port scale-up switch. It terminates
+four links, checks every 128-byte flit and forwards it to the crossbar,
+speculatively when the flit's virtual channel (VC) is empty. We build it in
+ASAP7 at 1.125 GHz as one top level, ``bremen_rx``, and one hardened partition,
+``rx_port``, placed four times. The switch carries 18 clusters.
+
+The ports and registers are given in the interface specification. This document
+gives the function, the pipeline, the floorplan and the clocking, and derives
+the sizes and margins that follow from them.
+
+Levels and clocks
+-----------------
+
+==========  ============  =========  ==================================================
+level       module        instances  holds
+==========  ============  =========  ==================================================
+top         ``bremen_rx``  1         south, north and transmit stations, the 16 crossbar
+                                     credit counters, the APB register block, the H-tree
+partition   ``rx_port``    4         one link port and its four SRAMs
+==========  ============  =========  ==================================================
+
+``u_port0`` is south-west, ``u_port1`` south-east, ``u_port2`` north-west and
+``u_port3`` north-east.
+
+============  ============  ========  ==============================================
+clock         port          period    use
+============  ============  ========  ==============================================
+``clk``       ``clk``       0.888 ns  core, every ``rx_port`` register and the spine
+``apb_pclk``  ``apb_pclk``  10 ns     APB interface only, asynchronous to ``clk``
+============  ============  ========  ==============================================
+
+The 0.888 ns period is 1.125 GHz rounded down to the picosecond. There are two
+modes. In ``func`` both clocks run at speed and ``scan_en`` and ``scan_mode``
+are 0. In ``shift`` both clocks run at 10 ns from the tester and ``scan_en`` and
+``scan_mode`` are 1.
+
+Flits and the link
+------------------
+
+A flit is 128 bytes in four 256-bit beats. Lane ``l`` of a beat is bits
+``64l+63`` to ``64l``, and each PHY lane delivers one 64-bit word per cycle with
+its own valid.
+
+=====  ===========  ==============================================
+beat   bits         content
+=====  ===========  ==============================================
+0      1:0          VC
+0      11:2         sequence number
+0      255:12       crossbar destination and payload, not interpreted
+1, 2   255:0        payload
+3      223:0        payload
+3      255:224      CRC-32 of the other 992 bits
+=====  ===========  ==============================================
+
+The CRC uses the generator ``0x04C11DB7`` with an initial value of
+``0xFFFFFFFF``, no reflection and no final inversion. The 992 bits enter most
+significant first in the order beat 0 bit 255 to bit 0, beat 1, beat 2, and
+beat 3 bit 223 to bit 0. Each bit ``b`` updates the remainder ``r`` as
+``r = (r << 1) ^ (r[31] ^ b ? 0x04C11DB7 : 0)``.
+
+On each lane, the four words of a flit arrive in four consecutive cycles.
+Valid is low only between flits, where the transmitter has nothing to send.
+
+Alignment markers
+~~~~~~~~~~~~~~~~~
+
+The transmitter sends an alignment marker, the 64-bit word
+``0x8E1B_4F2C_D736_A095``, on all four lanes in the same word slot. The marker
+period ``P`` is the number of valid data words on each lane between two markers.
+It is set by the ``MARKER_PERIOD`` register, is a multiple of four, and markers
+therefore always fall between flits. A marker costs one word slot in every
+``P + 1``, so a port delivers ``288 * P / (P + 1)`` Gb/s at most. The cluster's
+1.15 Tb/s needs ``4 * 288 * P / (P + 1) >= 1150``, that is ``P >= 575``, and
+the smallest legal value is 576. We use 1,024, which gives 287.72 Gb/s a port
+and 1,150.9 Gb/s for the cluster.
+
+Each lane finds its markers as follows:
+
+- A lane that is searching takes a word equal to the marker as a candidate. It
+  becomes locked when the word exactly ``P`` valid data words later is the
+  marker too. Otherwise it goes on searching from that word.
+- A locked lane removes the word at each marker position by position alone. It
+  compares the word with the marker only to check lock. Payload that equals the
+  marker is therefore never removed.
+- The port is aligned once all four lanes are locked. Reading then starts at
+  the first data word after a marker in each lane's buffer, and that word is
+  beat 0 of a flit.
+
+The port loses alignment, and every lane returns to searching, when a locked
+lane's marker position holds another word, when a lane's elastic buffer
+overflows, when a lane's valid falls inside a flit (at a word position that is
+not a multiple of four after the marker), or when ``cfg_enable`` is cleared.
+What happens to a flit in progress is given under the bypass below.
+
+Receiver rules
+~~~~~~~~~~~~~~
+
+The receiver holds the committed expected sequence number ``E`` and the drop
+state ``D``. Both reset to 0. Sequence numbers are 10 bits and wrap.
+
+Every flit is judged twice. At beat 0 its header is compared with the
+speculative expected number, which assumes that the one flit still awaiting its
+verdict passes (with four cycles between beat 0s and a verdict two cycles after
+beat 3, no more than one flit is ever pending). A flit whose number matches and
+whose VC has a free slot is taken speculatively: it is forwarded or written to
+the buffer. Any other flit is never written.
+
+The verdict comes two cycles after beat 3, in flit order, and applies these
+rules against the committed ``E`` and ``D``:
+
+========================================================  ===========================================================
+flit                                                      outcome
+========================================================  ===========================================================
+started while an earlier taken flit awaited its verdict,  dropped, no message
+and that flit failed
+taken, CRC good                                           accepted, ``E = E + 1``, ``D = 0``
+CRC bad or filled, not ``D``                              dropped, NAK(``E``) sent, ``D = 1``
+CRC bad or filled, ``D``, header number equals ``E``      dropped, NAK(``E``) repeated
+CRC bad or filled, ``D``, other number                    dropped
+CRC good, number in ``E - 512`` to ``E - 1``              duplicate: dropped, the last ACK (``E - 1``) sent again
+CRC good, number equals ``E``, not taken (VC full)        dropped, and judged as for a bad CRC
+CRC good, other number, not ``D``                         dropped, NAK(``E``) sent, ``D = 1``
+CRC good, other number, ``D``                             dropped
+========================================================  ===========================================================
+
+The first row that matches applies. A filled flit is one that the port
+completed after losing alignment (see the bypass below).
+
+When a taken flit fails, every later flit of the port that has started is
+dropped, and those already forwarded are cancelled. A NAK is therefore raised
+only once every earlier verdict is in, and it always carries the committed
+``E``. While ``D`` is set, the NAK is also repeated every ``NAK_TIMER`` cycles
+after the last one, so that a lost NAK or a failed resend never hangs the link.
+
+ACKs are coalesced. An ACK carries the last accepted number, ``E - 1``. It is
+sent once ``ACK_COUNT`` flits have been accepted since the last ACK, or once at
+least one has and ``ACK_TIMER`` cycles have passed since the first of them, and
+at once on a duplicate. A NAK and an ACK due in the same cycle send the NAK,
+and the ACK follows in the next cycle. At most one message leaves a port in a
+cycle.
+
+Link credits
+~~~~~~~~~~~~
+
+Link credits are per VC, 16 per VC, one for each slot of the input buffer. The
+transmitter spends a credit on a flit's first transmission only. Replays spend
+none, and a NAK restores none. The receiver returns the credit on ``tx_credit``
+exactly once, when the accepted copy frees its slot: for a buffered flit when
+its last beat is read, and for a forwarded flit at its passing verdict. A
+dropped flit frees its slot and returns no credit, since the transmitter's
+resend will use that slot. This keeps the count exact under timer replays and
+repeated NAKs, where a rule that spent credits on replays would leak or create
+them.
+
+The transmitter keeps at most 512 flits unacknowledged, so that the duplicate
+window never meets a new number. It replays from the oldest unacknowledged
+flit when a NAK arrives or when its own timer expires with neither ACK nor NAK.
+
+Crossbar credits and cancels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Crossbar credits are per flit and VC. The counter for port ``p`` and VC ``v``
+resets to 0 and, in one cycle, takes a debit when a first beat of VC ``v``
+leaves the north station, a restore when a cancel leaves it, and a return when
+``xbar{p}_credit[v]`` is high. All three are summed, so the outcome of any
+combination in one cycle is ``count - debit + restore + return``. The crossbar
+holds at most 31 flits a VC.
+
+A cancel pulses on ``xbar{p}_cancel`` exactly two cycles after the cancelled
+flit's last beat is at the north pins. Flits are at least four cycles apart, so
+the pulse names its flit without a tag. The crossbar drops a cancelled flit and
+returns no credit for it. Only forwarded flits are ever cancelled, since a
+buffered flit is read only after its verdict.
+
+Input buffer and bypass
+-----------------------
+
+The input buffer holds 64 flits in four VCs of 16 slots, in four SRAMs of 64
+words of 256 bits. SRAM ``k`` holds beat ``k`` of each flit at address
+``{vc, slot}``, and each VC is a queue in arrival order. A taken flit that is
+not forwarded is written one beat a cycle as it arrives. A flit that fails its
+verdict is removed from its queue.
+
+Reads take one flit at a time, four beats on the four SRAMs in consecutive
+cycles, and serve the VCs in round robin. A buffered flit whose verdict is in
+and whose VC has crossbar credit claims the output one cycle ahead of its SRAM
+read and goes before any bypass. When a read and a write meet on one SRAM in
+one cycle, the read goes first and the write is made in the next cycle from a
+write-hold register of 256 data bits and its address. A read touches one SRAM a
+cycle, so one hold register always suffices.
+
+At beat 0 a taken flit is forwarded at once (bypassed) when its VC has no flit
+waiting in the buffer, a crossbar credit is free in the partition's view, the
+output is idle and no buffer read has claimed it. A forwarded flit awaiting its
+verdict does not block the next flit of its VC, since a failed verdict cancels
+every later flit anyway. A forwarded flit owns the output until its last beat.
+Flits of one VC leave in link order, and flits of different VCs in any order.
+
+When the port loses alignment inside a forwarded flit, the output completes
+that flit with beats of zeros up to ``xbar_last``, its verdict fails and it is
+cancelled as usual. A partly written flit is removed from its queue. Framing
+restarts at beat 0 after the next marker once the port is aligned again.
+
+Credit view
+~~~~~~~~~~~
+
+The partition's view of VC ``v`` is the count that the top sends on
+``xbar_credit_count`` less the flits that the partition launched on ``v``
+within the credit window. The window is the round trip from the launch decision
+to the counter and back, four cycles with the planned stations. The window and
+the north station's depth are one RTL constant, so a station added for timing
+moves both. The view never exceeds the counter's free credits, so the
+partition never sends a flit that the crossbar has no room for.
+
+Pipeline
+--------
+
+Cycle 0 is the edge at which the south station captures the latest lane's
+word. A latency of ``L`` cycles means that a word driven on the south pins in
+the cycle before edge 0 is seen on the north pins in the cycle after edge
+``L - 1``.
+
+=====  ===================  ================================================
+cycle  where                stage
+=====  ===================  ================================================
+0      top, south station   PHY capture
+1      ``rx_port``          input register
+2      ``rx_port``          lane buffer write, marker check
+3      ``rx_port``          deskewed beat, markers removed
+4      ``rx_port``          framing, header decode, sequence check, bypass
+                            decision, CRC start
+5      ``rx_port``          output register, bypass or buffer beat
+6      top, north station   crossbar output register
+=====  ===================  ================================================
+
+A bypassed beat therefore has a latency of 7 cycles, against the limit of 11.
+The CRC verdict for beat 3 is due in cycle 6, and the cancel follows the beats
+through the output register and the north station. A cancel's latency is 2
+cycles after the last beat, against the limit of 3.
+
+Lane deskew
+-----------
+
+Each lane has an elastic buffer of ``LANE_BUFFER_DEPTH`` words of 64 bits. A
+lane writes its data words from cycle 2 on; reading starts once all four lanes
+are locked, at the marker position in each buffer. The earliest lane must hold
+every word that arrives before the latest lane's word of the same slot, and two
+entries cover the write and read stages, so the tolerated lane skew is
+``LANE_BUFFER_DEPTH - 2`` cycles. A skew beyond that overflows the earliest
+lane's buffer and the port loses alignment.
+
+Resets
+------
+
+``rst_n`` resets the core and ``apb_presetn`` the APB interface. Each is
+asserted asynchronously and released through a two-flop synchronizer in its
+own domain at the top. Every other register has a synchronous reset. The top
+carries the synchronized core reset to each partition through a reset
+pipeline, and the top's own core registers take it through a pipeline of the
+same depth, so every core register enters and leaves reset on the same edge.
+Every ``clock_gate`` is enabled while its domain's reset is asserted, so that
+gated registers see the synchronous reset.
+
+The core reset is a port reset. It is shared with the link partners'
+transmitters and with the crossbar ingress of the four ports. While the core is
+in reset every output is idle and every input is ignored.
+
+Number the rising edges of ``clk`` from 1, at the first edge that samples
+``rst_n`` high. The synchronizer releases after edge 2, the reset pipeline takes
+edges 3 to 5, and edge 6 is the first at which core registers leave their reset
+values. Inputs (PHY words and crossbar credits) are accepted from edge 6. A
+synchronizer may resolve one edge late, so the crossbar ingress and the link
+partners must hold their first credit or word until edge 7.
+
+======================  =================================  ==========================================
+reset alone             minimum low time                   effect
+======================  =================================  ==========================================
+``rst_n``               50 ns (four ``apb_pclk`` periods   every core register, counters at 0, registers
+                        and the reset pipeline)            at their reset values, link and buffer state
+                                                           cleared; a pending APB access ends with
+                                                           ``apb_pslverr``
+``apb_presetn``         20 ns (two ``apb_pclk`` periods)   the APB side returns to idle and the core side
+                                                           of the handshake returns to idle; registers
+                                                           keep their values
+======================  =================================  ==========================================
+
+Both resets together reset everything. The minimum times are long enough for
+the other domain's synchronizer to see the reset, so that either reset alone
+returns both sides of the APB handshake to idle.
+
+APB register block
+------------------
+
+The registers live in the ``clk`` domain. The APB side takes each access in
+its setup phase, holds its address, write data and direction, and sends it
+across by a four-phase request and acknowledge handshake through two-flop
+synchronizers. The core side makes the access in one cycle, holds the read data
+and response, and acknowledges. The APB side then completes the transfer with
+``apb_pready`` and lowers its request, and the next access waits until the
+acknowledge has fallen. An access takes about four ``apb_pclk`` cycles.
+
+While the APB side sees the core in reset, an access completes at once with
+``apb_pslverr`` and read data 0, and a request in flight is abandoned in the
+same way. The APB side sees the core in reset until two ``apb_pclk`` edges after
+the core leaves reset. While the APB side is itself in reset it holds
+``apb_pready`` low. A write that is interrupted by ``apb_presetn`` may or may
+not have been made.
+
+Scan
+----
+
+Every flop except the reset and crossing synchronizers is a scan flop. Each
+partition has two chains and the top two, which gives ``scan_in[9:0]``. Chains
+``2p`` and ``2p+1`` are those of port ``p``, and chains 8 and 9 are the top's.
+The ``apb_pclk`` flops sit at the head of chain 9 behind a lockup latch. Clock
+gates take ``scan_en`` on their test enable. In ``scan_mode`` the synchronized
+resets follow the reset pins directly, so that the tester controls them.

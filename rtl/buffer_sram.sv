@@ -1,0 +1,20 @@
+// Input buffer SRAM wrapper: 64 words of 256 bits, one-cycle read.
+module buffer_sram (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [5:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  fakeram7_64x256 u_ram (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
