@@ -137,8 +137,8 @@ a NAK and an ACK due                                         the NAK; the ACK fo
 a NAK repeat by timer and by a dropped flit                  one NAK
 a clearing write and an event on one counter register        the event is counted after the clear, so the counter reads 1
 an APB access while the APB side sees the core in reset      completes at once with ``apb_pslverr`` and read data 0
-an APB access while ``apb_presetn`` is held or synchronizing ``apb_pready`` stays low until the APB side leaves reset
-an APB access in flight when ``rst_n`` falls                 completes with ``apb_pslverr`` and read data 0
+an APB access during ``apb_presetn`` or its synchronizer       ends without ``apb_pready``; the master starts again
+an APB access not yet acknowledged when ``rst_n`` falls       completes with ``apb_pslverr`` and read data 0
 a configuration write while any port is enabled              refused with ``apb_pslverr``, nothing written
 ===========================================================  ===========================================================
 

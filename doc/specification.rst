@@ -14,13 +14,13 @@ the sizes and margins that follow from them.
 Levels and clocks
 -----------------
 
-==========  ============  =========  ==================================================
-level       module        instances  holds
-==========  ============  =========  ==================================================
-top         ``bremen_rx``  1         south, north and transmit stations, the 16 crossbar
-                                     credit counters, the APB register block, the H-tree
-partition   ``rx_port``    4         one link port and its four SRAMs
-==========  ============  =========  ==================================================
+==========  =============  =========  ==================================================
+level       module         instances  holds
+==========  =============  =========  ==================================================
+top         ``bremen_rx``  1          south, north and transmit stations, the 16 crossbar
+                                      credit counters, the APB register block, the H-tree
+partition   ``rx_port``    4          one link port and its four SRAMs
+==========  =============  =========  ==================================================
 
 ``u_port0`` is south-west, ``u_port1`` south-east, ``u_port2`` north-west and
 ``u_port3`` north-east.
@@ -300,14 +300,17 @@ across by a four-phase request and acknowledge handshake through two-flop
 synchronizers. The core side makes the access in one cycle, holds the read data
 and response, and acknowledges. The APB side then completes the transfer with
 ``apb_pready`` and lowers its request, and the next access waits until the
-acknowledge has fallen. An access takes about four ``apb_pclk`` cycles.
+acknowledge has fallen. An access is taken in its setup phase and completes
+in the fifth ``apb_pclk`` cycle (three wait states), and back-to-back accesses
+take six cycles each.
 
 While the APB side sees the core in reset, an access completes at once with
-``apb_pslverr`` and read data 0, and a request in flight is abandoned in the
-same way. The APB side sees the core in reset until two ``apb_pclk`` edges after
-the core leaves reset. While the APB side is itself in reset it holds
-``apb_pready`` low. A write that is interrupted by ``apb_presetn`` may or may
-not have been made.
+``apb_pslverr`` and read data 0, and a request in flight that has not yet been
+acknowledged is abandoned in the same way. The APB side sees the core in reset
+until two ``apb_pclk`` edges after the core leaves reset. ``apb_presetn`` ends
+any transfer, and ``apb_pready`` stays low while the APB side is in reset. A
+write that is interrupted by ``apb_presetn`` may or may not have been made, and
+the master starts its next access with a setup phase after the reset.
 
 Scan
 ----
