@@ -80,8 +80,8 @@ and 1,150.9 Gb/s for the cluster.
 Each lane finds its markers as follows:
 
 - A lane that is searching takes a word equal to the marker as a candidate. It
-  becomes locked when the word exactly ``P`` valid data words later is the
-  marker too. Otherwise it goes on searching from that word.
+  becomes locked when the word that follows the next ``P`` valid data words is
+  the marker too. Otherwise it goes on searching from that word.
 - A locked lane removes the word at each marker position by position alone. It
   compares the word with the marker only to check lock. Payload that equals the
   marker is therefore never removed.
@@ -93,7 +93,16 @@ The port loses alignment, and every lane returns to searching, when a locked
 lane's marker position holds another word, when a lane's elastic buffer
 overflows, when a lane's valid falls inside a flit (at a word position that is
 not a multiple of four after the marker), or when ``cfg_enable`` is cleared.
-What happens to a flit in progress is given under the bypass below.
+The loss is signalled two cycles after the faulty word reaches the port's
+input register, and the beat read just before it is still delivered. A fault
+before the port is aligned sends every lane back to searching without a loss
+being counted. What happens to a flit in progress is given under the bypass
+below.
+
+Note that one candidate is tracked at a time, so payload that repeats the
+marker value more often than once a period can delay a lane's lock. Real
+payload is scrambled and never does this, and the testbench shows that
+marker-valued payload after lock is delivered intact.
 
 Receiver rules
 ~~~~~~~~~~~~~~
