@@ -100,9 +100,9 @@ being counted. What happens to a flit in progress is given under the bypass
 below.
 
 Note that one candidate is tracked at a time, so payload that repeats the
-marker value more often than once a period can delay a lane's lock. Real
-payload is scrambled and never does this, and the testbench shows that
-marker-valued payload after lock is delivered intact.
+marker value more often than once a period can delay a lane's lock
+indefinitely. This is a known weakness of the rule. Marker-valued payload
+after lock is removed by nothing and delivered intact.
 
 Receiver rules
 ~~~~~~~~~~~~~~
