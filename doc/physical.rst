@@ -1,0 +1,248 @@
+bremen-rx physical plan
+=======================
+
+The cluster is one die of 228.096 x 527.04 um. Four copies of ``rx_port`` fill
+its southern 406.08 um in two mirrored pairs, west and east of a 51.84 um
+spine that holds the top's stations. The north band above them holds the
+north station, the register block and the transmit station, and a notch at its
+north-east corner is left to the transmit cluster. Signals run from south to
+north. PHY words enter under the spine and turn into the partitions, and the
+crossbar beats come back to the spine and leave on the north edge.
+
+Figures that rest on the SRAM's abstract view (its size, pins and the 8 mW
+assumed for each) are estimates until a characterized view replaces it.
+
+Grid
+----
+
+Partition widths and x origins are multiples of 1.728 um, and heights and y
+origins multiples of 8.64 um. 1.728 um is 32 sites and a whole number of M3, M5
+and M7 pitches (48, 36 and 27), and 8.64 um is 32 rows and a whole number of M4
+and M6 pitches (180 and 135), so the pins of every copy, mirrored or not, fall
+on the top's tracks. One step in width moves the partition's utilization by
+1.0 point and one step in height by 2.4 points.
+
+Partition
+---------
+
+=========================  ================  ==========================================
+item                       size              from
+=========================  ================  ==========================================
+outline                    88.128 x 198.72   51 x 1.728 um by 23 x 8.64 um
+core                       85.968 x 196.56   1.08 um margin (four rows) on every side
+SRAM                       33.25 x 46.80     ``fakeram7_64x256``, 1,556 um2 each
+SRAM column                195.84 tall       four SRAMs on a 49.68 um pitch
+logic region               49.69 wide        core less the column and its keep-out
+=========================  ================  ==========================================
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We size the partition to 54% utilization, counted as standard cells, taps and
+SRAMs over the core. The height is set by the SRAM column (195.84 um) and the
+two margins, rounded up to 198.72 um, and the width follows from the area.
+
+The first synthesis of the full RTL gave 14,600 cells in 2,150 um2. After the
+scan swap, taps and placement repair there are 2,460 um2 of cells, and we allow
+15% more for the clock tree and timing and hold repair, 2,830 um2. With the
+6,224 um2 of SRAM this needs 16,760 um2 of core, 85.3 um wide, which rounds up
+to an outline of 88.128 um. The placed design is then at 51.4% and the routed
+one should land near 53.6%. One step of 1.728 um in width moves utilization by
+1.1 points.
+
+Standard cells see a lower density, because the column and its keep-out take
+42% of the core. 2,830 um2 in the 9,770 um2 logic region is 29%, which leaves
+the 256-bit buses room to route on M2 to M6.
+
+The plan's first estimate was 22,000 cells in 3,900 um2, for an outline of
+95.04 um. The RTL came out smaller, and the outline is set again whenever a
+synthesis moves the placed utilization out of the check's window.
+
+SRAM column
+~~~~~~~~~~~
+
+The four SRAMs stand in one column against the west edge of the core, placed
+``MY`` so that their M4 pins face east, towards the logic and the spine. Their
+origins sit on a 2.16 um step, eight rows and 45 M4 pitches, which puts every
+SRAM pin on an M4 track. The pitch of 49.68 um leaves 2.88 um between SRAMs.
+
+Keep-outs are measured from the SRAM's edge to the nearest row or cell:
+
+- 3.024 um (56 sites) on the pin side, for the M4 pin escapes and the M5 straps
+  that cross the pins
+- 1.08 um (four rows) above and below, so that no short row is left in the gaps
+
+Hold buffers on the SRAM inputs go just outside the pin-side keep-out.
+
+Pins
+~~~~
+
+Every signal pin sits on M4 on the east edge, which faces the spine in the west
+copies and, mirrored, in the east copies too. The groups follow the data flow.
+
+==================================  ====  ================  ==========
+group                               pins  span of height    mean pitch
+==================================  ====  ================  ==========
+``phy_*``                           260   0.02 to 0.33      0.237 um
+``rst_n``, ``cfg_*``                46    0.36 to 0.49      0.56 um
+``clk``                             1     0.50
+``sts_*``, ``tx_*``, ``scan_*``     36    0.51 to 0.64      0.72 um
+``xbar_*``, with the credit count   282   0.67 to 0.98      0.218 um
+==================================  ====  ================  ==========
+
+The densest group uses one M4 track in 4.5. The PHY group in the lower third
+meets the south station's wires, and the crossbar group in the upper third
+faces the north station.
+
+Top
+---
+
+============================  =================  =======================================
+item                          size (um)          from
+============================  =================  =======================================
+die                           228.096 x 527.04   partitions, spine, channel and band
+spine                         51.84 wide         30 x 1.728 um
+channel between the pairs     8.64               one y step, within the 12 um limit
+partition pair                406.08 tall        2 x 198.72 + 8.64
+north band                    120.96 tall        see below
+notch                         57.024 x 105.57    a quarter of the width by a fifth of
+                                                 the height, on sites and rows
+============================  =================  =======================================
+
+``u_port0`` is placed ``R0`` at (0, 0), ``u_port1`` ``MY`` at (139.968, 0),
+``u_port2`` ``R0`` at (0, 207.36) and ``u_port3`` ``MY`` at (139.968, 207.36).
+
+The north band must hold the notch, which is a fifth of the die height, and
+keep its south edge 15 um clear of ``u_port3`` for the transmit station's rows.
+From band >= (406.08 + band) / 5 + 15 the band is at least 120.27 um, which
+rounds up to 120.96 um. The notch then spans x 171.072 to 228.096 and y 421.47
+to 527.04, and clears ``u_port3`` by 15.39 um. It is a hard blockage on every
+layer.
+
+The spine carries the PHY words of the north pair (520 wires) and the crossbar
+beats of the south pair (524) north, with credit counts and configuration, about
+1,130 wires in all. Its vertical tracks on M3, M5 and M7 number 1,440, 1,080 and
+810, so the buses take about a third of them and the stations get the rest.
+
+Top pins are placed by group:
+
+- ``phy*`` on the south edge under the spine, on M3, M5 and M7, with ``clk`` and
+  ``rst_n`` at the middle
+- ``xbar*`` on the north edge, west of the notch
+- ``tx*`` on the notch's west and south edges
+- ``apb_*`` and ``scan_*`` on the west edge within the north band
+
+Routing layers are M1 to M6 in the partition and M1 to M7 at the top. M8 and M9
+carry only power.
+
+Clock
+-----
+
+``clk`` enters at the middle of the south edge. A scripted H-tree runs north on
+M7 up the spine to a centre in the channel between the pairs (114.048, 203.04),
+then on M6 and M7 to the four partition clock pins at the middle of each
+spine-facing edge. Each tap is 129.6 um of trunk from the centre (25.92 um
+across and 103.68 um up or down), and mirrored placement gives the four the
+same wire and the same buffers. The 20 ps tap limit is then left to extraction
+differences, such as the notch and the spine's buses beside the two northern
+branches.
+
+Further branches feed the south, north and transmit stations and the register
+block, balanced to the partitions' internal insertion, so that a partition's
+port registers and the spine flops across the boundary see the same arrival.
+We budget the insertion delay as follows (estimates at the slow corner):
+
+=========================================  ==========
+segment                                    ps
+=========================================  ==========
+pin to the centre and on to a tap          150
+partition tree, tap to flops               300
+margin to the 595 ps limit                 145
+=========================================  ==========
+
+Inside ``rx_port`` the four SRAMs take their clock from a branch of their own
+about 50 ps ahead of the flops. Their inputs need 50 ps of hold at every
+corner, and the read path has over 300 ps to spare, so the early clock saves
+about three hold buffers on each of the 264 inputs of every SRAM.
+
+Power
+-----
+
+The partition has M1 and M2 rails, M5 straps (0.12 um on a 5.4 um pitch) that
+cross the SRAMs' M4 supply pins, and M6 straps (0.288 um on 5.4 um) that are
+the block's supply pins. The top adds M7 straps over the partitions and an M8
+and M9 mesh over the whole die, each rail's straps every 10 um. Bumps of each
+rail lie on a 50 um grid, the two rails offset by half a pitch, and each bump
+is modelled as source points on the M9 straps under a 16 um pad.
+
+We expect about 250 mW at the typical corner, 128 mW of it in the 16 SRAMs at
+8 mW each, which is 2.1 W/mm2 over the die. The 3% static drop per rail is
+shared because the drops of the two levels add:
+
+=========  =======  =========================================================
+level      share    estimate
+=========  =======  =========================================================
+rx_port    0.5%     about 0.2%, from the M6 pins to the cells
+bremen_rx  2.5%     about 1.7%, bump to partition pins, scaled from 1.3% at
+                    1.6 W/mm2 with the same bump model
+=========  =======  =========================================================
+
+Both estimates rest on the assumed SRAM power.
+
+Partition budgets
+-----------------
+
+Every ``rx_port`` input and output is registered at the partition boundary,
+so the top's side of each boundary path is one register and one wire. The
+longest such wire runs from the register block's core side, at the north end
+of the spine, to the configuration and status pins of the south pair, about
+350 um. The crossbar credit counters are 300 um from the south pair's credit
+pins, and the stations are closer. At the slow corner:
+
+- a flop's clock to output is 87 ps (``DFFHQNx1``, LVT) and its setup 23 ps
+- a ``BUFx4`` with 100 um of M4 or M5 (20 ohm/um, 0.19 fF/um) takes 80 ps
+
+====================================  ===========  ============
+term                                  input (ps)   output (ps)
+====================================  ===========  ============
+top register, clock to output         87           
+350 um of repeated wire               280          280
+top register setup                                 23
+5% late derate                        18           15
+port register spread about the mean   30           30
+total                                 415          348
+budget                                **420**      **360**
+====================================  ===========  ============
+
+The partition keeps 443 ps for an input (pin to boundary register) and 503 ps
+for an output (boundary register to pin). Its own side is a pin, up to 100 um of
+wire and one register, about 110 ps and 175 ps. The spare time therefore lies
+on the partition's side, which is short by construction, while the top's side
+gets what its longest wire needs. Minimum delays
+are 0 at both levels. In the shift mode every port gets 40% of the 10 ns period
+each way, as at the top.
+
+The scan ports take the same budgets in the functional mode, although the tester
+parks the chains there. At the top they keep 90 ps outside, about a tenth of the
+period, because their routes between the west edge and the partitions' pins run
+up to 440 um and take most of the rest.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` holds a placed database and the flow's settings
+to this plan. For ``rx_port`` it checks the outline grid, utilization, the SRAM
+column, orientation and keep-outs, the pin groups, the scan chains and the
+routing layers. For ``bremen_rx`` it checks the outline grid, the partitions'
+origins, orientations and channels, the notch, the pin edges, the chains and
+the routing layers.
+
+Utilization is held to 54% within 3 points. CI checks the placed design, which
+lacks the clock tree and hold buffers of the routed one (about 10% more cell
+area, 2 points), and the outline moves in steps of about one point.
+
+``tests/cases/floorplan/run.sh`` breaks one rule at a time in copies of the
+placed partition (a moved PHY pin, a pin off the east edge, a rotated SRAM, an
+outline off the grid, a cell in a keep-out, a broken chain) and in a copy of
+the flow's settings that routes it on M7. The check must fail each copy on the
+rule that it breaks.
