@@ -1,0 +1,117 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+THREADS ?= 4
+BUILD := build
+LEVELS := rx_port bremen_rx
+
+RTL_FILES ?= rtl/bremen_pkg.sv $(filter-out rtl/bremen_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# Constraints by level and mode. The flow itself times the func mode.
+MODES := func shift
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval SDC_$(level)_$(mode) ?= constraints/$(level)_$(mode).sdc)))
+
+PYTHON_EXE ?= python3
+export FLOW_HOME
+
+.DEFAULT_GOAL := all
+all: rx_port-place bremen_rx-synth
+
+# The CI flow: the partition through placement. Its stages stop on an
+# unconstrained endpoint, an SDC name that matches nothing, an illegal macro
+# and an unconnected supply. Other fragments add their own goals to ci.
+ci-place: rx_port-place rx_port-modes
+
+# Every CI step, ending on a count of passed and failed steps.
+ci:
+	scripts/ci.sh
+
+# The floorplan and scan targets on the placed partition, and the check's own
+# bad cases.
+check-floorplan: $(BUILD)/rx_port/4_place.odb
+	openroad -python -no_splash scripts/check_floorplan.py rx_port $(BUILD)/rx_port/4_place.odb
+	tests/cases/floorplan/run.sh $(BUILD)/rx_port/4_place.odb
+
+-include tb/tb.mk
+-include model/model.mk
+-include flow/backend.mk
+
+# STAGE RUNNER
+# $(1) level, $(2) stage, $(3) command. The log goes to the level's logs
+# folder and the run time to reports/runtime.txt.
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@start=$$(date +%s); \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC_$(1)_func) THREADS=$(THREADS) \
+	RTL_FILES="$(RTL_FILES)" $(3) 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/reports/runtime.txt
+endef
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+FLOW_COMMON := flow/kit.tcl flow/common.tcl
+MACRO_PLACEMENT_rx_port := flow/sram_column.tcl
+
+# The top places the partition from the abstract that its placement writes.
+BLOCKS_bremen_rx := $(BUILD)/rx_port/4_place.odb
+
+# LEVEL RULES
+# Each stage depends on a stamp of its inputs' content, which flow/stamp.sh
+# rewrites only when that content changes.
+define level_rules
+$(1)-synth: $(BUILD)/$(1)/1_synth.v
+$(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
+$(1)-pdn: $(BUILD)/$(1)/3_pdn.odb
+$(1)-global: $(BUILD)/$(1)/4_1_global.odb
+$(1)-place: $(BUILD)/$(1)/4_place.odb
+
+$(BUILD)/$(1)/stamps/synth: FORCE
+	@flow/stamp.sh $$@ $$(RTL_FILES) flow/synth.tcl flow/abc.script flow/clock_gate_map.v \
+	  flow/kit.tcl flow/$(1).tcl -- "$$(RTL_FILES)"
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/synth
+	$$(call run_stage,$(1),synth,yosys -c flow/synth.tcl)
+
+$(BUILD)/$(1)/stamps/floorplan: FORCE $(BUILD)/$(1)/1_synth.v $$(BLOCKS_$(1))
+	@flow/stamp.sh $$@ $(BUILD)/$(1)/1_synth.v $$(BLOCKS_$(1)) $$(SDC_$(1)_func) $(FLOW_COMMON) flow/$(1).tcl \
+	  flow/floorplan.tcl flow/scan_swap.tcl $$(MACRO_PLACEMENT_$(1)) flow/macro_check.tcl flow/pins.tcl
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
+	$$(call run_stage,$(1),floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD)/$(1)/stamps/pdn: FORCE $(BUILD)/$(1)/2_floorplan.odb
+	@flow/stamp.sh $$@ $(BUILD)/$(1)/2_floorplan.odb $(FLOW_COMMON) flow/$(1).tcl flow/pdn.tcl flow/supply_check.tcl
+
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/stamps/pdn
+	$$(call run_stage,$(1),pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(BUILD)/$(1)/stamps/global: FORCE $(BUILD)/$(1)/3_pdn.odb
+	@flow/stamp.sh $$@ $(BUILD)/$(1)/3_pdn.odb $$(SDC_$(1)_func) $(FLOW_COMMON) flow/$(1).tcl \
+	  flow/global_place.tcl flow/scan_stitch.tcl
+
+$(BUILD)/$(1)/4_1_global.odb: $(BUILD)/$(1)/stamps/global
+	$$(call run_stage,$(1),global,$(OPENROAD) flow/global_place.tcl)
+
+$(BUILD)/$(1)/stamps/place: FORCE $(BUILD)/$(1)/4_1_global.odb
+	@flow/stamp.sh $$@ $(BUILD)/$(1)/4_1_global.odb $$(SDC_$(1)_func) $(FLOW_COMMON) flow/$(1).tcl \
+	  flow/place.tcl flow/supply_check.tcl flow/macro_check.tcl scripts/layout_picture.py
+
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/stamps/place
+	$$(call run_stage,$(1),place,$(OPENROAD) flow/place.tcl)
+	$$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/$(1)/4_place.def $(BUILD)/$(1)/reports/4_place.png
+
+# Every mode's SDC, read alone into the placed design.
+$(1)-modes: $(BUILD)/$(1)/4_place.odb
+	@for pair in $$(foreach mode,$$(MODES),$$(mode)=$$(SDC_$(1)_$$(mode))); do \
+	  mode=$$$${pair%%=*}; \
+	  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) MODE=$$$$mode SDC_FILE=$$$${pair#*=} THREADS=$(THREADS) \
+	  $(OPENROAD) flow/mode_check.tcl 2>&1 | tee $(BUILD)/$(1)/logs/mode_$$$$mode.log; \
+	done
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-global $(1)-place $(1)-modes
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+.PHONY: all ci ci-place check-floorplan FORCE
+FORCE:

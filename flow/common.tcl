@@ -1,0 +1,90 @@
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set reports_dir $build_dir/reports
+file mkdir $reports_dir
+source flow/$level.tcl
+source flow/kit.tcl
+set_thread_count $::env(THREADS)
+
+proc read_physical {} {
+  global tech_lef cell_lef macro_lef block_lefs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lef $macro_lef $block_lefs] {
+    read_lef $lef
+  }
+}
+
+# Both corners are loaded side by side. The SRAM's typical view stands in
+# for both, and the SDC derates it.
+proc read_libraries {} {
+  global vt_logic macro_liberty platform
+  source $platform/liberty_suppressions.tcl
+  define_corners slow fast
+  foreach lib [concat [liberty_files SS $vt_logic] $macro_liberty] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat [liberty_files FF $vt_logic] $macro_liberty] {
+    read_liberty -corner fast $lib
+  }
+}
+
+# Every STA warning while the SDC is read is an error, so that a name that
+# matches nothing stops the flow.
+proc read_constraints {} {
+  global place_dont_use
+  foreach pattern $place_dont_use {
+    set_dont_use [get_lib_cells */$pattern]
+  }
+
+  set sdc $::env(SDC_FILE)
+  if {![file exists $sdc]} {
+    error "constraints file $sdc not found"
+  }
+  utl::teeStringBegin
+  set failed [catch {read_sdc $sdc} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error "reading $sdc failed: $message"
+  }
+  set warnings [regexp -all -inline -line {^.*WARNING STA-.*$} $log]
+  if {[llength $warnings]} {
+    error "[llength $warnings] warnings while reading $sdc:\n[join $warnings \n]"
+  }
+}
+
+proc set_parasitics_model {} {
+  global platform
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# An unconstrained endpoint, an unclocked register, a loop or a clock
+# problem is an error. Ports without a delay are only listed, because the
+# scan ports in the functional mode carry a set_max_delay bound alone.
+proc check_constraints {{report check_setup.txt} {fatal 1}} {
+  global reports_dir
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  set errors [utl::teeStringEnd]
+  utl::teeStringBegin
+  check_setup -verbose -no_input_delay -no_output_delay
+  set warnings [utl::teeStringEnd]
+
+  set handle [open $reports_dir/$report w]
+  puts $handle $errors
+  puts $handle $warnings
+  close $handle
+  if {$fatal && [string trim $errors] ne ""} {
+    error "check_setup is not clean, see $reports_dir/$report"
+  }
+}
+
+proc insts_of_master {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}

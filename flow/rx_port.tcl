@@ -1,0 +1,43 @@
+set top rx_port
+set black_boxes {}
+set block_lefs {}
+set clock_period_ps 888
+
+# OUTLINE
+# Width is a multiple of 1.728 um and height of 8.64 um, so that mirrored
+# copies keep their pins on the top's tracks. The height follows from the
+# SRAM column and the width from 54% utilization with the scan netlist's
+# cells grown by 15% for repair and the clock tree.
+set die_width 88.128
+set die_height 198.72
+set core_margin 1.08
+
+# MACROS
+# Keep-outs are from the SRAM edge to the nearest row, 56 sites on the pin
+# side and four rows above and below.
+set macro_placement flow/sram_column.tcl
+set sram_master fakeram7_64x256
+set macro_keepout_x 3.024
+set macro_keepout_y 1.08
+
+# PINS
+# Each group is given as name patterns and a span along the east edge, as
+# fractions of the die height from the bottom.
+set pin_groups {
+  {phy_*}                        0.02 0.33
+  {rst_n cfg_*}                  0.36 0.49
+  {clk}                          0.50 0.50
+  {sts_* tx_* scan_*}            0.51 0.64
+  {xbar_*}                       0.67 0.98
+}
+set pin_layers {M4}
+set max_route_layer M6
+
+# SCAN
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains 2
+
+# PLACEMENT
+set place_density 0.45

@@ -1,0 +1,121 @@
+# GRID ARITHMETIC
+# Lengths are compared in database units to keep rounding out of the grid tests.
+proc um {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc on_grid {value grid} {
+  return [expr {round($value * 1000) % round($grid * 1000) == 0}]
+}
+
+proc ceil_grid {value grid} {
+  set steps [expr {int(ceil(round($value * 1000) / double(round($grid * 1000))))}]
+  return [expr {$steps * round($grid * 1000) / 1000.0}]
+}
+
+proc floor_grid {value grid} {
+  set steps [expr {int(floor(round($value * 1000) / double(round($grid * 1000))))}]
+  return [expr {$steps * round($grid * 1000) / 1000.0}]
+}
+
+# PORT QUERIES
+proc port_bits {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  if {![llength $names]} {
+    error "no port matches $pattern"
+  }
+  return [lsort -dictionary $names]
+}
+
+# TRACKS
+# Track coordinates across the layer's preferred direction, in database units.
+proc layer_tracks {layer_name} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {$grid eq "NULL"} {
+    error "no tracks on $layer_name"
+  }
+  if {[$layer getDirection] eq "VERTICAL"} {
+    return [lsort -integer -unique [$grid getGridX]]
+  }
+  return [lsort -integer -unique [$grid getGridY]]
+}
+
+# EDGE PINS
+# Places the ports in the order given along one edge between the coordinates
+# from and to (um), on every k-th track of each layer, with k the widest stride
+# that still holds them all, and centred in the span. Edges south, north and
+# west are the die's; notch_west and notch_south face into the notch, whose
+# edge lies at the coordinate position (um).
+proc place_edge_pins {names edge position from to layers} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pin_length 0.192
+  set low [um $from]
+  set high [um $to]
+  set count [llength $names]
+
+  set along [expr {$edge in {south north notch_south} ? "VERTICAL" : "HORIZONTAL"}]
+  array set tracks {}
+  foreach layer $layers {
+    if {[[[ord::get_db_tech] findLayer $layer] getDirection] ne $along} {
+      error "$layer runs the wrong way for the $edge edge"
+    }
+    set tracks($layer) {}
+    foreach track [layer_tracks $layer] {
+      if {$track >= $low && $track <= $high} {
+        lappend tracks($layer) $track
+      }
+    }
+  }
+
+  set stride 1
+  while 1 {
+    set capacity 0
+    foreach layer $layers {
+      incr capacity [expr {([llength $tracks($layer)] + $stride) / ($stride + 1)}]
+    }
+    if {$capacity < $count} {
+      break
+    }
+    incr stride
+  }
+  set slots {}
+  foreach layer $layers {
+    for {set i 0} {$i < [llength $tracks($layer)]} {incr i $stride} {
+      lappend slots [list [lindex $tracks($layer) $i] $layer]
+    }
+  }
+  set slots [lsort -integer -index 0 $slots]
+  if {[llength $slots] < $count} {
+    error "$count ports do not fit the $edge edge between $from and $to um on $layers"
+  }
+  set first [expr {([llength $slots] - $count) / 2}]
+
+  set edge_dbu [um $position]
+  foreach name $names slot [lrange $slots $first [expr {$first + $count - 1}]] {
+    lassign $slot track layer
+    set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}]
+    set centre [expr {$track / double($dbu)}]
+    set depth [expr {$pin_length / 2}]
+    switch $edge {
+      south       { set location [list $centre [expr {$position + $depth}]] }
+      north       { set location [list $centre [expr {$position - $depth}]] }
+      notch_south { set location [list $centre [expr {$position - $depth}]] }
+      west        { set location [list [expr {$position + $depth}] $centre] }
+      notch_west  { set location [list [expr {$position - $depth}] $centre] }
+    }
+    if {$along eq "VERTICAL"} {
+      set size [list $width $pin_length]
+    } else {
+      set size [list $pin_length $width]
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -placed_status
+  }
+}

@@ -1,0 +1,42 @@
+# PARTITION VIEWS
+# The abstract and timing views written by the rx_port flow, or another
+# folder given in RX_PORT_DIR.
+set port_dir [file dirname $build_dir]/rx_port
+if {[info exists ::env(RX_PORT_DIR)]} {
+  set port_dir $::env(RX_PORT_DIR)
+}
+set port_lef $port_dir/rx_port.lef
+array set port_liberty [list slow $port_dir/rx_port_slow.lib fast $port_dir/rx_port_fast.lib]
+
+# FLOORPLAN
+set spine_width 51.84
+set channel_height 8.64
+set notch_clearance 15.0                  ;# top rows between the east pair and the notch
+set partition_halo 1.08
+
+# POWER
+# Each rail's bumps lie on a 50 um grid, the two rails offset by half a pitch
+# in x and y. M8 and M9 straps of one rail repeat every 10 um, so that every
+# 16 um pad covers two straps of its own rail.
+set bump_pitch 50.0
+set bump_pad 16.0
+set mesh_pitch 10.0
+array set bump_origin {VDD {25.0 25.0} VSS {50.0 50.0}}
+array set mesh_offset {VDD 10.0 VSS 15.0}
+
+proc bump_sites {die_width die_height} {
+  global bump_pitch bump_pad bump_origin
+  set sites {}
+  foreach net {VDD VSS} {
+    lassign $bump_origin($net) x0 y0
+    for {set x $x0} {$x + $bump_pad / 2 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+      for {set y $y0} {$y + $bump_pad / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+        lappend sites $net $x $y
+      }
+    }
+  }
+  return $sites
+}
+
+# PLACEMENT
+set top_density 0.6

@@ -1,0 +1,247 @@
+source flow/common.tcl
+source flow/top/geometry.tcl
+source flow/top/settings.tcl
+
+# READ
+read_physical
+read_lef $port_lef
+read_verilog $build_dir/1_synth.v
+link_design $top
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# OUTLINE
+# The die follows from the partition's abstract. Partition width and x origins
+# must be multiples of 1.728 um and height and y origins multiples of 8.64 um
+# (the common multiples of site, row and track pitches), so that the pins of
+# every copy, mirrored or not, fall on the top's tracks.
+set port_master [[ord::get_db] findMaster rx_port]
+set port_width [expr {[$port_master getWidth] / double($dbu)}]
+set port_height [expr {[$port_master getHeight] / double($dbu)}]
+if {![on_grid $port_width 1.728] || ![on_grid $port_height 8.64]} {
+  error "rx_port is $port_width x $port_height um, off the 1.728 x 8.64 um grid"
+}
+
+set die_width [expr {2 * $port_width + $spine_width}]
+set pair_height [expr {2 * $port_height + $channel_height}]
+
+# The notch is a fifth of the die height, so the north band must hold it and
+# its clearance: band >= (pair_height + band) / 5 + clearance.
+set band_height [ceil_grid [expr {($pair_height + 5 * $notch_clearance) / 4.0}] 8.64]
+set die_height [expr {$pair_height + $band_height}]
+
+# Notch edges are rounded outward to whole sites and rows.
+set notch_x [floor_grid [expr {$die_width * 3 / 4.0}] 0.054]
+set notch_y [floor_grid [expr {$die_height * 4 / 5.0}] 0.27]
+
+# Rows leave out the first and last row height of the die, where a rail on the
+# die edge could not take its vias.
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0.27 $die_width [expr {$die_height - 0.27}]] \
+  -site $site
+source $platform/openRoad/make_tracks.tcl
+
+# SCAN SWAP
+source flow/scan_swap.tcl
+
+# PARTITIONS
+# The partitions are placed by odb because they reach past the core to the die
+# edge. Port p sits in column p mod 2 (west, east) and row p / 2 (south, north).
+# East copies are mirrored about the y axis so that every signal pin faces the
+# spine.
+foreach inst [get_cells -filter "ref_name == rx_port"] {
+  set name [get_full_name $inst]
+  if {![regexp {^u_port([0-3])$} $name -> port]} {
+    error "unexpected rx_port instance $name"
+  }
+  set column [expr {$port % 2}]
+  set row [expr {$port / 2}]
+  set x [expr {$column * ($port_width + $spine_width)}]
+  set y [expr {$row * ($port_height + $channel_height)}]
+  set orientation [expr {$column ? "MY" : "R0"}]
+  set placed [$block findInst $name]
+  $placed setOrient $orientation
+  $placed setLocation [um $x] [um $y]
+  set box [$placed getBBox]
+  if {[$box xMin] != round($x * $dbu) || [$box yMin] != round($y * $dbu)} {
+    error "$name landed at [$box xMin] [$box yMin] dbu, expected $x $y um"
+  }
+  $placed setPlacementStatus FIRM
+}
+
+# NOTCH
+# A hard blockage on every layer. It holds a corner of the transmit cluster.
+set notch [list $notch_x $notch_y $die_width $die_height]
+create_blockage -region $notch
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer \
+      [um $notch_x] [um $notch_y] [um $die_width] [um $die_height]
+  }
+}
+
+# ROWS
+# Rows stop a halo short of every partition, and short of the notch, whose
+# obstructions would otherwise cut the rail along its south edge.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] >= [um $notch_y] && [$box xMax] > [um $notch_x]} {
+    if {[$box xMin] >= [um $notch_x]} {
+      odb::dbRow_destroy $row
+    } else {
+      set sites [expr {([um $notch_x] - [$box xMin]) / [[$row getSite] getWidth]}]
+      set origin [$row getOrigin]
+      set row_name [$row getName]
+      set row_site [$row getSite]
+      set row_orient [$row getOrient]
+      odb::dbRow_destroy $row
+      odb::dbRow_create $block $row_name $row_site [lindex $origin 0] [lindex $origin 1] \
+        $row_orient HORIZONTAL $sites [$row_site getWidth]
+    }
+  }
+}
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $partition_halo -halo_width_y $partition_halo
+
+# PINS
+# PHY lanes enter the south edge under the spine, with the clock and reset at
+# its middle. The west ports fill the west half and the east ports mirror them,
+# so each bus runs straight north to its station.
+set centre [expr {$die_width / 2.0}]
+set spine_west $port_width
+set spine_east [expr {$port_width + $spine_width}]
+set pin_gap 1.0
+
+place_edge_pins {clk rst_n} south 0 [expr {$centre - 0.1}] [expr {$centre + 0.1}] {M7}
+place_edge_pins [concat [port_bits phy0_*] [port_bits phy2_*]] south 0 \
+  [expr {$spine_west + $pin_gap}] [expr {$centre - $pin_gap}] {M3 M5 M7}
+place_edge_pins [lreverse [concat [port_bits phy1_*] [port_bits phy3_*]]] south 0 \
+  [expr {$centre + $pin_gap}] [expr {$spine_east - $pin_gap}] {M3 M5 M7}
+
+# Crossbar beats and credits leave the north edge, centred on the spine as far
+# as the notch allows. The north ports take the outer places because their
+# partitions meet the spine at its north end.
+set north_span [expr {$notch_x - $centre - $pin_gap}]
+place_edge_pins [concat [port_bits xbar2_*] [port_bits xbar0_*]] north $die_height \
+  [expr {$centre - $north_span}] [expr {$centre - $pin_gap / 2}] {M3 M5 M7}
+place_edge_pins [lreverse [concat [port_bits xbar3_*] [port_bits xbar1_*]]] north $die_height \
+  [expr {$centre + $pin_gap / 2}] [expr {$notch_x - $pin_gap}] {M3 M5 M7}
+
+# ACK, NAK and link credits go to the transmit cluster across the notch's west
+# and south edges, packed towards the corner that faces the transmit station.
+set notch_west_end [expr {($notch_y + $die_height) / 2.0}]
+set notch_south_end [expr {($notch_x + $die_width) / 2.0}]
+place_edge_pins [concat [port_bits tx0_*] [port_bits tx1_*]] notch_west $notch_x \
+  [expr {$notch_y + $pin_gap}] $notch_west_end {M4 M6}
+place_edge_pins [concat [port_bits tx2_*] [port_bits tx3_*]] notch_south $notch_y \
+  [expr {$notch_x + $pin_gap}] $notch_south_end {M3 M5 M7}
+
+# APB and scan enter the west edge within the north band.
+place_edge_pins [concat [port_bits apb_*] [port_bits scan_*]] west 0 \
+  [expr {$pair_height + $pin_gap}] [expr {$die_height - $pin_gap}] {M4 M6}
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  set bpins [$bterm getBPins]
+  if {![llength $bpins] || [[lindex $bpins 0] getPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "[llength $unplaced] ports have no place: [lrange $unplaced 0 9]"
+}
+
+# CHECKS
+set report [open $reports_dir/floorplan_top.txt w]
+puts $report [format "die %.3f x %.3f um, north band from %.3f um" $die_width $die_height $pair_height]
+puts $report [format "notch %.3f %.3f to %.3f %.3f um" {*}$notch]
+foreach inst [lsort [get_cells -filter "ref_name == rx_port"]] {
+  set placed [$block findInst [get_full_name $inst]]
+  set box [$placed getBBox]
+  puts $report [format "%s %s %.3f %.3f to %.3f %.3f um" [$placed getName] [$placed getOrient] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+# Every pin of the top and of each partition copy must sit on a track of its
+# layer in the top's grid.
+array set on_track {}
+foreach layer {M3 M4 M5 M6 M7} {
+  foreach track [layer_tracks $layer] {
+    set on_track($layer,$track) 1
+  }
+}
+
+set off_track 0
+array set edge_pins {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getDirection] eq "VERTICAL"} {
+        set twice [expr {[$box xMin] + [$box xMax]}]
+      } else {
+        set twice [expr {[$box yMin] + [$box yMax]}]
+      }
+      if {$twice % 2 || ![info exists on_track([$layer getName],[expr {$twice / 2}])]} {
+        puts $report "off track: [$bterm getName] on [$layer getName]"
+        incr off_track
+      }
+      if {[$box yMin] == 0} {
+        set edge south
+      } elseif {[$box yMax] == [um $die_height]} {
+        set edge north
+      } elseif {[$box xMin] == 0} {
+        set edge west
+      } elseif {[$box xMax] == [um $notch_x]} {
+        set edge "notch west"
+      } elseif {[$box yMax] == [um $notch_y]} {
+        set edge "notch south"
+      } else {
+        set edge "off edge"
+        incr off_track
+      }
+      lappend edge_pins($edge,[$layer getName]) [$bterm getName]
+    }
+  }
+}
+puts $report "ports by edge and layer"
+foreach key [lsort [array names edge_pins]] {
+  puts $report [format "  %-12s %-3s %5d" {*}[split $key ,] [llength $edge_pins($key)]]
+}
+
+set partition_pins 0
+foreach inst [get_cells -filter "ref_name == rx_port"] {
+  set placed [$block findInst [get_full_name $inst]]
+  foreach iterm [$placed getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
+    }
+    set box [$iterm getBBox]
+    if {[$layer getDirection] eq "VERTICAL"} {
+      set twice [expr {[$box xMin] + [$box xMax]}]
+    } else {
+      set twice [expr {[$box yMin] + [$box yMax]}]
+    }
+    if {$twice % 2 || ![info exists on_track([$layer getName],[expr {$twice / 2}])]} {
+      puts $report "off track: [$placed getName]/[$mterm getName] on [$layer getName]"
+      incr off_track
+    }
+    incr partition_pins
+  }
+}
+puts $report "partition signal pins checked against the top's tracks: $partition_pins"
+puts $report "pins off track or off edge: $off_track"
+close $report
+puts [read [open $reports_dir/floorplan_top.txt]]
+if {$off_track} {
+  error "$off_track pins off the top's tracks, see $reports_dir/floorplan_top.txt"
+}
+
+write_db $build_dir/2_floorplan.odb

@@ -1,0 +1,186 @@
+source flow/common.tcl
+source flow/top/geometry.tcl
+source flow/top/settings.tcl
+
+read_libraries
+foreach corner {slow fast} {
+  if {![file exists $port_liberty($corner)]} {
+    error "no $corner timing view of rx_port at $port_liberty($corner)"
+  }
+  read_liberty -corner $corner $port_liberty($corner)
+}
+read_db $build_dir/3_pdn.odb
+read_constraints
+set_parasitics_model
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# OUTLINE
+# Partition size and die as the floorplan made them.
+set port_master [[ord::get_db] findMaster rx_port]
+set port_width [expr {[$port_master getWidth] / double($dbu)}]
+set port_height [expr {[$port_master getHeight] / double($dbu)}]
+set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+
+# SOUTH STATION
+# Left to the placer, the capture flops of the north pair went next to their
+# partition, 220 um from the PHY pins, since both sides of a flop have slack.
+# Each capture flop is therefore placed by script in a band at the south end
+# of the spine, sorted by the position of the pin that feeds it, and held
+# there through global placement.
+proc feeding_port {iterm depth} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set bterms [$net getBTerms]
+  if {[llength $bterms]} {
+    return [lindex $bterms 0]
+  }
+  if {$depth == 0} {
+    return ""
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal]} {
+          set port [feeding_port $input [expr {$depth - 1}]]
+          if {$port ne ""} {
+            return $port
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+set capture {}
+foreach inst [$block getInsts] {
+  if {[string match {g_station*u_south*} [$inst getName]] && [$inst findITerm D] ne "NULL"} {
+    set port [feeding_port [$inst findITerm D] 2]
+    if {$port eq "" || ![string match phy* [$port getName]]} {
+      continue
+    }
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    lappend capture [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $inst]
+  }
+}
+set capture [lsort -integer -index 0 $capture]
+if {[llength $capture] != [llength [port_bits phy*]]} {
+  error "[llength $capture] capture flops found for [llength [port_bits phy*]] PHY pins"
+}
+
+set band_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= [um $port_width] && [$box xMax] <= [um [expr {$port_width + $spine_width}]]
+      && [$box yMax] <= [um $port_height]} {
+    lappend band_rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+  }
+}
+set band_rows [lsort -integer -index 0 $band_rows]
+
+set flop_width [[[lindex $capture 0 1] getMaster] getWidth]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+lassign [lindex $band_rows 0] row_y row_west row_east
+set column_pitch [expr {2 * $flop_width}]
+set columns [expr {($row_east - $row_west - $flop_width) / $column_pitch + 1}]
+set rows_used [expr {([llength $capture] + $columns - 1) / $columns}]
+if {$rows_used > [llength $band_rows]} {
+  error "the south station needs $rows_used rows in the spine"
+}
+set index 0
+foreach item $capture {
+  set inst [lindex $item 1]
+  lassign [lindex $band_rows [expr {$index % $rows_used}]] y west east orientation
+  set x [expr {$west + ($index / $rows_used) * $column_pitch}]
+  set x [expr {$x - $x % $site_width}]
+  $inst setOrient $orientation
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  incr index
+}
+set station_top [expr {[lindex $band_rows [expr {$rows_used - 1}] 0] / double($dbu) + 0.27}]
+set south_band [ceil_grid [expr {1.5 * $station_top}] 8.64]
+puts [format "south station: %d flops in %d columns of %d rows, band to %.2f um" \
+  [llength $capture] $columns $rows_used $south_band]
+
+# SPINE AND CHANNELS
+# Between the south station and the north band the spine carries buses only,
+# and the channels carry the clock. Soft blockages keep global placement out
+# of both, and leave room for the repeaters that repair adds later.
+create_blockage -soft -region [list $port_width $south_band \
+  [expr {$port_width + $spine_width}] [expr {2 * $port_height + $channel_height}]]
+create_blockage -soft -region [list 0 $port_height $die_width [expr {$port_height + $channel_height}]]
+
+# GLOBAL PLACEMENT
+# A first placement for wire length alone orders the scan chains. The chains
+# are stitched before the timing-driven pass, because repair_design failed
+# (ORD-2018) in a session that edited the netlist after timing-driven
+# placement.
+global_placement -density $top_density
+source flow/scan_stitch.tcl
+
+# The other stations find their places from the pins and partition ports that
+# they connect, with timing weights from the slow corner.
+global_placement -timing_driven -density $top_density
+foreach item $capture {
+  [lindex $item 1] setPlacementStatus PLACED
+}
+write_db $build_dir/4_1_global.odb
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+check_constraints
+
+# Utilization of the top's own region counts its cells and taps against the
+# rows, which stop at the partitions' halos and the notch.
+set row_area 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set cell_area 0
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  incr cell_count
+}
+set utilization [format "top region: %d cells, %.1f um2 in %.1f um2 of rows, %.1f%%" \
+  $cell_count [expr {$cell_area / $dbu / $dbu}] [expr {$row_area / $dbu / $dbu}] \
+  [expr {100.0 * $cell_area / $row_area}]]
+puts $utilization
+set handle [open $reports_dir/place_utilization.txt w]
+puts $handle $utilization
+close $handle
+
+utl::redirectFileBegin $reports_dir/place_cells.txt
+report_cell_usage -verbose
+utl::redirectFileEnd
+report_checks -path_delay max -scenes slow -group_path_count 10 -format summary \
+  > $reports_dir/place_setup_summary.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+  > $reports_dir/place_setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format summary \
+  > $reports_dir/place_hold_summary.txt
+report_wns -max
+report_tns -max
+
+write_db $build_dir/4_place.odb
+write_def $build_dir/4_place.def
