@@ -2,7 +2,7 @@
 package bremen_pkg;
 
   // SIZE
-  localparam int LANE_BUFFER_DEPTH = 6;   // words a lane, 4 to 8; skew tolerance is depth - 2
+  localparam int LANE_BUFFER_DEPTH = 8;   // words a lane, 4 to 8; skew tolerance is depth - 2
 
   // LINK FORMAT
   localparam logic [63:0] MARKER_WORD = 64'h8E1B_4F2C_D736_A095;
