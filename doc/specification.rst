@@ -115,7 +115,11 @@ speculative expected number, which assumes that the one flit still awaiting its
 verdict passes (with four cycles between beat 0s and a verdict two cycles after
 beat 3, no more than one flit is ever pending). A flit whose number matches and
 whose VC has a free slot is taken speculatively: it is forwarded or written to
-the buffer. Any other flit is never written.
+the buffer. Any other flit is never written. The slot check counts buffered
+flits and forwarded flits still awaiting their verdict, since a forwarded
+flit holds its slot until then. Decisions at beat 0 read registered state
+only, so a flit whose beat 0 comes in the same cycle as the verdict of the
+flit before it counts as started while that flit awaited its verdict.
 
 The verdict comes two cycles after beat 3, in flit order, and applies these
 rules against the committed ``E`` and ``D``:
@@ -136,7 +140,9 @@ CRC good, other number, ``D``                             dropped
 ========================================================  ===========================================================
 
 The first row that matches applies. A filled flit is one that the port
-completed after losing alignment (see the bypass below).
+completed after losing alignment (see the bypass below). The VC-full row is
+never reached with a link partner that keeps to its credits, so an overflow
+count flags a partner fault.
 
 When a taken flit fails, every later flit of the port that has started is
 dropped, and those already forwarded are cancelled. A NAK is therefore raised
@@ -165,7 +171,11 @@ repeated NAKs, where a rule that spent credits on replays would leak or create
 them.
 
 The transmitter keeps at most 512 flits unacknowledged, so that the duplicate
-window never meets a new number. It replays from the oldest unacknowledged
+window never meets a new number. ACKs and NAKs reach it in the order sent. It
+takes an ACK of ``a`` as acknowledging every flit up to ``a`` and a NAK of
+``e`` as acknowledging every flit before ``e``. The re-ACK of a duplicate is
+needed for progress and not only for speed: without it, one lost ACK at a
+full window stops the link. It replays from the oldest unacknowledged
 flit when a NAK arrives or when its own timer expires with neither ACK nor NAK.
 
 Crossbar credits and cancels
@@ -180,8 +190,9 @@ holds at most 31 flits a VC.
 
 A cancel pulses on ``xbar{p}_cancel`` exactly two cycles after the cancelled
 flit's last beat is at the north pins. Flits are at least four cycles apart, so
-the pulse names its flit without a tag. The crossbar drops a cancelled flit and
-returns no credit for it. Only forwarded flits are ever cancelled, since a
+the pulse names its flit without a tag. The north station keeps the VC of the
+last flit whose last beat left it, and the restore goes to that VC's counter.
+The crossbar drops a cancelled flit and returns no credit for it. Only forwarded flits are ever cancelled, since a
 buffered flit is read only after its verdict.
 
 Input buffer and bypass
@@ -218,11 +229,203 @@ Credit view
 
 The partition's view of VC ``v`` is the count that the top sends on
 ``xbar_credit_count`` less the flits that the partition launched on ``v``
-within the credit window. The window is the round trip from the launch decision
-to the counter and back, four cycles with the planned stations. The window and
+within the credit window. The window is the round trip from the cycle in which a
+flit's beat 0 is chosen for the output register to the counter and back, four
+cycles with the planned stations. A buffered flit is also subtracted from its
+claim until its read begins, so it counts for five cycles in all, and a
+forwarded flit for four. The window and
 the north station's depth are one RTL constant, so a station added for timing
 moves both. The view never exceeds the counter's free credits, so the
 partition never sends a flit that the crossbar has no room for.
+
+Model checking
+--------------
+
+The replay rules, the link credits and the crossbar credits are checked in two
+Murphi models under ``model/``, run by ``make model`` with rumur. Neither is
+part of CI. Each model keeps its rule choices as constants at the top, set to
+the rules of this specification; the rejected rules are run by
+``make model-variants``, which fails unless every one of them is caught.
+
+Link model
+~~~~~~~~~~
+
+``model/link.m`` holds one transmitter, one receiver and the two directions of
+the link as messages. The transmitter keeps a replay window, spends a link
+credit on the first transmission of a flit only, goes back to the NAKed number
+on a NAK and to its oldest unacknowledged flit when its replay timer expires.
+The receiver applies the verdict table of the receiver rules against ``E`` and
+``D``, sends coalesced ACKs, re-ACKs duplicates, repeats the NAK on a dropped
+bad flit that reads ``E`` and on its NAK timer, and returns a credit when an
+accepted flit leaves its slot.
+
+=========================  ====================================================
+item                       modelled as
+=========================  ====================================================
+VCs, slots                 1 VC, 2 slots and 2 link credits
+sequence numbers           modulo 8, window 4, duplicates ``E - 4`` to ``E - 1``
+forward link               in-order queue of 2 flits; a flit can arrive with a
+                           bad CRC, and its header then reads ``E`` or another
+                           number
+reverse link               in-order queue of 2 ACKs or NAKs, any of which can
+                           be lost
+credit return              reliable, as a count on its way back
+timers                     the replay timer can expire whenever flits are
+                           unacknowledged and no ACK or NAK is on its way; the
+                           NAK timer whenever ``D`` is set
+faults                     unlimited until a rule stops them for good
+=========================  ====================================================
+
+The model checks:
+
+- credits: for every state, the transmitter's credits, the credits on their way
+  back, the slots held and the flits sent but not yet accepted add up to the
+  credits of the VC, and the same sum holds whenever the link is quiet;
+- data: every accepted flit is the next one in the transmitted stream (a ghost
+  tag of two laps of the sequence space catches an aliased number), so no gap
+  and no duplicate is ever accepted;
+- ownership: a flit numbered ``E`` always finds a free slot, since it was sent
+  once with a credit (the verdict row "CRC good, number equals ``E``, not
+  taken" is unreachable with a transmitter that obeys the credits);
+- messages: every ACK and NAK names a number between the transmitter's oldest
+  unacknowledged flit and its next new one;
+- progress: from every state, including every state right after the last
+  fault, a state is reachable in which every sent flit is acknowledged and
+  every credit is back at the transmitter (rumur liveness). Since the model is
+  finite, this means every sent flit is accepted under any fair schedule once
+  faults stop.
+
+Two cases are covered by cover properties and hold under the checks above:
+(a) a copy of an already accepted flit is on the link, after a lost ACK and a
+timer replay; (b) a NAK for a number is on its way after the resent flit with
+that number was accepted.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+``model/pipeline.m`` steps ``rx_port`` one cycle at a time from the decode
+stage to the crossbar ingress. Beats arrive four a flit in consecutive cycles,
+with any gap between flits and any VC, header number and CRC. It holds the
+speculative expected number at beat 0, the verdict two cycles after beat 3
+with the verdict table, the drop of every later started flit when a taken
+flit fails, the slot check at beat 0, the input buffer as one queue a VC, the
+buffer claim a cycle ahead of the SRAM read, the bypass conditions, the output
+register and north station, the cancel two cycles after the last beat at the
+pins, the crossbar counters with debit, restore and return in one cycle, the
+partition's copy of the counters and the credit window, and the crossbar's
+room.
+
+=================  =============================================================
+item               modelled as
+=================  =============================================================
+VCs, slots         2 VCs, 2 slots a VC
+sequence numbers   modulo 4, duplicates ``E - 2`` to ``E - 1``
+crossbar           room of 1 flit a VC, returns in any cycle
+credit window      4 cycles: output register, north station, counter register,
+                   partition input register
+=================  =============================================================
+
+The model checks that the partition's view of a VC never exceeds the counter's
+free credits (the counter less the first beats in the output register and the
+north station and a claimed read), that the crossbar never receives a first
+beat without room, that beats of two flits never interleave, that every flit
+the crossbar keeps was accepted and is the next accepted flit of its VC, that
+an accepted flit is never cancelled, that a cancel always names the flit whose
+last beat was at the pins two cycles earlier (so every forwarded flit that
+fails is cancelled, or the crossbar would keep a flit that was not accepted),
+that a taken flit is the committed ``E`` at its verdict, that at most one flit
+awaits its verdict, that no write goes to a full VC and that a VC never holds more flits
+than it has slots. For progress, the inputs can stop at any point between flits, after
+which the crossbar returns every credit at once; the model then fails if
+nothing moves for 8 cycles while work is left, and a cover confirms that the
+pipeline drains.
+
+Decisions
+~~~~~~~~~
+
+The models rest on these rules, which the RTL must follow:
+
+- A forwarded flit holds a slot of its VC from beat 0 until its verdict. The
+  slot check at beat 0 counts buffered flits and forwarded flits awaiting their
+  verdict.
+- The decisions at beat 0 (sequence check, slot check, bypass, claim) read
+  registered state only. A flit whose beat 0 is in the same cycle as the
+  verdict of the flit before it counts as started while that flit awaited its
+  verdict, and is dropped if that flit fails.
+- The speculative expected number is ``E + 1`` when the pending flit was taken
+  and has not already been marked for dropping, and ``E`` otherwise.
+- A flit that fails its verdict after being buffered is removed from its queue
+  at that verdict. Its slot is freed without a credit.
+- A buffered flit counts against the credit view from its claim until four
+  cycles after its SRAM read of beat 0, that is five cycles, and a forwarded
+  flit for four cycles from its bypass decision. Both are a launch in the cycle
+  in which beat 0 is chosen for the output register.
+- The top remembers the VC of the flit whose last beat left the north station,
+  and restores that VC's counter on the cancel two cycles later.
+- The reverse path keeps the order of ACKs and NAKs. The transmitter takes an
+  ACK of ``a`` as acknowledging every flit up to ``a`` and a NAK of ``e`` as
+  acknowledging every flit before ``e``, and moves its resend point up to its
+  oldest unacknowledged flit when an ACK passes it.
+
+Rejected rules
+~~~~~~~~~~~~~~
+
+``make model-variants`` runs each rule below and expects the failure shown.
+
+=============================  ==============  ==========================================
+rule                           model           failure
+=============================  ==============  ==========================================
+replays spend credits          link            a credit is lost after a timer replay
+NAK restores credits           link            a credit is created by a NAK
+both, as first planned         link            a credit is lost after a timer replay
+both, no replay timer          link            a credit is created by a repeated NAK
+duplicates dropped silently    link            the link stops after a lost ACK
+no slot check at beat 0        pipeline        a write to a full VC
+no counter restore on cancel   pipeline        the pipeline stalls short of a credit
+expected number not            pipeline        a duplicate is taken as the next flit
+speculative
+credit window of 3 cycles      pipeline        the view exceeds the free credits
+buffered flit counted from     pipeline        the view exceeds the free credits
+its claim for 4 cycles
+=============================  ==============  ==========================================
+
+Size and run time
+~~~~~~~~~~~~~~~~~
+
+With 4 threads:
+
+==================  ============  ========
+model               states        time
+==================  ============  ========
+link, 1 VC          804,640       7 s
+link, 2 VCs         47,694,336    706 s
+pipeline            19,971,280    196 s
+==================  ============  ========
+
+The link model with two VCs passes too but takes over five minutes, so
+``make model`` runs it with one VC. Link credits of different VCs share no
+state other than the sequence numbers, which one VC already exercises.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Lane deskew, markers, loss of alignment and filled flits. A filled flit is
+  judged as a bad CRC, which both models cover.
+- The SRAM data path and its write-hold register. The pipeline model keeps one
+  queue entry a flit and does not model beats in the SRAMs.
+- ACK coalescing counts and timer values, which are modelled as an ACK that can
+  be sent at any time after an acceptance. The ACK and NAK output register of
+  the pipeline (NAK before ACK, one message a cycle) is not in the pipeline
+  model, whose verdicts change ``E`` and ``D`` only.
+- Resets. Both models start after reset, with the crossbar's room announced.
+- Starvation of a buffered flit under continuous bypass traffic is not a
+  checked property. It is excluded by construction: a claim needs the same
+  output conditions as a bypass and is decided first, and a bypass needs the
+  flit's VC to have no buffered flit.
+- Corruption that the CRC fails to detect.
+- The pipeline model does not drive ``tx_credit`` or the ACK and NAK outputs.
+  It checks the slot accounting that decides them, and the link model checks
+  the messages and credit returns themselves.
 
 Pipeline
 --------
