@@ -36,6 +36,8 @@ check-floorplan: $(BUILD)/rx_port/4_place.odb
 -include tb/tb.mk
 -include model/model.mk
 -include flow/backend.mk
+-include scripts/checks.mk
+-include scripts/targets.mk
 
 # STAGE RUNNER
 # $(1) level, $(2) stage, $(3) command. The log goes to the level's logs

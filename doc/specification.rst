@@ -517,12 +517,16 @@ in the fifth ``apb_pclk`` cycle (three wait states), and back-to-back accesses
 take six cycles each.
 
 While the APB side sees the core in reset, an access completes at once with
-``apb_pslverr`` and read data 0, and a request in flight that has not yet been
-acknowledged is abandoned in the same way. The APB side sees the core in reset
-until two ``apb_pclk`` edges after the core leaves reset. ``apb_presetn`` ends
-any transfer, and ``apb_pready`` stays low while the APB side is in reset. A
-write that is interrupted by ``apb_presetn`` may or may not have been made, and
-the master starts its next access with a setup phase after the reset.
+``apb_pslverr`` and read data 0, and a request in flight is abandoned in the
+same way. The APB side sees a falling ``rst_n`` within two ``apb_pclk`` edges,
+and sees the core in reset until two ``apb_pclk`` edges after the core leaves
+reset. An access that completes by the second ``apb_pclk`` edge after
+``rst_n`` falls may therefore complete normally, because the core made it
+before its reset; one that completes later ends with ``apb_pslverr``.
+``apb_pready`` stays low while the APB side is in reset. An access whose setup
+phase falls while the APB side is still leaving reset is taken once it has
+left, and completes normally. A write that is interrupted by ``apb_presetn``
+may or may not have been made.
 
 Scan
 ----

@@ -3,7 +3,6 @@ module apb_bridge (
   input  logic        apb_pclk,
   input  logic        apb_presetn,
   input  logic        apb_psel,
-  input  logic        apb_penable,
   input  logic        apb_pwrite,
   input  logic [11:2] apb_paddr,
   input  logic [15:0] apb_pwdata,
@@ -63,6 +62,9 @@ module apb_bridge (
   assign core_in_reset = !core_sync_seen | !core_ready_seen;
 
   // APB SIDE
+  // An access is taken in its setup phase, or in its access phase when its
+  // setup phase fell while this side was still leaving reset, so penable is
+  // not needed.
   logic        busy;
   logic        request;
   logic        ready;
@@ -75,7 +77,7 @@ module apb_bridge (
   logic [31:0] held_read_data;
   logic        held_error;
 
-  assign start    = apb_psel & !apb_penable & !busy & !ready;
+  assign start    = apb_psel & !busy & !ready;
   assign complete = request & acknowledge_seen & !core_in_reset;
   assign refuse   = core_in_reset & (start | busy);
 

@@ -57,7 +57,9 @@ module bremen_rx (
   input  logic         apb_pclk,
   input  logic         apb_presetn,
   input  logic         apb_psel,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic         apb_penable,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic         apb_pwrite,
   // No register uses address bits 1:0 or data bits above 15.
   // verilator lint_off UNUSEDSIGNAL
@@ -199,7 +201,6 @@ module bremen_rx (
     .apb_pclk          (apb_pclk),
     .apb_presetn       (apb_presetn),
     .apb_psel          (apb_psel),
-    .apb_penable       (apb_penable),
     .apb_pwrite        (apb_pwrite),
     .apb_paddr         (apb_paddr[11:2]),
     .apb_pwdata        (apb_pwdata[15:0]),

@@ -52,6 +52,11 @@ what = "latch"
 names = ["*lockup*"]
 reason = "the lockup latch between the apb_pclk flops at the head of chain 9 and the clk flops behind them"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "an access is taken in its setup phase, every register is word aligned and none is wider than 16 writable bits"
+
 # CROSSINGS
 # In shift the tester drives both reset pins straight into the reset pipelines
 # through the synchronizer bypass, so that mode takes its own entry first.
