@@ -54,8 +54,22 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 FLOW_COMMON := flow/kit.tcl flow/common.tcl
 MACRO_PLACEMENT_rx_port := flow/sram_column.tcl
 
-# The top places the partition from the abstract that its placement writes.
-BLOCKS_bremen_rx := $(BUILD)/rx_port/4_place.odb
+# STAGE SCRIPTS
+# The partition and the top share synthesis; the top has its own floorplan,
+# grid and placement, which place the partitions as hard macros.
+FLOORPLAN_rx_port := flow/floorplan.tcl flow/scan_swap.tcl flow/sram_column.tcl flow/macro_check.tcl flow/pins.tcl
+PDN_rx_port := flow/pdn.tcl flow/supply_check.tcl
+GLOBAL_rx_port := flow/global_place.tcl flow/scan_stitch.tcl
+PLACE_rx_port := flow/place.tcl flow/supply_check.tcl flow/macro_check.tcl
+
+TOP_COMMON := flow/top/geometry.tcl flow/top/settings.tcl
+FLOORPLAN_bremen_rx := flow/top_floorplan.tcl flow/scan_swap.tcl $(TOP_COMMON)
+PDN_bremen_rx := flow/top_pdn.tcl $(TOP_COMMON)
+GLOBAL_bremen_rx := flow/top_place.tcl flow/scan_stitch.tcl $(TOP_COMMON)
+PLACE_bremen_rx := flow/top_place.tcl
+
+# The top places the partitions from their final abstract and timing views.
+BLOCKS_bremen_rx := $(BUILD)/rx_port/rx_port.lef $(BUILD)/rx_port/rx_port_slow.lib $(BUILD)/rx_port/rx_port_fast.lib
 
 # LEVEL RULES
 # Each stage depends on a stamp of its inputs' content, which flow/stamp.sh
@@ -76,30 +90,30 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/synth
 
 $(BUILD)/$(1)/stamps/floorplan: FORCE $(BUILD)/$(1)/1_synth.v $$(BLOCKS_$(1))
 	@flow/stamp.sh $$@ $(BUILD)/$(1)/1_synth.v $$(BLOCKS_$(1)) $$(SDC_$(1)_func) $(FLOW_COMMON) flow/$(1).tcl \
-	  flow/floorplan.tcl flow/scan_swap.tcl $$(MACRO_PLACEMENT_$(1)) flow/macro_check.tcl flow/pins.tcl
+	  $$(FLOORPLAN_$(1))
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
-	$$(call run_stage,$(1),floorplan,$(OPENROAD) flow/floorplan.tcl)
+	$$(call run_stage,$(1),floorplan,$(OPENROAD) $$(firstword $$(FLOORPLAN_$(1))))
 
 $(BUILD)/$(1)/stamps/pdn: FORCE $(BUILD)/$(1)/2_floorplan.odb
-	@flow/stamp.sh $$@ $(BUILD)/$(1)/2_floorplan.odb $(FLOW_COMMON) flow/$(1).tcl flow/pdn.tcl flow/supply_check.tcl
+	@flow/stamp.sh $$@ $(BUILD)/$(1)/2_floorplan.odb $(FLOW_COMMON) flow/$(1).tcl $$(PDN_$(1))
 
 $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/stamps/pdn
-	$$(call run_stage,$(1),pdn,$(OPENROAD) flow/pdn.tcl)
+	$$(call run_stage,$(1),pdn,POWER_SOURCES=$(BUILD)/$(1)/power_sources.toml $(OPENROAD) $$(firstword $$(PDN_$(1))))
 
 $(BUILD)/$(1)/stamps/global: FORCE $(BUILD)/$(1)/3_pdn.odb
 	@flow/stamp.sh $$@ $(BUILD)/$(1)/3_pdn.odb $$(SDC_$(1)_func) $(FLOW_COMMON) flow/$(1).tcl \
-	  flow/global_place.tcl flow/scan_stitch.tcl
+	  $$(GLOBAL_$(1)) scripts/layout_picture.py
 
 $(BUILD)/$(1)/4_1_global.odb: $(BUILD)/$(1)/stamps/global
-	$$(call run_stage,$(1),global,$(OPENROAD) flow/global_place.tcl)
+	$$(call run_stage,$(1),global,$(OPENROAD) $$(firstword $$(GLOBAL_$(1))))
 
 $(BUILD)/$(1)/stamps/place: FORCE $(BUILD)/$(1)/4_1_global.odb
 	@flow/stamp.sh $$@ $(BUILD)/$(1)/4_1_global.odb $$(SDC_$(1)_func) $(FLOW_COMMON) flow/$(1).tcl \
-	  flow/place.tcl flow/supply_check.tcl flow/macro_check.tcl scripts/layout_picture.py
+	  $$(PLACE_$(1)) scripts/layout_picture.py
 
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/stamps/place
-	$$(call run_stage,$(1),place,$(OPENROAD) flow/place.tcl)
+	$$(if $$(filter flow/top_place.tcl,$$(PLACE_$(1))),@test -f $$@,$$(call run_stage,$(1),place,$(OPENROAD) $$(firstword $$(PLACE_$(1)))))
 	$$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/$(1)/4_place.def $(BUILD)/$(1)/reports/4_place.png
 
 # Every mode's SDC, read alone into the placed design.

@@ -137,9 +137,9 @@ a NAK and an ACK due                                         the NAK; the ACK fo
 a NAK repeat by timer and by a dropped flit                  one NAK
 a clearing write and an event on one counter register        the event is counted after the clear, so the counter reads 1
 an APB access while the APB side sees the core in reset      completes at once with ``apb_pslverr`` and read data 0
-                                                             the second ``apb_pclk`` edge after the fall (made before it)
-an APB access during ``apb_presetn`` or its synchronizer       taken once the APB side leaves reset, then as usual
 an APB access in flight when ``rst_n`` falls                 ``apb_pslverr`` and read data 0, unless it completes by
+                                                             the second ``apb_pclk`` edge after the fall (made before it)
+an APB access set up during the APB reset release            taken once the APB side leaves reset, then as usual
 a configuration write while any port is enabled              refused with ``apb_pslverr``, nothing written
 ===========================================================  ===========================================================
 

@@ -91,7 +91,9 @@ Each lane finds its markers as follows:
 
 The port loses alignment, and every lane returns to searching, when a locked
 lane's marker position holds another word, when a lane's elastic buffer
-overflows, when a lane's valid falls inside a flit (at a word position that is
+overflows (before alignment, only once all four lanes are locked and the lane
+holds every word since its latest marker, since an early lane always fills
+while it waits), when a lane's valid falls inside a flit (at a word position that is
 not a multiple of four after the marker), or when ``cfg_enable`` is cleared.
 The loss is signalled two cycles after the faulty word reaches the port's
 input register, and the beat read just before it is still delivered. A fault
@@ -461,7 +463,10 @@ lane writes its data words from cycle 2 on; reading starts once all four lanes
 are locked, at the marker position in each buffer. The earliest lane must hold
 every word that arrives before the latest lane's word of the same slot, and two
 entries cover the write and read stages, so the tolerated lane skew is
-``LANE_BUFFER_DEPTH - 2`` cycles. A skew beyond that overflows the earliest
+``LANE_BUFFER_DEPTH - 2`` cycles of continuous words. A larger skew never
+aligns when words are continuous. With idle slots after a marker it can align
+and then lose alignment in a later period, which is counted, and no beat is
+ever framed from the wrong words. A skew beyond that overflows the earliest
 lane's buffer and the port loses alignment.
 
 Resets

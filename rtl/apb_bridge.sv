@@ -76,6 +76,8 @@ module apb_bridge (
   logic [15:0] held_write_data;
   logic [31:0] held_read_data;
   logic        held_error;
+  logic        response_error;
+  logic [31:0] response_data;
 
   assign start    = apb_psel & !busy & !ready;
   assign complete = request & acknowledge_seen & !core_in_reset;
@@ -116,18 +118,24 @@ module apb_bridge (
   // are sampled only with the synchronized acknowledge.
   always_ff @(posedge apb_pclk) begin
     if (!apb_rst_n) begin
-      ready       <= 1'b0;
-      apb_pslverr <= 1'b0;
-      apb_prdata  <= '0;
+      ready          <= 1'b0;
+      response_error <= 1'b0;
+      response_data  <= '0;
     end else begin
-      ready       <= complete | refuse;
-      apb_pslverr <= refuse | (complete & held_error);
-      apb_prdata  <= complete ? held_read_data : '0;
+      ready          <= complete | refuse;
+      response_error <= refuse | (complete & held_error);
+      response_data  <= complete ? held_read_data : '0;
     end
   end
 
   // pready falls as soon as apb_presetn is asserted, not at the next edge.
   assign apb_pready = ready & apb_rst_n;
+
+  // A core reset that the synchronizer shows while pready is already high
+  // still turns the response into an error. The transfer then ends after the
+  // second edge from the fall of rst_n, and the reset may have undone a write.
+  assign apb_pslverr = response_error | (ready & core_in_reset);
+  assign apb_prdata  = core_in_reset ? '0 : response_data;
 
   // CORE SIDE
   // apb_presetn alone returns this side to idle too. Its synchronizer output

@@ -5,6 +5,7 @@ module lane_aligner (
   input  logic        scan_en,
   input  logic        restart,        // back to searching, buffer emptied
   input  logic        aligned,
+  input  logic        port_locked,    // all four lanes locked
   input  logic [15:0] period,         // data words between markers, bits 1:0 zero
   input  logic [63:0] in_data,
   input  logic        in_valid,
@@ -23,6 +24,7 @@ module lane_aligner (
 
   localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(DEPTH - 1);
   localparam logic [COUNT_BITS-1:0]   FULL       = COUNT_BITS'(DEPTH);
+  localparam logic [COUNT_BITS-1:0]   LAST_FREE  = COUNT_BITS'(DEPTH - 1);
 
   // LOCK STATE
   logic                    candidate;
@@ -57,11 +59,20 @@ module lane_aligner (
   logic bad_marker;
   logic broken_flit;
 
+  // An overflow is a fault before alignment too, once every lane is locked
+  // and this lane still holds every word since its marker. The skew is then
+  // beyond the buffer, and the lanes go back to searching.
   assign bad_marker  = locked && marker_slot && !marker_seen;
   assign broken_flit = locked && !in_valid && position[1:0] != 2'd0;
-  assign fault       = bad_marker || broken_flit || (aligned && overflow);
+  assign fault       = bad_marker || broken_flit || (overflow && (aligned || (port_locked && !stale)));
 
-  assign ready = locked && !stale && !overflow;
+  // READY
+  // A lane that is full after this cycle is not ready, because the first
+  // read would meet a write into a full buffer.
+  logic filling;
+
+  assign filling = count == FULL || (write && count == LAST_FREE);
+  assign ready   = locked && !stale && !filling;
 
   // LOCK
   always_ff @(posedge clk) begin

@@ -33,21 +33,22 @@ module lane_deskew (
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     lane_aligner u_aligner (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .scan_en    (scan_en),
-      .restart    (loss),
-      .aligned    (aligned),
-      .period     (period),
-      .in_data    (in_data[64*lane +: 64]),
-      .in_valid   (in_valid[lane]),
-      .read       (read),
-      .head_data  (head_data[lane]),
-      .head_start (head_start[lane]),
-      .available  (available[lane]),
-      .locked     (lane_lock[lane]),
-      .ready      (ready[lane]),
-      .fault      (fault[lane])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .restart     (loss),
+      .aligned     (aligned),
+      .port_locked (&lane_lock),
+      .period      (period),
+      .in_data     (in_data[64*lane +: 64]),
+      .in_valid    (in_valid[lane]),
+      .read        (read),
+      .head_data   (head_data[lane]),
+      .head_start  (head_start[lane]),
+      .available   (available[lane]),
+      .locked      (lane_lock[lane]),
+      .ready       (ready[lane]),
+      .fault       (fault[lane])
     );
   end
 
