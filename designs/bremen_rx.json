@@ -26,24 +26,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.888, "target_ns": 0.888},
-    {"port": "apb_pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "apb_presetn", "active": "low", "sync": false}
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "bremen_rx_tb",
-    "files": ["tb/bremen_rx_tb.sv"],
+    "files": [
+      "tb/flit_model.sv",
+      "tb/crossbar_model.sv",
+      "tb/reference_model.sv",
+      "tb/link_partner.sv",
+      "tb/apb_master.sv",
+      "tb/bremen_rx_tb.sv"
+    ],
     "inc": [],
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=errors +seed=1",
+      "+test=errors +seed=2",
+      "+test=errors +seed=3",
+      "+test=credits +seed=1",
+      "+test=lanes +seed=1",
+      "+test=resets +seed=1",
+      "+test=sweep",
+      "+test=registers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/reference_model.sv",
-  "macros": ["fakeram7_64x256", "rx_port"],
+  "macros": [
+    "fakeram7_64x256",
+    "rx_port"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/bremen_rx_func.sdc"]},
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/bremen_rx_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -16,25 +16,67 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.888, "target_ns": 0.888}
+    {
+      "port": "clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "bremen_rx_tb",
     "files": [
+      "rtl/apb_bridge.sv",
+      "rtl/bremen_rx.sv",
+      "rtl/credit_counter.sv",
+      "rtl/north_station.sv",
+      "rtl/register_block.sv",
+      "rtl/reset_pipeline.sv",
       "rtl/reset_sync.sv",
+      "rtl/south_station.sv",
       "rtl/sync_cell.sv",
+      "rtl/transmit_station.sv",
+      "tb/flit_model.sv",
+      "tb/crossbar_model.sv",
+      "tb/reference_model.sv",
+      "tb/link_partner.sv",
+      "tb/apb_master.sv",
       "tb/bremen_rx_tb.sv"
     ],
     "inc": [],
+    "timescale": "1ns/1ps",
     "instance": "dut.u_port0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=errors +seed=1",
+      "+test=errors +seed=2",
+      "+test=errors +seed=3",
+      "+test=credits +seed=1",
+      "+test=lanes +seed=1",
+      "+test=resets +seed=1",
+      "+test=sweep",
+      "+test=registers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/reference_model.sv",
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/rx_port_func.sdc"]},
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rx_port_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
