@@ -28,7 +28,7 @@ First review
      - critical
      - A NAK waits for every earlier verdict and carries the committed
        expected number. The drop state ends on that number.
-     - pipeline model; bench run ``test=errors``
+     - pipeline model; bench run ``test=errors +seed=1`` (an error on A's last beat and B's header)
    * - 2
      - Flit N fails, NAK(N) is sent, then the resend fails too or the NAK is
        lost. The receiver drops everything and returns no credit, so the link
@@ -36,20 +36,20 @@ First review
      - critical
      - The NAK repeats when a dropped flit carries the expected number and on
        the NAK timer. The transmitter replays on its own timer.
-     - link model; bench run ``test=replay``
+     - link model; bench run ``test=errors +seed=1`` (resend corrupted, NAK lost)
    * - 3
      - VC 1 holds 16 flits. A VC 0 flit arrives with its VC field flipped to 1
        and overwrites a stored flit before its CRC fails.
      - critical
      - A flit is written only when its header's VC has a free slot, and is
        otherwise dropped unwritten.
-     - bench run ``test=credits``
+     - bench run ``test=credits`` (a VC 0 flit names the full VC 1)
    * - 4
      - Beat k of an arriving flit meets a read on SRAM k. The deferred write
        was to come from the output register, which holds the read beat.
      - major
      - A write-hold register of 256 data bits and its address.
-     - RTL assertion; bench run ``test=credits``
+     - RTL assertion; bench run ``test=credits`` (reads meet writes at all four phases)
    * - 5
      - With VCs 0, 0, 1, 2, 3, 1, 2, 3 and so on, every new flit finds its VC
        empty and the output free at beat 0, so buffered VC 0 flits wait until
@@ -57,27 +57,27 @@ First review
      - major
      - A buffered flit with its verdict and credit claims the output a cycle
        ahead of its read and goes before any bypass.
-     - pipeline model; bench run ``test=starve``
+     - pipeline model; bench run ``test=credits`` (the VC pattern with one VC 0 credit, under the progress check)
    * - 6
      - Bypass blocked while the VC had a flit awaiting its verdict, so a
        single-VC stream buffered every second flit and idled five cycles in
        eight (282.5 Gb/s against 288).
      - major
      - Only flits waiting in the buffer block bypass.
-     - bench run ``test=starve`` (single-VC rate)
+     - bench run ``test=workload`` (port 3 on one VC, in the port figure)
    * - 7
      - The credit window of about eight cycles was twice the round trip, and a
        station added for timing without changing it would overspend the
        crossbar.
      - major
      - The window and the north station depth are one RTL constant.
-     - RTL assertion; the crossbar model's room check in every run
+     - RTL assertion; the crossbar model's room check in every bench run
    * - 8
      - Lane buffer pointers and lock flops gated by valid get no edge while
        ``rst_n`` is low with valid low, and keep stale state.
      - major
      - Every clock gate is enabled while its domain's reset is asserted.
-     - four-state reset simulation; bench run ``test=resets``
+     - the four-state reset check; bench run ``test=resets`` (``rst_n`` with every valid low)
    * - 9
      - A core reset alone restored the counters to full while the crossbar
        still held flits and returned their credits, so counters wrapped. A
@@ -87,7 +87,7 @@ First review
      - Counters reset to 0 and gain credit only from returns. The core reset
        is shared with the crossbar ingress and the link partners, and every
        core register leaves reset on the same edge.
-     - bench run ``test=resets``
+     - bench run ``test=resets`` (``rst_n`` in mid-flit, then traffic with credit and data checks)
    * - 10
      - At about 2 W/mm2 the top alone drops over 2%, and a partition about
        0.2%, so the planned split was the wrong way round.
@@ -137,7 +137,7 @@ Second review
      - A flit spends its credit on its first transmission only, replays spend
        none, a NAK restores none, and the receiver returns the credit once
        when the accepted copy frees its slot.
-     - link model; bench run ``test=replay``
+     - link model; bench run ``test=errors +seed=1`` (port 1, link credits counted at the end)
    * - 2
      - After a lost ACK the transmitter's timer resends accepted flits. A
        silent drop hangs the link, and a NAK for each starts replays that
@@ -146,14 +146,14 @@ Second review
      - A good flit up to 512 numbers behind the expected one is a duplicate:
        dropped and answered by the last ACK, with no NAK. At most 512 flits
        are unacknowledged.
-     - link model; bench run ``test=replay``
+     - link model; bench run ``test=credits`` (port 3, a duplicate with the replay buffer full)
    * - 3
      - Crossbar credits announced before the cluster leaves reset are ignored
        and lost for good.
      - major
      - Inputs are accepted from the sixth edge after ``rst_n`` rises, and the
        crossbar holds its first credit until the seventh.
-     - bench run ``test=resets`` (credit in the first permitted cycle)
+     - every bench run (credits from edge 7, ``CREDIT_COUNT`` read equal to the depth)
    * - 4
      - A lane stops inside a forwarded flit. The flit holds the output, gets
        no verdict and is never closed at the crossbar.
@@ -161,7 +161,7 @@ Second review
      - On loss of alignment the open flit is completed with zero beats to its
        last beat, fails and is cancelled. Framing restarts after the next
        marker.
-     - bench run ``test=lanes``
+     - bench run ``test=lanes`` (port 3, filled to its last beat and cancelled)
    * - 5
      - Markers found by value remove payload equal to the marker, and every
        resend fails again. The marker period was ambiguous by one word.
@@ -169,7 +169,7 @@ Second review
      - The marker period counts the data words between markers and is a
        multiple of four. Lock needs two markers exactly one period apart, and
        after lock markers are removed by position only.
-     - bench run ``test=lanes``
+     - bench run ``test=lanes`` (ports 0 to 2)
    * - 6
      - A core reset shorter than an ``apb_pclk`` period clears the core side of
        a handshake unseen, and the APB side completes a write that was never
@@ -178,4 +178,4 @@ Second review
      - Minimum reset lengths, either reset alone returns both sides of the
        handshake to idle, and core reset ends a pending access with
        ``apb_pslverr``.
-     - bench run ``test=apb_resets``
+     - bench run ``test=sweep`` (a 50 ns core reset swept over an APB write)

@@ -2,6 +2,7 @@
 # global placement, and the order is cut into equal chains. Each chain runs
 # from its scan_in port through the SI pins to its scan_out port. SDFH has
 # only QN, so every stage inverts the shifted data.
+set db [ord::get_db]
 set block [ord::get_db_block]
 set band 10.8
 set flops {}
@@ -20,9 +21,39 @@ if {[llength $flops] < $scan_chains} {
   error "scan stitch: only [llength $flops] scan flops"
 }
 
-set length [expr {int(ceil([llength $flops] / double($scan_chains)))}]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+# HEAD FLOPS
+# Flops of a second clock (the top's apb_pclk) go to the head of the last
+# chain, and a latch that is open while that clock is low holds their last
+# bit for the clk flops behind them.
+set head {}
+if {[info exists scan_head_clock]} {
+  set head_net [[$block findBTerm $scan_head_clock] getNet]
+  set rest {}
+  foreach member $flops {
+    if {[[[lindex $member 2] findITerm CLK] getNet] eq $head_net} {
+      lappend head $member
+    } else {
+      lappend rest $member
+    }
+  }
+  set flops $rest
+  if {![llength $head]} {
+    error "scan stitch: no flop is clocked by $scan_head_clock"
+  }
+}
+
+set first_chain [expr {[info exists scan_first_chain] ? $scan_first_chain : 0}]
+set length [expr {int(ceil(([llength $flops] + [llength $head]) / double($scan_chains)))}]
+set start 0
+for {set index 0} {$index < $scan_chains} {incr index} {
+  set chain [expr {$first_chain + $index}]
+  set last [expr {$index == $scan_chains - 1}]
+  set size [expr {$last ? [llength $flops] - $start : $length}]
+  set members [lrange $flops $start [expr {$start + $size - 1}]]
+  incr start $size
+  if {$last && [llength $head]} {
+    set members [concat $head [list lockup] $members]
+  }
 
   set scan_in [$block findBTerm "$scan_in_port\[$chain\]"]
   set scan_out [$block findBTerm "$scan_out_port\[$chain\]"]
@@ -36,6 +67,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 
   foreach member $members {
+    if {$member eq "lockup"} {
+      set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_L] scan_lockup]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect $head_net
+      set previous [odb::dbNet_create $block scan_lockup_q]
+      [$latch findITerm Q] connect $previous
+      set beside [[lindex $head end 2] getLocation]
+      $latch setLocation [lindex $beside 0] [lindex $beside 1]
+      $latch setPlacementStatus PLACED
+      continue
+    }
     set inst [lindex $member 2]
     set si [$inst findITerm SI]
     $si disconnect
@@ -59,7 +101,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     if {$readers == 0 && [llength [$tie_net getBTerms]] == 0} {
       foreach iterm [$tie_net getITerms] {
-        odb::dbInst_destroy [$iterm getInst]
+        set inst [$iterm getInst]
+        if {![string match TIE* [[$inst getMaster] getName]]} {
+          error "scan stitch: [$inst getName] drives $scan_out_port\[$chain\], not a tie cell"
+        }
+        odb::dbInst_destroy $inst
       }
       odb::dbNet_destroy $tie_net
     }

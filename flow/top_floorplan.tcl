@@ -4,7 +4,6 @@ source flow/top/settings.tcl
 
 # READ
 read_physical
-read_lef $port_lef
 read_verilog $build_dir/1_synth.v
 link_design $top
 
@@ -51,8 +50,13 @@ source flow/scan_swap.tcl
 # edge. Port p sits in column p mod 2 (west, east) and row p / 2 (south, north).
 # East copies are mirrored about the y axis so that every signal pin faces the
 # spine.
-foreach inst [get_cells -filter "ref_name == rx_port"] {
-  set name [get_full_name $inst]
+set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [insts_of_master rx_port]]
+if {[llength $partitions] != 4} {
+  error "[llength $partitions] instances of rx_port, expected 4"
+}
+foreach placed $partitions {
+  set name [$placed getName]
   if {![regexp {^u_port([0-3])$} $name -> port]} {
     error "unexpected rx_port instance $name"
   }
@@ -61,7 +65,6 @@ foreach inst [get_cells -filter "ref_name == rx_port"] {
   set x [expr {$column * ($port_width + $spine_width)}]
   set y [expr {$row * ($port_height + $channel_height)}]
   set orientation [expr {$column ? "MY" : "R0"}]
-  set placed [$block findInst $name]
   $placed setOrient $orientation
   $placed setLocation [um $x] [um $y]
   set box [$placed getBBox]
@@ -114,7 +117,7 @@ set spine_west $port_width
 set spine_east [expr {$port_width + $spine_width}]
 set pin_gap 1.0
 
-place_edge_pins {clk rst_n} south 0 [expr {$centre - 0.1}] [expr {$centre + 0.1}] {M7}
+place_edge_pins {clk rst_n} south 0 [expr {$centre - 0.5}] [expr {$centre + 0.5}] {M7}
 place_edge_pins [concat [port_bits phy0_*] [port_bits phy2_*]] south 0 \
   [expr {$spine_west + $pin_gap}] [expr {$centre - $pin_gap}] {M3 M5 M7}
 place_edge_pins [lreverse [concat [port_bits phy1_*] [port_bits phy3_*]]] south 0 \
@@ -157,8 +160,7 @@ if {[llength $unplaced]} {
 set report [open $reports_dir/floorplan_top.txt w]
 puts $report [format "die %.3f x %.3f um, north band from %.3f um" $die_width $die_height $pair_height]
 puts $report [format "notch %.3f %.3f to %.3f %.3f um" {*}$notch]
-foreach inst [lsort [get_cells -filter "ref_name == rx_port"]] {
-  set placed [$block findInst [get_full_name $inst]]
+foreach placed $partitions {
   set box [$placed getBBox]
   puts $report [format "%s %s %.3f %.3f to %.3f %.3f um" [$placed getName] [$placed getOrient] \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
@@ -213,8 +215,7 @@ foreach key [lsort [array names edge_pins]] {
 }
 
 set partition_pins 0
-foreach inst [get_cells -filter "ref_name == rx_port"] {
-  set placed [$block findInst [get_full_name $inst]]
+foreach placed $partitions {
   foreach iterm [$placed getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] in {POWER GROUND}} {

@@ -26,7 +26,7 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 foreach {layer width} {M7 0.544 M8 1.6 M9 1.6} {
   foreach net {VDD VSS} {
     add_pdn_stripe -grid top -layer $layer -nets $net -width $width -pitch $mesh_pitch \
-      -offset [expr {$mesh_offset($net) - $width / 2}]
+      -offset $mesh_offset($net)
   }
 }
 
@@ -68,14 +68,18 @@ foreach inst [$block getInsts] {
 # BUMP SOURCES
 # Each bump is modelled as source points along the M9 straps of its rail that
 # pass under its pad. The list is written for the sign-off configuration.
-set notch_box [lindex [$block getBlockages] 0]
+set die [$block getDieArea]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+    set notch_box $box
+  }
+}
 set points [dict create VDD {} VSS {}]
-foreach {net x y} [bump_sites [expr {[[$block getDieArea] xMax] / double($dbu)}] \
-                               [expr {[[$block getDieArea] yMax] / double($dbu)}]] {
+foreach {net x y} [bump_sites [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] {
   set pad [list [um [expr {$x - $bump_pad / 2}]] [um [expr {$y - $bump_pad / 2}]] \
                 [um [expr {$x + $bump_pad / 2}]] [um [expr {$y + $bump_pad / 2}]]]
-  set box [$notch_box getBBox]
-  if {[lindex $pad 2] > [$box xMin] && [lindex $pad 3] > [$box yMin]} {
+  if {[lindex $pad 2] > [$notch_box xMin] && [lindex $pad 3] > [$notch_box yMin]} {
     continue
   }
   set straps {}

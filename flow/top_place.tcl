@@ -84,7 +84,7 @@ set band_rows [lsort -integer -index 0 $band_rows]
 
 set flop_width [[[lindex $capture 0 1] getMaster] getWidth]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-lassign [lindex $band_rows 0] row_y row_west row_east
+lassign [lrange [lindex $band_rows 0] 1 2] row_west row_east
 set column_pitch [expr {2 * $flop_width}]
 set columns [expr {($row_east - $row_west - $flop_width) / $column_pitch + 1}]
 set rows_used [expr {([llength $capture] + $columns - 1) / $columns}]
@@ -133,7 +133,7 @@ write_db $build_dir/4_1_global.odb
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -182,5 +182,29 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format summary \
 report_wns -max
 report_tns -max
 
+# STATIC DROP ESTIMATE
+# The kit gives M8 and M9 no resistance, which stops the drop analysis
+# (PSM-0021), so they take the extraction rules' values. Each partition is
+# charged a quarter of the cluster's 250 mW estimate, and the bumps are the
+# tool's own 50 um grid of 16 um pads, so the figure is an estimate.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+foreach inst [insts_of_master rx_port] {
+  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$partition_power_mw / 1000.0}] -corner slow
+}
+set_pdnsim_source_settings -bump_dx [expr {int($bump_pitch)}] -bump_dy [expr {int($bump_pitch)}] \
+  -bump_size [expr {int($bump_pad)}]
+set_pdnsim_net_voltage -net VDD -voltage 0.63
+utl::redirectFileBegin $reports_dir/place_drop.txt
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -corner slow -source_type BUMPS
+}
+utl::redirectFileEnd
+
 write_db $build_dir/4_place.odb
 write_def $build_dir/4_place.def
+
+# PICTURE
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+exec $python scripts/layout_picture.py $build_dir/4_place.def $reports_dir/place.png \
+  --lef $port_lef 2>@1

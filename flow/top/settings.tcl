@@ -1,11 +1,7 @@
 # PARTITION VIEWS
-# The abstract and timing views written by the rx_port flow, or another
-# folder given in RX_PORT_DIR.
-set port_dir [file dirname $build_dir]/rx_port
-if {[info exists ::env(RX_PORT_DIR)]} {
-  set port_dir $::env(RX_PORT_DIR)
-}
-set port_lef $port_dir/rx_port.lef
+# The abstract is the level's block LEF, and the timing views lie beside it.
+set port_lef [lindex $block_lefs 0]
+set port_dir [file dirname $port_lef]
 array set port_liberty [list slow $port_dir/rx_port_slow.lib fast $port_dir/rx_port_fast.lib]
 
 # FLOORPLAN
@@ -23,6 +19,7 @@ set bump_pad 16.0
 set mesh_pitch 10.0
 array set bump_origin {VDD {25.0 25.0} VSS {50.0 50.0}}
 array set mesh_offset {VDD 10.0 VSS 15.0}
+set partition_power_mw 62.5               ;# a quarter of the cluster's 250 mW
 
 proc bump_sites {die_width die_height} {
   global bump_pitch bump_pad bump_origin
@@ -40,3 +37,7 @@ proc bump_sites {die_width die_height} {
 
 # PLACEMENT
 set top_density 0.6
+
+# Long partition nets get repeaters at least this often (um), since the
+# partition pins carry no transition limit of their own.
+set max_wire_length 100
