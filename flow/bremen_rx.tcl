@@ -1,6 +1,7 @@
 set top bremen_rx
 set black_boxes {rx_port}
-set block_lefs {build/rx_port/rx_port.lef}
+# The partition views sit beside this level in the same build folder.
+set block_lefs [list [file dirname $::env(BUILD_DIR)]/rx_port/rx_port.lef]
 set clock_period_ps 888
 
 # SCAN

@@ -88,27 +88,34 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     }
   }
 
-  # The RTL ties the scan output low. The port leaves the tie net, which is
-  # removed with its tie cell once nothing else reads it.
+  # The RTL ties the scan output low, through a buffer at the top. The port
+  # leaves that net, and the buffer and tie cell go once nothing reads them.
   set tie_net [$scan_out getNet]
   $scan_out disconnect
-  if {$tie_net ne "NULL"} {
+  while {$tie_net ne "NULL" && ![llength [$tie_net getBTerms]]} {
     set readers 0
+    set driver NULL
     foreach iterm [$tie_net getITerms] {
       if {[$iterm isInputSignal]} {
         incr readers
+      } else {
+        set driver [$iterm getInst]
       }
     }
-    if {$readers == 0 && [llength [$tie_net getBTerms]] == 0} {
-      foreach iterm [$tie_net getITerms] {
-        set inst [$iterm getInst]
-        if {![string match TIE* [[$inst getMaster] getName]]} {
-          error "scan stitch: [$inst getName] drives $scan_out_port\[$chain\], not a tie cell"
-        }
-        odb::dbInst_destroy $inst
-      }
-      odb::dbNet_destroy $tie_net
+    if {$readers || $driver eq "NULL"} {
+      break
     }
+    set master [[$driver getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} {
+      error "scan stitch: [$driver getName] ($master) drives $scan_out_port\[$chain\], not a tie"
+    }
+    set upstream NULL
+    if {[string match BUF* $master]} {
+      set upstream [[$driver findITerm A] getNet]
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $tie_net
+    set tie_net $upstream
   }
   $scan_out connect $previous
   puts "scan stitch: chain $chain has [llength $members] flops"
