@@ -1,0 +1,24 @@
+Runs
+====
+
+Every run that decided something, with its figures. Slack is at the slow
+corner for setup and the fast corner for hold, with 5% derates and the SDC's
+uncertainty, in ps. Before the clock tree, clocks are ideal. Area is standard
+cells without taps or SRAMs, in um2 (run 4 counts its taps). Figures that rest on the SRAMs' abstract
+views are estimates.
+
+===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
+#    run                       commit    stage        WNS        TNS  hold      overflow  DRC  area
+===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
+1    rx_port, depth 6          9c510ac   placement    +157.2     0    -9.9      n/a       n/a  2,444
+2    rx_port, depth 8          3099950   placement    +162.1     0    -9.9      n/a       n/a  2,763
+3    rx_port, depth 6 (run 1)  9c510ac   clock tree   +109.6     0    +4.9      n/a       n/a  n/a
+4    bremen_rx, stand-in       193d800   placement    +141.4     0    +13.8     n/a       n/a  2,950
+     partition views
+5    rx_port, depth 8          408ba10   placement    +155.3     0    -9.9      n/a       n/a  2,770
+===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
+
+Records: the first placement and the outline (``rx_port_first_place.rst``), the
+buffer depth (``cell_count.rst``), the top's trial placement
+(``bremen_rx_trial_place.rst``), the bench bring-up (``bench_bringup.rst``) and
+the model runs (``model_checking.rst``).
