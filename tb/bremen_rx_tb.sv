@@ -665,7 +665,7 @@ module bremen_rx_tb;
 
     set_skew(0, 0, 1, 2, SKEW_LIMIT);
     set_skew(1, SKEW_LIMIT, 2, 1, 0);
-    set_skew(2, 1, 0, 1, 0);
+    set_skew(2, 0, SKEW_LIMIT, SKEW_LIMIT, SKEW_LIMIT);
     set_skew(3, 0, 0, 2, 1);
     for (int port = 0; port < PORTS; port++) begin
       partner[port].replay_timeout = 2000;
@@ -723,10 +723,12 @@ module bremen_rx_tb;
       port_rate = 0.0;
     end
 
-    // Two CRC errors a port give the cancel latency.
+    // Two CRC errors a port give the cancel latency. The second NAK is lost,
+    // so the repeat comes from the NAK timer at its reset value of 256.
     for (int round = 0; round < 2; round++) begin
       for (int port = 0; port < PORTS; port++) begin
         partner[port].add_fault(FAULT_PAYLOAD, -1, 1, 2, 0, 77 + round);
+        partner[port].drop_naks = round;
       end
       wait_cycles(400);
     end
@@ -1175,7 +1177,8 @@ module bremen_rx_tb;
       partner[port].replay_timeout = 400;
     end
     power_on(4'h0);
-    quick_start(4'hF, 64, 64, 4, 32);
+    // An ACK count of 12 needs the top bit of the count of accepted flits.
+    quick_start(4'hF, 64, 64, 12, 200);
     wait_aligned(4'hF, 1000);
     fork
       lanes_skewed(0);
@@ -1483,6 +1486,61 @@ module bremen_rx_tb;
     end
   endtask
 
+  // COUNTER LIMITS
+  // One stream a port drives one counter past 0xFFFF, and port 0's
+  // sequence errors past 0x7FFF, at the reset marker period.
+  task automatic counter_limits();
+    int waited;
+    bit done;
+    for (int port = 0; port < PORTS; port++) begin
+      partner[port].hold = 1'b1;
+      for (int vc = 0; vc < VCS; vc++) begin
+        crossbar[port].depth[vc]       = 16;
+        crossbar[port].drain_delay[vc] = 6;
+      end
+    end
+    configure(1024, 256, 4, 32, 4'hF);
+    for (int port = 0; port < PORTS; port++) begin
+      start_port(port);
+    end
+    wait_aligned(4'hF, 4000);
+    settle(4'hF, 2000, "before the counter limits");
+
+    partner[0].flood       = FLOOD_SEQUENCE;
+    partner[0].ignore_naks = 1'b1;
+    partner[1].flood       = FLOOD_CRC;
+    partner[1].ignore_naks = 1'b1;
+    partner[3].flood       = FLOOD_DUPLICATE;
+    for (int port = 0; port < PORTS; port++) begin
+      partner[port].sending = 1'b1;
+    end
+    waited = 0;
+    do begin
+      wait_cycles(256);
+      waited += 256;
+      done = model[0].low[COUNT_SEQ_ERRORS] > 32'h8000 && model[1].low[COUNT_CRC_ERRORS] > 32'hFFFF &&
+             model[2].low[COUNT_ACCEPTED] > 32'hFFFF && model[3].low[COUNT_DUPLICATES] > 32'hFFFF;
+    end while (!done && waited < 300000);
+    if (!done) begin
+      bench_error($sformatf("counter limits: after %0d cycles the counts are only %0d %0d %0d %0d", waited,
+                            model[0].low[COUNT_SEQ_ERRORS], model[1].low[COUNT_CRC_ERRORS],
+                            model[2].low[COUNT_ACCEPTED], model[3].low[COUNT_DUPLICATES]));
+    end
+
+    // Port 1 leaves its drop state on the next new flit.
+    for (int port = 0; port < PORTS; port++) begin
+      partner[port].flood       = FLOOD_NONE;
+      partner[port].ignore_naks = 1'b0;
+    end
+    wait_cycles(200);
+    settle(4'hF, 3000, "the counter limits");
+    for (int port = 0; port < PORTS; port++) begin
+      check_registers(port, "the counter limits");
+      clear_counters(port);
+      check_registers(port, "clearing the counters at their limit");
+    end
+  endtask
+
   // REGISTERS
   task automatic test_registers();
     logic [31:0] data;
@@ -1569,6 +1627,8 @@ module bremen_rx_tb;
       clear_counters(port);
       check_registers(port, "registers after clearing");
     end
+
+    counter_limits();
 
     // Back-to-back accesses, each set up in the cycle after the last one
     apb_read(ID_ADDRESS, data, error);

@@ -14,6 +14,14 @@ package link_partner_pkg;
     FAULT_OVERSEND                         // a new flit sent without a link credit
   } fault_kind_t;
 
+  // Streams of flits outside the sequence, for the counter limits
+  typedef enum int {
+    FLOOD_NONE,
+    FLOOD_DUPLICATE,                       // the last new flit again and again
+    FLOOD_CRC,                             // the last new flit with a CRC bit flipped
+    FLOOD_SEQUENCE                         // a good flit numbered 256 ahead before every new flit
+  } flood_t;
+
   typedef struct {
     fault_kind_t kind;
     int          seq;                      // true number to hit, or -1 for the next flit
@@ -46,6 +54,9 @@ package link_partner_pkg;
     int pattern_index  = 0;
     bit [3:0] vc_mask  = 4'hF;
 
+    flood_t flood       = FLOOD_NONE;
+    bit     ignore_naks = 1'b0;
+
     // FAULTS
     fault_t faults [$];
     int     drop_acks          = 0;        // ACKs to lose on the way back
@@ -75,6 +86,8 @@ package link_partner_pkg;
     int         stop_from;
     int         stop_length;
     bit         current_dropped;
+    flit_t      last_new;
+    bit         ahead_sent;
 
     logic [255:0] history_data  [8];
     logic [3:0]   history_valid [8];
@@ -125,6 +138,10 @@ package link_partner_pkg;
       new_budget         = -1;
       pattern_index      = 0;
       flit_count         = 0;
+      flood              = FLOOD_NONE;
+      ignore_naks        = 1'b0;
+      last_new           = '0;
+      ahead_sent         = 1'b0;
       for (int index = 0; index < 8; index++) begin
         history_data[index]  = '0;
         history_valid[index] = '0;
@@ -197,6 +214,9 @@ package link_partner_pkg;
         return;
       end
       if (ack_nak) begin
+        if (ignore_naks) begin
+          return;
+        end
         if (drop_naks > 0) begin
           drop_naks--;
           return;
@@ -340,6 +360,23 @@ package link_partner_pkg;
         current          = make_flit(source, 2'd0, 10'd0);
         current_replay   = 1'b0;
         current_true_seq = 10'd0;
+      end else if (flood != FLOOD_NONE && sending && (flood != FLOOD_SEQUENCE || !ahead_sent)) begin
+        // Flood copies carry no credit and are never kept for replay.
+        current = last_new;
+        case (flood)
+          FLOOD_CRC: begin
+            current[992] = ~current[992];
+          end
+          FLOOD_SEQUENCE: begin
+            current[11:2] = seq_add(next_seq, 256);
+            current       = seal_flit(current);
+            ahead_sent    = 1'b1;
+          end
+          default: begin
+          end
+        endcase
+        current_replay   = 1'b1;
+        current_true_seq = flit_seq(current);
       end else begin
         replaying = 1'b0;
         if (!sending || new_budget == 0 || unacked.size() >= max_unacked) begin
@@ -369,6 +406,8 @@ package link_partner_pkg;
           timer = 0;
         end
         unacked.push_back(current);
+        last_new   = current;
+        ahead_sent = 1'b0;
         if (flit_gap > 0) begin
           idle_pending = flit_gap;
         end
