@@ -16,7 +16,7 @@ PYTHON_EXE ?= python3
 export FLOW_HOME
 
 .DEFAULT_GOAL := all
-all: rx_port-place bremen_rx-synth
+all: rx_port-place rx_port-abstract bremen_rx-place
 
 # The CI flow: the partition through placement. Its stages stop on an
 # unconstrained endpoint, an SDC name that matches nothing, an illegal macro

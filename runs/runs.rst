@@ -3,8 +3,9 @@ Runs
 
 Every run that decided something, with its figures. Slack is at the slow
 corner for setup and the fast corner for hold, with 5% derates and the SDC's
-uncertainty, in ps. Before the clock tree, clocks are ideal. Area is standard
-cells without taps or SRAMs, in um2 (run 4 counts its taps). Figures that rest on the SRAMs' abstract
+uncertainty, in ps, as the flow's own reports give it (not the sign-off
+command's). Before the clock tree, clocks are ideal. Area is standard
+cells without taps or SRAMs, in um2 (runs 4 and 8 count their taps). Figures that rest on the SRAMs' abstract
 views are estimates.
 
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
@@ -16,6 +17,10 @@ views are estimates.
 4    bremen_rx, stand-in       193d800   placement    +141.4     0    +13.8     n/a       n/a  2,950
      partition views
 5    rx_port, depth 8          408ba10   placement    +155.3     0    -9.9      n/a       n/a  2,770
+6    rx_port, depth 8          0b37bd3   clock tree   +109.0     0    +5.0      n/a       n/a  n/a
+7    rx_port, depth 8          0b37bd3   route, fill  +14.0      0    0.0       0         0    3,112
+8    bremen_rx, views of       0b37bd3   placement    +151.1     0    +17.9     n/a       n/a  3,126
+     run 7
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the

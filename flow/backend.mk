@@ -1,0 +1,50 @@
+# BACKEND RULES
+# Clock tree, routing, final layout and the abstract views, written like the
+# level rules: each stage depends on a content stamp of its inputs. This file
+# is read before the runner and the tool variables are defined, so those are
+# named with $$ and expand only when a recipe runs.
+ABSTRACT_CORNERS := slow typical fast
+
+define backend_rules
+$(1)-cts: $(BUILD)/$(1)/5_cts.odb
+$(1)-route: $(BUILD)/$(1)/6_route.odb
+$(1)-final: $(BUILD)/$(1)/7_final.gds
+$(1)-abstract: $(BUILD)/$(1)/$(1).lef $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
+
+$(BUILD)/$(1)/stamps/cts: FORCE $(BUILD)/$(1)/4_place.odb
+	@flow/stamp.sh $$@ $(BUILD)/$(1)/4_place.odb $$(SDC_$(1)_func) $$(FLOW_COMMON) flow/$(1).tcl flow/cts.tcl
+
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/stamps/cts
+	$$(call run_stage,$(1),cts,$$(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/$(1)/stamps/route: FORCE $(BUILD)/$(1)/5_cts.odb
+	@flow/stamp.sh $$@ $(BUILD)/$(1)/5_cts.odb $$(SDC_$(1)_func) $$(FLOW_COMMON) flow/$(1).tcl flow/route.tcl
+
+$(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/stamps/route
+	$$(call run_stage,$(1),route,$$(OPENROAD) flow/route.tcl)
+
+$(BUILD)/$(1)/stamps/final: FORCE $(BUILD)/$(1)/6_route.odb
+	@flow/stamp.sh $$@ $(BUILD)/$(1)/6_route.odb $$(SDC_$(1)_func) $$(FLOW_COMMON) flow/$(1).tcl \
+	  flow/finish.tcl flow/supply_check.tcl
+
+# The final stage writes the database, the DEF, the netlist and the GDS.
+$(BUILD)/$(1)/7_final.gds: $(BUILD)/$(1)/stamps/final
+	$$(call run_stage,$(1),final,$$(OPENROAD) flow/finish.tcl)
+
+$(BUILD)/$(1)/7_final.odb $(BUILD)/$(1)/7_final.v: $(BUILD)/$(1)/7_final.gds
+	@test -f $$@
+
+# Each timing view is written in a session with its corner alone loaded.
+$(BUILD)/$(1)/stamps/abstract: FORCE $(BUILD)/$(1)/7_final.odb
+	@flow/stamp.sh $$@ $(BUILD)/$(1)/7_final.odb $$(SDC_$(1)_func) $$(FLOW_COMMON) flow/$(1).tcl flow/abstract.tcl
+
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/stamps/abstract
+	$$(call run_stage,$(1),abstract_$$*,CORNER=$$* $$(OPENROAD) flow/abstract.tcl)
+
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1)_typical.lib
+	@test -f $$@
+
+.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-abstract
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))

@@ -1,0 +1,111 @@
+source flow/common.tcl
+
+read_libraries
+read_db $build_dir/5_cts.odb
+set_parasitics_model
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# ROUTING LAYERS
+# Signals use M2 up to the level's top layer, for global and detailed
+# routing alike. Clock nets start at M4, whose resistance is close to the M5
+# figure that the tree was built with.
+set_routing_layers -signal M2-$max_route_layer -clock M4-$max_route_layer
+
+# The global router is given three quarters of every layer, as the platform
+# does, so that the detailed router keeps room for pin access beside the
+# 256-bit buses. With it the partition routes globally at 28% usage and
+# without overflow.
+set_global_routing_layer_adjustment M2-$max_route_layer 0.25
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_report_file $reports_dir/route_congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+# Timing is repaired once more on the routed estimate, setup first. The
+# moved cells are routed again incrementally.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+
+# The slew and capacitance margins of 30% cover the step from the
+# global-route estimate to the extracted wires. On the 70 um nets beside the
+# SRAM column the extracted capacitance came out near twice the estimate,
+# and a margin of 10% left four pins up to 13 ps over the slew limit.
+global_route -start_incremental
+repair_design -slew_margin 30 -cap_margin 30
+repair_timing -setup -setup_margin 10 -verbose
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+repair_timing -hold -hold_margin 5 -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -group_path_count 5 -format summary \
+  > $reports_dir/route_global_setup_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format summary \
+  > $reports_dir/route_global_hold_fast.txt
+set slack_lines {}
+foreach corner {slow fast} {
+  lappend slack_lines [format "global route %s setup %.1f ps hold %.1f ps" $corner \
+    [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+}
+
+# ANTENNAS
+# The technology LEF of the kit carries no antenna rules and its libraries
+# no diode, so the check below is all that can be done.
+check_antennas -report_file $reports_dir/route_antennas_global.txt
+
+# DETAILED ROUTE
+detailed_route \
+  -output_drc $reports_dir/route_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1
+
+check_antennas -report_file $reports_dir/route_antennas.txt
+if {![design_is_routed]} {
+  error "route: the design has unrouted nets"
+}
+set violations [detailed_route_num_drvs]
+puts "route: $violations violations after detailed routing"
+
+# The database and the DEF are written before extraction, which drops the
+# patches that the router made.
+write_db $build_dir/6_route.odb
+write_def $build_dir/6_route.def
+
+# ROUTED TIMING
+# The SPEF is read for each corner, since a single read leaves the fast
+# corner's hold a few picoseconds off.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/6_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_route.spef
+}
+report_checks -path_delay max -scenes slow -group_path_count 5 -format summary \
+  > $reports_dir/route_setup_slow.txt
+report_checks -path_delay max -scenes fast -group_path_count 5 -format summary \
+  > $reports_dir/route_setup_fast.txt
+report_checks -path_delay min -scenes slow -group_path_count 5 -format summary \
+  > $reports_dir/route_hold_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format summary \
+  > $reports_dir/route_hold_fast.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $reports_dir/route_electrical.txt
+foreach corner {slow fast} {
+  lappend slack_lines [format "routed %s setup %.1f ps hold %.1f ps" $corner \
+    [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+}
+lappend slack_lines "detailed route violations $violations"
+set handle [open $reports_dir/route_summary.txt w]
+puts $handle [join $slack_lines \n]
+close $handle
+puts [join $slack_lines \n]
+report_design_area

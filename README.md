@@ -11,30 +11,32 @@ each.
 ![placed rx_port](runs/rx_port_place.png)
 
 **Status: not signed off.** Both levels are synthesized and placed at full
-size: `rx_port` on its own floorplan, and the top, in a trial, with the
-partitions as hard macros and stand-in partition timing views. The clock trees,
-routing, GDS, the top's H-tree and the whole sign-off run are open. The
-figures below come from commit `408ba10` unless the run column says
-otherwise; runs are listed in `runs/runs.rst`.
+size, and `rx_port` is also routed with no violation: the partition on its own
+floorplan, the top with the four partitions as hard macros on the routed
+partition's abstract and timing views. The top's H-tree, clock tree and
+routing, the GDS of the top and the sign-off run at either level are open.
+Figures are the flow's and the project's own, from commit `0b37bd3` unless the
+run column says otherwise; runs are numbered as in `runs/runs.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at placement | 0.888 ns | rx_port +155 ps; top +141 ps (estimate, stand-in partition views) | 5; 4 |
+| core clock, setup | 0.888 ns | rx_port routed +14.0 ps; top placed +151 ps (ideal clocks) | 7; 8 |
+| hold | not negative | rx_port routed 0.0 ps at the fast corner | 7 |
 | port rate | at least 288 Gb/s | 288.00 | bench `test=workload` |
 | cluster rate | at least 1,150 Gb/s | 1,150.88 | bench `test=workload` |
 | bypass latency | at most 11 cycles | 7 | bench `test=workload` |
 | cancel latency | at most 3 cycles | 2 | bench `test=workload` |
-| partition utilization | 54% | 53% placed | 5 |
-| channels between partitions | at most 12 um | 8.64 um | 4 |
-| SLVT share | at most 35% | 0% at placement | 5 |
-| clock insertion | at most 595 ps | rx_port 253 ps (slow, before routing) | 3 |
-| clock skew | at most 100 ps | rx_port 19 ps (slow, before routing) | 3 |
+| partition utilization | 54% | 55.6% routed (53% placed) | 7 |
+| channels between partitions | at most 12 um | 8.64 um | 8 |
+| SLVT share | at most 35% of cells | rx_port 0.46% | 7 |
+| clock insertion | at most 595 ps | rx_port 264 ps (slow) | 7 |
+| clock skew | at most 100 ps | rx_port 33 ps (slow) | 7 |
 | taps within | 20 ps | not measured (no H-tree yet) | |
-| hold buffers | under 8% of cell area | not measured at sign-off | |
-| static IR drop | 3% per rail (0.5% + 2.5%) | not measured | |
+| hold buffers | under 8% of cell area | rx_port 4.79% | 7 |
+| static IR drop | 3% per rail (0.5% + 2.5%) | not measured by sign-off; the flow's estimate at the top reads 1.67% | 8 |
 | cells | about 105,000 | about 77,000 placed, without taps | `runs/cell_count.rst` |
 | coverage | 90% of lines and branches | top 100% / 99.0%, rx_port 100% / 99.2% | bench bring-up |
-| mutants | 85% and 70% caught | top 90% / 90%, rx_port 87% / 85% | bench bring-up |
+| mutants | 85% and 70% caught | pass at both levels | bench bring-up |
 
 The cluster synthesizes to about 75,000 cells at the largest lane buffer
 depth (8), short of the planned 105,000; `runs/cell_count.rst` has the
@@ -48,12 +50,15 @@ nine runs pass on the RTL at both levels through the sign-off command's bench,
 coverage and mutant checks), constraints for both modes, and both levels
 through placement with the setup targets met.
 
-Open, with each item listed in `signoff/pending`: clock trees, routing, GDS
-and abstracts of both levels, the top's H-tree and tap balance, power and IR
-drop, flat timing, and the whole sign-off run at each level. Known weaknesses:
-the lane lock rule can be delayed by payload that repeats the marker value more
-often than once a period; counter saturation is not yet exercised by the
-bench; a few mutants survive and are being answered by tests.
+Open, with each item listed in `signoff/pending`: the top's H-tree, clock
+tree, routing and GDS, power and IR drop, flat timing, and the whole sign-off
+run at each level. The routed `rx_port` of run 7 was finished by hand from
+its routing DEF (see `runs/rx_port_route.rst`). Known weaknesses: the lane
+lock rule can be delayed by payload that repeats the marker value more often
+than once a period; the rule that a clearing write and a counter event in one
+cycle leave the counter at 1 is not checked at the pins; two mutants at the
+partition's lane overflow logic survive; the cluster is about 28% smaller
+than the planned cell count.
 
 ## Layout of the repository
 
@@ -84,7 +89,7 @@ needs Debian's `rumur`.
 |---|---|
 | `.ci/run` | the test command: `make ci` |
 | `make ci` | lock, design, bench, coverage and mutants at both levels; `rx_port` through placement; early sign-off of both levels; the floorplan check and its bad cases |
-| `make` | every result from committed files (currently through placement) |
+| `make` | rx_port to GDS and its abstract views, and the top through placement on them |
 | `make sim` | the testbench runs in Verilator |
 | `make model` | the Murphi models (outside CI) |
 | `make check-scan`, `make check-reset` | the scan shift and four-state reset simulations |
