@@ -96,7 +96,11 @@ holds every word since its latest marker, since an early lane always fills
 while it waits), when a lane's valid falls inside a flit (at a word position that is
 not a multiple of four after the marker), or when ``cfg_enable`` is cleared.
 The loss is signalled two cycles after the faulty word reaches the port's
-input register, and the beat read just before it is still delivered. A fault
+input register, and the beat read just before it is still delivered. Every
+lane ignores the word that reaches the input register in the cycle after the
+faulty word and searches from the next cycle on, so a lane that trails the
+faulty lane by two or more cycles takes the marker of the same slot as a
+candidate. A fault
 before the port is aligned sends every lane back to searching without a loss
 being counted. What happens to a flit in progress is given under the bypass
 below.

@@ -1120,7 +1120,9 @@ module bremen_rx_tb;
     partner[port].wrong_marker_lanes = 4'b0100;
     wait_cycles(500);
 
-    // Lock lost again, and payload equal to the marker while lane 1 searches
+    // Lock lost again on lane 0, then payload equal to the marker on lane 1.
+    // With lane 0 early by the tolerance, lanes 1 to 3 are already searching
+    // when the marker of that slot reaches them and take it as a candidate.
     partner[port].wrong_marker_lanes = 4'b0001;
     for (int round = 0; round < 4; round++) begin
       partner[port].add_fault(FAULT_MARKER_PAYLOAD, int'(partner[port].next_seq) + 4 + round, 1, 1 + round % 2, 1);
@@ -1170,7 +1172,7 @@ module bremen_rx_tb;
   task automatic test_lanes();
     set_skew(0, SKEW_LIMIT, SKEW_LIMIT - 1, 1, 0);
     set_skew(1, 0, 1, SKEW_LIMIT - 1, SKEW_LIMIT);
-    set_skew(2, 0, 0, 0, 0);
+    set_skew(2, 0, SKEW_LIMIT, SKEW_LIMIT, SKEW_LIMIT);
     set_skew(3, 0, 0, 0, 0);
     crossbar[3].depth[2] = 2;
     for (int port = 0; port < PORTS; port++) begin

@@ -132,6 +132,9 @@ package reference_model_pkg;
     framed_t     framed [$];
     flit_t       whole_flit;
     int          lane_skew [LANES];
+    int          search_from [LANES];      // first slot that the lane searches after a loss
+    logic [255:0] recent_data [8];         // the last eight slots, indexed by slot modulo 8
+    logic [3:0]  recent_valid [8];
 
     // RECEIVER STATE
     logic [9:0] expected;
@@ -192,8 +195,9 @@ package reference_model_pkg;
 
     function void reset(int cycle);
       for (int lane = 0; lane < LANES; lane++) begin
-        lane_state[lane] = LANE_SEARCH;
-        lane_count[lane] = 0;
+        lane_state[lane]  = LANE_SEARCH;
+        lane_count[lane]  = 0;
+        search_from[lane] = 0;
       end
       aligned       = 1'b0;
       in_flit       = 1'b0;
@@ -275,9 +279,19 @@ package reference_model_pkg;
       if (aligned) begin
         count(COUNT_LOCK_LOSSES, 1, 1);
       end
+      // Each lane searches again from the second cycle after the faulty word
+      // reached the input register, counted in its own arrival time (the
+      // bremen-rx specification, Alignment markers). A lane two or more cycles
+      // behind the faulty lane therefore searches its own copy of this slot and
+      // can take this marker as a candidate, and a lane ahead skips the slots
+      // that it saw meanwhile.
       for (int lane = 0; lane < LANES; lane++) begin
-        lane_state[lane] = LANE_SEARCH;
-        lane_count[lane] = 0;
+        lane_state[lane]  = LANE_SEARCH;
+        lane_count[lane]  = 0;
+        search_from[lane] = cycle + lane_skew[lane_lost] + 2 - lane_skew[lane];
+        for (int past = search_from[lane]; past <= cycle; past++) begin
+          void'(lane_word(lane, recent_valid[past % 8][lane], recent_data[past % 8][64*lane +: 64]));
+        end
       end
       if (in_flit) begin
         // The framing stage runs up to two words behind the lanes, so only a
@@ -297,18 +311,49 @@ package reference_model_pkg;
       aligned = 1'b0;
     endfunction
 
+    // One word on one lane; returns 1 when a locked lane finds a fault
+    function bit lane_word(int lane, bit valid, logic [63:0] word);
+      if (!valid) begin
+        return lane_state[lane] == LANE_LOCKED && lane_count[lane] % 4 != 0;
+      end
+      case (lane_state[lane])
+        LANE_SEARCH: begin
+          if (word == MARKER) begin
+            lane_state[lane] = LANE_CANDIDATE;
+            lane_count[lane] = 0;
+          end
+        end
+        LANE_CANDIDATE: begin
+          if (lane_count[lane] == marker_period) begin
+            lane_state[lane] = (word == MARKER) ? LANE_LOCKED : LANE_SEARCH;
+            lane_count[lane] = 0;
+          end else begin
+            lane_count[lane]++;
+          end
+        end
+        default: begin
+          if (lane_count[lane] == marker_period) begin
+            lane_count[lane] = 0;
+            return word != MARKER;
+          end
+          lane_count[lane]++;
+        end
+      endcase
+      return 1'b0;
+    endfunction
+
     function void take_slot(slot_t slot, int cycle);
       bit          loss;
       bit          at_marker;
       bit          all_locked;
       bit          was_aligned;
-      logic [63:0] word;
-      bit          valid;
       int          lane_lost;
       loss        = 1'b0;
       lane_lost   = 0;
       was_aligned = aligned;
       at_marker   = aligned && lane_count[0] == marker_period;
+      recent_data[cycle % 8]  = slot.data;
+      recent_valid[cycle % 8] = slot.valid;
 
       if (!enabled || skew_beyond) begin
         // Clearing the enable is a loss of alignment like any other.
@@ -323,43 +368,17 @@ package reference_model_pkg;
         return;
       end
 
+      // The earliest lane to see a fault in this slot is the one that loses lock
       for (int lane = 0; lane < LANES; lane++) begin
-        valid = slot.valid[lane];
-        word  = slot.data[64*lane +: 64];
-        if (!valid) begin
-          if (lane_state[lane] == LANE_LOCKED && lane_count[lane] % 4 != 0) begin
-            loss      = 1'b1;
-            lane_lost = lane;
-          end
+        if (cycle < search_from[lane]) begin
           continue;
         end
-        case (lane_state[lane])
-          LANE_SEARCH: begin
-            if (word == MARKER) begin
-              lane_state[lane] = LANE_CANDIDATE;
-              lane_count[lane] = 0;
-            end
+        if (lane_word(lane, slot.valid[lane], slot.data[64*lane +: 64])) begin
+          if (!loss || lane_skew[lane] < lane_skew[lane_lost]) begin
+            lane_lost = lane;
           end
-          LANE_CANDIDATE: begin
-            if (lane_count[lane] == marker_period) begin
-              lane_state[lane] = (word == MARKER) ? LANE_LOCKED : LANE_SEARCH;
-              lane_count[lane] = 0;
-            end else begin
-              lane_count[lane]++;
-            end
-          end
-          default: begin
-            if (lane_count[lane] == marker_period) begin
-              if (word != MARKER) begin
-                loss      = 1'b1;
-                lane_lost = lane;
-              end
-              lane_count[lane] = 0;
-            end else begin
-              lane_count[lane]++;
-            end
-          end
-        endcase
+          loss = 1'b1;
+        end
       end
 
       if (loss) begin
