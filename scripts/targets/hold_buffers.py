@@ -5,6 +5,8 @@ import sys
 
 import odb
 
+from target_common import load, record
+
 # The specification's limit on hold buffers at each level, as a share of the
 # cell area.
 HOLD_MAX_PCT = 8.0
@@ -16,26 +18,6 @@ HOLD_MAX_PCT = 8.0
 # counting.
 HOLD_NAME = re.compile(r"hold\d+")
 HOLD_MASTER = re.compile(r"HB\d+xp67_ASAP7_75t_\w+")
-
-
-def record(folder, key, value, limit, ok):
-    os.makedirs(folder, exist_ok=True)
-    verdict = "PASS" if ok else "FAIL"
-    with open(os.path.join(folder, f"{key}.txt"), "w") as handle:
-        handle.write(f"{key} {value} {limit} {verdict}\n")
-    print(f"{verdict} {key} {value} (limit {limit})")
-    return ok
-
-
-def load(path):
-    if not os.path.isfile(path):
-        raise FileNotFoundError(f"no database at {path}")
-    db = odb.dbDatabase.create()
-    odb.read_db(db, path)
-    chip = db.getChip()
-    if chip is None or chip.getBlock() is None:
-        raise ValueError(f"{path} holds no design")
-    return chip.getBlock()
 
 
 # Cell area is that of the logic cells. Fill, decap, taps, the SRAMs and the

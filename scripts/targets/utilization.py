@@ -4,6 +4,8 @@ import sys
 
 import odb
 
+from target_common import load, record
+
 # LIMITS
 # The partition is sized to 54% and held within 3 points of it, as the
 # physical plan derives. Channels between partitions are the specification's
@@ -12,26 +14,6 @@ UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 3.0
 CHANNEL_MAX_UM = 12.0
 PARTITION_MASTER = "rx_port"
-
-
-def record(folder, key, value, limit, ok):
-    os.makedirs(folder, exist_ok=True)
-    verdict = "PASS" if ok else "FAIL"
-    with open(os.path.join(folder, f"{key}.txt"), "w") as handle:
-        handle.write(f"{key} {value} {limit} {verdict}\n")
-    print(f"{verdict} {key} {value} (limit {limit})")
-    return ok
-
-
-def load(path):
-    if not os.path.isfile(path):
-        raise FileNotFoundError(f"no database at {path}")
-    db = odb.dbDatabase.create()
-    odb.read_db(db, path)
-    chip = db.getChip()
-    if chip is None or chip.getBlock() is None:
-        raise ValueError(f"{path} holds no design")
-    return chip.getBlock()
 
 
 def area(inst):

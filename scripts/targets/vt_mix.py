@@ -6,30 +6,12 @@ import sys
 
 import odb
 
+from target_common import load, record
+
 # The specification's limit on SLVT cells at each level, as a share of the
 # cell count.
 SLVT_MAX_PCT = 35.0
 FLAVOURS = {"L": "LVT", "SL": "SLVT", "R": "RVT", "SRAM": "SRAM"}
-
-
-def record(folder, key, value, limit, ok):
-    os.makedirs(folder, exist_ok=True)
-    verdict = "PASS" if ok else "FAIL"
-    with open(os.path.join(folder, f"{key}.txt"), "w") as handle:
-        handle.write(f"{key} {value} {limit} {verdict}\n")
-    print(f"{verdict} {key} {value} (limit {limit})")
-    return ok
-
-
-def load(path):
-    if not os.path.isfile(path):
-        raise FileNotFoundError(f"no database at {path}")
-    db = odb.dbDatabase.create()
-    odb.read_db(db, path)
-    chip = db.getChip()
-    if chip is None or chip.getBlock() is None:
-        raise ValueError(f"{path} holds no design")
-    return chip.getBlock()
 
 
 # COUNT
