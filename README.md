@@ -36,7 +36,7 @@ run column says otherwise; runs are numbered as in `runs/runs.rst`.
 | static IR drop | 3% per rail (0.5% + 2.5%) | not measured by sign-off; the flow's estimate at the top reads 1.67% | 8 |
 | cells | about 105,000 | about 77,000 placed, without taps | `runs/cell_count.rst` |
 | coverage | 90% of lines and branches | top 100% / 99.0%, rx_port 100% / 99.2% | bench bring-up |
-| mutants | 85% and 70% caught | pass at both levels | bench bring-up |
+| mutants | 85% and 70% caught | top 100% / 90%, rx_port 90% / 80% | CI on `72e50e9` |
 
 The cluster synthesizes to about 75,000 cells at the largest lane buffer
 depth (8), short of the planned 105,000; `runs/cell_count.rst` has the
@@ -56,8 +56,10 @@ run at each level. The routed `rx_port` of run 7 was finished by hand from
 its routing DEF (see `runs/rx_port_route.rst`). Known weaknesses: the lane
 lock rule can be delayed by payload that repeats the marker value more often
 than once a period; the rule that a clearing write and a counter event in one
-cycle leave the counter at 1 is not checked at the pins; two mutants at the
-partition's lane overflow logic survive; the cluster is about 28% smaller
+cycle leave the counter at 1 is not checked at the pins; seven mutants survive at the partition (lane
+overflow, lock candidate, reset of self-clearing registers, a write into a
+free slot) and two at the top, and the test plan explains the ones that
+change nothing at the ports; the cluster is about 28% smaller
 than the planned cell count.
 
 ## Layout of the repository
