@@ -74,7 +74,7 @@ than the planned cell count.
 | `flow/` | Yosys and OpenROAD stage scripts |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
 | `scripts/` | the project's own checks: floorplan, scan shift, four-state reset, targets |
-| `doc/` | specification, interface, physical plan, design review |
+| `doc/` | specification, interface, physical plan, integration notes, design review |
 | `runs/` | the run table, run records and layout pictures |
 
 ## Tools
