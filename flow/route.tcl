@@ -32,12 +32,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 
-# The slew and capacitance margins of 30% cover the step from the
-# global-route estimate to the extracted wires. On the 70 um nets beside the
-# SRAM column the extracted capacitance came out near twice the estimate,
-# and a margin of 10% left four pins up to 13 ps over the slew limit.
 global_route -start_incremental
-repair_design -slew_margin 30 -cap_margin 30
+repair_design
 repair_timing -setup -setup_margin 10 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 repair_timing -hold -hold_margin 5 -verbose
