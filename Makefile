@@ -63,13 +63,17 @@ GLOBAL_rx_port := flow/global_place.tcl flow/scan_stitch.tcl
 PLACE_rx_port := flow/place.tcl flow/supply_check.tcl flow/macro_check.tcl
 
 TOP_COMMON := flow/top/geometry.tcl flow/top/settings.tcl
+# The sign-off configuration reads the bump sources that the top's grid stage
+# writes; the committed copy must equal the build's.
+POWER_SOURCES_bremen_rx := signoff/bremen_rx_bumps.toml
 FLOORPLAN_bremen_rx := flow/top_floorplan.tcl flow/scan_swap.tcl $(TOP_COMMON)
 PDN_bremen_rx := flow/top_pdn.tcl $(TOP_COMMON)
 GLOBAL_bremen_rx := flow/top_place.tcl flow/scan_stitch.tcl $(TOP_COMMON)
 PLACE_bremen_rx := flow/top_place.tcl
 
 # The top places the partitions from their final abstract and timing views.
-BLOCKS_bremen_rx := $(BUILD)/rx_port/rx_port.lef $(BUILD)/rx_port/rx_port_slow.lib $(BUILD)/rx_port/rx_port_fast.lib
+BLOCKS_bremen_rx := $(BUILD)/rx_port/rx_port.lef $(BUILD)/rx_port/rx_port_slow.lib $(BUILD)/rx_port/rx_port_fast.lib \
+  $(BUILD)/rx_port/rx_port_slow.insertion $(BUILD)/rx_port/rx_port_fast.insertion
 
 # LEVEL RULES
 # Each stage depends on a stamp of its inputs' content, which flow/stamp.sh
@@ -100,6 +104,9 @@ $(BUILD)/$(1)/stamps/pdn: FORCE $(BUILD)/$(1)/2_floorplan.odb
 
 $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/stamps/pdn
 	$$(call run_stage,$(1),pdn,POWER_SOURCES=$(BUILD)/$(1)/power_sources.toml $(OPENROAD) $$(firstword $$(PDN_$(1))))
+	$$(if $$(POWER_SOURCES_$(1)),@cmp -s $(BUILD)/$(1)/power_sources.toml $$(POWER_SOURCES_$(1)) || \
+	  { echo "$$(POWER_SOURCES_$(1)) differs from the grid's bump sources in $(BUILD)/$(1)/power_sources.toml: copy it over"; \
+	    rm -f $$@; exit 1; })
 
 $(BUILD)/$(1)/stamps/global: FORCE $(BUILD)/$(1)/3_pdn.odb
 	@flow/stamp.sh $$@ $(BUILD)/$(1)/3_pdn.odb $$(SDC_$(1)_func) $(FLOW_COMMON) flow/$(1).tcl \

@@ -45,3 +45,10 @@ write_timing_model -scene $corner -library_name ${top}_$corner -cell_name $top \
 if {$corner eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$top.lef
 }
+
+# INSERTION
+# The mean clock arrival at the flops, in ps, which the top's tree adds to
+# its tap arrival to balance its own flops against the partition's.
+set handle [open $build_dir/${top}_$corner.insertion w]
+puts $handle [format %.1f [mean_clock_arrival clk]]
+close $handle

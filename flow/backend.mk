@@ -4,10 +4,13 @@
 # is read before the runner and the tool variables are defined, so those are
 # named with $$ and expand only when a recipe runs.
 ABSTRACT_CORNERS := slow typical fast
+# The top's final layout merges the partition's.
+BLOCK_GDS_bremen_rx := $(BUILD)/rx_port/7_final.gds
 
 define backend_rules
 $(1)-cts: $(BUILD)/$(1)/5_cts.odb
 $(1)-route: $(BUILD)/$(1)/6_route.odb
+$(1)-eco: $(BUILD)/$(1)/6_1_eco.odb
 $(1)-final: $(BUILD)/$(1)/7_final.gds
 $(1)-abstract: $(BUILD)/$(1)/$(1).lef $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
 
@@ -23,8 +26,16 @@ $(BUILD)/$(1)/stamps/route: FORCE $(BUILD)/$(1)/5_cts.odb
 $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/stamps/route
 	$$(call run_stage,$(1),route,$$(OPENROAD) flow/route.tcl)
 
-$(BUILD)/$(1)/stamps/final: FORCE $(BUILD)/$(1)/6_route.odb
-	@flow/stamp.sh $$@ $(BUILD)/$(1)/6_route.odb $$(SDC_$(1)_func) $$(FLOW_COMMON) flow/$(1).tcl \
+# The ECO stage times the routed database on its extracted parasitics and
+# repairs what is left there in place, or passes it through unchanged.
+$(BUILD)/$(1)/stamps/eco: FORCE $(BUILD)/$(1)/6_route.odb
+	@flow/stamp.sh $$@ $(BUILD)/$(1)/6_route.odb $$(SDC_$(1)_func) $$(FLOW_COMMON) flow/$(1).tcl flow/eco.tcl
+
+$(BUILD)/$(1)/6_1_eco.odb: $(BUILD)/$(1)/stamps/eco
+	$$(call run_stage,$(1),eco,$$(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/$(1)/stamps/final: FORCE $(BUILD)/$(1)/6_1_eco.odb $$(BLOCK_GDS_$(1))
+	@flow/stamp.sh $$@ $(BUILD)/$(1)/6_1_eco.odb $$(BLOCK_GDS_$(1)) $$(SDC_$(1)_func) $$(FLOW_COMMON) flow/$(1).tcl \
 	  flow/finish.tcl flow/supply_check.tcl
 
 # The final stage writes the database, the DEF, the netlist and the GDS.
@@ -44,7 +55,10 @@ $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/stamps/abstract
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1)_typical.lib
 	@test -f $$@
 
-.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-abstract
+$(BUILD)/$(1)/$(1)_%.insertion: $(BUILD)/$(1)/$(1)_%.lib
+	@test -f $$@
+
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-abstract
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))

@@ -15,3 +15,15 @@ set scan_head_clock apb_pclk
 
 # ROUTING
 set max_route_layer M7
+
+# REPAIR MARGINS
+# The top repairs hold to 8 ps, since its paths into and out of the partitions
+# are timed on the views, and slew and capacitance to 15% inside their limits
+# on the global routes, as the partition does.
+set hold_margin 8
+set slew_margin 15
+
+# CLOCK TREE
+# The top's own H-tree from the clock pin to the four partition taps, with the
+# stock tree below it for the spine's flops.
+set clock_tree_script flow/top/htree.tcl

@@ -15,9 +15,11 @@ proc read_physical {} {
 }
 
 # Both corners are loaded side by side. The SRAM's typical view stands in
-# for both, and the SDC derates it.
+# for both, and the SDC derates it. A level with hardened partitions reads
+# each partition's own timing view of the corner, which lies beside its
+# abstract (PARTITION_VIEWS names another folder).
 proc read_libraries {} {
-  global vt_logic macro_liberty platform
+  global vt_logic macro_liberty platform black_boxes build_dir
   source $platform/liberty_suppressions.tcl
   define_corners slow fast
   foreach lib [concat [liberty_files SS $vt_logic] $macro_liberty] {
@@ -25,6 +27,17 @@ proc read_libraries {} {
   }
   foreach lib [concat [liberty_files FF $vt_logic] $macro_liberty] {
     read_liberty -corner fast $lib
+  }
+  foreach name $black_boxes {
+    set views [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) \
+      : "[file dirname $build_dir]/$name"}]
+    foreach corner {slow fast} {
+      set view $views/${name}_$corner.lib
+      if {![file exists $view]} {
+        error "no $corner timing view of $name at $view"
+      }
+      read_liberty -corner $corner $view
+    }
   }
 }
 

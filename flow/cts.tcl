@@ -65,10 +65,14 @@ estimate_parasitics -placement
 
 # The arrival property brings the search up to date at the pin, which the
 # path walk alone does not.
+# A register on another clock gives an empty arrival.
 proc clock_arrival {pin corner} {
   get_property [get_pins $pin] arrival_max_rise
   set vertex [lindex [[get_pins $pin] vertices] 0]
   set times [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict exists $times clk $corner]} {
+    return ""
+  }
   return [sta::time_sta_ui [dict get $times clk $corner]]
 }
 
@@ -153,12 +157,13 @@ estimate_parasitics -placement
 
 # TREE REPORT
 # Arrivals are the mean of early and late, at the flops' clock pins. Clock
-# gates and SRAMs are no flops and are left out of the skew.
+# gates, SRAMs and partitions are no flops and are left out of the skew.
 proc flop_clock_pins {} {
+  global black_boxes
   set pins {}
   foreach pin [all_registers -clock_pins] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {![string match ICG* $master] && ![string match fakeram* $master]} {
+    if {![string match ICG* $master] && ![string match fakeram* $master] && $master ni $black_boxes} {
       lappend pins $pin
     }
   }
@@ -172,13 +177,16 @@ proc report_clock_tree {file} {
   foreach corner {slow fast} {
     set arrivals {}
     foreach pin $pins {
-      lappend arrivals [clock_arrival [get_full_name $pin] $corner]
+      set arrival [clock_arrival [get_full_name $pin] $corner]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
     }
     set mean [mean_clock_arrival clk $corner]
     set least [tcl::mathfunc::min {*}$arrivals]
     set most [tcl::mathfunc::max {*}$arrivals]
     lappend lines [format "%s flops %d insertion mean %.1f min %.1f max %.1f skew %.1f ps" \
-      $corner [llength $pins] $mean $least $most [expr {$most - $least}]]
+      $corner [llength $arrivals] $mean $least $most [expr {$most - $least}]]
     foreach iterm $sram_clock_pins {
       set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       set arrival [clock_arrival $name $corner]
@@ -203,7 +211,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 
 set hold_count 0

@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 read_libraries
-read_db $build_dir/6_route.odb
+read_db $build_dir/6_1_eco.odb
 
 # FILL
 # Plain fillers close every row. Decap cells are left out because, placed
@@ -110,6 +110,14 @@ exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
 set cell_gds {}
 foreach vt $vt_logic {
   lappend cell_gds $platform/gds/asap7sc7p5t_28_$vt_suffix($vt)_220121a.gds
+}
+# A hardened partition's own final layout is merged in for its copies.
+foreach name $black_boxes {
+  set block_gds [file dirname $build_dir]/$name/7_final.gds
+  if {![file exists $block_gds]} {
+    error "final: no layout of $name at $block_gds"
+  }
+  lappend cell_gds [file normalize $block_gds]
 }
 set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
 exec klayout -zz \

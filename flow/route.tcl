@@ -11,8 +11,11 @@ estimate_parasitics -placement
 # ROUTING LAYERS
 # Signals use M2 up to the level's top layer, for global and detailed
 # routing alike. Clock nets start at M4, whose resistance is close to the M5
-# figure that the tree was built with.
-set_routing_layers -signal M2-$max_route_layer -clock M4-$max_route_layer
+# figure that the tree was built with, unless the level names its own range.
+if {![info exists clock_route_layers]} {
+  set clock_route_layers M4-$max_route_layer
+}
+set_routing_layers -signal M2-$max_route_layer -clock $clock_route_layers
 
 # The global router is given three quarters of every layer, as the platform
 # does, so that the detailed router keeps room for pin access beside the
@@ -33,10 +36,10 @@ report_worst_slack -min
 report_tns -min
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin 10 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 detailed_placement
 check_placement -verbose

@@ -41,3 +41,14 @@ set scan_chains 2
 
 # PLACEMENT
 set place_density 0.45
+
+# REPAIR MARGINS
+# Hold is repaired to 7 ps inside the partition, because flat timing across
+# the levels reads hold inside a block 4 to 6 ps worse than the block alone.
+# A margin of 12 ps took 2,701 hold buffers after the tree, 8.6% of the cell
+# area against the 8% target, most of them one a path on the PHY inputs.
+# Slew and capacitance are repaired on the global routes to 15% inside their
+# limits, because the extracted capacitance of the long nets beside the SRAM
+# column came out near twice the global-route estimate.
+set hold_margin 7
+set slew_margin 15

@@ -3,12 +3,6 @@ source flow/top/geometry.tcl
 source flow/top/settings.tcl
 
 read_libraries
-foreach corner {slow fast} {
-  if {![file exists $port_liberty($corner)]} {
-    error "no $corner timing view of rx_port at $port_liberty($corner)"
-  }
-  read_liberty -corner $corner $port_liberty($corner)
-}
 read_db $build_dir/3_pdn.odb
 read_constraints
 set_parasitics_model
@@ -26,9 +20,13 @@ set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
 # SOUTH STATION
 # Left to the placer, the capture flops of the north pair went next to their
 # partition, 220 um from the PHY pins, since both sides of a flop have slack.
-# Each capture flop is therefore placed by script in a band at the south end
-# of the spine, sorted by the position of the pin that feeds it, and held
-# there through global placement.
+# Each capture flop of the north pair is therefore placed by script in a band
+# at the south end of the spine, sorted by the position of the pin that feeds
+# it, and held there through global placement. The south pair's capture flops
+# are left to the placer: with all 1,040 in the band, global routing
+# overflowed at the band's ends beside the spine edges (3,322 gcell edges,
+# all below 16 um), where the south partitions' 520 PHY wires climb to their
+# pins at 4 to 66 um.
 proc feeding_port {iterm depth} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -60,7 +58,7 @@ set capture {}
 foreach inst [$block getInsts] {
   if {[string match {g_station*u_south*} [$inst getName]] && [$inst findITerm D] ne "NULL"} {
     set port [feeding_port [$inst findITerm D] 2]
-    if {$port eq "" || ![string match phy* [$port getName]]} {
+    if {$port eq "" || ![regexp {^phy(\d+)_} [$port getName] -> lane_port] || $lane_port / 2 != 1} {
       continue
     }
     set pin_box [[lindex [$port getBPins] 0] getBBox]
@@ -68,8 +66,9 @@ foreach inst [$block getInsts] {
   }
 }
 set capture [lsort -integer -index 0 $capture]
-if {[llength $capture] != [llength [port_bits phy*]]} {
-  error "[llength $capture] capture flops found for [llength [port_bits phy*]] PHY pins"
+set north_pins [concat [port_bits phy2_*] [port_bits phy3_*]]
+if {[llength $capture] != [llength $north_pins]} {
+  error "[llength $capture] capture flops found for [llength $north_pins] PHY pins of the north pair"
 }
 
 set band_rows {}

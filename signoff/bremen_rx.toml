@@ -1,4 +1,4 @@
-include = "signoff/bremen_rx.limits.toml"
+include = ["signoff/bremen_rx.limits.toml", "signoff/bremen_rx_bumps.toml"]
 design = "designs/bremen_rx.json"
 
 [files]

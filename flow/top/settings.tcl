@@ -2,7 +2,6 @@
 # The abstract is the level's block LEF, and the timing views lie beside it.
 set port_lef [lindex $block_lefs 0]
 set port_dir [file dirname $port_lef]
-array set port_liberty [list slow $port_dir/rx_port_slow.lib fast $port_dir/rx_port_fast.lib]
 
 # FLOORPLAN
 set spine_width 51.84

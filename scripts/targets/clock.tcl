@@ -50,17 +50,10 @@ set status [catch {
 
   # LIBRARIES
   # The partition's own timing views stand for its copies at the top.
-  read_libraries
-  if {$level eq "bremen_rx"} {
-    set views [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : "build/rx_port"}]
-    foreach corner {slow fast} {
-      set view $views/rx_port_$corner.lib
-      if {![file exists $view]} {
-        error "no timing view of rx_port at $view"
-      }
-      read_liberty -corner $corner $view
-    }
+  if {![info exists ::env(PARTITION_VIEWS)]} {
+    set ::env(PARTITION_VIEWS) build/rx_port
   }
+  read_libraries
   read_db $database
   set block [ord::get_db_block]
   if {[$block getName] ne $top} {

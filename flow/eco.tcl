@@ -1,0 +1,166 @@
+source flow/common.tcl
+
+# ECO ON THE ROUTED DATABASE
+# The routed database is timed on its own extracted parasitics at both
+# corners. Slew, capacitance, setup or hold misses left there are repaired
+# in place: only new and resized cells move, the wires of every net whose
+# pins changed are removed, and those nets are routed again incrementally.
+# With nothing to repair the database passes through unchanged.
+read_libraries
+read_db $build_dir/6_route.odb
+set_parasitics_model
+set block [ord::get_db_block]
+
+# The routing stage's own SPEF stands for the database as routed. Nothing is
+# extracted in this session before the database is written, because
+# extraction drops the router's patches, which the detailed router then
+# finds missing everywhere.
+proc read_parasitics {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+read_parasitics $build_dir/6_route.spef
+set ::clock_tree_built 1
+read_constraints
+read_parasitics $build_dir/6_route.spef
+
+# Slew, capacitance and fanout misses, counted from the checker's own report.
+proc electrical_violations {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set text [utl::teeStringEnd]
+  return [regexp -all -line {\(VIOLATED\)\s*$} $text]
+}
+
+proc violations {} {
+  set counts [dict create electrical [electrical_violations]]
+  foreach corner {slow fast} {
+    dict set counts setup_$corner [expr {[worst_slack -max -scene $corner] < 0}]
+    dict set counts hold_$corner [expr {[worst_slack -min -scene $corner] < 0}]
+  }
+  return $counts
+}
+
+proc summary {label} {
+  set lines {}
+  foreach corner {slow fast} {
+    lappend lines [format "%s %s setup %.1f ps hold %.1f ps" $label $corner \
+      [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+  }
+  lappend lines [format "%s slew, capacitance and fanout violations %d" $label [electrical_violations]]
+  return $lines
+}
+
+set lines [summary before]
+set found [violations]
+set total 0
+dict for {key count} $found {
+  incr total $count
+}
+
+if {$total} {
+  # The cells as routed: name, master and location.
+  array set before {}
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  repair_timing -setup -setup_margin 5 -verbose
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+
+  # Only new and resized cells move in legalization.
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets that touch a new, resized or moved cell lose their wires.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq \
+        [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  lappend lines [format "eco: %d cells new or resized, %d nets routed again" \
+    [llength $changed] [dict size $touched]]
+
+  global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
+  # The router can stop on a pin without an access point (DRT-1231) on a net
+  # that was not touched, beside a new cell. That net loses its wires too and
+  # the router runs again, a few times at most.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+      error "eco: detailed routing failed: $message"
+    }
+    # The database keeps the escapes in the names; the message may not.
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no instance for the pin $pin without access"
+    }
+    set net [[$inst findITerm [file tail $pin]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend lines "eco: [$net getName] routed again, its pin $pin had no access point"
+  }
+  if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+  }
+  lappend lines "eco: [detailed_route_num_drvs] violations after detailed routing"
+
+} else {
+  lappend lines "eco: nothing to repair"
+}
+check_antennas -report_file $reports_dir/eco_antennas.txt
+write_db $build_dir/6_1_eco.odb
+
+if {$total} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/6_1_eco.spef
+  read_parasitics $build_dir/6_1_eco.spef
+  lappend lines {*}[summary after]
+}
+set handle [open $reports_dir/eco_summary.txt w]
+puts $handle [join $lines \n]
+close $handle
+puts [join $lines \n]

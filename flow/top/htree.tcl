@@ -1,0 +1,392 @@
+# H-TREE
+# The top's clock tree, sourced by the clock tree stage in place of the stock
+# tree. It is built from the floorplan, as the plan's Clocking section gives
+# it: from the clock pin at the south edge north along the middle of the spine
+# to a centre in the channel between the partition pairs, then out to both
+# spine edges and north and south along them to one tap buffer beside each
+# partition's clock pin. Mirrored placement of the east pair makes the four
+# paths equal by construction. The spine's own flops and clock gates get the
+# stock tree, fed from the root through a chain of delay buffers that brings
+# their mean arrival to the partitions' tap arrival plus the partitions' own
+# mean insertion, so that partition port registers and spine flops see the
+# same arrival.
+source flow/top/geometry.tcl
+source flow/top/settings.tcl
+
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Cells of the tree. The trunk and arms are driven by the largest buffer; the
+# delay chain uses a small one, so that its steps are fine.
+set htree_buffer BUFx12_ASAP7_75t_L
+set htree_tap_buffer BUFx8_ASAP7_75t_L
+set htree_delay_buffer BUFx4_ASAP7_75t_L
+# Repeaters along the trunk and the arms stand at most this far apart (um).
+set htree_repeater_distance 70.0
+if {![info exists htree_delay_limit]} {set htree_delay_limit 40}
+
+# PARTITION INSERTION
+# Each partition's flow writes the mean insertion of its flops beside its
+# timing view of the corner, measured on the extracted routed partition.
+proc partition_insertion {corner} {
+  global port_dir
+  set file $port_dir/rx_port_$corner.insertion
+  if {![file exists $file]} {
+    error "htree: no partition insertion for the $corner corner at $file"
+  }
+  set handle [open $file]
+  set value [string trim [read $handle]]
+  close $handle
+  if {![string is double -strict $value]} {
+    error "htree: $file holds '$value', not a time in ps"
+  }
+  return $value
+}
+
+# The mean of early and late arrival at one pin, in ps.
+proc pin_arrival {pin corner} {
+  get_property [get_pins $pin] arrival_max_rise
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise 1]
+  return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# One buffer at a point given in um, its output on a new clock net.
+proc htree_buffer {name master x y input} {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "htree: cannot create $name of $master"
+  }
+  set width [[$db findMaster $master] getWidth]
+  $inst setLocation [expr {[um $x] - $width / 2}] [um $y]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# A run of repeaters from (x0 y0) to (x1 y1), the last one at the far end.
+# Returns the net of the last.
+proc htree_run {name x0 y0 x1 y1 input} {
+  global htree_buffer htree_repeater_distance
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / $htree_repeater_distance)))}]
+  set net $input
+  for {set i 1} {$i <= $count} {incr i} {
+    set x [expr {$x0 + ($x1 - $x0) * $i / double($count)}]
+    set y [expr {$y0 + ($y1 - $y0) * $i / double($count)}]
+    set net [htree_buffer ${name}_$i $htree_buffer $x $y $net]
+  }
+  return $net
+}
+
+# GEOMETRY
+# Partition outline and taps from the placed copies.
+set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [insts_of_master rx_port]]
+if {[llength $partitions] != 4} {
+  error "htree: [llength $partitions] partitions, expected 4"
+}
+set port_master [$db findMaster rx_port]
+set port_width [expr {[$port_master getWidth] / double($dbu)}]
+set port_height [expr {[$port_master getHeight] / double($dbu)}]
+set spine_west $port_width
+set spine_east [expr {$port_width + $spine_width}]
+set centre_x [expr {($spine_west + $spine_east) / 2.0}]
+set centre_y [expr {$port_height + $channel_height / 2.0}]
+# Tap buffers and the arms stand this far inside the spine from its edges.
+set arm_inset [expr {$partition_halo + 1.5}]
+
+set tap_pins {}
+foreach partition $partitions {
+  set found {}
+  foreach iterm [$partition getITerms] {
+    if {[$iterm getNet] eq $clock_net} {
+      lappend found $iterm
+    }
+  }
+  if {[llength $found] != 1} {
+    error "htree: [$partition getName] has [llength $found] pins on $clock_port"
+  }
+  lappend tap_pins [lindex $found 0]
+}
+
+# SPINE TREE
+# The partition clock pins leave the clock net, and the stock tree is built
+# for the spine's flops and clock gates and for the APB clock.
+foreach iterm $tap_pins {
+  $iterm disconnect
+}
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# The stock tree's roots leave the clock net too; they hang on the delay
+# chain below the root.
+set feed_loads {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    lappend feed_loads $iterm
+  }
+}
+if {![llength $feed_loads]} {
+  error "htree: the stock tree left no root on $clock_port"
+}
+
+# ROOT AND TRUNK
+# The root stands just inside the south edge at the clock pin; the trunk runs
+# north along the middle of the spine to the centre.
+set port_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set root_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set root [htree_buffer htree_root $htree_buffer $root_x $root_y $clock_net]
+set centre [htree_run htree_trunk $root_x $root_y $centre_x $centre_y $root]
+
+# ARMS AND TAPS
+# From the centre one arm goes to each spine edge, and from there one run
+# north and one south to the tap buffer beside each partition clock pin.
+set tap_index 0
+set tap_nets {}
+foreach side {west east} {
+  set arm_x [expr {$side eq "west" ? $spine_west + $arm_inset : $spine_east - $arm_inset}]
+  set arm [htree_run htree_arm_$side $centre_x $centre_y $arm_x $centre_y $centre]
+  foreach iterm $tap_pins {
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {($side eq "west") != ($pin_x < $centre_x)} {
+      continue
+    }
+    set tap_y [expr {$pin_y - $row_height / 2.0 / $dbu}]
+    set direction [expr {$pin_y < $centre_y ? "south" : "north"}]
+    set run [htree_run htree_${side}_$direction $arm_x $centre_y $arm_x \
+      [expr {$tap_y + ($pin_y < $centre_y ? 1 : -1) * $htree_repeater_distance / 2}] $arm]
+    set tap [htree_buffer htree_tap_$tap_index $htree_tap_buffer $arm_x $tap_y $run]
+    $iterm connect $tap
+    lappend tap_nets $tap
+    incr tap_index
+  }
+}
+if {$tap_index != 4} {
+  error "htree: $tap_index taps built, expected 4"
+}
+
+# The tree's own nets are routed twice as wide and twice as far apart as
+# signals.
+create_ndr -name htree -spacing *2 -width *2
+foreach net [$block getNets] {
+  if {[string match htree_* [$net getName]]} {
+    assign_ndr -ndr htree -net [$net getName]
+  }
+}
+
+# DELAY CHAIN
+# The stock tree's roots first hang on the root's output. Buffers then go in
+# just ahead of them, beside the root, until the spine's mean flop arrival
+# sits closest to the taps' mean arrival plus the partitions' mean insertion
+# at the slow corner.
+foreach iterm $feed_loads {
+  $iterm connect $root
+}
+# The clocks are propagated for the measurements alone; the clock tree stage
+# reads the constraints once the whole tree stands.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc tap_mean {corner} {
+  global tap_pins
+  set total 0.0
+  foreach iterm $tap_pins {
+    set total [expr {$total + [pin_arrival [iterm_name $iterm] $corner]}]
+  }
+  return [expr {$total / [llength $tap_pins]}]
+}
+set target [expr {[tap_mean slow] + [partition_insertion slow]}]
+set arrival [mean_clock_arrival clk slow]
+set step 0.0
+set last_net $root
+set delays 0
+for {} {$delays < $htree_delay_limit && $target - $arrival > $step / 2} {incr delays} {
+  set delay_y [expr {$root_y + $row_height / double($dbu) * (1 + $delays % 4)}]
+  set delay_x [expr {$root_x + 2.0 * ($delays / 4 + 1)}]
+  set delay_net [htree_buffer htree_delay_$delays $htree_delay_buffer $delay_x $delay_y $last_net]
+  assign_ndr -ndr htree -net [$delay_net getName]
+  foreach iterm $feed_loads {
+    $iterm disconnect
+    $iterm connect $delay_net
+  }
+  set last_net $delay_net
+  set previous $arrival
+  estimate_parasitics -placement
+  set arrival [mean_clock_arrival clk slow]
+  set step [expr {$arrival - $previous}]
+}
+if {$delays == $htree_delay_limit} {
+  error "htree: $htree_delay_limit delay buffers leave the spine [format %.1f [expr {$target - $arrival}]] ps early"
+}
+
+# LATE LEAVES
+# The stock tree repairs its long wires after it has balanced them, and the
+# repeaters land on a few branches only: a handful of leaf buffers of the
+# free (ungated) tree reached their flops up to 90 ps after the mean. Each
+# leaf whose flops arrive more than htree_trim ps after the spine's mean is
+# fed instead from the net of the free tree, within htree_reach um of it,
+# whose arrival brings its flops nearest the mean. A net behind a clock gate
+# is never chosen, and the H-tree's own nets are left alone.
+set htree_trim 30.0
+set htree_reach 40.0
+set htree_trim_rounds 2
+
+proc sta_pin {inst pin} {
+  set name [$inst getName]
+  if {[string match {*[\[\]\\]*} $name]} {
+    return ""
+  }
+  return [get_pins $name/$pin]
+}
+
+proc pin_slow_arrival {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times clk slow]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times clk slow]]
+}
+
+# The buffers of the free tree, from the spine feed down to the clock gates
+# and flops.
+proc free_tree {feed} {
+  set buffers {}
+  set queue [list $feed]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend buffers $inst
+        lappend queue $output
+      }
+    }
+  }
+  return $buffers
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set trimmed 0
+for {set round 0} {$round < $htree_trim_rounds} {incr round} {
+  sta::worst_slack_cmd max
+  set mean [mean_clock_arrival clk slow]
+  set buffers [free_tree $last_net]
+  set in_tree {}
+  foreach inst $buffers {
+    dict set in_tree [$inst getName] 1
+  }
+  # The latest flop behind each leaf of the free tree.
+  set latest {}
+  foreach pin [all_registers -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master] || $master eq "rx_port"} {
+      continue
+    }
+    set arrival [pin_slow_arrival $pin]
+    set sta_net [get_nets -quiet -of_objects $pin]
+    if {$arrival eq "" || $sta_net eq ""} {
+      continue
+    }
+    set driver [[sta::sta_to_db_net $sta_net] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set leaf [$driver getInst]
+    if {![dict exists $in_tree [$leaf getName]]} {
+      continue
+    }
+    if {![dict exists $latest [$leaf getName]] || [dict get $latest [$leaf getName]] < $arrival} {
+      dict set latest [$leaf getName] $arrival
+    }
+  }
+  set candidates {}
+  foreach inst $buffers {
+    set output [sta_pin $inst Y]
+    if {$output ne ""} {
+      lappend candidates [list $inst [pin_slow_arrival $output] [inst_centre $inst]]
+    }
+  }
+  set moved 0
+  dict for {name arrival} $latest {
+    if {$arrival <= $mean + $htree_trim} {
+      continue
+    }
+    set leaf [$block findInst $name]
+    set input [sta_pin $leaf A]
+    if {$input eq ""} {
+      continue
+    }
+    set through [expr {$arrival - [pin_slow_arrival $input]}]
+    lassign [inst_centre $leaf] x y
+    set parent [[[$leaf findITerm A] getNet] getFirstOutput]
+    set best ""
+    set best_error [expr {$arrival - $mean}]
+    foreach candidate $candidates {
+      lassign $candidate inst feed centre
+      if {$inst eq $leaf || ($parent ne "NULL" && $inst eq [$parent getInst]) || $feed eq ""} {
+        continue
+      }
+      lassign $centre cx cy
+      if {abs($cx - $x) + abs($cy - $y) > [um $htree_reach]} {
+        continue
+      }
+      set error [expr {abs($feed + $through - $mean)}]
+      if {$error < $best_error - 10.0} {
+        set best $inst
+        set best_error $error
+      }
+    }
+    if {$best ne ""} {
+      set input_iterm [$leaf findITerm A]
+      $input_iterm disconnect
+      $input_iterm connect [[$best findITerm Y] getNet]
+      incr moved
+    }
+  }
+  if {!$moved} {
+    break
+  }
+  incr trimmed $moved
+  estimate_parasitics -placement
+}
+
+set report [open $reports_dir/cts_htree.txt w]
+foreach corner {slow fast} {
+  set taps {}
+  foreach iterm $tap_pins {
+    lappend taps [pin_arrival [iterm_name $iterm] $corner]
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]
+  puts $report [format "%s taps %s spread %.1f ps, partition insertion %.1f, spine mean %.1f ps" \
+    $corner [join [lmap t $taps {format %.1f $t}] " "] $spread [partition_insertion $corner] \
+    [mean_clock_arrival clk $corner]]
+}
+puts $report [format "delay chain %d buffers, slow target %.1f ps" $delays $target]
+puts $report [format "late leaves fed again %d" $trimmed]
+close $report
+puts [read [open $reports_dir/cts_htree.txt]]
