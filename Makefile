@@ -33,6 +33,28 @@ check-floorplan: $(BUILD)/rx_port/4_place.odb
 	openroad -python -no_splash scripts/check_floorplan.py rx_port $(BUILD)/rx_port/4_place.odb
 	tests/cases/floorplan/run.sh $(BUILD)/rx_port/4_place.odb
 
+# SIGN-OFF
+# Every level to GDS, then the sign-off command at each level and the
+# project's own checks on the results. Each step runs even after another has
+# failed, and the target fails at the end. The command exits 0 on an open
+# verdict, where every failure stands in signoff/pending.
+SIGNOFF_JOBS ?= $(THREADS)
+OWN_CHECKS := check-targets-rx_port check-targets-bremen_rx check-targets-flat check-scan check-reset
+
+signoff: rx_port-final rx_port-abstract bremen_rx-final
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  echo "== signoff $$level"; \
+	  signoff run -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level signoff/$$level.toml || failed=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	exit $$failed
+
+.PHONY: signoff
+
 -include tb/tb.mk
 -include model/model.mk
 -include flow/backend.mk

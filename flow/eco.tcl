@@ -3,8 +3,8 @@ source flow/common.tcl
 # ECO ON THE ROUTED DATABASE
 # The routed database is timed on its own extracted parasitics at both
 # corners. Slew, capacitance, setup or hold misses left there are repaired
-# in place: only new and resized cells move, the wires of every net whose
-# pins changed are removed, and those nets are routed again incrementally.
+# in place: only new and resized cells move, and every signal net is routed
+# again from its guides.
 # With nothing to repair the database passes through unchanged.
 read_libraries
 read_db $build_dir/6_route.odb
@@ -91,7 +91,10 @@ if {$total} {
   }
   check_placement -verbose
 
-  # Nets that touch a new, resized or moved cell lose their wires.
+  # Nets that touch a new, resized or moved cell are counted. The detailed
+  # router then routes every signal net again from its guides: rerouting the
+  # touched nets alone left 437 spacing violations between untouched wires
+  # that the router could not mend (ECO of the partition, first attempt).
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -106,18 +109,18 @@ if {$total} {
       }
     }
   }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  lappend lines [format "eco: %d cells new or resized, %d nets routed again" \
+  lappend lines [format "eco: %d cells new or resized, %d nets touched, every signal net routed again" \
     [llength $changed] [dict size $touched]]
 
   global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
-  # The router can stop on a pin without an access point (DRT-1231) on a net
-  # that was not touched, beside a new cell. That net loses its wires too and
-  # the router runs again, a few times at most.
+  # The router can stop on a pin without an access point (DRT-1231) beside
+  # a new cell. That pin's net loses any wire left and the router runs again,
+  # a few times at most.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1} message]

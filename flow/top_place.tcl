@@ -84,7 +84,10 @@ set band_rows [lsort -integer -index 0 $band_rows]
 set flop_width [[[lindex $capture 0 1] getMaster] getWidth]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 lassign [lrange [lindex $band_rows 0] 1 2] row_west row_east
-set column_pitch [expr {2 * $flop_width}]
+# Columns stand three flop widths apart, which leaves two thirds of the band
+# for the hold buffers that each PHY input needs beside its flop; at two
+# widths the band's rows were 87 to 96% full after the clock tree.
+set column_pitch [expr {3 * $flop_width}]
 set columns [expr {($row_east - $row_west - $flop_width) / $column_pitch + 1}]
 set rows_used [expr {([llength $capture] + $columns - 1) / $columns}]
 if {$rows_used > [llength $band_rows]} {
@@ -102,7 +105,11 @@ foreach item $capture {
   incr index
 }
 set station_top [expr {[lindex $band_rows [expr {$rows_used - 1}] 0] / double($dbu) + 0.27}]
-set south_band [ceil_grid [expr {1.5 * $station_top}] 8.64]
+# The station's other cells (the south pair's capture flops, their hold
+# buffers and the repeaters) may use the spine up to the top of the south
+# partitions' PHY pin group. With the band alone open below 17 um, the spine's
+# bottom rows were 70 to 100% full and global routing overflowed there.
+set south_band [ceil_grid [expr {max(1.5 * $station_top, $south_station_height * $port_height)}] 8.64]
 puts [format "south station: %d flops in %d columns of %d rows, band to %.2f um" \
   [llength $capture] $columns $rows_used $south_band]
 

@@ -36,6 +36,9 @@ proc bump_sites {die_width die_height} {
 
 # PLACEMENT
 set top_density 0.6
+# The south station's region reaches this fraction of the partition height,
+# the top of the partitions' PHY pin group.
+set south_station_height 0.33
 
 # Long partition nets get repeaters at least this often (um), since the
 # partition pins carry no transition limit of their own.
