@@ -40,6 +40,20 @@ if {[info exists scan_enable_port]} {
   repair_design
 }
 
+# One clock buffer at a point in database units, its output on a new net.
+set db [ord::get_db]
+proc add_buffer {name master x y input} {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
 # CLOCK TREE
 # A level with a trunk of its own (the top's H-tree) names the script that
 # builds it, and the tree below its taps, in clock_tree_script.
@@ -87,21 +101,8 @@ proc clock_arrival {pin corner} {
 set sram_lead 50.0
 set chain_limit 12
 set dbu [$block getDbUnitsPerMicron]
-set db [ord::get_db]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-
-proc add_buffer {name master x y input} {
-  global block db
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_out]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  return $inst
-}
 
 proc sram_arrivals {corner} {
   global sram_clock_pins

@@ -13,7 +13,6 @@
 source flow/top/geometry.tcl
 source flow/top/settings.tcl
 
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
@@ -56,21 +55,12 @@ proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# One buffer at a point given in um, its output on a new clock net.
+# One buffer centred on a point given in um; returns its output net.
 proc htree_buffer {name master x y input} {
-  global block db
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  if {$inst eq "NULL"} {
-    error "htree: cannot create $name of $master"
-  }
+  global db
   set width [[$db findMaster $master] getWidth]
-  $inst setLocation [expr {[um $x] - $width / 2}] [um $y]
-  $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_out]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  return $net
+  set inst [add_buffer $name $master [expr {[um $x] - $width / 2}] [um $y] $input]
+  return [[$inst findITerm Y] getNet]
 }
 
 # A run of repeaters from (x0 y0) to (x1 y1), the last one at the far end.
