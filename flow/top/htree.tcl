@@ -225,17 +225,18 @@ if {$delays == $htree_delay_limit} {
   error "htree: $htree_delay_limit delay buffers leave the spine [format %.1f [expr {$target - $arrival}]] ps early"
 }
 
-# LATE LEAVES
+# LATE AND EARLY LEAVES
 # The stock tree repairs its long wires after it has balanced them, and the
 # repeaters land on a few branches only: a handful of leaf buffers of the
-# free (ungated) tree reached their flops up to 90 ps after the mean. Each
-# leaf whose flops arrive more than htree_trim ps after the spine's mean is
-# fed instead from the net of the free tree, within htree_reach um of it,
-# whose arrival brings its flops nearest the mean. A net behind a clock gate
-# is never chosen, and the H-tree's own nets are left alone.
+# free (ungated) tree reached their flops up to 90 ps after the mean, and a
+# few 50 ps before it. Each leaf with a flop more than htree_trim ps off the
+# spine's mean is fed instead from the net of the free tree, within
+# htree_reach um of it, whose arrival brings that flop nearest the mean. A
+# net behind a clock gate is never chosen, and the H-tree's own nets are left
+# alone.
 set htree_trim 30.0
-set htree_reach 40.0
-set htree_trim_rounds 2
+set htree_reach 80.0
+set htree_trim_rounds 3
 
 proc sta_pin {inst pin} {
   set name [$inst getName]
@@ -290,8 +291,9 @@ for {set round 0} {$round < $htree_trim_rounds} {incr round} {
   foreach inst $buffers {
     dict set in_tree [$inst getName] 1
   }
-  # The latest flop behind each leaf of the free tree.
+  # The latest and the earliest flop behind each leaf of the free tree.
   set latest {}
+  set earliest {}
   foreach pin [all_registers -clock_pins] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match ICG* $master] || $master eq "rx_port"} {
@@ -313,6 +315,9 @@ for {set round 0} {$round < $htree_trim_rounds} {incr round} {
     if {![dict exists $latest [$leaf getName]] || [dict get $latest [$leaf getName]] < $arrival} {
       dict set latest [$leaf getName] $arrival
     }
+    if {![dict exists $earliest [$leaf getName]] || [dict get $earliest [$leaf getName]] > $arrival} {
+      dict set earliest [$leaf getName] $arrival
+    }
   }
   set candidates {}
   foreach inst $buffers {
@@ -324,7 +329,10 @@ for {set round 0} {$round < $htree_trim_rounds} {incr round} {
   set moved 0
   dict for {name arrival} $latest {
     if {$arrival <= $mean + $htree_trim} {
-      continue
+      set arrival [dict get $earliest $name]
+      if {$arrival >= $mean - $htree_trim} {
+        continue
+      }
     }
     set leaf [$block findInst $name]
     set input [sta_pin $leaf A]
@@ -335,7 +343,7 @@ for {set round 0} {$round < $htree_trim_rounds} {incr round} {
     lassign [inst_centre $leaf] x y
     set parent [[[$leaf findITerm A] getNet] getFirstOutput]
     set best ""
-    set best_error [expr {$arrival - $mean}]
+    set best_error [expr {abs($arrival - $mean)}]
     foreach candidate $candidates {
       lassign $candidate inst feed centre
       if {$inst eq $leaf || ($parent ne "NULL" && $inst eq [$parent getInst]) || $feed eq ""} {
@@ -377,6 +385,6 @@ foreach corner {slow fast} {
     [mean_clock_arrival clk $corner]]
 }
 puts $report [format "delay chain %d buffers, slow target %.1f ps" $delays $target]
-puts $report [format "late leaves fed again %d" $trimmed]
+puts $report [format "late or early leaves fed again %d" $trimmed]
 close $report
 puts [read [open $reports_dir/cts_htree.txt]]
