@@ -16,7 +16,7 @@ PYTHON_EXE ?= python3
 export FLOW_HOME
 
 .DEFAULT_GOAL := all
-all: rx_port-place rx_port-abstract bremen_rx-place
+all: rx_port-abstract bremen_rx-abstract
 
 # The CI flow: the partition through placement. Its stages stop on an
 # unconstrained endpoint, an SDC name that matches nothing, an illegal macro
@@ -41,7 +41,7 @@ check-floorplan: $(BUILD)/rx_port/4_place.odb
 SIGNOFF_JOBS ?= $(THREADS)
 OWN_CHECKS := check-targets-rx_port check-targets-bremen_rx check-targets-flat check-scan check-reset
 
-signoff: rx_port-final rx_port-abstract bremen_rx-final
+signoff: rx_port-final rx_port-abstract bremen_rx-final bremen_rx-abstract
 	@failed=0; \
 	for level in $(LEVELS); do \
 	  echo "== signoff $$level"; \

@@ -138,27 +138,44 @@ carry only power.
 Clock
 -----
 
-``clk`` enters at the middle of the south edge. A scripted H-tree runs north on
-M7 up the spine to a centre in the channel between the pairs (114.048, 203.04),
-then on M6 and M7 to the four partition clock pins at the middle of each
-spine-facing edge. Each tap is 129.6 um of trunk from the centre (25.92 um
-across and 103.68 um up or down), and mirrored placement gives the four the
-same wire and the same buffers. The 20 ps tap limit is then left to extraction
-differences, such as the notch and the spine's buses beside the two northern
-branches.
+``clk`` enters at the middle of the south edge. The H-tree
+(``flow/top/htree.tcl``) is built from the floorplan: a root buffer at the
+clock pin, a trunk of repeaters up the middle of the spine to a centre in the
+channel between the pairs (114.048, 203.04), one arm to each spine edge, and
+from there one run north and one south to a tap buffer beside each partition
+clock pin at the middle of each spine-facing edge. Repeaters stand at most
+70 um apart, all of them BUFx12 but the BUFx8 taps, and the tree's nets carry
+a rule of twice the width and spacing. Mirrored placement gives the four
+taps the same wire and the same buffers.
 
-Further branches feed the south, north and transmit stations and the register
-block, balanced to the partitions' internal insertion, so that a partition's
-port registers and the spine flops across the boundary see the same arrival.
-We budget the insertion delay as follows (estimates at the slow corner):
+The spine's own flops and clock gates get the tool's tree, built with the
+partitions' clock pins taken off the net, and hung from the root through a
+chain of delay buffers. The chain grows until the spine's mean flop arrival
+sits nearest the taps' mean arrival plus the partition's own mean insertion,
+which the partition's abstract stage writes beside each timing view, so that a
+partition's port registers and the spine flops across the boundary see the
+same arrival. The tool repairs its long clock wires after it has balanced
+them, which left a few leaf buffers of the free (ungated) tree up to 90 ps
+late and 50 ps early; each leaf with a flop more than 30 ps off the mean is
+then fed from the net of the free tree, within 80 um of it, that brings it
+nearest the mean.
 
-=========================================  ==========
-segment                                    ps
-=========================================  ==========
-pin to the centre and on to a tap          150
-partition tree, tap to flops               300
-margin to the 595 ps limit                 145
-=========================================  ==========
+Clock nets route on M4 to M7, like every clock net of the top. The tree's
+nets are not held to M6 and M7 by a rule of their own, since the global
+router takes one layer range for all clock nets; which layers they took is
+measured on the routed top (``runs/bremen_rx_route.rst``).
+
+We budgeted the insertion delay as follows (estimates at the slow corner),
+against what the top's clock tree stage measured with placement parasitics
+(run 10):
+
+=========================================  ==========  ==========
+segment                                    budget ps   run 10 ps
+=========================================  ==========  ==========
+pin to the centre and on to a tap          150         256
+partition tree, tap to flops               300         223
+margin to the 595 ps limit                 145         116
+=========================================  ==========  ==========
 
 Inside ``rx_port`` the four SRAMs take their clock from a branch of their own
 about 50 ps ahead of the flops. Their inputs need 50 ps of hold at every

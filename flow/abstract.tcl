@@ -11,6 +11,10 @@ define_corners $corner
 foreach lib [concat [liberty_files $corner_library($corner) $vt_logic] $macro_liberty] {
   read_liberty -corner $corner $lib
 }
+# A level with hardened partitions reads each one's view of the same corner.
+foreach name $black_boxes {
+  read_liberty -corner $corner [file dirname $build_dir]/$name/${name}_$corner.lib
+}
 read_db $build_dir/7_final.odb
 read_spef $build_dir/7_final.spef
 

@@ -50,3 +50,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the two chains are stitched after placement, and the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_marker_period[0]", "cfg_marker_period[1]", "scan_mode"]
+reason = "the marker period is a multiple of four words (bremen-rx specification, Flits and the link, Alignment markers), so its two low bits are never read; scan_mode serves the top's reset bypass and has no use inside the partition, whose reset arrives synchronized"
