@@ -27,3 +27,8 @@ set slew_margin 15
 # The top's own H-tree from the clock pin to the four partition taps, with the
 # stock tree below it for the spine's flops.
 set clock_tree_script flow/top/htree.tcl
+
+# GLOBAL ROUTING
+# The top routes globally again from scratch after the repair on the global
+# routes; the incremental router did not finish there.
+set route_again_after_repair 1

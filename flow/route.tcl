@@ -35,7 +35,15 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 
-global_route -start_incremental
+# A level may route globally again from scratch after the repair instead:
+# at the top, the incremental router was still in its maze stage 22 minutes
+# after 168 repair buffers, where a whole global route takes about seven.
+if {![info exists route_again_after_repair]} {
+  set route_again_after_repair 0
+}
+if {!$route_again_after_repair} {
+  global_route -start_incremental
+}
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin 10 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
@@ -43,7 +51,11 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repair.rpt
+if {$route_again_after_repair} {
+  global_route -congestion_report_file $reports_dir/route_congestion_repair.rpt
+} else {
+  global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repair.rpt
+}
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -group_path_count 5 -format summary \
