@@ -29,6 +29,6 @@ set slew_margin 15
 set clock_tree_script flow/top/htree.tcl
 
 # GLOBAL ROUTING
-# The top routes globally again from scratch after the repair on the global
-# routes; the incremental router did not finish there.
-set route_again_after_repair 1
+# The top leaves the repair on the global routes to the ECO stage, which
+# repairs on the extracted routed design.
+set repair_on_global_routes 0

@@ -35,25 +35,22 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 
-# A level may route globally again from scratch after the repair instead:
-# at the top, the incremental router was still in its maze stage 22 minutes
-# after 168 repair buffers, where a whole global route takes about seven.
-if {![info exists route_again_after_repair]} {
-  set route_again_after_repair 0
+# A level may leave the repair to the ECO stage instead: at the top, the
+# incremental router was still in its maze stage 22 minutes after 168 repair
+# buffers, and a second whole global route in the same session stopped at
+# once on congestion (GRT-0116) where the first had none.
+if {![info exists repair_on_global_routes]} {
+  set repair_on_global_routes 1
 }
-if {!$route_again_after_repair} {
+if {$repair_on_global_routes} {
   global_route -start_incremental
-}
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup -setup_margin 10 -verbose
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
-repair_timing -hold -hold_margin $hold_margin -verbose
-set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
-detailed_placement
-check_placement -verbose
-if {$route_again_after_repair} {
-  global_route -congestion_report_file $reports_dir/route_congestion_repair.rpt
-} else {
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  repair_timing -setup -setup_margin 10 -verbose
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+  detailed_placement
+  check_placement -verbose
   global_route -end_incremental -congestion_report_file $reports_dir/route_congestion_repair.rpt
 }
 

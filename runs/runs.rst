@@ -21,9 +21,13 @@ views are estimates.
 7    rx_port, depth 8          0b37bd3   route, fill  +14.0      0    0.0       0         0    3,112
 8    bremen_rx, views of       0b37bd3   placement    +151.1     0    +17.9     n/a       n/a  3,126
      run 7
+9    rx_port, depth 8          2787707   route        +7.2       0    +4.5      0         0    n/a
+9    rx_port, depth 8          2787707   ECO, fill    +19.6      0    -0.6      0         0    3,161
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the
 buffer depth (``cell_count.rst``), the top's trial placement
-(``bremen_rx_trial_place.rst``), the bench bring-up (``bench_bringup.rst``) and
-the model runs (``model_checking.rst``).
+(``bremen_rx_trial_place.rst``), the bench bring-up (``bench_bringup.rst``),
+the model runs (``model_checking.rst``), the partition's first whole sign-off
+run (``rx_port_signoff.rst``) and the top's first pass to GDS
+(``bremen_rx_route.rst``).
