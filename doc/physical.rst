@@ -132,6 +132,17 @@ Top pins are placed by group:
 - ``tx*`` on the notch's west and south edges
 - ``apb_*`` and ``scan_*`` on the west edge within the north band
 
+The south station's capture flops of the north pair are placed by script in
+a band at the south end of the spine, in columns three flop widths apart,
+sorted by the position of the PHY pin that feeds each one: left to the placer
+they went beside their partition, 220 um from the pins. The south pair's
+capture flops, the hold buffers of all PHY inputs and the repeaters are left
+to the placer in the spine up to the top of the south partitions' PHY pin
+group (69.12 um). With all 1,040 capture flops in a band below 16 um, global
+routing overflowed on 3,322 gcell edges at the band's ends beside the spine
+edges, where the south pair's 520 PHY wires climb to their pins; with this
+arrangement the top routes globally without overflow.
+
 Routing layers are M1 to M6 in the partition and M1 to M7 at the top. M8 and M9
 carry only power.
 
