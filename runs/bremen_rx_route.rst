@@ -44,7 +44,27 @@ spine flops, least to most                  470.2 to 545.7  293.1 to 358.8
 The delay chain has one buffer; eight leaves were fed again. Setup +103.7
 (slow), hold +8.0 (fast); 2,071 hold buffers, 6.34% of the top's cell area.
 
+``make check-targets-bremen_rx TARGETS_STAGE=5_cts`` on this database, with
+placement parasitics and rx_port's figures from run 9: channels 8.64 um,
+cluster insertion 545.7 ps and skew 75.4 ps at the slow corner, tap spread
+0.2 ps, hold buffers 6.34%, SLVT 1.43% (all within their limits); the IR sum
+failed, since the top has no sign-off drop yet.
+
 Routing
 -------
 
-ROUTE_RESULTS
+Global routing (routing layers M2 to M7, clock nets M4 to M7, three quarters
+of every layer) finished without overflow: 16.7% of the resources used, M3 the
+busiest at 36.5%. On the global routes, worst setup +82.7 ps and worst hold
+-13.3 ps, which the ECO stage is to repair on the extracted design.
+
+Detailed routing started at 02:33 with 6,298 violations after its first pass
+and came down slowly: 380 after the fifth, 191 after the tenth, DRT_LAST.
+The report after the tenth pass puts 132 of the 191 in the spine's south end
+(x 80 to 140 um, y under 20 um), on the PHY nets (172 references) and VSS,
+and most of the rest at the north edge on the crossbar nets: spacing, end of
+line keep-out and shorts on M3 to M5 at the pins, which the floorplan places
+on every track of M3, M5 and M7 across the spine. The pass did not reach the
+ECO, fill and GDS before this record was written; the next floorplan should
+give the PHY and crossbar pins room (a full-width band at the south end, or
+every other track), and the clock wires should be kept in the ECO.

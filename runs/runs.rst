@@ -23,6 +23,10 @@ views are estimates.
      run 7
 9    rx_port, depth 8          2787707   route        +7.2       0    +4.5      0         0    n/a
 9    rx_port, depth 8          2787707   ECO, fill    +19.6      0    -0.6      0         0    3,161
+10   bremen_rx, views of       7a2980b   clock tree   +103.7     0    +8.0      n/a       n/a  3,333
+     run 9
+10   bremen_rx                 7a2980b   global       +82.7      0    -13.3     0         n/a  n/a
+                                         route
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the

@@ -10,9 +10,12 @@ each.
 
 ![rx_port routed](runs/rx_port_final.png)
 
-**Status: not signed off.** Both levels are laid out at full size to GDS by
-`make`, and the machine's `signoff` command has run on the partition
-(`SIGNOFF FAIL`, every failure listed in `signoff/pending`). The figures below
+**Status: not signed off.** `rx_port` is laid out at full size to GDS and the
+machine's `signoff` command has run on it (`SIGNOFF FAIL`, every failure
+listed in `signoff/pending`). The top is through its H-tree and global
+routing without overflow; its detailed routing did not converge in this pass
+(174 violations at the dense PHY and crossbar pins), so its ECO, GDS, views
+and sign-off run are open. The figures below
 are the sign-off command's where it measures them and the project's own
 scripts' elsewhere, from the runs named in the last column (`runs/runs.rst`):
 run 9 is `rx_port` at commit `2787707`, run 10 the top at commit `7a2980b`.
@@ -68,8 +71,10 @@ Open, with each item and its figure in `signoff/pending`:
   credit counter assertion fires before the reset pipeline has cleared it
   (gating it by a seen reset changes the top's netlist and waits for the next
   pass).
-- The top: detailed routing, the ECO, fill and GDS, its views, and its whole
-  sign-off run; the top's scan shift through ten chains; flat timing; the IR
+- The top: detailed routing (174 violations left at the PHY pins of the
+  spine's south end and the crossbar pins of the north edge, which sit on
+  every track; the floorplan should give them room), the ECO, fill and GDS,
+  its views, and its whole sign-off run; the top's scan shift through ten chains; flat timing; the IR
   sum; RTL freeze, which waits for these runs.
 
 Known weaknesses: the lane lock rule can be delayed by payload that repeats
