@@ -174,7 +174,7 @@ nearest the mean.
 Clock nets route on M4 to M7, like every clock net of the top. The tree's
 nets are not held to M6 and M7 by a rule of their own, since the global
 router takes one layer range for all clock nets; which layers they took is
-to be measured on the routed top, which this pass did not finish
+to be measured on the routed top, which this pass did not finish.
 
 We budgeted the insertion delay as follows (estimates at the slow corner),
 against what the top's clock tree stage measured with placement parasitics
