@@ -59,7 +59,9 @@ busiest at 36.5%. On the global routes, worst setup +82.7 ps and worst hold
 -13.3 ps, which the ECO stage is to repair on the extracted design.
 
 Detailed routing started at 02:33 with 6,298 violations after its first pass
-and came down slowly: 380 after the fifth, 191 after the tenth, DRT_LAST.
+and came down slowly: 380 after the fifth, 191 after the tenth, 138 after the
+sixteenth and 513 after the seventeenth; it
+was still running when this record was written (03:18).
 The report after the tenth pass puts 132 of the 191 in the spine's south end
 (x 80 to 140 um, y under 20 um), on the PHY nets (172 references) and VSS,
 and most of the rest at the north edge on the crossbar nets: spacing, end of

@@ -14,7 +14,7 @@ each.
 machine's `signoff` command has run on it (`SIGNOFF FAIL`, every failure
 listed in `signoff/pending`). The top is through its H-tree and global
 routing without overflow; its detailed routing did not converge in this pass
-(174 violations at the dense PHY and crossbar pins), so its ECO, GDS, views
+(138 to 513 violations from its 16th pass on, at the dense PHY and crossbar pins), so its ECO, GDS, views
 and sign-off run are open. The figures below
 are the sign-off command's where it measures them and the project's own
 scripts' elsewhere, from the runs named in the last column (`runs/runs.rst`):
@@ -71,7 +71,7 @@ Open, with each item and its figure in `signoff/pending`:
   credit counter assertion fires before the reset pipeline has cleared it
   (gating it by a seen reset changes the top's netlist and waits for the next
   pass).
-- The top: detailed routing (174 violations left at the PHY pins of the
+- The top: detailed routing (138 to 513 violations from its 16th pass on, at the PHY pins of the
   spine's south end and the crossbar pins of the north edge, which sit on
   every track; the floorplan should give them room), the ECO, fill and GDS,
   its views, and its whole sign-off run; the top's scan shift through ten chains; flat timing; the IR
