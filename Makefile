@@ -89,7 +89,7 @@ TOP_COMMON := flow/top/geometry.tcl flow/top/settings.tcl
 # writes; the committed copy must equal the build's.
 POWER_SOURCES_bremen_rx := signoff/bremen_rx_bumps.toml
 FLOORPLAN_bremen_rx := flow/top_floorplan.tcl flow/scan_swap.tcl $(TOP_COMMON)
-PDN_bremen_rx := flow/top_pdn.tcl $(TOP_COMMON)
+PDN_bremen_rx := flow/top_pdn.tcl flow/top/pins.tcl $(TOP_COMMON)
 GLOBAL_bremen_rx := flow/top_place.tcl flow/scan_stitch.tcl $(TOP_COMMON)
 PLACE_bremen_rx := flow/top_place.tcl
 

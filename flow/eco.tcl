@@ -3,8 +3,8 @@ source flow/common.tcl
 # ECO ON THE ROUTED DATABASE
 # The routed database is timed on its own extracted parasitics at both
 # corners. Slew, capacitance, setup or hold misses left there are repaired
-# in place: only new and resized cells move, and every signal net is routed
-# again from its guides.
+# in place: only new and resized cells move, and every signal net but the
+# clock nets is routed again from its guides.
 # With nothing to repair the database passes through unchanged.
 read_libraries
 read_db $build_dir/6_route.odb
@@ -109,13 +109,22 @@ if {$total} {
       }
     }
   }
+  # Clock nets keep their wires unless touched, since the tree was balanced
+  # on them: rerouting them as well moved a hold path of the partition by
+  # half a picosecond (run 9).
+  set kept 0
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
     }
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
+      incr kept
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
   }
-  lappend lines [format "eco: %d cells new or resized, %d nets touched, every signal net routed again" \
-    [llength $changed] [dict size $touched]]
+  lappend lines [format "eco: %d cells new or resized, %d nets touched, %d clock nets kept, every other signal net routed again" \
+    [llength $changed] [dict size $touched] $kept]
 
   global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
   # The router can stop on a pin without an access point (DRT-1231) beside

@@ -117,6 +117,23 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     odb::dbNet_destroy $tie_net
     set tie_net $upstream
   }
-  $scan_out connect $previous
+
+  # PORT BUFFER
+  # The chain's last flop reaches the port through a buffer placed at the pin.
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  set port_net_name "$scan_out_port\[$chain\]"
+  if {[$block findNet $port_net_name] ne "NULL"} {
+    set port_net_name "scan_out_buffer_${chain}_y"
+  }
+  set port_net [odb::dbNet_create $block $port_net_name]
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
+  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   puts "scan stitch: chain $chain has [llength $members] flops"
 }

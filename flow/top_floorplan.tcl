@@ -108,54 +108,6 @@ foreach row [$block getRows] {
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $partition_halo -halo_width_y $partition_halo
 
-# PINS
-# PHY lanes enter the south edge under the spine, with the clock and reset at
-# its middle. The west ports fill the west half and the east ports mirror them,
-# so each bus runs straight north to its station.
-set centre [expr {$die_width / 2.0}]
-set spine_west $port_width
-set spine_east [expr {$port_width + $spine_width}]
-set pin_gap 1.0
-
-place_edge_pins {clk rst_n} south 0 [expr {$centre - 0.5}] [expr {$centre + 0.5}] {M7}
-place_edge_pins [concat [port_bits phy0_*] [port_bits phy2_*]] south 0 \
-  [expr {$spine_west + $pin_gap}] [expr {$centre - $pin_gap}] {M3 M5 M7}
-place_edge_pins [lreverse [concat [port_bits phy1_*] [port_bits phy3_*]]] south 0 \
-  [expr {$centre + $pin_gap}] [expr {$spine_east - $pin_gap}] {M3 M5 M7}
-
-# Crossbar beats and credits leave the north edge, centred on the spine as far
-# as the notch allows. The north ports take the outer places because their
-# partitions meet the spine at its north end.
-set north_span [expr {$notch_x - $centre - $pin_gap}]
-place_edge_pins [concat [port_bits xbar2_*] [port_bits xbar0_*]] north $die_height \
-  [expr {$centre - $north_span}] [expr {$centre - $pin_gap / 2}] {M3 M5 M7}
-place_edge_pins [lreverse [concat [port_bits xbar3_*] [port_bits xbar1_*]]] north $die_height \
-  [expr {$centre + $pin_gap / 2}] [expr {$notch_x - $pin_gap}] {M3 M5 M7}
-
-# ACK, NAK and link credits go to the transmit cluster across the notch's west
-# and south edges, packed towards the corner that faces the transmit station.
-set notch_west_end [expr {($notch_y + $die_height) / 2.0}]
-set notch_south_end [expr {($notch_x + $die_width) / 2.0}]
-place_edge_pins [concat [port_bits tx0_*] [port_bits tx1_*]] notch_west $notch_x \
-  [expr {$notch_y + $pin_gap}] $notch_west_end {M4 M6}
-place_edge_pins [concat [port_bits tx2_*] [port_bits tx3_*]] notch_south $notch_y \
-  [expr {$notch_x + $pin_gap}] $notch_south_end {M3 M5 M7}
-
-# APB and scan enter the west edge within the north band.
-place_edge_pins [concat [port_bits apb_*] [port_bits scan_*]] west 0 \
-  [expr {$pair_height + $pin_gap}] [expr {$die_height - $pin_gap}] {M4 M6}
-
-set unplaced {}
-foreach bterm [$block getBTerms] {
-  set bpins [$bterm getBPins]
-  if {![llength $bpins] || [[lindex $bpins 0] getPlacementStatus] eq "NONE"} {
-    lappend unplaced [$bterm getName]
-  }
-}
-if {[llength $unplaced]} {
-  error "[llength $unplaced] ports have no place: [lrange $unplaced 0 9]"
-}
-
 # CHECKS
 set report [open $reports_dir/floorplan_top.txt w]
 puts $report [format "die %.3f x %.3f um, north band from %.3f um" $die_width $die_height $pair_height]
@@ -167,8 +119,8 @@ foreach placed $partitions {
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
-# Every pin of the top and of each partition copy must sit on a track of its
-# layer in the top's grid.
+# Every pin of each partition copy must sit on a track of its layer in the
+# top's grid.
 array set on_track {}
 foreach layer {M3 M4 M5 M6 M7} {
   foreach track [layer_tracks $layer] {
@@ -177,43 +129,6 @@ foreach layer {M3 M4 M5 M6 M7} {
 }
 
 set off_track 0
-array set edge_pins {}
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set layer [$box getTechLayer]
-      if {[$layer getDirection] eq "VERTICAL"} {
-        set twice [expr {[$box xMin] + [$box xMax]}]
-      } else {
-        set twice [expr {[$box yMin] + [$box yMax]}]
-      }
-      if {$twice % 2 || ![info exists on_track([$layer getName],[expr {$twice / 2}])]} {
-        puts $report "off track: [$bterm getName] on [$layer getName]"
-        incr off_track
-      }
-      if {[$box yMin] == 0} {
-        set edge south
-      } elseif {[$box yMax] == [um $die_height]} {
-        set edge north
-      } elseif {[$box xMin] == 0} {
-        set edge west
-      } elseif {[$box xMax] == [um $notch_x]} {
-        set edge "notch west"
-      } elseif {[$box yMax] == [um $notch_y]} {
-        set edge "notch south"
-      } else {
-        set edge "off edge"
-        incr off_track
-      }
-      lappend edge_pins($edge,[$layer getName]) [$bterm getName]
-    }
-  }
-}
-puts $report "ports by edge and layer"
-foreach key [lsort [array names edge_pins]] {
-  puts $report [format "  %-12s %-3s %5d" {*}[split $key ,] [llength $edge_pins($key)]]
-}
-
 set partition_pins 0
 foreach placed $partitions {
   foreach iterm [$placed getITerms] {
@@ -238,11 +153,11 @@ foreach placed $partitions {
   }
 }
 puts $report "partition signal pins checked against the top's tracks: $partition_pins"
-puts $report "pins off track or off edge: $off_track"
+puts $report "partition pins off track: $off_track"
 close $report
 puts [read [open $reports_dir/floorplan_top.txt]]
 if {$off_track} {
-  error "$off_track pins off the top's tracks, see $reports_dir/floorplan_top.txt"
+  error "$off_track partition pins off the top's tracks, see $reports_dir/floorplan_top.txt"
 }
 
 write_db $build_dir/2_floorplan.odb

@@ -14,8 +14,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
-# Rails and M5/M6 straps match the partitions' own, in the spine, the channels
-# and the north band. M7, M8 and M9 straps cover the die outside the notch.
+# Rails and M5/M6 straps serve the spine, the channels and the north band,
+# with M6 on the partitions' pitch. M7, M8 and M9 straps cover the die outside the notch.
 # Each rail repeats every 10 um on them, and its M9 straps are placed so that
 # every 16 um bump pad of the rail covers two of them.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
@@ -64,6 +64,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# PINS
+# Pins are placed once the grid stands, on tracks that its shapes leave free.
+source flow/top/pins.tcl
 
 # BUMP SOURCES
 # Each bump is modelled as source points along the M9 straps of its rail that

@@ -47,10 +47,76 @@ proc layer_tracks {layer_name} {
   return [lsort -integer -unique [$grid getGridY]]
 }
 
+# SUPPLY SHAPES
+# Rectangles (dbu) of the supply nets on one routing layer that lie within
+# a few microns of the die edge or the notch, vias counted on both their
+# layers. Pins are kept off them.
+proc supply_shapes {layer_name} {
+  global supply_shapes_cache
+  if {![info exists supply_shapes_cache]} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set depth [um 3.0]
+    set notch {}
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+        set notch [list [$box xMin] [$box yMin]]
+      }
+    }
+    array set supply_shapes_cache {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+          set x0 [$wire xMin]
+          set y0 [$wire yMin]
+          set x1 [$wire xMax]
+          set y1 [$wire yMax]
+          set near [expr {$x0 < $depth || $y0 < $depth || $y1 > [$die yMax] - $depth}]
+          if {[llength $notch]} {
+            lassign $notch notch_x notch_y
+            set near [expr {$near || ($x1 > $notch_x - $depth && $y1 > $notch_y - $depth)}]
+          }
+          if {!$near} {
+            continue
+          }
+          if {[$wire isVia]} {
+            set via [$wire getBlockVia]
+            if {$via eq "NULL"} {
+              set via [$wire getTechVia]
+            }
+            set layers [list [$via getBottomLayer] [$via getTopLayer]]
+          } else {
+            set layers [list [$wire getTechLayer]]
+          }
+          foreach layer $layers {
+            lappend supply_shapes_cache([$layer getName]) [list $x0 $y0 $x1 $y1]
+          }
+        }
+      }
+    }
+  }
+  if {[info exists supply_shapes_cache($layer_name)]} {
+    return $supply_shapes_cache($layer_name)
+  }
+  return {}
+}
+
+proc track_pitch {layer_name} {
+  set tracks [layer_tracks $layer_name]
+  return [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+}
+
 # EDGE PINS
 # Places the ports in the order given along one edge between the coordinates
-# from and to (um), on every k-th track of each layer, with k the widest stride
-# that still holds them all, and centred in the span. Edges south, north and
+# from and to (um), on every k-th free track of each layer, with k the widest
+# stride that still holds them all, and centred in the span. A track is free
+# when it passes the grid's shapes on its layer near the edge at least one
+# track pitch away, since a pin beside a strap or a via stack could only be
+# left by a jog that breaks spacing. Edges south, north and
 # west are the die's; notch_west and notch_south face into the notch, whose
 # edge lies at the coordinate position (um).
 proc place_edge_pins {names edge position from to layers} {
@@ -67,9 +133,39 @@ proc place_edge_pins {names edge position from to layers} {
     if {[[[ord::get_db_tech] findLayer $layer] getDirection] ne $along} {
       error "$layer runs the wrong way for the $edge edge"
     }
+    set pitch [track_pitch $layer]
+    set blocked {}
+    foreach shape [supply_shapes $layer] {
+      lassign $shape x0 y0 x1 y1
+      switch $edge {
+        south       { set near [expr {$y0 < [um $position] + [um 2.0]}] }
+        north       { set near [expr {$y1 > [um $position] - [um 2.0]}] }
+        notch_south { set near [expr {$y1 > [um $position] - [um 2.0] && $y0 < [um $position]}] }
+        west        { set near [expr {$x0 < [um $position] + [um 2.0]}] }
+        notch_west  { set near [expr {$x1 > [um $position] - [um 2.0] && $x0 < [um $position]}] }
+      }
+      if {!$near} {
+        continue
+      }
+      if {$along eq "VERTICAL"} {
+        lappend blocked [list [expr {$x0 - $pitch}] [expr {$x1 + $pitch}]]
+      } else {
+        lappend blocked [list [expr {$y0 - $pitch}] [expr {$y1 + $pitch}]]
+      }
+    }
     set tracks($layer) {}
     foreach track [layer_tracks $layer] {
-      if {$track >= $low && $track <= $high} {
+      if {$track < $low || $track > $high} {
+        continue
+      }
+      set free 1
+      foreach span $blocked {
+        if {$track > [lindex $span 0] && $track < [lindex $span 1]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
         lappend tracks($layer) $track
       }
     }
