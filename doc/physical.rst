@@ -132,6 +132,15 @@ Top pins are placed by group:
 - ``tx*`` on the notch's west and south edges
 - ``apb_*`` and ``scan_*`` on the west edge within the north band
 
+Within its span a group takes every k-th free track of its layers, with k the
+largest stride that still holds the group (two for the PHY and crossbar
+groups). Pins are placed after the power grid, and a track is free when it
+passes every supply shape near the edge at least one track pitch away. In run
+10 the pins were placed before the grid on every second track, and the
+detailed router could not leave those beside an M5 or M7 strap or an M2 to M5
+via stack without a jog: its last 150 to 500 violations were all spacing to
+VSS and VDD within 0.3 um of the south and north edges.
+
 The south station's capture flops of the north pair are placed by script in
 a band at the south end of the spine, in columns three flop widths apart,
 sorted by the position of the PHY pin that feeds each one: left to the placer
@@ -196,9 +205,12 @@ about three hold buffers on each of the 264 inputs of every SRAM.
 Power
 -----
 
-The partition has M1 and M2 rails, M5 straps (0.12 um on a 5.4 um pitch) that
+The partition has M1 and M2 rails, M5 straps (0.12 um on a 2.7 um pitch) that
 cross the SRAMs' M4 supply pins, and M6 straps (0.288 um on 5.4 um) that are
-the block's supply pins. The top adds M7 straps over the partitions and an M8
+the block's supply pins. On a 5.4 um M5 pitch the partition dropped 0.64% in
+the SRAM column and 0.51% at its pin edge (run 9), where the rails between
+straps carry most of the drop. The top keeps M5 at 5.4 um in the spine and
+the band. The top adds M7 straps over the partitions and an M8
 and M9 mesh over the whole die, each rail's straps every 10 um. Bumps of each
 rail lie on a 50 um grid, the two rails offset by half a pitch, and each bump
 is modelled as source points on the M9 straps under a 16 um pad.

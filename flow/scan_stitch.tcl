@@ -120,7 +120,11 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 
   # PORT BUFFER
   # The chain's last flop reaches the port through a buffer placed at the pin.
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+  set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+  if {$buffer_master eq "NULL"} {
+    error "scan stitch: no BUFx2_ASAP7_75t_L in the libraries"
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $previous
   set port_net_name "$scan_out_port\[$chain\]"
   if {[$block findNet $port_net_name] ne "NULL"} {

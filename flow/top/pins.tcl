@@ -69,8 +69,8 @@ if {[llength $unplaced]} {
 
 
 # PIN CHECKS
-# Every pin must sit on a track of its layer, on its edge, and clear of the
-# grid's shapes on its layer.
+# Every pin must sit on a track of its layer, on its edge, and at least the
+# layer's spacing from the grid's shapes on its layer.
 array set on_track {}
 foreach layer {M3 M4 M5 M6 M7} {
   foreach track [layer_tracks $layer] {
@@ -82,6 +82,9 @@ set report [open $reports_dir/pins_top.txt w]
 set off_track 0
 array set edge_pins {}
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
@@ -115,12 +118,17 @@ foreach bterm [$block getBTerms] {
 
 set on_grid_shapes 0
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [[$box getTechLayer] getName]
+      set space [[$box getTechLayer] getSpacing]
       foreach shape [supply_shapes $layer] {
         lassign $shape x0 y0 x1 y1
-        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        if {[$box xMin] < $x1 + $space && [$box xMax] > $x0 - $space
+            && [$box yMin] < $y1 + $space && [$box yMax] > $y0 - $space} {
           puts $report "on the grid: [$bterm getName] on $layer"
           incr on_grid_shapes
         }
