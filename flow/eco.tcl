@@ -5,9 +5,31 @@ source flow/common.tcl
 # corners. Slew, capacitance, setup or hold misses left there are repaired
 # in place: only new and resized cells move, and every signal net but the
 # clock nets is routed again from its guides.
+# The repair sees the old parasitics on every net that it splits, so the
+# extracted result can still miss hold where a buffer took a flop's other
+# loads off its scan output (run 11: three scan paths at -8.4 to -1.2 ps).
+# A second round in a session of its own repairs what the first left, on
+# the first round's extraction, and routes the same nets again. Rerouting
+# only the nets that it touched left 250 spacing violations on M1 and M2
+# that the router did not mend (run 11).
 # With nothing to repair the database passes through unchanged.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 1} {
+  set input $build_dir/6_route
+  set input_spef $build_dir/6_route.spef
+} else {
+  set input $build_dir/6_[expr {$round - 1}]_eco
+  set input_spef $input.spef
+  if {![file exists $input_spef]} {
+    set input_spef $build_dir/6_route.spef
+  }
+}
+set output $build_dir/6_${round}_eco
+set prefix [expr {$round == 1 ? "eco" : "eco$round"}]
+file delete -force $output.spef
+
 read_libraries
-read_db $build_dir/6_route.odb
+read_db $input.odb
 set_parasitics_model
 set block [ord::get_db_block]
 
@@ -20,10 +42,10 @@ proc read_parasitics {spef} {
     read_spef -corner $corner $spef
   }
 }
-read_parasitics $build_dir/6_route.spef
+read_parasitics $input_spef
 set ::clock_tree_built 1
 read_constraints
-read_parasitics $build_dir/6_route.spef
+read_parasitics $input_spef
 
 # Slew, capacitance and fanout misses, counted from the checker's own report.
 proc electrical_violations {} {
@@ -126,13 +148,13 @@ if {$total} {
   lappend lines [format "eco: %d cells new or resized, %d nets touched, %d clock nets kept, every other signal net routed again" \
     [llength $changed] [dict size $touched] $kept]
 
-  global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
+  global_route -end_incremental -congestion_report_file $reports_dir/${prefix}_congestion.rpt
   # The router can stop on a pin without an access point (DRT-1231) beside
   # a new cell. That pin's net loses any wire left and the router runs again,
   # a few times at most.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $reports_dir/${prefix}_drc.rpt -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       break
@@ -162,17 +184,17 @@ if {$total} {
 } else {
   lappend lines "eco: nothing to repair"
 }
-check_antennas -report_file $reports_dir/eco_antennas.txt
-write_db $build_dir/6_1_eco.odb
+check_antennas -report_file $reports_dir/${prefix}_antennas.txt
+write_db $output.odb
 
 if {$total} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build_dir/6_1_eco.spef
-  read_parasitics $build_dir/6_1_eco.spef
+  write_spef $output.spef
+  read_parasitics $output.spef
   lappend lines {*}[summary after]
 }
-set handle [open $reports_dir/eco_summary.txt w]
+set handle [open $reports_dir/${prefix}_summary.txt w]
 puts $handle [join $lines \n]
 close $handle
 puts [join $lines \n]
