@@ -121,13 +121,6 @@ foreach placed $partitions {
 
 # Every pin of each partition copy must sit on a track of its layer in the
 # top's grid.
-array set on_track {}
-foreach layer {M3 M4 M5 M6 M7} {
-  foreach track [layer_tracks $layer] {
-    set on_track($layer,$track) 1
-  }
-}
-
 set off_track 0
 set partition_pins 0
 foreach placed $partitions {
@@ -140,12 +133,7 @@ foreach placed $partitions {
       set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
     }
     set box [$iterm getBBox]
-    if {[$layer getDirection] eq "VERTICAL"} {
-      set twice [expr {[$box xMin] + [$box xMax]}]
-    } else {
-      set twice [expr {[$box yMin] + [$box yMax]}]
-    }
-    if {$twice % 2 || ![info exists on_track([$layer getName],[expr {$twice / 2}])]} {
+    if {![on_track $layer $box]} {
       puts $report "off track: [$placed getName]/[$mterm getName] on [$layer getName]"
       incr off_track
     }

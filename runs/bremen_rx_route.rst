@@ -66,7 +66,43 @@ The report after the tenth pass puts 132 of the 191 in the spine's south end
 (x 80 to 140 um, y under 20 um), on the PHY nets (172 references) and VSS,
 and most of the rest at the north edge on the crossbar nets: spacing, end of
 line keep-out and shorts on M3 to M5 at the pins, which the floorplan places
-on every track of M3, M5 and M7 across the spine. The pass did not reach the
+on every second track of M3, M5 and M7 across the spine. The pass did not reach the
 ECO, fill and GDS before this record was written; the next floorplan should
-give the PHY and crossbar pins room (a full-width band at the south end, or
-every other track), and the clock wires should be kept in the ECO.
+give the PHY and crossbar pins room, and the clock wires should be kept in the
+ECO. The cause was found in run 12 below.
+
+Run 12: pins clear of the grid
+-------------------------------
+
+The violations of run 10 were all spacing, end-of-line keep-out and shorts
+between PHY or crossbar nets and VSS or VDD within 0.3 um of the die edge.
+The pins had been placed before the grid, on every second track, and the
+ones beside an M5 or M7 strap or beside an M2 to M5 via stack on M3 could
+only be left by a jog. Pins now go in after the grid and skip every track
+that passes a supply shape near the edge less than one pitch away; a check
+fails on any pin within the layer's spacing of a supply shape (run 10's pins
+fail it with 5 such pins). The groups still take every second free track.
+
+Run 12 was built by ``make bremen_rx-route`` and then ``bremen_rx-final``
+from commit ``93a96af`` in a scratch build on 8 threads (7 from the ECO),
+on the partition views of run 9, while the partition was rebuilt as run 11.
+
+===========================  ==============  ==============================
+stage                        time            result
+===========================  ==============  ==============================
+grid and pins                135 s           0 pins off track, 0 on the grid
+placement                    405 s
+clock tree                   70 s            +89.1 / +7.0 ps
+global route                 (in routing)    0 overflow; +81.8 / -4.8 ps
+detailed route               3,358 s         5,751, 1,208, 901, 151, 78 ...
+                                             0 violations; +46.8 / -9.0 ps
+ECO, first round             4,967 s         173 cells, 469 clock nets kept;
+                                             2 violations, 5 slew misses,
+                                             +43.5 / +6.6 ps
+===========================  ==============  ==============================
+
+Detailed routing now converges: 5,751 violations after the first pass against
+6,298 in run 10, 151 after the fourth against 380 after the fifth, and none
+after the 21st pass. The two violations left by the ECO's reroute are an M2
+spacing between VDD and the west arm of the H-tree in the channel, and an M6
+short of a north station net with ``u_port2``'s blockage beside its pin.

@@ -105,6 +105,23 @@ proc supply_shapes {layer_name} {
   return {}
 }
 
+# Whether a pin's box is centred on a track of its layer.
+proc on_track {layer box} {
+  global track_sets
+  set name [$layer getName]
+  if {![info exists track_sets($name)]} {
+    foreach track [layer_tracks $name] {
+      dict set track_sets($name) $track 1
+    }
+  }
+  if {[$layer getDirection] eq "VERTICAL"} {
+    set twice [expr {[$box xMin] + [$box xMax]}]
+  } else {
+    set twice [expr {[$box yMin] + [$box yMax]}]
+  }
+  return [expr {$twice % 2 == 0 && [dict exists $track_sets($name) [expr {$twice / 2}]]}]
+}
+
 proc track_pitch {layer_name} {
   set tracks [layer_tracks $layer_name]
   return [expr {[lindex $tracks 1] - [lindex $tracks 0]}]

@@ -71,13 +71,6 @@ if {[llength $unplaced]} {
 # PIN CHECKS
 # Every pin must sit on a track of its layer, on its edge, and at least the
 # layer's spacing from the grid's shapes on its layer.
-array set on_track {}
-foreach layer {M3 M4 M5 M6 M7} {
-  foreach track [layer_tracks $layer] {
-    set on_track($layer,$track) 1
-  }
-}
-
 set report [open $reports_dir/pins_top.txt w]
 set off_track 0
 array set edge_pins {}
@@ -88,12 +81,7 @@ foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
-      if {[$layer getDirection] eq "VERTICAL"} {
-        set twice [expr {[$box xMin] + [$box xMax]}]
-      } else {
-        set twice [expr {[$box yMin] + [$box yMax]}]
-      }
-      if {$twice % 2 || ![info exists on_track([$layer getName],[expr {$twice / 2}])]} {
+      if {![on_track $layer $box]} {
         puts $report "off track: [$bterm getName] on [$layer getName]"
         incr off_track
       }
