@@ -106,3 +106,44 @@ Detailed routing now converges: 5,751 violations after the first pass against
 after the 21st pass. The two violations left by the ECO's reroute are an M2
 spacing between VDD and the west arm of the H-tree in the channel, and an M6
 short of a north station net with ``u_port2``'s blockage beside its pin.
+
+The second ECO round (on the first round's extraction, on run 11's partition
+views, commit ``6d47515``) repaired the five slew misses with six buffers and
+added seven hold buffers, then stopped after its fourth routing pass::
+
+  [ERROR DRT-0206] checkConnectivity error.
+  INSTTERM: htree_west_north_1 BUFx12_ASAP7_75t_L Y htree_west_north_1_out
+  INSTTERM: htree_tap_1 BUFx8_ASAP7_75t_L A htree_west_north_1_out
+
+The net is already open in the first round's database, as the sign-off run
+below shows; why the first round's routing left it open was not found. The final stage was then run
+by hand on the first round's database (copied as the second round's), at
+commit ``9fd479f`` on run 11's views, so that the sign-off command could run;
+a clean ``make`` rebuilds the top on run 11's views instead, which has not
+been done.
+
+Sign-off (``signoff run`` with every check but drc, and drc in a run of its
+own that had not finished when this was written): functional slack passes at
+every corner (setup +44.0 ps slow, hold +6.6 ps fast), and bench, coverage
+(99.6% / 98.6%), mutants (100% / 90%) and the goals pass. Real misses:
+
+===========  ===================================================================
+check        miss
+===========  ===================================================================
+routing      ``htree_west_north_1_out`` open; 41 spacing and minimum area
+             violations on M4 and M5 beside the H-tree arms in the channel
+lvs,         the same open net
+parasitics
+slack        shift mode: hold -0.40 ns and removal -0.45 ns on 593 endpoints of
+             the APB handshake and reset synchronizers (apb_pclk against clk)
+electrical   five slew misses, worst 954 ps at ``_17762_/A``
+gatesim      the partition's RTL assertions fire from random starts at the top
+crossings    the core reset's held flop to the APB side's reset synchronizer
+macros       the top was placed on run 9's abstract, not run 11's
+levels       rx_port fails its IR drop
+===========  ===================================================================
+
+Project scripts on this database: cluster insertion 529.6 ps, skew 89.6 ps,
+tap spread 14.6 ps, hold buffers 6.78%, SLVT 2.04%, channels 8.64 um; the
+top's IR drop 1.99% (VDD), so 4.18% with the partition's; the scan shift
+passed through all ten chains; flat timing stopped on the open net.

@@ -27,6 +27,14 @@ views are estimates.
      run 9
 10   bremen_rx                 7a2980b   global       +82.7      0    -13.3     0         n/a  n/a
                                          route
+11   rx_port, depth 8          93a96af   route        +19.4      0    +1.8      0         0    n/a
+11   rx_port, depth 8          6d47515   ECO (two     +19.5      0    +6.6      0         0    3,180
+                                         rounds)
+12   bremen_rx, views of       93a96af   route        +46.8      0    -9.0      0         0    n/a
+     run 9
+12   bremen_rx, views of       9fd479f   ECO (first   +44.0      0    +6.6      0         1    3,382
+     run 11                              round),                                         open
+                                         final
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the
@@ -34,4 +42,5 @@ buffer depth (``cell_count.rst``), the top's trial placement
 (``bremen_rx_trial_place.rst``), the bench bring-up (``bench_bringup.rst``),
 the model runs (``model_checking.rst``), the partition's first whole sign-off
 run (``rx_port_signoff.rst``) and the top's first pass to GDS
-(``bremen_rx_route.rst``).
+(``bremen_rx_route.rst``, runs 10 and 12), and the partition's pins, grid,
+port buffers and second ECO round (``rx_port_eco.rst``, run 11).

@@ -1,0 +1,34 @@
+name,figure,value
+bremen_rx,bench_bypass_latency_cycles,7
+bremen_rx,bench_cancel_latency_cycles,2
+bremen_rx,bench_cluster_gbps,1150.88
+bremen_rx,bench_port_gbps,288
+bremen_rx,cell_area_um2,3382.37
+bremen_rx,core_area_um2,120093
+bremen_rx,die_area_um2,120216
+bremen_rx,excepted_endpoints,1276
+bremen_rx,exceptions,10
+bremen_rx,hold_slack_ns,-0.453637
+bremen_rx,max_delays_ns,0.888
+bremen_rx,period_ns,0.888
+bremen_rx,power_mw,237.583
+bremen_rx,setup_slack_ns,0.043992
+bremen_rx,synth_cells,11598
+bremen_rx,timed_endpoints,16990
+bremen_rx,wire_length_um,634840
+rx_port,bench_bypass_latency_cycles,7
+rx_port,bench_cancel_latency_cycles,2
+rx_port,bench_cluster_gbps,1150.88
+rx_port,bench_port_gbps,288
+rx_port,cell_area_um2,3180.03
+rx_port,core_area_um2,16897.9
+rx_port,die_area_um2,17512.8
+rx_port,excepted_endpoints,0
+rx_port,exceptions,4
+rx_port,hold_slack_ns,0.00659
+rx_port,period_ns,0.888
+rx_port,power_mw,54.7883
+rx_port,setup_slack_ns,0.019502
+rx_port,synth_cells,15957
+rx_port,timed_endpoints,18180
+rx_port,wire_length_um,273094

@@ -8,39 +8,39 @@ It is built in ASAP7 at 1.125 GHz as one top level, `bremen_rx`, and one
 hardened partition, `rx_port`, placed four times with four 64 x 256 SRAMs
 each.
 
-![rx_port routed](runs/rx_port_final.png)
+![bremen_rx routed](runs/bremen_rx_final.png)
 
-**Status: not signed off.** `rx_port` is laid out at full size to GDS and the
-machine's `signoff` command has run on it (`SIGNOFF FAIL`, every failure
-listed in `signoff/pending`). The top is through its H-tree and global
-routing without overflow; its detailed routing did not converge in this pass
-(138 to 513 violations from its 16th pass on, at the dense PHY and crossbar pins), so its ECO, GDS, views
-and sign-off run are open. The figures below
-are the sign-off command's where it measures them and the project's own
-scripts' elsewhere, from the runs named in the last column (`runs/runs.rst`):
-run 9 is `rx_port` at commit `2787707`, run 10 the top at commit `7a2980b`.
+**Status: not signed off.** Both levels are laid out at full size to GDS and
+the machine's `signoff` command has run on each (`SIGNOFF FAIL` at both; the
+failures are listed in `signoff/pending`). The figures below are the
+sign-off command's where it measures them and the project's own scripts'
+elsewhere, from the runs named in the last column (`runs/runs.rst`). Run 11
+is `rx_port` at commits `93a96af` and `6d47515`. Run 12 is the top, built
+through its first ECO round at `93a96af` on run 9's partition views and
+finished at `9fd479f` on run 11's views (see `runs/bremen_rx_route.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup | 0.888 ns | rx_port +19.6 ps (sign-off, slow); top +103.7 ps after its clock tree, placement parasitics (flow) | 9; 10 |
-| hold | not negative | rx_port -0.57 ps on one endpoint (sign-off, fast): **missed**; top +8.0 ps after its clock tree (flow); routed figures open | 9; 10 |
+| core clock, setup | 0.888 ns | rx_port +19.5 ps; top +44.0 ps (sign-off, slow, func) | 11; 12 |
+| hold | not negative | rx_port +6.6 ps; top +6.6 ps in func, but shift misses by 0.40 ns on the APB synchronizer paths: **missed** (sign-off, fast and slow) | 11; 12 |
 | port rate | at least 288 Gb/s | 288.00 | bench `test=workload` |
 | cluster rate | at least 1,150 Gb/s | 1,150.88 | bench `test=workload` |
 | bypass latency | at most 11 cycles | 7 | bench `test=workload` |
 | cancel latency | at most 3 cycles | 2 | bench `test=workload` |
-| partition utilization | 54% (51 to 57 accepted) | 55.86% | 9 |
-| channels between partitions | at most 12 um | 8.64 um (target script on the top's floorplan) | 10 |
-| SLVT share | at most 35% of cells | rx_port 0.60%; top 1.43% after its clock tree | 9; 10 |
-| clock insertion | at most 595 ps | rx_port 262.2 ps; cluster 545.7 ps after the top's clock tree, placement parasitics | 9; 10 |
-| clock skew | at most 100 ps | rx_port 38.4 ps; cluster 75.4 ps after the top's clock tree, placement parasitics | 9; 10 |
-| taps within | 20 ps | 0.2 ps after the top's clock tree, placement parasitics | 10 |
-| hold buffers | under 8% of cell area | rx_port 6.09%; top 6.34% after its clock tree | 9; 10 |
-| static IR drop | 3% per rail (0.5% + 2.5%) | rx_port 0.64% (VDD) against its 0.5% share: **missed**; top not yet run | 9; 10 |
-| cells | about 105,000 | 15,957 a partition and 11,632 at the top synthesized, about 75,000 in all | `runs/cell_count.rst` |
-| coverage | 90% of lines and branches | 100% / 99.2% (sign-off, rx_port) | 9 |
-| mutants | 85% and 70% caught | rx_port 90% / 80% (sign-off); top 100% / 90% (CI) | 9; CI |
-| scan shift | every chain | rx_port 2 chains of 1,926 and 1,925 stages pass; the top's ten chains wait for its final netlist | 9; 10 |
+| partition utilization | 54% (51 to 57 accepted) | 55.97% | 11 |
+| channels between partitions | at most 12 um | 8.64 um | 12 |
+| SLVT share | at most 35% of cells | rx_port 0.66%; top 2.04% | 11; 12 |
+| clock insertion | at most 595 ps | rx_port 267.7 ps; cluster 529.6 ps | 11; 12 |
+| clock skew | at most 100 ps | rx_port 40.1 ps; cluster 89.6 ps | 11; 12 |
+| taps within | 20 ps | 14.6 ps | 12 |
+| hold buffers | under 8% of cell area | rx_port 6.13%; top 6.78% | 11; 12 |
+| static IR drop | 3% per rail (0.5% + 2.5%) | rx_port 2.19% (VDD) against 0.5%: **missed**; top 1.99% against 2.5%; sum 4.18%: **missed** | 11; 12 |
+| cells | about 105,000 | 15,957 a partition and 11,598 at the top synthesized, about 75,000 in all | `runs/cell_count.rst` |
+| coverage | 90% of lines and branches | rx_port 100% / 99.2%; top 99.6% / 98.6% (sign-off) | 11; 12 |
+| mutants | 85% and 70% caught | rx_port 90% / 80%; top 100% / 90% (sign-off) | 11; 12 |
+| scan shift | every chain | all ten chains pass on the final netlists (rx_port's two of 1,926 and 1,925 stages) | 11; 12 |
 | four-state reset | no unknown control output | RTL and synthesized netlist pass | `make check-reset` |
+| flat timing | no negative slack | not measured: the script stops on the top's open H-tree net | 12 |
 
 The cluster synthesizes to about 75,000 cells at the largest lane buffer
 depth (8), short of the planned 105,000; `runs/cell_count.rst` has the
@@ -49,33 +49,30 @@ figures. No logic was added to reach a size.
 ## What is closed and what is open
 
 Closed: the specification and interface, the Murphi models of the link and
-the port pipeline, the RTL of both levels, the self-checking testbench (its
-nine runs pass on the RTL through the sign-off command's bench, coverage and
-mutant checks at both levels), constraints for both modes, `rx_port` to GDS
-with its abstract and timing views, and the top through its clock tree: the
-H-tree with its four taps within 0.2 ps, the spine's tree balanced to the
-partitions' insertion, and global routing without overflow. On `rx_port` the
-sign-off command passes equivalence to the synthesized netlist and to the
-RTL, crossings, placement, macros, grid, routing (0 violations), antenna, DRC
-and LVS (as far as the kit's decks go), corners, parasitics, clocks, SDC,
-constraints and exceptions; the project's targets, scan shift and four-state
-reset pass on it.
+the port pipeline, the RTL of both levels, the self-checking testbench,
+constraints for both modes, and both levels to GDS with their abstract and
+timing views. On `rx_port` (run 11) every check of the sign-off command
+passes but the IR drop: bench, coverage, mutants, gate-level simulation from
+random starts, equivalence, crossings, placement, routing (0 violations),
+DRC and LVS as far as the kit's decks go, timing in both modes at every
+corner, clocks, electrical rules and power (54.8 mW). At the top (run 12)
+the bench, coverage, mutants, design, size and the functional timing pass,
+detailed routing of the top converged to 0 violations once the pins were
+kept off the power grid, and the project's scan shift through all ten chains
+and its clock, utilization, Vt and hold-buffer targets pass.
 
 Open, with each item and its figure in `signoff/pending`:
 
-- `rx_port`: hold misses by 0.57 ps on one scan path at the fast corner,
-  after the ECO rerouted the clock nets with the rest (the next ECO keeps the
-  clock wires); `scan_out` has no buffer before the port; the static drop is
-  0.64% against the partition's 0.5% share (the grid needs denser or wider
-  straps); gate-level simulation fails from random starts, because the top's
-  credit counter assertion fires before the reset pipeline has cleared it
-  (gating it by a seen reset changes the top's netlist and waits for the next
-  pass).
-- The top: detailed routing (138 to 513 violations from its 16th pass on, at the PHY pins of the
-  spine's south end and the crossbar pins of the north edge, which sit on
-  every track; the floorplan should give them room), the ECO, fill and GDS,
-  its views, and its whole sign-off run; the top's scan shift through ten chains; flat timing; the IR
-  sum; RTL freeze, which waits for these runs.
+- `rx_port`: static drop 2.19% against 0.5%, all of it in the rows between
+  the SRAMs of the column, which the grid hardly feeds; the rest of the
+  partition reads 0.2% or less.
+- The top: one H-tree net left open by the first ECO round (routing, LVS,
+  parasitics and flat timing follow from it), and the second ECO round
+  stopped on it (DRT-0206); five slew misses left by the first round; shift
+  mode hold on the APB synchronizer paths; the partition's assertions firing
+  from random starts when the partition is simulated as RTL at the top; one
+  crossing entry; the top rebuilt on run 11's partition views; the DRC deck
+  on the top's GDS; RTL freeze, which waits for these.
 
 Known weaknesses: the lane lock rule can be delayed by payload that repeats
 the marker value more often than once a period; the rule that a clearing
@@ -85,7 +82,9 @@ reset of self-clearing registers, a write into a free slot) and at the top,
 and the test plan explains the ones that change nothing at the ports; the
 cluster is about 28% smaller than the planned cell count. The H-tree's nets
 carry a double-width rule but route on M4 to M7 with every clock net, since
-the global router takes one layer range for all clock nets.
+the global router takes one layer range for all clock nets. The ECO's repair
+sees the old parasitics of every net that it splits, which the second round
+exists to catch.
 
 ## Layout of the repository
 
