@@ -50,3 +50,22 @@ set_input_delay {*}$core -max 4000 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$apb -max 4000 [get_ports apb_presetn]
 set_input_delay {*}$apb -min 0 [get_ports apb_presetn]
+# The tester holds both resets released through shift, so neither pin changes
+# while the clocks run. The pins keep their recovery checks. Their removal
+# checks have no edge to time, and apb_presetn would miss them by up to 0.45 ns
+# into the core side's copy of the APB reset, whose clk tree arrives after the
+# APB tree.
+set_false_path -hold -from [get_ports {rst_n apb_presetn}]
+
+# CORE AND APB CROSSING
+# Shift holds scan_en at 1, so every scan flop takes SI; the two-flop
+# synchronizers between the clocks are no scan flops and hold no test data.
+# A path from an apb_pclk flop into the clk domain therefore carries nothing
+# that shift needs: it ends on a D pin that shift deselects or on a
+# synchronizer. The clk tree arrives up to 0.45 ns after the APB tree, so
+# those paths would miss hold against a strobe that drives both clocks in
+# phase. They keep their setup check. The only data that shift passes between
+# the clocks is chain 9's step from its apb_pclk flops into its first clk flop,
+# which starts at the lockup latch, no edge-triggered register, and keeps both
+# checks.
+set_false_path -hold -from [all_registers -clock apb_pclk -edge_triggered] -to [get_clocks clk]

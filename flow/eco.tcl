@@ -3,11 +3,8 @@ source flow/common.tcl
 # ECO ON THE ROUTED DATABASE
 # The routed database is timed on its own extracted parasitics at both
 # corners. Slew, capacitance, setup or hold misses left there are repaired
-# in place: only new and resized cells move, and every signal net but the
-# clock nets is routed again from its guides.
-# The repair sees the old parasitics on every net that it splits, so the
-# extracted result can still miss hold where a buffer took a flop's other
-# loads off its scan output (run 11: three scan paths at -8.4 to -1.2 ps).
+# in place: only new and resized cells move, and every net but the supplies
+# is routed again from its guides.
 # A second round in a session of its own repairs what the first left, on
 # the first round's extraction, and routes the same nets again. Rerouting
 # only the nets that it touched left 250 spacing violations on M1 and M2
@@ -31,6 +28,12 @@ file delete -force $output.spef
 read_libraries
 read_db $input.odb
 set_parasitics_model
+
+# Placement estimates stand under the extracted parasitics, so that a net
+# which the repair splits or moves is estimated again. Without them the
+# repair kept the old extraction on split nets, and the extracted result
+# missed hold on three scan paths by up to 8.4 ps (run 11).
+estimate_parasitics -placement
 set block [ord::get_db_block]
 
 # The routing stage's own SPEF stands for the database as routed. Nothing is
@@ -131,22 +134,17 @@ if {$total} {
       }
     }
   }
-  # Clock nets keep their wires unless touched, since the tree was balanced
-  # on them: rerouting them as well moved a hold path of the partition by
-  # half a picosecond (run 9).
-  set kept 0
+  # Clock nets are routed again too. With their wires kept, the router left
+  # an H-tree net of the top open beside 41 spacing misses, which stopped
+  # the next round (run 12, DRT-0206).
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
-    if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
-      incr kept
-      continue
-    }
     odb::dbWire_destroy [$net getWire]
   }
-  lappend lines [format "eco: %d cells new or resized, %d nets touched, %d clock nets kept, every other signal net routed again" \
-    [llength $changed] [dict size $touched] $kept]
+  lappend lines [format "eco: %d cells new or resized, %d nets touched, every signal and clock net routed again" \
+    [llength $changed] [dict size $touched]]
 
   global_route -end_incremental -congestion_report_file $reports_dir/${prefix}_congestion.rpt
   # The router can stop on a pin without an access point (DRT-1231) beside

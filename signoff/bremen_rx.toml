@@ -75,7 +75,7 @@ reason = "asynchronous assert, release through the two-flop reset synchronizer o
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request_reg", "u_apb.acknowledge_reg", "u_apb.core_ready_reg", "u_reset.u_sync.held_reg"]
+from = ["u_apb.request_reg", "u_apb.acknowledge_reg", "u_apb.core_ready_reg", "u_reset.u_sync.held_noscan"]
 reason = "request and acknowledge of the four-phase APB handshake, and the core reset state that the APB side watches, each through a two-flop synchronizer"
 
 # Synthesis names the APB side's held address, write data and direction after

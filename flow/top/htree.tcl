@@ -172,9 +172,10 @@ if {$tap_index != 4} {
   error "htree: $tap_index taps built, expected 4"
 }
 
-# The tree's own nets are routed twice as wide and twice as far apart as
-# signals.
-create_ndr -name htree -spacing *2 -width *2
+# The tree's own nets keep twice the signal spacing at the minimum width. The
+# deck forbids every even multiple of the minimum width on M4 to M7 (M4.W.3
+# and on), which a doubled width broke on M4 at the taps (run 12).
+create_ndr -name htree -spacing *2 -width *1
 foreach net [$block getNets] {
   if {[string match htree_* [$net getName]]} {
     assign_ndr -ndr htree -net [$net getName]
