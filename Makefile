@@ -92,6 +92,7 @@ FLOORPLAN_bremen_rx := flow/top_floorplan.tcl flow/scan_swap.tcl $(TOP_COMMON)
 PDN_bremen_rx := flow/top_pdn.tcl flow/top/pins.tcl $(TOP_COMMON)
 GLOBAL_bremen_rx := flow/top_place.tcl flow/scan_stitch.tcl $(TOP_COMMON)
 PLACE_bremen_rx := flow/top_place.tcl
+CTS_bremen_rx := flow/top/htree.tcl $(TOP_COMMON)
 
 # The top places the partitions from their final abstract and timing views.
 BLOCKS_bremen_rx := $(BUILD)/rx_port/rx_port.lef $(BUILD)/rx_port/rx_port_slow.lib $(BUILD)/rx_port/rx_port_fast.lib \

@@ -15,7 +15,7 @@ $(1)-final: $(BUILD)/$(1)/7_final.gds
 $(1)-abstract: $(BUILD)/$(1)/$(1).lef $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
 
 $(BUILD)/$(1)/stamps/cts: FORCE $(BUILD)/$(1)/4_place.odb
-	@flow/stamp.sh $$@ $(BUILD)/$(1)/4_place.odb $$(SDC_$(1)_func) $$(FLOW_COMMON) flow/$(1).tcl flow/cts.tcl
+	@flow/stamp.sh $$@ $(BUILD)/$(1)/4_place.odb $$(SDC_$(1)_func) $$(FLOW_COMMON) flow/$(1).tcl flow/cts.tcl $$(CTS_$(1))
 
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/stamps/cts
 	$$(call run_stage,$(1),cts,$$(OPENROAD) flow/cts.tcl)

@@ -26,13 +26,13 @@ source flow/macro_check.tcl
 source flow/pins.tcl
 
 # TAPS
-# Rows inside the macro keep-out are cut, so the gaps between stacked
-# macros carry no short rows.
+# Rows inside the macro keep-out are cut, and in the column's gaps the
+# macro placement widens the cut to the whole gap.
 tapcell -distance 25 \
   -tapcell_master $tap_master \
   -endcap_master $tap_master \
   -halo_width_x $macro_keepout_x \
-  -halo_width_y $macro_keepout_y
+  -halo_width_y $row_cut_y
 
 report_design_area
 write_db $build_dir/2_floorplan.odb

@@ -25,17 +25,12 @@ foreach sram $srams {
   set y [expr {$y + $pitch}]
 }
 
-# GAP BLOCKAGES
+# GAP ROWS
 # The rows between two SRAMs reach the grid only through the few vias that
 # the straps over the column leave there, and repair buffers placed in them
-# dropped 2.19% of VDD (run 11). No cell is placed between the SRAMs.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-foreach lower [lrange $srams 0 end-1] upper [lrange $srams 1 end] {
-  set lower_box [$lower getBBox]
-  set upper_box [$upper getBBox]
-  create_blockage -region [list $core_margin [expr {[$lower_box yMax] / double($dbu)}] \
-    [expr {[$lower_box xMax] / double($dbu) + $macro_keepout_x}] [expr {[$upper_box yMin] / double($dbu)}]]
-}
+# dropped 2.19% of VDD (run 11). The tap step cuts them from the column's
+# rows: a placement blockage there failed on the taps that it covered.
+set row_cut_y [expr {max($macro_keepout_y, ($pitch - $sram_height) / 2.0)}]
 
 # COLUMN CHECKS
 foreach sram $srams {

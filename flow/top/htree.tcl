@@ -343,11 +343,18 @@ for {set round 0} {$round < $htree_trim_rounds} {incr round} {
     set through [expr {$arrival - [pin_slow_arrival $input]}]
     lassign [inst_centre $leaf] x y
     set parent [[[$leaf findITerm A] getNet] getFirstOutput]
+    # A buffer behind the leaf would close a loop: two leaves once fed each
+    # other in one round (run 14, first try).
+    set behind {}
+    foreach inst [free_tree [[$leaf findITerm Y] getNet]] {
+      dict set behind [$inst getName] 1
+    }
     set best ""
     set best_error [expr {abs($arrival - $mean)}]
     foreach candidate $candidates {
       lassign $candidate inst feed centre
-      if {$inst eq $leaf || ($parent ne "NULL" && $inst eq [$parent getInst]) || $feed eq ""} {
+      if {$inst eq $leaf || ($parent ne "NULL" && $inst eq [$parent getInst]) || $feed eq ""
+          || [dict exists $behind [$inst getName]]} {
         continue
       }
       lassign $centre cx cy
