@@ -33,13 +33,18 @@ check-floorplan: $(BUILD)/rx_port/4_place.odb
 	openroad -python -no_splash scripts/check_floorplan.py rx_port $(BUILD)/rx_port/4_place.odb
 	tests/cases/floorplan/run.sh $(BUILD)/rx_port/4_place.odb
 
+# The top's floorplan: outline, partitions and their channels, notch, pins,
+# chains and layers.
+check-floorplan-bremen_rx: $(BUILD)/bremen_rx/4_place.odb
+	openroad -python -no_splash scripts/check_floorplan.py bremen_rx $(BUILD)/bremen_rx/4_place.odb
+
 # SIGN-OFF
 # Every level to GDS, then the sign-off command at each level and the
 # project's own checks on the results. Each step runs even after another has
 # failed, and the target fails at the end. The command exits 0 on an open
 # verdict, where every failure stands in signoff/pending.
 SIGNOFF_JOBS ?= $(THREADS)
-OWN_CHECKS := check-targets-rx_port check-targets-bremen_rx check-targets-flat check-scan check-reset
+OWN_CHECKS := check-floorplan-bremen_rx check-targets-rx_port check-targets-bremen_rx check-targets-flat check-scan check-reset
 
 signoff: rx_port-final rx_port-abstract bremen_rx-final bremen_rx-abstract
 	@failed=0; \
@@ -159,5 +164,5 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-.PHONY: all ci ci-place check-floorplan FORCE
+.PHONY: all ci ci-place check-floorplan check-floorplan-bremen_rx FORCE
 FORCE:

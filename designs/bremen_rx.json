@@ -18,6 +18,7 @@
     "rtl/register_block.sv",
     "rtl/replay_tracker.sv",
     "rtl/reset_pipeline.sv",
+    "rtl/reset_settled.sv",
     "rtl/reset_sync.sv",
     "rtl/rx_port.sv",
     "rtl/south_station.sv",

@@ -12,6 +12,7 @@
     "rtl/lane_deskew.sv",
     "rtl/output_select.sv",
     "rtl/replay_tracker.sv",
+    "rtl/reset_settled.sv",
     "rtl/rx_port.sv"
   ],
   "inc": [],

@@ -21,26 +21,21 @@ module credit_counter (
   end
 
   // CHECKS
-  // From a random start rst_n and count hold arbitrary values until a reset
-  // has passed the reset pipeline (at most five stages of random values), so
-  // the check waits until rst_n has been low for eight cycles in a row.
-  logic [3:0] reset_cycles = '0;
+`ifndef SYNTHESIS
+  logic settled;
 
-  always @(posedge clk) begin
-    if (reset_cycles != 4'd8) begin
-      if (rst_n) begin
-        reset_cycles <= '0;
-      end else begin
-        reset_cycles <= reset_cycles + 4'd1;
-      end
-    end
-  end
+  reset_settled u_settled (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .settled (settled)
+  );
 
   // The crossbar holds at most 31 flits a VC, so the sum never leaves 0 to 31.
   always @(posedge clk) begin
-    if (rst_n && reset_cycles == 4'd8) begin
+    if (rst_n && settled) begin
       no_wrap: assert (!sum[5]);
     end
   end
+`endif
 
 endmodule

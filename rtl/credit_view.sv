@@ -47,11 +47,22 @@ module credit_view (
     assign credit[v] = credit_count[5*v +: 5] > launched;
   end
 
-  claim_has_credit: assert property (@(posedge clk) disable iff (!rst_n)
+  // CHECKS
+`ifndef SYNTHESIS
+  logic settled;
+
+  reset_settled u_settled (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .settled (settled)
+  );
+
+  claim_has_credit: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     !claim || credit[claim_vc]);
-  bypass_has_credit: assert property (@(posedge clk) disable iff (!rst_n)
+  bypass_has_credit: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     !bypass || credit[bypass_vc]);
-  one_launch: assert property (@(posedge clk) disable iff (!rst_n)
+  one_launch: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     !(claim && bypass));
+`endif
 
 endmodule

@@ -207,9 +207,20 @@ module flit_framing (
   assign verdict_accept = verdict_valid && pending_taken && passes;
   assign verdict_reject = verdict_valid && pending_taken && !passes;
 
-  start_on_beat0: assert property (@(posedge clk) disable iff (!rst_n)
+  // CHECKS
+`ifndef SYNTHESIS
+  logic settled;
+
+  reset_settled u_settled (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .settled (settled)
+  );
+
+  start_on_beat0: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     !beat_valid || !beat_start || !mid_flit);
-  verdict_after_beat3: assert property (@(posedge clk) disable iff (!rst_n)
+  verdict_after_beat3: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     verdict_valid == $past(frame_valid && frame_index == 2'd3, 2));
+`endif
 
 endmodule

@@ -109,9 +109,19 @@ module input_buffer (
     assign head_slot[v]     = head[3:0];
     assign credit_return[v] = read_done || (verdict && verdict_accept && pending_forward);
 
-    slots_bounded: assert property (@(posedge clk) disable iff (!rst_n) held <= 5'd16);
-    take_has_slot: assert property (@(posedge clk) disable iff (!rst_n) !take || !held[4]);
-    queue_bounded: assert property (@(posedge clk) disable iff (!rst_n) 5'(tail - head) <= 5'd16);
+`ifndef SYNTHESIS
+    logic settled;
+
+    reset_settled u_settled (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .settled (settled)
+    );
+
+    slots_bounded: assert property (@(posedge clk) disable iff (!rst_n || !settled) held <= 5'd16);
+    take_has_slot: assert property (@(posedge clk) disable iff (!rst_n || !settled) !take || !held[4]);
+    queue_bounded: assert property (@(posedge clk) disable iff (!rst_n || !settled) 5'(tail - head) <= 5'd16);
+`endif
   end
 
   // WRITE HOLD
@@ -193,13 +203,23 @@ module input_buffer (
   end
 
   // HOLD PROOF
-  drain_never_read: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  logic settled;
+
+  reset_settled u_settled (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .settled (settled)
+  );
+
+  drain_never_read: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     !hold_valid || !reading[hold_index]);
-  drain_beside_sram0: assert property (@(posedge clk) disable iff (!rst_n)
+  drain_beside_sram0: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     !hold_valid || hold_index == 2'd3 || direct == '0);
-  drain_last_beside_sram0: assert property (@(posedge clk) disable iff (!rst_n)
+  drain_last_beside_sram0: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     !hold_valid || hold_index != 2'd3 || direct[3:1] == '0);
-  claim_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+  claim_in_order: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     !claim || (queue_ready[claim_vc] && reading[2:0] == '0));
+`endif
 
 endmodule

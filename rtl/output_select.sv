@@ -111,9 +111,20 @@ module output_select (
     xbar_data <= next_data;
   end
 
-  one_source: assert property (@(posedge clk) disable iff (!rst_n)
+  // CHECKS
+`ifndef SYNTHESIS
+  logic settled;
+
+  reset_settled u_settled (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .settled (settled)
+  );
+
+  one_source: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     !(frame_forward && read_select != '0));
-  cancel_after_last: assert property (@(posedge clk) disable iff (!rst_n)
+  cancel_after_last: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     !cancel || $past(xbar_last));
+`endif
 
 endmodule

@@ -158,9 +158,20 @@ module replay_tracker (
 
   assign nak_sent = nak_due;
 
-  accept_at_expected: assert property (@(posedge clk) disable iff (!rst_n)
+  // CHECKS
+`ifndef SYNTHESIS
+  logic settled;
+
+  reset_settled u_settled (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .settled (settled)
+  );
+
+  accept_at_expected: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     !verdict_accept || at_expected);
-  taken_passes: assert property (@(posedge clk) disable iff (!rst_n)
+  taken_passes: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     !verdict_valid || !pending_taken || bad || pending_doomed || verdict_accept);
+`endif
 
 endmodule

@@ -411,6 +411,12 @@ def is_repeater(inst):
     return len(inputs) == 1 and len(outputs) == 1
 
 
+# The top's chain 9 steps from its apb_pclk flops to its clk flops through
+# a lockup latch.
+def is_lockup(inst):
+    return inst.getMaster().getName().startswith("DLL")
+
+
 def output_net(inst):
     for iterm in inst.getITerms():
         if iterm.getSigType() not in ("POWER", "GROUND") and iterm.getIoType() == "OUTPUT":
@@ -418,8 +424,8 @@ def output_net(inst):
     return None
 
 
-# Follows a net through buffers and inverters to the scan inputs, partition
-# scan pins and scan_out ports that it reaches.
+# Follows a net through buffers, inverters and the lockup latch to the scan
+# inputs, partition scan pins and scan_out ports that it reaches.
 def scan_sinks(net):
     found = []
     pending = [net]
@@ -441,7 +447,7 @@ def scan_sinks(net):
                 found.append(("flop", plain(inst.getName()), inst))
             elif inst.getMaster().isBlock() and pin.startswith("scan_in"):
                 found.append(("partition", f"{plain(inst.getName())}/{pin}", iterm))
-            elif is_repeater(inst):
+            elif is_repeater(inst) or (is_lockup(inst) and pin == "D"):
                 pending.append(output_net(inst))
     return found
 
