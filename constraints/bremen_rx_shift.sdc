@@ -45,16 +45,14 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 
 # RESETS
 # Test mode routes both reset pins past their synchronizers into the reset
-# pipelines, so the tester drives them like any other input.
-set_input_delay {*}$core -max 4000 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$apb -max 4000 [get_ports apb_presetn]
-set_input_delay {*}$apb -min 0 [get_ports apb_presetn]
-# The tester holds both resets released through shift, so neither pin changes
-# while the clocks run. The pins keep their recovery checks. Their removal
-# checks have no edge to time, and apb_presetn would miss them by up to 0.45 ns
-# into the core side's copy of the APB reset, whose clk tree arrives after the
-# APB tree.
+# pipelines. The tester holds both resets released through shift and changes
+# them only with the clocks stopped, so the pins are bounded like an
+# asynchronous input, within the 6 ns that the tester's 40% leaves of the
+# period. Without a clock they get no removal check, which apb_presetn would
+# miss by up to 0.45 ns into the core side's copy of the APB reset, whose clk
+# tree arrives after the APB tree.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n apb_presetn}] 6000
+# Release happens with the clocks stopped, so the pins get no hold check.
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 
 # CORE AND APB CROSSING
