@@ -35,6 +35,11 @@ views are estimates.
 12   bremen_rx, views of       9fd479f   ECO (first   +44.0      0    +6.6      0         1    3,382
      run 11                              round),                                         open
                                          final
+13   rx_port, depth 8          042ec54   route        -39.2      n/a  +13.6     0         0    n/a
+13   rx_port, depth 8          042ec54   ECO (two     +16.9      0    +5.3      0         0    3,183
+                                         rounds)
+14   bremen_rx, views of       042ec54   route        n/a        n/a  n/a       0         1    n/a
+     run 11                              (stopped)
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the
@@ -42,5 +47,6 @@ buffer depth (``cell_count.rst``), the top's trial placement
 (``bremen_rx_trial_place.rst``), the bench bring-up (``bench_bringup.rst``),
 the model runs (``model_checking.rst``), the partition's first whole sign-off
 run (``rx_port_signoff.rst``) and the top's first pass to GDS
-(``bremen_rx_route.rst``, runs 10 and 12), and the partition's pins, grid,
-port buffers and second ECO round (``rx_port_eco.rst``, run 11).
+(``bremen_rx_route.rst``, runs 10 and 12), the partition's pins, grid,
+port buffers and second ECO round (``rx_port_eco.rst``, run 11), and the
+partition's gap rows and the top's rebuild (``gap_rows.rst``, runs 13 and 14).
