@@ -13,8 +13,11 @@ first try of run 13), so the tap step now cuts the gap rows whole
 estimates under the extracted parasitics, so that the nets it splits are
 estimated again, and it routes clock nets again with the rest.
 
-Run 13 was built with ``make THREADS=5 rx_port-abstract`` at ``042ec54``.
-Sign-off: ``signoff run signoff/rx_port.toml -j 6 --record``.
+Run 13 was built with ``make THREADS=5 rx_port-abstract`` at ``042ec54`` and
+judged at ``d8c669d`` by ``signoff run signoff/rx_port.toml -j 6 --record``::
+
+    PASS  ir           2 of 2 items passed, 681 s
+    SIGNOFF PASS rx_port: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
 
 ==========================  ==================  ==================
 figure                      run 11              run 13

@@ -20,15 +20,15 @@ rx_port,bench_bypass_latency_cycles,7
 rx_port,bench_cancel_latency_cycles,2
 rx_port,bench_cluster_gbps,1150.88
 rx_port,bench_port_gbps,288
-rx_port,cell_area_um2,3180.03
+rx_port,cell_area_um2,3182.97
 rx_port,core_area_um2,16897.9
 rx_port,die_area_um2,17512.8
 rx_port,excepted_endpoints,0
 rx_port,exceptions,4
-rx_port,hold_slack_ns,0.00659
+rx_port,hold_slack_ns,0.005271
 rx_port,period_ns,0.888
-rx_port,power_mw,54.7883
-rx_port,setup_slack_ns,0.019502
+rx_port,power_mw,54.8108
+rx_port,setup_slack_ns,0.016898
 rx_port,synth_cells,15957
 rx_port,timed_endpoints,18180
-rx_port,wire_length_um,273094
+rx_port,wire_length_um,271116
