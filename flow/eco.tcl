@@ -110,6 +110,10 @@ if {$total} {
       lappend locked $inst
     }
   }
+  # A level that keeps free sites beside its cells keeps them here too.
+  if {[info exists cell_padding_sites]} {
+    set_placement_padding -global -left $cell_padding_sites -right $cell_padding_sites
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -146,13 +150,15 @@ if {$total} {
   lappend lines [format "eco: %d cells new or resized, %d nets touched, every signal and clock net routed again" \
     [llength $changed] [dict size $touched]]
 
+  # A level may bound the router's passes (droute_end_iter).
+  set route_limit [expr {[info exists droute_end_iter] ? [list -droute_end_iter $droute_end_iter] : {}}]
   global_route -end_incremental -congestion_report_file $reports_dir/${prefix}_congestion.rpt
   # The router can stop on a pin without an access point (DRT-1231) beside
   # a new cell. That pin's net loses any wire left and the router runs again,
   # a few times at most.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports_dir/${prefix}_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $reports_dir/${prefix}_drc.rpt -verbose 1 {*}$route_limit} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       break

@@ -71,10 +71,14 @@ foreach corner {slow fast} {
 check_antennas -report_file $reports_dir/route_antennas_global.txt
 
 # DETAILED ROUTE
+# A level may bound the router's passes (droute_end_iter); what is left then
+# stands in the count below and in the report.
+set route_limit [expr {[info exists droute_end_iter] ? [list -droute_end_iter $droute_end_iter] : {}}]
 detailed_route \
   -output_drc $reports_dir/route_drc.rpt \
   -drc_report_iter_step 10 \
-  -verbose 1
+  -verbose 1 \
+  {*}$route_limit
 
 check_antennas -report_file $reports_dir/route_antennas.txt
 if {![design_is_routed]} {
