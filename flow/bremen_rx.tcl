@@ -18,16 +18,11 @@ set max_route_layer M7
 # Each detailed routing run stops after this many passes. The top's run 14
 # was down to one short by the ninth pass and stayed there to the sixtieth,
 # about four hours; a short left at the end is a listed miss that the next
-# round may clear.
-set droute_end_iter 24
-
-# CELL SPACING
-# The top keeps one free site on each side of every cell in legalization. In
-# run 14 the south stations' capture flops stood in one column beside the
-# PHY pins amid 222 hold buffers, and the router left a short between two
-# pins of one of those flops (M2, at 97.7 5.55 um) for fifty passes. The top
-# region is 7.3% full, so the spacing costs no rows.
-set cell_padding_sites 1
+# round may clear. One free site beside every cell, tried against that short
+# (run 15, first try), spread the south capture flops and their hold buffers
+# and overflowed global routing there by 276 (M2, M4 and M6, at x 85 to
+# 105 um, y 0 to 10 um), where run 14 had none.
+set droute_end_iter 16
 
 # REPAIR MARGINS
 # The top repairs hold to 8 ps, since its paths into and out of the partitions

@@ -110,10 +110,6 @@ if {$total} {
       lappend locked $inst
     }
   }
-  # A level that keeps free sites beside its cells keeps them here too.
-  if {[info exists cell_padding_sites]} {
-    set_placement_padding -global -left $cell_padding_sites -right $cell_padding_sites
-  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -142,7 +142,6 @@ estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 
 # DETAILED PLACEMENT
-set_placement_padding -global -left $cell_padding_sites -right $cell_padding_sites
 detailed_placement
 optimize_mirroring
 check_placement -verbose

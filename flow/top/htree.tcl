@@ -13,9 +13,6 @@
 source flow/top/geometry.tcl
 source flow/top/settings.tcl
 
-# The stage's legalizations keep the top's free sites beside every cell.
-set_placement_padding -global -left $cell_padding_sites -right $cell_padding_sites
-
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
