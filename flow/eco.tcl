@@ -148,7 +148,12 @@ if {$total} {
 
   # A level may bound the router's passes (droute_end_iter).
   set route_limit [expr {[info exists droute_end_iter] ? [list -droute_end_iter $droute_end_iter] : {}}]
-  global_route -end_incremental -congestion_report_file $reports_dir/${prefix}_congestion.rpt
+  # Overflow left by the incremental global route goes on to the detailed
+  # router rather than stopping the round: at the top, the first round's 85
+  # slew buffers and 8 hold buffers stopped it with GRT-0232 (run 15), beside
+  # the south capture flops where global routing is nearly full.
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $reports_dir/${prefix}_congestion.rpt
   # The router can stop on a pin without an access point (DRT-1231) beside
   # a new cell. That pin's net loses any wire left and the router runs again,
   # a few times at most.
