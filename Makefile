@@ -98,6 +98,7 @@ PDN_bremen_rx := flow/top_pdn.tcl flow/top/pins.tcl $(TOP_COMMON)
 GLOBAL_bremen_rx := flow/top_place.tcl flow/scan_stitch.tcl $(TOP_COMMON)
 PLACE_bremen_rx := flow/top_place.tcl
 CTS_bremen_rx := flow/top/htree.tcl $(TOP_COMMON)
+ECO_bremen_rx := flow/top/eco_steps.tcl
 
 # The top places the partitions from their final abstract and timing views.
 BLOCKS_bremen_rx := $(BUILD)/rx_port/rx_port.lef $(BUILD)/rx_port/rx_port_slow.lib $(BUILD)/rx_port/rx_port_fast.lib \

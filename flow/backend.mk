@@ -29,14 +29,14 @@ $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/stamps/route
 # The ECO stage times the routed database on its extracted parasitics and
 # repairs what is left there in place, or passes it through unchanged.
 $(BUILD)/$(1)/stamps/eco: FORCE $(BUILD)/$(1)/6_route.odb
-	@flow/stamp.sh $$@ $(BUILD)/$(1)/6_route.odb $$(SDC_$(1)_func) $$(FLOW_COMMON) flow/$(1).tcl flow/eco.tcl
+	@flow/stamp.sh $$@ $(BUILD)/$(1)/6_route.odb $$(SDC_$(1)_func) $$(FLOW_COMMON) flow/$(1).tcl flow/eco.tcl $$(ECO_$(1))
 
 $(BUILD)/$(1)/6_1_eco.odb: $(BUILD)/$(1)/stamps/eco
 	$$(call run_stage,$(1),eco,$$(OPENROAD) flow/eco.tcl)
 
 # A second round repairs what the first left on its extraction.
 $(BUILD)/$(1)/stamps/eco2: FORCE $(BUILD)/$(1)/6_1_eco.odb
-	@flow/stamp.sh $$@ $(BUILD)/$(1)/6_1_eco.odb $(BUILD)/$(1)/6_route.spef $$(SDC_$(1)_func) $$(FLOW_COMMON) flow/$(1).tcl flow/eco.tcl
+	@flow/stamp.sh $$@ $(BUILD)/$(1)/6_1_eco.odb $(BUILD)/$(1)/6_route.spef $$(SDC_$(1)_func) $$(FLOW_COMMON) flow/$(1).tcl flow/eco.tcl $$(ECO_$(1))
 
 $(BUILD)/$(1)/6_2_eco.odb: $(BUILD)/$(1)/stamps/eco2
 	$$(call run_stage,$(1),eco2,ECO_ROUND=2 $$(OPENROAD) flow/eco.tcl)

@@ -36,6 +36,11 @@ set slew_margin 15
 # stock tree below it for the spine's flops.
 set clock_tree_script flow/top/htree.tcl
 
+# ECO
+# The ECO stage buffers the ports that meet logic gates and resizes clock
+# leaf buffers that reach far registers.
+set eco_script flow/top/eco_steps.tcl
+
 # GLOBAL ROUTING
 # The top leaves the repair on the global routes to the ECO stage, which
 # repairs on the extracted routed design.

@@ -58,8 +58,18 @@ proc electrical_violations {} {
   return [regexp -all -line {\(VIOLATED\)\s*$} $text]
 }
 
+# A level may add steps of its own (eco_script): the script defines
+# eco_needed, a count of what it would change, and eco_apply, which changes
+# it and returns a line for the summary.
+if {[info exists eco_script]} {
+  source $eco_script
+}
+
 proc violations {} {
   set counts [dict create electrical [electrical_violations]]
+  if {[info exists ::eco_script]} {
+    dict set counts own [eco_needed]
+  }
   foreach corner {slow fast} {
     dict set counts setup_$corner [expr {[worst_slack -max -scene $corner] < 0}]
     dict set counts hold_$corner [expr {[worst_slack -min -scene $corner] < 0}]
@@ -92,6 +102,9 @@ if {$total} {
   }
 
   global_route -start_incremental
+  if {[info exists eco_script]} {
+    lappend lines [eco_apply]
+  }
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   repair_timing -setup -setup_margin 5 -verbose
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
