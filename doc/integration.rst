@@ -20,12 +20,18 @@ partition timing             ``build/rx_port/rx_port_{slow,typical,fast}.lib``,
                              each written with its corner alone
 partition layout             ``build/rx_port/7_final.gds``, netlist ``7_final.v``,
                              parasitics ``7_final.spef``
+cluster abstract             ``build/bremen_rx/bremen_rx.lef``
+cluster timing               ``build/bremen_rx/bremen_rx_{slow,typical,fast}.lib``,
+                             each written with its corner alone
+cluster layout               ``build/bremen_rx/7_final.gds`` (the partitions'
+                             layout merged), netlist ``7_final.v``, parasitics
+                             ``7_final.spef``
 constraints                  ``constraints/bremen_rx_func.sdc`` and
                              ``constraints/bremen_rx_shift.sdc``
 ===========================  =====================================================
 
-The top's own GDS, abstract and timing views are not built yet. Every figure
-that rests on the SRAMs' abstract views is an estimate.
+The cluster is not signed off: the README lists what its last run left open.
+Every figure that rests on the SRAMs' abstract views is an estimate.
 
 Placement
 ---------

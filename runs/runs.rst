@@ -40,6 +40,13 @@ views are estimates.
                                          rounds)
 14   bremen_rx, views of       042ec54   route        n/a        n/a  n/a       0         1    n/a
      run 11                              (stopped)
+15   bremen_rx, views of       a6ff80e   global       n/a        n/a  n/a       276       n/a  n/a
+     run 13, cell spacing                route
+15   bremen_rx, views of       737c524   route        +16.5      n/a  -10.4     0         2    n/a
+     run 13
+15   bremen_rx, views of       d15bdc6   ECO (two     +19.6      0    +6.4      0         0    3,381
+     run 13                              rounds),
+                                         final
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the
@@ -49,4 +56,4 @@ the model runs (``model_checking.rst``), the partition's first whole sign-off
 run (``rx_port_signoff.rst``) and the top's first pass to GDS
 (``bremen_rx_route.rst``, runs 10 and 12), the partition's pins, grid,
 port buffers and second ECO round (``rx_port_eco.rst``, run 11), and the
-partition's gap rows and the top's rebuild (``gap_rows.rst``, runs 13 and 14).
+partition's gap rows and the top's rebuilds (``gap_rows.rst``, runs 13 to 16).
