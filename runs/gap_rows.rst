@@ -1,5 +1,5 @@
-Gap rows and the top's rebuild (runs 13 and 14)
-================================================
+Gap rows and the top's rebuild (runs 13 to 16)
+===============================================
 
 Run 13: partition gap rows
 --------------------------
@@ -66,3 +66,134 @@ routing went from 5,505 violations to 1 by the ninth pass and then stayed at
 that one, an M2 short between two signal nets at (97.7, 5.55) um beside the
 south pins, through the sixtieth pass (about four hours in all), so run 14 gave
 no routed database in this pass. The top's figures in the README are still run 12's.
+
+Run 15: the top on run 13's views
+---------------------------------
+
+Run 15 rebuilt the top in the project's build on run 13's partition views with
+``make THREADS=12 bremen_rx-abstract`` (the top's synthesis reran for the
+reset-wait change: 11,632 cells). Three tries:
+
+- ``a6ff80e``: one free site beside every cell in the top's legalizations,
+  against run 14's short between two pins of a south capture flop. It spread
+  the south capture flops and their hold buffers, and global routing
+  overflowed by 276 (M2, M4 and M6, all at x 85 to 105 um, y 0 to 10 um),
+  where run 14 had none. Withdrawn.
+- ``737c524``: run 14's placement settings, with detailed routing bounded at
+  16 passes. Global routing had no overflow; detailed routing went from 5,466
+  violations to 2 and stopped at the bound. The first ECO round then stopped
+  on ``GRT-0232`` in the incremental global route after 85 slew buffers and 8
+  hold buffers.
+- ``d15bdc6``: the incremental global route passes its overflow to the
+  detailed router. Both ECO rounds and the final stage ran through.
+
+===================  =======  ==================================================
+stage                time     result
+===================  =======  ==================================================
+clock tree           85 s     taps 276.9 to 277.2 ps slow (0.3 ps apart), spine
+                              mean 507.4 ps; 1,951 hold buffers (5.93%)
+route                2,193 s  0 overflow; 2 violations after 16 passes (below);
+                              slow setup +16.5 ps, fast hold -10.4 ps
+ECO, first round     2,045 s  179 cells new or resized, every net routed again;
+                              2 violations; +23.0 / +7.0 ps, 5 slew misses
+ECO, second round    1,644 s  16 cells; 0 violations; +19.6 / +6.7 ps, the same
+                              5 slew misses
+final, three views   467 s    fill, GDS, netlist, SPEF, one view a corner
+===================  =======  ==================================================
+
+The two violations that routing and the first round left were one short of
+``g_station[2].u_north.port_valid`` against the partition's M5 and M6
+obstruction at (87.94, 397.9) um: the router reached the partition pin
+``xbar_valid`` (M4, on the east edge of ``u_port2``) by a via stack inside the
+partition, since the M3 and M5 tracks along that edge carry the boundary nets
+north. The second round's routing cleared it.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/bremen_rx.toml -j 10 --record`` at ``d15bdc6``::
+
+    SIGNOFF FAIL bremen_rx (not signed off): 21 passed; failed: macros, routing,
+    drc, lvs, parasitics, clocks, levels; open: electrical
+
+Six of the failed checks (macros, routing, drc, lvs, parasitics, levels)
+failed only because their pending rows from run 12 no longer had a miss under
+them; the rows are removed. DRC: no marker on the 244 sampled windows of
+1,219. The two real misses:
+
+- clocks: 64.0 ps of clock slew at the typical corner (limit 60) at
+  ``g_station[0].u_south.rst_n_reg/CLK``, one of 3,013 pins, which the H-tree
+  script fed again from the BUFx8 leaf ``clkbuf_leaf_69_clk_regs`` 81 um away.
+- electrical: 38 ports meet a logic gate with no buffer between (APB address
+  and read data, four crossbar credits, ``scan_mode``), and five ``scan_mode``
+  gate inputs in the north band reach 842 ps of slew (slow), because
+  ``repair_design`` passes over a net held by case analysis.
+
+==========================  ============================================
+figure                      run 15
+==========================  ============================================
+setup, slow (sign-off)      +19.6 ps (func); shift +1,746 ps
+hold (sign-off)             +6.7 ps (fast, both modes)
+static drop                 1.99% of VDD
+clock latency, skew         462.9 ps mean, 87.3 ps (sign-off, slow)
+power                       237.7 mW
+coverage, mutants           99.6% / 98.6%; 100% / 90%
+==========================  ============================================
+
+The project's own checks on run 15 (``make THREADS=4`` of each, log excerpts)::
+
+    check-floorplan-bremen_rx  every item passes; channels 8.64 um
+    check-targets-bremen_rx    SLVT 1.54%, hold buffers 6.20%, insertion 518.2 ps,
+                               skew 91.4 ps, taps 7.8 ps apart
+    check-targets-flat         func slow  setup +13.5 ps  hold +23.3 ps
+                               func fast  setup +260.8 ps hold +1.8 ps
+                               shift slow setup +1746.2 ps hold +25.7 ps
+                               shift fast setup +1854.4 ps hold +6.7 ps
+    check-scan                 all ten chains shift 1,990 bits as sent
+                               (rx_port 1,926 and 1,925 stages, top 1,499 and 1,499)
+    check-reset                RTL and netlist: every control output known after reset
+
+Flat timing's worst hold, +1.8 ps at the fast corner, is on the PHY inputs of
+the south capture flops (``g_station[2].u_south.g_lane[0].word[30]_reg/D``),
+not inside a partition; sign-off on the partition views reads +6.7 ps. The
+input delays count from the mean clock arrival, which the flat run takes over
+both levels' flops.
+
+Run 16: the top's ECO steps (scratch)
+-------------------------------------
+
+The top's ECO steps (``flow/top/eco_steps.tcl``, ``8c5d7c6``) were tried as a
+second ECO round on run 15's first round, in a scratch build at 14 threads,
+then the final stage; ``signoff run --only clocks,electrical,slack`` judged
+the result (a partial run, no sign-off)::
+
+    eco: 39 port buffers, 1 buffers beside far gates of a port, 4 clock leaf buffers resized
+    eco: 60 cells new or resized, 115 nets touched, every signal and clock net routed again
+    eco: 2 violations after detailed routing
+    eco: after slow setup 21.7 ps, fast hold 5.7 ps, 1 slew miss
+
+    OPEN  electrical   7 of 13 items passed
+          fail slew (every mode and corner): 1 pin over; worst port_gate_buffer_022866/A 1.079 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed
+    OPEN  clocks       14 of 16 items passed
+          fail slew/func/TT: 61.833 ps (at most 60), g_station[0].u_south.rst_n_reg/CLK
+
+What it shows:
+
+- The port-buffer item passes: no port meets a logic gate.
+- ``scan_mode``'s miss moves from the five gates to the input of the buffer
+  beside them (1.08 ns): the port's buffer at the west edge drives the four
+  partitions' pins and that buffer over several hundred um, and
+  ``repair_design`` still passes over the net, which case analysis holds.
+  The net needs a tree of its own, or its case analysis lifted for
+  ``repair_design``.
+- BUFx12 at the far leaf takes the register's clock slew from 64.0 to 61.8 ps
+  (typical), still over 60: the 81 um wire sets it. The H-tree script's
+  refeed must keep a register within reach of its leaf, or the register
+  needs a clock buffer of its own.
+- The second round's routing left the short at ``u_port2``'s ``xbar_valid``
+  pin again (2 violations; run 15's second round had cleared it), so the
+  router's result at that pin depends on the nets around it.
+
+Run 16 is a scratch result only; the project's build holds run 15.
+

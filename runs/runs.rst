@@ -47,6 +47,9 @@ views are estimates.
 15   bremen_rx, views of       d15bdc6   ECO (two     +19.6      0    +6.4      0         0    3,381
      run 13                              rounds),
                                          final
+16   bremen_rx, run 15 with    8c5d7c6   ECO (second  +21.7      0    +5.7      0         2    3,387
+     the top's ECO steps                 round),
+     (scratch)                           final
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the
