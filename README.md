@@ -14,8 +14,11 @@ each.
 the current flow. The partition `rx_port` passes every check of the machine's
 `signoff` command (run 13, `SIGNOFF PASS`). The top `bremen_rx` (run 15) does
 not (`SIGNOFF FAIL`): it misses one clock-slew item and the electrical check,
-each in `signoff/pending` with its figure; every other check passes, DRC
-included. The figures below are the sign-off command's where it measures them
+each in `signoff/pending` with its figure. Every other check passes, DRC
+included; six of them (macros, routing, DRC, LVS, parasitics, levels) were
+reported failed in that run only because their pending rows from run 12 had
+no miss left under them, and those rows are removed. A clean `make` at this
+commit also runs the top's ECO steps (`8c5d7c6`), which run 15 did not. The figures below are the sign-off command's where it measures them
 and the project's own scripts' elsewhere, from the runs named in the last
 column (`runs/runs.rst`). Run 13 is `rx_port`, built at `042ec54`; run 15 is
 the top, built at `737c524` through routing and `d15bdc6` from the first ECO
