@@ -194,10 +194,43 @@ if {$total} {
     }
     lappend lines "eco: [$net getName] routed again, its pin $pin had no access point"
   }
+  lappend lines "eco: [detailed_route_num_drvs] violations after detailed routing"
+  # Violations left at the router's bound: the nets that the report names
+  # lose their wires and are routed again among the others, once. At the
+  # top, a short between one net and u_port2's obstruction beside its
+  # xbar_valid pin stayed through the last pass in run 15's routing and run
+  # 16's second round. Such a pass costs about a whole detailed route: on
+  # run 16's database at four threads, its first pass alone took 19 minutes
+  # and found 275 violations (stopped there, not judged). With no violation
+  # left this changes nothing.
+  for {set pass 1} {$pass <= 1 && [detailed_route_num_drvs] > 0} {incr pass} {
+    set handle [open $reports_dir/${prefix}_drc.rpt]
+    set text [read $handle]
+    close $handle
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: no net $name from the router's report"
+      }
+      if {![$net isSpecial]} {
+        dict set nets $name $net
+      }
+    }
+    if {![dict size $nets]} {
+      break
+    }
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $reports_dir/${prefix}_drc.rpt -verbose 1 {*}$route_limit
+    lappend lines "eco: [dict size $nets] nets in violations routed again, [detailed_route_num_drvs] violations"
+  }
   if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
   }
-  lappend lines "eco: [detailed_route_num_drvs] violations after detailed routing"
 
 } else {
   lappend lines "eco: nothing to repair"
