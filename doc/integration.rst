@@ -30,7 +30,8 @@ constraints                  ``constraints/bremen_rx_func.sdc`` and
                              ``constraints/bremen_rx_shift.sdc``
 ===========================  =====================================================
 
-The cluster is not signed off: the README lists what its last run left open.
+The cluster and its partition pass the machine's sign-off command (the
+README gives the runs, the commit and the margins that are thin).
 Every figure that rests on the SRAMs' abstract views is an estimate.
 
 Placement

@@ -1,4 +1,4 @@
-Gap rows and the top's rebuild (runs 13 to 16)
+Gap rows and the top's rebuild (runs 13 to 17)
 ===============================================
 
 Run 13: partition gap rows
@@ -196,4 +196,92 @@ What it shows:
   router's result at that pin depends on the nets around it.
 
 Run 16 is a scratch result only; the project's build holds run 15.
+
+Run 17: the top from a clean build with its ECO steps
+-----------------------------------------------------
+
+Three changes since run 16, each from one of its findings:
+
+- ``scan_mode``: the ECO steps free the ports that the SDC holds by case
+  analysis (``scan_en``, ``scan_mode``) for one ``repair_design`` and hold
+  them again after it (``fd04cf1``).
+- The far clock register: a register over 60 um from its leaf buffer is fed
+  again from a leaf of the same clock within 40 um whose slow arrival lies
+  within 15 ps of its own, or else from a BUFx4f halfway along its wire
+  (``fd04cf1``). The leaf nearest ``g_station[0].u_south.rst_n_reg`` lay 36
+  ps early, so that register got the buffer.
+- The ECO routes again, once, the nets that the router's report names in
+  violations left at its bound (``a3897de``). Its first try, on run 16's
+  database at four threads, was stopped after the first pass (19 minutes,
+  275 violations) to free memory, and was not judged; in run 17 the ECO's
+  own routing ended clean, so this pass did not run.
+
+Run 17 rebuilt the top in the project's build from placement on
+(``make THREADS=10 bremen_rx-abstract`` at ``82f914d`` through routing,
+``a3897de`` from the first ECO round on), on run 13's views. Synthesis and
+floorplan were unchanged and not rerun. Routing came out as in run 15
+(+16.5 ps slow, -10.4 ps fast hold before the ECO, two violations at the
+16-pass bound: the short at ``u_port2``'s ``xbar_valid`` pin). The first
+ECO round (2,019 s), from ``reports/eco_summary.txt``::
+
+    before slow setup 16.5 ps hold -0.7 ps
+    before fast setup 252.4 ps hold -10.4 ps
+    before slew, capacitance and fanout violations 75
+    eco: 48 port buffers, 1 buffers beside far gates of a port, 3 far registers fed from a nearer clock leaf, 1 driven by a buffer halfway, repair_design on the nets of 2 ports under case analysis
+    eco: 224 cells new or resized, 419 nets touched, every signal and clock net routed again
+    eco: 0 violations after detailed routing
+    after slow setup 23.9 ps hold 20.1 ps
+    after fast setup 250.8 ps hold 1.5 ps
+    after slew, capacitance and fanout violations 0
+
+The second round found nothing to repair and passed the database through.
+
+Judged at ``a3897de`` by ``signoff run -j 10 --record --out
+build/signoff/bremen_rx signoff/bremen_rx.toml``, with no pending row::
+
+    PASS  electrical   13 of 13 items passed, 1239 s
+    PASS  slack        36 of 36 items passed, 1240 s
+    PASS  clocks       16 of 16 items passed, 1467 s
+    PASS  ir           2 of 2 items passed, 1663 s
+    PASS  drc          3 of 3 items passed, 2141 s
+    PASS  routing      6 of 6 items passed, 2165 s
+    SIGNOFF PASS bremen_rx: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==========================  ============================================
+figure (sign-off)           run 17
+==========================  ============================================
+setup, slow                 +23.9 ps (``u_port1/xbar_valid`` to
+                            ``credit_count[24]_reg/D``)
+hold, fast                  +1.5 ps (``xbar0_last_reg`` to
+                            ``xbar0_data[254]_reg/SI``, both modes)
+clock slew, typical         49.9 ps (limit 60), 0 of 3,013 pins over
+port skew, slow             37.4 ps (limit 44.4)
+slew, slow                  303.3 ps worst (limit 320)
+port buffers                0 ports meet logic with no buffer between
+routing, DRC                0 violations; 0 on 244 of 1,219 windows
+static drop, VDD / VSS      1.99% / 1.61% (limit 2.5%)
+power, typical              237.7 mW
+cell area                   3,386.6 um2
+coverage, mutants           99.6% / 98.6%; 100% / 90%
+==========================  ============================================
+
+The project's own checks on run 17 (``make THREADS=4`` of each, log excerpts)::
+
+    check-floorplan-bremen_rx  15 passed, 0 failed; channels 8.64 um
+    check-targets-flat         func slow  setup +17.7 ps  hold +22.0 ps
+                               func fast  setup +259.1 ps hold +1.5 ps
+                               shift slow setup +1763.3 ps hold +22.0 ps
+                               shift fast setup +1863.1 ps hold +2.0 ps
+    check-scan                 all ten chains shift 1,990 bits as sent
+                               (rx_port 1,926 and 1,925 stages, top 1,499 and 1,499)
+    check-reset                RTL and netlist: every control output known after reset
+    check-targets-bremen_rx    SLVT 1.53%, hold buffers 6.14%, insertion 520.2 ps,
+                               skew 92.8 ps, taps 7.9 ps apart, IR sum 2.393%
+                               (on run 13's sign-off, rerun at a3897de with the
+                               same figures)
+
+The partition's sign-off was run again at ``a3897de`` (``signoff run -j 8
+--record --out build/signoff/rx_port signoff/rx_port.toml``) on run 13's
+build, so that both levels stand judged at one commit: ``SIGNOFF PASS
+rx_port: 27 passed``, every recorded figure as before.
 

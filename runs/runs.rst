@@ -33,7 +33,7 @@ views are estimates.
 12   bremen_rx, views of       93a96af   route        +46.8      0    -9.0      0         0    n/a
      run 9
 12   bremen_rx, views of       9fd479f   ECO (first   +44.0      0    +6.6      0         1    3,382
-     run 11                              round),                                         open
+     run 11                              round),
                                          final
 13   rx_port, depth 8          042ec54   route        -39.2      n/a  +13.6     0         0    n/a
 13   rx_port, depth 8          042ec54   ECO (two     +16.9      0    +5.3      0         0    3,183
@@ -50,6 +50,14 @@ views are estimates.
 16   bremen_rx, run 15 with    8c5d7c6   ECO (second  +21.7      0    +5.7      0         2    3,387
      the top's ECO steps                 round),
      (scratch)                           final
+17   bremen_rx, views of       82f914d   route        +16.5      n/a  -10.4     0         2    n/a
+     run 13
+17   bremen_rx, views of       a3897de   ECO (first   +23.9      0    +1.5      0         0    3,387
+     run 13, the top's ECO               round;
+     steps                               second
+                                         passed
+                                         through),
+                                         final
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the
@@ -59,4 +67,4 @@ the model runs (``model_checking.rst``), the partition's first whole sign-off
 run (``rx_port_signoff.rst``) and the top's first pass to GDS
 (``bremen_rx_route.rst``, runs 10 and 12), the partition's pins, grid,
 port buffers and second ECO round (``rx_port_eco.rst``, run 11), and the
-partition's gap rows and the top's rebuilds (``gap_rows.rst``, runs 13 to 16).
+partition's gap rows and the top's rebuilds (``gap_rows.rst``, runs 13 to 17).

@@ -3,19 +3,19 @@ bremen_rx,bench_bypass_latency_cycles,7
 bremen_rx,bench_cancel_latency_cycles,2
 bremen_rx,bench_cluster_gbps,1150.88
 bremen_rx,bench_port_gbps,288
-bremen_rx,cell_area_um2,3381.07
+bremen_rx,cell_area_um2,3386.57
 bremen_rx,core_area_um2,120093
 bremen_rx,die_area_um2,120216
 bremen_rx,excepted_endpoints,2034
 bremen_rx,exceptions,13
-bremen_rx,hold_slack_ns,0.00666
+bremen_rx,hold_slack_ns,0.001534
 bremen_rx,max_delays_ns,6.888
 bremen_rx,period_ns,0.888
-bremen_rx,power_mw,237.681
-bremen_rx,setup_slack_ns,0.01964
+bremen_rx,power_mw,237.684
+bremen_rx,setup_slack_ns,0.023917
 bremen_rx,synth_cells,11632
 bremen_rx,timed_endpoints,16990
-bremen_rx,wire_length_um,635798
+bremen_rx,wire_length_um,635775
 rx_port,bench_bypass_latency_cycles,7
 rx_port,bench_cancel_latency_cycles,2
 rx_port,bench_cluster_gbps,1150.88

@@ -10,43 +10,39 @@ each.
 
 ![bremen_rx routed](runs/bremen_rx_final.png)
 
-**Status: not signed off.** Both levels are laid out at full size to GDS on
-the current flow. The partition `rx_port` passes every check of the machine's
-`signoff` command (run 13, `SIGNOFF PASS`). The top `bremen_rx` (run 15) does
-not (`SIGNOFF FAIL`): it misses one clock-slew item and the electrical check,
-each in `signoff/pending` with its figure. Every other check passes, DRC
-included; six of them (macros, routing, DRC, LVS, parasitics, levels) were
-reported failed in that run only because their pending rows from run 12 had
-no miss left under them, and those rows are removed. A clean `make` at this
-commit also runs the top's ECO steps (`8c5d7c6`), which run 15 did not. The figures below are the sign-off command's where it measures them
-and the project's own scripts' elsewhere, from the runs named in the last
-column (`runs/runs.rst`). Run 13 is `rx_port`, built at `042ec54`; run 15 is
-the top, built at `737c524` through routing and `d15bdc6` from the first ECO
-round on, on run 13's views, and judged at `d15bdc6` (`runs/gap_rows.rst`).
-The layout picture is run 15's.
+**Status: signed off at both levels.** Both levels are laid out at full size
+to GDS on the current flow, and both pass every check of the machine's
+`signoff` command: the partition `rx_port` (run 13, `SIGNOFF PASS`) and the
+top `bremen_rx` (run 17, `SIGNOFF PASS`), with no pending row. Both were
+judged at `a3897de`. The figures below are the sign-off command's where it
+measures them and the project's own scripts' elsewhere, from the runs named
+in the last column (`runs/runs.rst`). Run 13 is `rx_port`, built at
+`042ec54`; run 17 is the top, built at `82f914d` through routing and at
+`a3897de` from the first ECO round on, on run 13's views
+(`runs/gap_rows.rst`). The layout picture is run 17's.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup | 0.888 ns | rx_port +16.9 ps; top +19.6 ps (sign-off, slow, func); flat +13.5 ps | 13; 15; 15 |
-| hold | not negative | rx_port +5.3 ps; top +6.7 ps (sign-off, fast, both modes); flat +1.8 ps | 13; 15; 15 |
+| core clock, setup | 0.888 ns | rx_port +16.9 ps; top +23.9 ps (sign-off, slow, func); flat +17.7 ps | 13; 17; 17 |
+| hold | not negative | rx_port +5.3 ps; top +1.5 ps (sign-off, fast, both modes); flat +1.5 ps | 13; 17; 17 |
 | port rate | at least 288 Gb/s | 288.00 | bench `test=workload` |
 | cluster rate | at least 1,150 Gb/s | 1,150.88 | bench `test=workload` |
 | bypass latency | at most 11 cycles | 7 | bench `test=workload` |
 | cancel latency | at most 3 cycles | 2 | bench `test=workload` |
 | partition utilization | 54% (51 to 57 accepted) | 55.99% | 13 |
-| channels between partitions | at most 12 um | 8.64 um | 15 |
-| SLVT share | at most 35% of cells | rx_port 0.41%; top 1.54% | 13; 15 |
-| clock insertion | at most 595 ps | rx_port 267.0 ps; cluster 518.2 ps | 13; 15 |
-| clock skew | at most 100 ps | rx_port 40.5 ps; cluster 91.4 ps | 13; 15 |
-| taps within | 20 ps | 7.8 ps | 15 |
-| hold buffers | under 8% of cell area | rx_port 6.44%; top 6.20% | 13; 15 |
-| static IR drop | 3% per rail (0.5% + 2.5%) | rx_port 0.40% (VDD) against 0.5%; top 1.99% against 2.5%; sum 2.39% | 13; 15 |
+| channels between partitions | at most 12 um | 8.64 um | 17 |
+| SLVT share | at most 35% of cells | rx_port 0.41%; top 1.53% | 13; 17 |
+| clock insertion | at most 595 ps | rx_port 267.0 ps; cluster 520.2 ps | 13; 17 |
+| clock skew | at most 100 ps | rx_port 40.5 ps; cluster 92.8 ps | 13; 17 |
+| taps within | 20 ps | 7.9 ps | 17 |
+| hold buffers | under 8% of cell area | rx_port 6.44%; top 6.14% | 13; 17 |
+| static IR drop | 3% per rail (0.5% + 2.5%) | rx_port 0.40% (VDD) against 0.5%; top 1.99% against 2.5%; sum 2.39% | 13; 17 |
 | cells | about 105,000 | 15,957 a partition and 11,632 at the top synthesized, about 75,000 in all | `runs/cell_count.rst` |
-| coverage | 90% of lines and branches | rx_port 99.4% / 98.5%; top 99.6% / 98.6% (sign-off) | 13; 15 |
-| mutants | 85% and 70% caught | rx_port 90% / 80%; top 100% / 90% (sign-off) | 13; 15 |
-| scan shift | every chain | all ten chains shift 1,990 bits as sent on the final netlists (rx_port 1,926 and 1,925 stages, top 1,499 and 1,499) | 13 and 15 |
-| four-state reset | no unknown control output | RTL and synthesized netlist pass | `make check-reset` at `d15bdc6` |
-| flat timing | no negative slack | func: setup +13.5 ps (slow), hold +1.8 ps (fast); shift: setup +1,746 ps, hold +6.7 ps | 15 |
+| coverage | 90% of lines and branches | rx_port 99.4% / 98.5%; top 99.6% / 98.6% (sign-off) | 13; 17 |
+| mutants | 85% and 70% caught | rx_port 90% / 80%; top 100% / 90% (sign-off) | 13; 17 |
+| scan shift | every chain | all ten chains shift 1,990 bits as sent on the final netlists (rx_port 1,926 and 1,925 stages, top 1,499 and 1,499) | 13 and 17 |
+| four-state reset | no unknown control output | RTL and synthesized netlist pass | `make check-reset` at `a3897de` |
+| flat timing | no negative slack | func: setup +17.7 ps (slow), hold +1.5 ps (fast); shift: setup +1,763 ps, hold +2.0 ps | 17 |
 
 The cluster synthesizes to about 75,000 cells at the largest lane buffer
 depth (8), short of the planned 105,000; `runs/cell_count.rst` has the
@@ -54,8 +50,9 @@ figures. No logic was added to reach a size.
 
 ## RTL freeze
 
-The RTL is frozen at `d15bdc6`. Run 15's reports call for no RTL change: its
-two misses are a port buffer and a clock leaf, both physical. Measured
+The RTL is frozen at `d15bdc6`. Run 15's reports called for no RTL change:
+its two misses were a port buffer and a clock leaf, both physical, and run 17
+closed them in the ECO without one. Measured
 outlines: the partition `rx_port` 88.128 x 198.72 um (17,512.8 um2); the die
 228.096 x 527.04 um (120,215.7 um2), with the notch of 57.024 x 105.57 um at
 its north-east corner. Later RTL changes need a reason from a report, a
@@ -66,54 +63,49 @@ review or a failing test.
 Closed: the specification and interface, the Murphi models of the link and
 the port pipeline, the RTL of both levels, the self-checking testbench,
 constraints for both modes, and both levels to GDS with their abstract and
-timing views. `rx_port` (run 13) passes every check of the sign-off command:
-bench, coverage, mutants, gate-level simulation from random starts,
-equivalence, crossings, placement, routing (0 violations), the grid and its
-static drop (0.40%), DRC and LVS as far as the kit's decks go, timing in both
-modes at every corner, clocks, electrical rules and power (54.8 mW). At the
-top (run 15) every sign-off check passes but clocks and electrical: design,
-size, structure, equivalence, bench, coverage, mutants, gate-level
-simulation, crossings, placement, macros, routing (0 violations), LVS,
-parasitics, grid, static drop (1.99%), DRC on the sampled windows, power
-(237.7 mW), slack, corners, constrained, exceptions, sdc and levels. The
+timing views. Both levels pass every check of the sign-off command, judged
+at `a3897de`: bench, coverage, mutants, gate-level simulation from random
+starts, equivalence, crossings, placement, macros, routing (0 violations),
+the grid and its static drop, DRC on the sampled windows and LVS as far as
+the kit's decks go, parasitics, timing in both modes at every corner, clocks
+(worst clock slew 49.9 ps at the top), electrical rules (no port meets a
+logic gate unbuffered) and power (rx_port 54.8 mW, cluster 237.7 mW). The
 project's floorplan check, the scan shift through all ten chains, the reset
 check, flat timing in both modes at both corners, the IR sum and the clock,
-utilization, Vt and hold-buffer targets pass on run 15.
+utilization, Vt and hold-buffer targets pass on runs 13 and 17.
+`signoff/pending` is empty.
 
-Open, with each item and its figure in `signoff/pending`:
+Open: nothing that a check reports. The thin margins and the known
+weaknesses are these:
 
-- clocks: one register, `g_station[0].u_south.rst_n_reg`, at 64.0 ps of
-  clock slew at the typical corner (limit 60); the H-tree script fed it again
-  from a BUFx8 leaf 81 um away (run 15).
-- electrical: 38 ports meet a logic gate with no buffer between, and five
-  `scan_mode` gate inputs reach 842 ps of slew, since `repair_design` passes
-  over a net held by case analysis (run 15).
-- The flow now has the top's own ECO steps for both (port buffers, a buffer
-  beside far gates of an input, BUFx12 for such clock leaves). Run 16 ran
-  them as a second ECO round on run 15's first round in a scratch build
-  (`runs/gap_rows.rst`, partial sign-off run): the port-buffer item passed,
-  but the buffer beside the `scan_mode` gates saw 1.08 ns of slew (the net
-  needs a tree, or its case analysis lifted for `repair_design`), and the far
-  register's clock slew fell only to 61.8 ps (the H-tree refeed must keep
-  registers near their leaf). No full top with the steps exists yet.
-
-Known weaknesses: the lane lock rule can be delayed by payload that repeats
-the marker value more often than once a period; the rule that a clearing
-write and a counter event in one cycle leave the counter at 1 is not checked
-at the pins; mutants survive at the partition (lane overflow, lock candidate,
-reset of self-clearing registers, a write into a free slot) and at the top,
-and the test plan explains the ones that change nothing at the ports; the
-cluster is about 28% smaller than the planned cell count. The H-tree's nets
-route on M4 to M7 with every clock net, since the global router takes one
-layer range for all clock nets. The partition's routing is 39 ps short at the
-slow corner before the ECO (run 13), which the two ECO rounds close. The top's
-detailed routing is bounded at 16 passes; in run 15 it stopped at the bound
-with two violations (one short at `u_port2`'s `xbar_valid` pin, reached by a
-via stack inside the partition), which the second ECO round's routing
-cleared; run 16's second round left that short again. The south
-capture flops and their hold buffers fill the bottom 10 um of the spine, and
-flat hold there is +1.8 ps. The sign-off drc check samples windows (244 of
-1,219 at the top, 36 of 180 at the partition).
+- Hold at the top is +1.5 ps at the fast corner (sign-off and flat timing
+  alike), on a scan input of a crossbar output register
+  (`xbar0_last_reg` to `xbar0_data[254]_reg/SI`); the hold repair's margin of
+  8 ps was met before extraction but not after, and the second ECO round,
+  finding no miss, passed the database through.
+- The top's detailed routing stops at its 16-pass bound with one short at
+  `u_port2`'s `xbar_valid` pin (reached by a via stack inside the partition),
+  in runs 15 and 17 alike; the ECO's full reroute cleared it in both. The
+  ECO's extra pass over nets left in violations has not yet run to its end
+  on any database.
+- `make signoff` has not been run from a clean checkout in one go: the
+  results come from `make` stage by stage over several sessions, each stage
+  rerun when its inputs' content changed.
+- The lane lock rule can be delayed by payload that repeats the marker value
+  more often than once a period; the rule that a clearing write and a
+  counter event in one cycle leave the counter at 1 is not checked at the
+  pins; mutants survive at the partition (lane overflow, lock candidate,
+  reset of self-clearing registers, a write into a free slot) and at the
+  top, and the test plan explains the ones that change nothing at the
+  ports; the cluster is about 28% smaller than the planned cell count.
+- The H-tree's nets route on M4 to M7 with every clock net, since the global
+  router takes one layer range for all clock nets.
+- The partition's routing is 39 ps short at the slow corner before the ECO
+  (run 13), which the two ECO rounds close.
+- The south capture flops and their hold buffers fill the bottom 10 um of
+  the spine.
+- The sign-off drc check samples windows (244 of 1,219 at the top, 36 of 180
+  at the partition).
 
 ## Layout of the repository
 
