@@ -90,7 +90,11 @@ weaknesses are these:
   on any database.
 - `make signoff` has not been run from a clean checkout in one go: the
   results come from `make` stage by stage over several sessions, each stage
-  rerun when its inputs' content changed.
+  rerun when its inputs' content changed. A clean clone of `71669fb` built
+  `rx_port` with `make THREADS=5` through routing, and every stage's output
+  (synthesis to `6_route.odb`) came out byte for byte equal to run 13's,
+  the SPEF but for its date line; it was stopped before the ECO rounds,
+  which were not compared.
 - The lane lock rule can be delayed by payload that repeats the marker value
   more often than once a period; the rule that a clearing write and a
   counter event in one cycle leave the counter at 1 is not checked at the
