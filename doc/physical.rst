@@ -1,7 +1,7 @@
 bremen-rx physical plan
 =======================
 
-The cluster is one die of 228.096 x 527.04 um. Four copies of ``rx_port`` fill
+The cluster is one die of 235.008 x 527.04 um. Four copies of ``rx_port`` fill
 its southern 406.08 um in two mirrored pairs, west and east of a 51.84 um
 spine that holds the top's stations. The north band above them holds the
 north station, the register block and the transmit station, and a notch at its
@@ -28,35 +28,39 @@ Partition
 =========================  ================  ==========================================
 item                       size              from
 =========================  ================  ==========================================
-outline                    88.128 x 198.72   51 x 1.728 um by 23 x 8.64 um
-core                       85.968 x 196.56   1.08 um margin (four rows) on every side
+outline                    91.584 x 198.72   53 x 1.728 um by 23 x 8.64 um
+core                       89.424 x 196.56   1.08 um margin (four rows) on every side
 SRAM                       33.25 x 46.80     ``fakeram7_64x256``, 1,556 um2 each
 SRAM column                195.84 tall       four SRAMs on a 49.68 um pitch
-logic region               49.69 wide        core less the column and its keep-out
+logic region               53.15 wide        core less the column and its keep-out
 =========================  ================  ==========================================
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-We size the partition to 54% utilization, counted as standard cells, taps and
-SRAMs over the core. The height is set by the SRAM column (195.84 um) and the
-two margins, rounded up to 198.72 um, and the width follows from the area.
+We size the partition to 54% utilization of the routed design, counted as
+standard cells, taps and SRAMs over the core. The height is set by the SRAM
+column (195.84 um) and the two margins, rounded up to 198.72 um, and the width
+follows from the area.
 
-The first synthesis of the full RTL gave 14,600 cells in 2,150 um2. After the
-scan swap, taps and placement repair there are 2,460 um2 of cells, and we allow
-15% more for the clock tree and timing and hold repair, 2,830 um2. With the
-6,224 um2 of SRAM this needs 16,760 um2 of core, 85.3 um wide, which rounds up
-to an outline of 88.128 um. The placed design is then at 51.4% and the routed
-one should land near 53.6%. One step of 1.728 um in width moves utilization by
-1.1 points.
+The frozen netlist ends routing and the ECO with 9,460 um2 of cells, taps and
+SRAMs (run 13), 6,224 um2 of it in the SRAMs. At 54% that needs 17,519 um2
+of core, 89.13 um wide at 196.56 um, for an outline of 91.29 um. The grid's
+steps on either side are 89.856 um (54.9%) and 91.584 um (53.8%), and we take
+91.584 um, the nearer one. One step of 1.728 um moves utilization by one
+point, so the check holds the routed partition to 54% within one point. The
+placed design lies 2.7 points lower, because the clock tree, the hold buffers
+and the ECO repairs add 468 um2 after placement (run 13).
 
 Standard cells see a lower density, because the column and its keep-out take
-42% of the core. 2,830 um2 in the 9,770 um2 logic region is 29%, which leaves
+41% of the core. 3,236 um2 in the 10,447 um2 logic region is 31%, which leaves
 the 256-bit buses room to route on M2 to M6.
 
-The plan's first estimate was 22,000 cells in 3,900 um2, for an outline of
-95.04 um. The RTL came out smaller, and the outline is set again whenever a
-synthesis moves the placed utilization out of the check's window.
+The plan's first estimate was 22,000 cells a partition in 3,900 um2, for an
+outline of 95.04 um. The RTL synthesized to about 16,000 cells a partition and
+12,000 at the top, 76,000 in all, and the planned size is corrected to that.
+The outline is set again whenever a synthesis moves the routed utilization
+out of the check's window.
 
 SRAM column
 ~~~~~~~~~~~
@@ -100,23 +104,26 @@ Top
 ============================  =================  =======================================
 item                          size (um)          from
 ============================  =================  =======================================
-die                           228.096 x 527.04   partitions, spine, channel and band
+die                           235.008 x 527.04   partitions, spine, channel and band
 spine                         51.84 wide         30 x 1.728 um
 channel between the pairs     8.64               one y step, within the 12 um limit
 partition pair                406.08 tall        2 x 198.72 + 8.64
 north band                    120.96 tall        see below
-notch                         57.024 x 105.57    a quarter of the width by a fifth of
+notch                         58.752 x 105.57    a quarter of the width by a fifth of
                                                  the height, on sites and rows
 ============================  =================  =======================================
 
-``u_port0`` is placed ``R0`` at (0, 0), ``u_port1`` ``MY`` at (139.968, 0),
-``u_port2`` ``R0`` at (0, 207.36) and ``u_port3`` ``MY`` at (139.968, 207.36).
+``u_port0`` is placed ``R0`` at (0, 0), ``u_port1`` ``MY`` at (143.424, 0),
+``u_port2`` ``R0`` at (0, 207.36) and ``u_port3`` ``MY`` at (143.424, 207.36).
+The die's bounding box is 123,860 um2.
 
 The north band must hold the notch, which is a fifth of the die height, and
 keep its south edge 15 um clear of ``u_port3`` for the transmit station's rows.
 From band >= (406.08 + band) / 5 + 15 the band is at least 120.27 um, which
-rounds up to 120.96 um. The notch then spans x 171.072 to 228.096 and y 421.47
-to 527.04, and clears ``u_port3`` by 15.39 um. It is a hard blockage on every
+rounds up to 120.96 um. The notch's corner is a quarter of the width in from
+the east edge on the site grid and a fifth of the height down on the row grid,
+so it spans x 176.256 to 235.008 and y 421.47 to 527.04, and clears
+``u_port3`` by 15.39 um. It is a hard blockage on every
 layer.
 
 The spine carries the PHY words of the north pair (520 wires) and the crossbar
@@ -161,7 +168,7 @@ Clock
 ``clk`` enters at the middle of the south edge. The H-tree
 (``flow/top/htree.tcl``) is built from the floorplan: a root buffer at the
 clock pin, a trunk of repeaters up the middle of the spine to a centre in the
-channel between the pairs (114.048, 203.04), one arm to each spine edge, and
+channel between the pairs (117.504, 203.04), one arm to each spine edge, and
 from there one run north and one south to a tap buffer beside each partition
 clock pin at the middle of each spine-facing edge. Repeaters stand at most
 70 um apart, all of them BUFx12 but the BUFx8 taps, and the tree's nets carry
@@ -277,9 +284,10 @@ routing layers. For ``bremen_rx`` it checks the outline grid, the partitions'
 origins, orientations and channels, the notch, the pin edges, the chains and
 the routing layers.
 
-Utilization is held to 54% within 3 points. CI checks the placed design, which
-lacks the clock tree and hold buffers of the routed one (about 10% more cell
-area, 2 points), and the outline moves in steps of about one point.
+The target scripts hold the routed partition's utilization to 54% within one
+point. CI checks the placed design, which lacks the clock tree, the hold
+buffers and the ECO repairs of the routed one, against the same window 2.7
+points lower.
 
 ``tests/cases/floorplan/run.sh`` breaks one rule at a time in copies of the
 placed partition (a moved PHY pin, a pin off the east edge, a rotated SRAM, an

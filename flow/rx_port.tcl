@@ -6,9 +6,9 @@ set clock_period_ps 888
 # OUTLINE
 # Width is a multiple of 1.728 um and height of 8.64 um, so that mirrored
 # copies keep their pins on the top's tracks. The height follows from the
-# SRAM column and the width from 54% utilization with the scan netlist's
-# cells grown by 15% for repair and the clock tree.
-set die_width 88.128
+# SRAM column and the width from 54% utilization of the routed design's
+# cells, taps and SRAMs.
+set die_width 91.584
 set die_height 198.72
 set core_margin 1.08
 

@@ -13,12 +13,14 @@ SRAM_MASTER = "fakeram7_64x256"
 PARTITION_MASTER = "rx_port"
 CHANNEL_MAX_UM = 12.0
 
-# Utilization is judged within 3 points of 54%. CI checks the placed design,
-# which lacks the clock tree and the hold buffers of the routed one (about
-# 10% more cell area, 2 points here), and the outline moves in steps of
-# 1.728 x 8.64 um (up to 1 point a step).
+# The routed partition is held to 54% within one point, and the outline
+# moves in steps of 1.728 um (one point a step). CI checks the placed design,
+# which lacks the clock tree, the hold buffers and the ECO repairs. These
+# added 468 um2 from placement to the final database in run 13, 2.7 points
+# of this core, so the placed design is judged 2.7 points under the window.
 UTILIZATION = 54.0
-UTILIZATION_TOLERANCE = 3.0
+UTILIZATION_TOLERANCE = 1.0
+PLACED_GROWTH = 2.7
 
 # SRAM keep-out, measured from the macro's edge to the nearest row or cell
 SRAM_HALO_PIN_SIDE_UM = 3.024
@@ -136,10 +138,12 @@ def check_utilization(report, block, dbu):
         else:
             cells += area
     utilization = 100.0 * (cells + srams) / core_area
-    ok = abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE
+    target = UTILIZATION - PLACED_GROWTH
+    ok = abs(utilization - target) <= UTILIZATION_TOLERANCE
     scale = dbu * dbu
     report.item("utilization", ok,
-                f"{utilization:.1f}% (target {UTILIZATION:g} +- {UTILIZATION_TOLERANCE:g}): cells and taps "
+                f"{utilization:.1f}% placed (target {target:g} +- {UTILIZATION_TOLERANCE:g}, {UTILIZATION:g} "
+                f"less the growth to the routed design): cells and taps "
                 f"{cells / scale:.0f} um2, SRAMs {srams / scale:.0f} um2, core {core_area / scale:.0f} um2")
 
 

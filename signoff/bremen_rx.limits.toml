@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 34000                     # ceiling: twice the top's own estimate of 17,000
+cells = 24000                     # ceiling: twice the top's own 12,000 synthesized cells at the frozen RTL
 
 [limits]
 ir_drop_pct = 2.5                 # top share of the 3% static drop per rail; each partition holds 0.5%
@@ -81,3 +81,8 @@ max = 11
 [[goal]]
 figure = "bench_max_cancel_latency_cycles"   # FIGURE cancel_latency_cycles: after the flit's last beat at the north pins
 max = 3
+
+[[goal]]
+figure = "die_area_um2"           # bounding box: two partitions of the 54% outline, the spine, 527.04 um tall
+min = 121800
+max = 124000

@@ -7,11 +7,11 @@ import odb
 from target_common import load, record
 
 # LIMITS
-# The partition is sized to 54% and held within 3 points of it, as the
-# physical plan derives. Channels between partitions are the specification's
+# The partition is sized to 54% and held within one point of it, one step of
+# the outline's width. Channels between partitions are the specification's
 # 12 um at most.
 UTILIZATION = 54.0
-UTILIZATION_TOLERANCE = 3.0
+UTILIZATION_TOLERANCE = 1.0
 CHANNEL_MAX_UM = 12.0
 PARTITION_MASTER = "rx_port"
 
