@@ -35,6 +35,7 @@ verdict() {
 step lock            signoff lock
 step rx_port_bench   verdict build/ci/signoff_rx_port   signoff/rx_port.toml   --only "${CI_FUNCTION:-lock,design,bench,coverage,mutants}"
 step bremen_rx_bench verdict build/ci/signoff_bremen_rx signoff/bremen_rx.toml --only "${CI_FUNCTION:-lock,design,bench,coverage,mutants}"
+step bench_checks    make sim
 step rx_port_place   make ci-place
 step rx_port_early   verdict build/ci/early_rx_port     signoff/rx_port.toml   --early build/rx_port/4_place.odb
 step bremen_rx_synth make bremen_rx-synth

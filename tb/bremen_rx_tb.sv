@@ -1078,6 +1078,46 @@ module bremen_rx_tb;
     wait_cycles(600);
   endtask
 
+  function automatic int latest_lane(int port);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (partner[port].skew[lane] == partner[port].max_skew()) begin
+        return lane;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Lock lost at word 3 of a flit whose CRC passes with beat 3 filled, so
+  // that only its filled flag can fail it.
+  task automatic lanes_filled_flit(int port);
+    int waited;
+    wait_cycles(100);
+    partner[port].add_fault(FAULT_STOP_LANE_SEALED, -1, 1, 3, latest_lane(port), 0, 1);
+    waited = 0;
+    while (partner[port].faults.size() > 0 && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(400);
+  endtask
+
+  // A wrong marker on lane 1, then payload equal to the marker on lane 1
+  // while it searches. No lane trails lane 1 by two cycles, so no lane takes
+  // that marker as a candidate, and lane 1 takes the payload instead. Its
+  // check fails a period later and it locks one period after the others.
+  task automatic lanes_false_candidate(int port);
+    int waited;
+    wait_cycles(100);
+    partner[port].wrong_marker_lanes = 4'b0010;
+    waited = 0;
+    while (partner[port].wrong_marker_lanes != 0 && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    partner[port].add_fault(FAULT_MARKER_PAYLOAD, -1, 0, 2, 1);
+    wait_cycles(600);
+  endtask
+
   function automatic bit port_status_matches(int port, logic [31:0] status);
     bit match;
     match = status[port] == model[port].aligned && status[4 + port] == model[port].timeline_dropping;
@@ -1183,7 +1223,11 @@ module bremen_rx_tb;
     quick_start(4'hF, 64, 64, 12, 200);
     wait_aligned(4'hF, 1000);
     fork
-      lanes_skewed(0);
+      begin
+        lanes_skewed(0);
+        lanes_filled_flit(0);
+        lanes_false_candidate(0);
+      end
       lanes_skewed(1);
       lanes_markers(2);
       lanes_lock_loss(3);
@@ -1646,6 +1690,32 @@ module bremen_rx_tb;
     read_expect(ID_ADDRESS, ID_VALUE, "ID after both resets");
   endtask
 
+  // CLEARING WRITES
+  // Clearing writes to PORT_ACCEPTED while every port streams, until the
+  // register check has seen a few of them meet an accept in the same core
+  // cycle. The APB clock drifts against clk, so the writes land at every
+  // phase of the accepts.
+  task automatic test_clearing();
+    int writes;
+    power_on(4'h0);
+    quick_start(4'hF, 64, 64, 4, 32);
+    wait_aligned(4'hF, 1000);
+    writes = 0;
+    while (clear_coincidences < 4 && writes < 64) begin
+      write_expect(counter_address(writes % PORTS, COUNT_ACCEPTED), 32'h0, 1'b0, "PORT_ACCEPTED");
+      writes++;
+    end
+    $display("NOTE %0d of %0d clearing writes met an accept in the same cycle", clear_coincidences, writes);
+    if (clear_coincidences == 0) begin
+      bench_error("no clearing write met an accept in the same cycle");
+    end
+    settle(4'hF, 3000, "clearing");
+    for (int port = 0; port < PORTS; port++) begin
+      clear_counters(port);
+      check_registers(port, "clearing");
+    end
+  endtask
+
   // The byte table must agree with the bit-by-bit rule of the specification.
   function automatic void check_crc_table();
     flit_t flit;
@@ -1669,6 +1739,7 @@ module bremen_rx_tb;
       "resets":    test_resets();
       "sweep":     test_sweep();
       "registers": test_registers();
+      "clearing":  test_clearing();
       default:     bench_error($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);

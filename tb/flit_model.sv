@@ -140,6 +140,88 @@ package flit_model;
     return sealed;
   endfunction
 
+  // FILLED LAST BEAT
+  // CRC mismatches of a flit whose beat 3 is replaced by a fill, once by a
+  // copy of beat 2 and once by zeros. Both are affine in the flit's bits.
+  function automatic logic [63:0] fill_syndrome(flit_t flit);
+    flit_t repeated;
+    flit_t zeroed;
+    repeated           = flit;
+    repeated[1023:768] = flit[767:512];
+    zeroed             = flit;
+    zeroed[1023:768]   = '0;
+    return {flit_crc(repeated) ^ flit_crc_field(repeated), flit_crc(zeroed)};
+  endfunction
+
+  // Chooses the low words of beats 1 and 2 so that the flit passes its CRC
+  // with beat 3 replaced by either fill, then seals it. A beat 2 bit moves
+  // both mismatches in a fixed relation, so beat 2 alone reaches only 32 of
+  // the 64 conditions and beat 1 supplies the rest.
+  function automatic bit seal_against_fill(inout flit_t flit);
+    localparam int UNKNOWNS = 128;
+    logic [63:0]       column [UNKNOWNS];
+    logic [UNKNOWNS:0] equation [64];      // coefficients, and the constant in the top bit
+    logic [UNKNOWNS:0] swap;
+    logic [63:0]       target;
+    int                place [UNKNOWNS];
+    int                pivot_column [64];
+    int                rank;
+    int                row;
+    flit_t             base;
+    flit_t             probe;
+
+    base = flit;
+    for (int unknown = 0; unknown < UNKNOWNS; unknown++) begin
+      place[unknown]       = unknown < 64 ? 512 + unknown : 256 + unknown - 64;
+      base[place[unknown]] = 1'b0;
+    end
+    target = fill_syndrome(base);
+    for (int unknown = 0; unknown < UNKNOWNS; unknown++) begin
+      probe                 = base;
+      probe[place[unknown]] = 1'b1;
+      column[unknown]       = fill_syndrome(probe) ^ target;
+    end
+    for (int index = 0; index < 64; index++) begin
+      for (int unknown = 0; unknown < UNKNOWNS; unknown++) begin
+        equation[index][unknown] = column[unknown][index];
+      end
+      equation[index][UNKNOWNS] = target[index];
+    end
+
+    // Gaussian elimination over GF(2)
+    rank = 0;
+    for (int unknown = 0; unknown < UNKNOWNS && rank < 64; unknown++) begin
+      row = -1;
+      for (int index = rank; index < 64; index++) begin
+        if (row < 0 && equation[index][unknown]) begin
+          row = index;
+        end
+      end
+      if (row < 0) begin
+        continue;
+      end
+      swap           = equation[rank];
+      equation[rank] = equation[row];
+      equation[row]  = swap;
+      for (int index = 0; index < 64; index++) begin
+        if (index != rank && equation[index][unknown]) begin
+          equation[index] ^= equation[rank];
+        end
+      end
+      pivot_column[rank] = unknown;
+      rank++;
+    end
+
+    for (int index = 0; index < rank; index++) begin
+      base[place[pivot_column[index]]] = equation[index][UNKNOWNS];
+    end
+    if (fill_syndrome(base) != '0) begin
+      return 1'b0;
+    end
+    flit = seal_flit(base);
+    return 1'b1;
+  endfunction
+
   function automatic flit_t make_flit(random_source source, logic [1:0] vc, logic [9:0] seq);
     flit_t flit;
     for (int part = 0; part < 16; part++) begin
@@ -169,7 +251,8 @@ package flit_model;
   endfunction
 
   // CHECKS
-  int error_count = 0;
+  int error_count        = 0;
+  int clear_coincidences = 0;              // clearing writes that met their counter's event
 
   function automatic void bench_error(string message);
     error_count++;

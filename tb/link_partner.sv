@@ -10,6 +10,7 @@ package link_partner_pkg;
     FAULT_SEQ_RESEALED,                    // wrong number with a good CRC
     FAULT_DROP_FLIT,                       // the flit never reaches the wire
     FAULT_STOP_LANE,                       // one lane's valid low inside the flit
+    FAULT_STOP_LANE_SEALED,                // the same, on a flit that passes its CRC once filled
     FAULT_MARKER_PAYLOAD,                  // a payload word equal to the marker, CRC good
     FAULT_OVERSEND                         // a new flit sent without a link credit
   } fault_kind_t;
@@ -278,7 +279,8 @@ package link_partner_pkg;
         end
         // A lane stopped just before a marker would leave open whether the
         // lanes see that marker, so the stop waits for a flit further away.
-        if (faults[index].kind == FAULT_STOP_LANE && marker_period - words_since_marker < 4 * BEATS) begin
+        if (faults[index].kind inside {FAULT_STOP_LANE, FAULT_STOP_LANE_SEALED} &&
+            marker_period - words_since_marker < 4 * BEATS) begin
           continue;
         end
         return index;
@@ -331,6 +333,14 @@ package link_partner_pkg;
           stop_lane   = fault.lane;
           stop_from   = fault.beat;
           stop_length = fault.length;
+        end
+        FAULT_STOP_LANE_SEALED: begin
+          stop_lane   = fault.lane;
+          stop_from   = fault.beat;
+          stop_length = fault.length;
+          if (!seal_against_fill(current)) begin
+            bench_error($sformatf("port %0d: no payload makes a filled flit pass its CRC", port));
+          end
         end
         FAULT_MARKER_PAYLOAD: begin
           current[256*fault.beat + 64*fault.lane +: 64] = MARKER;

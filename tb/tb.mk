@@ -2,14 +2,16 @@
 SIM_DIR     := build/sim
 BENCH_TOP   := bremen_rx_tb
 BENCH_FILES := tb/flit_model.sv tb/crossbar_model.sv tb/reference_model.sv tb/link_partner.sv \
-               tb/apb_master.sv tb/bremen_rx_tb.sv
+               tb/apb_master.sv tb/bremen_rx_tb.sv tb/counter_clear_check.sv
 SIM_RTL     := rtl/bremen_pkg.sv $(filter-out rtl/bremen_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
                sim/fakeram7_64x256.sv
 SIM_PERIOD  := 0.888
 
-# One entry a run, spaces inside a run written as commas.
+# One entry a run, spaces inside a run written as commas. The clearing run
+# needs the register check, which only this build binds in, so the sign-off
+# bench does not list it.
 SIM_RUNS    := test=workload test=errors,seed=1 test=errors,seed=2 test=errors,seed=3 test=credits,seed=1 \
-               test=lanes,seed=1 test=resets,seed=1 test=sweep test=registers
+               test=lanes,seed=1 test=resets,seed=1 test=sweep test=registers test=clearing
 
 SIM_BINARY  := $(SIM_DIR)/obj/V$(BENCH_TOP)
 
