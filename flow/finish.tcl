@@ -119,14 +119,12 @@ foreach name $black_boxes {
   }
   lappend cell_gds [file normalize $block_gds]
 }
-set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
 exec klayout -zz \
-  -rd design_name=$top \
-  -rd in_def=[file normalize $build_dir/7_final.def] \
-  -rd in_files=[join $cell_gds " "] \
-  -rd seal_file= \
-  -rd layer_map= \
-  -rd out_file=$build_dir/7_final.gds \
-  -rd tech_file=$layout_tech \
-  -r $::env(FLOW_HOME)/util/def2stream.py \
+  -rd top=$top \
+  -rd def_file=[file normalize $build_dir/7_final.def] \
+  -rd technology_file=$layout_tech \
+  -rd layouts=[join $cell_gds " "] \
+  -rd empty_allowed=fakeram.* \
+  -rd output=$build_dir/7_final.gds \
+  -r flow/merge_gds.py \
   >@ stdout 2>@ stderr
