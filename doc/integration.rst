@@ -2,10 +2,23 @@ bremen-rx integration notes
 ===========================
 
 These notes are for the chip team that places the cluster. The switch carries
-18 clusters, each a hard block of 228.096 x 527.04 um with a notch at its
-north-east corner. The ports, registers and the rules behind them are in the
-bremen-rx interface and the bremen-rx specification; the floorplan and the
+18 clusters, each a hard block of 235.008 x 527.04 um with a notch of 58.752 x
+105.57 um at its north-east corner. Four copies of the partition ``rx_port``
+(91.584 x 198.72 um) fill the southern 406.08 um in two mirrored pairs,
+``u_port0`` and ``u_port2`` placed ``R0`` at x 0 and ``u_port1`` and
+``u_port3`` placed ``MY`` at x 143.424. The 51.84 um spine between the pairs
+and the north band hold the top's stations, the crossbar credit counters and
+the register block. The ports, registers and the rules behind them are in the
+bremen-rx interface and the bremen-rx specification, and the floorplan and the
 budgets are derived in the bremen-rx physical plan.
+
+Every measured figure below comes from run 13 (``rx_port``) and run 17
+(``bremen_rx``, on run 13's views), which were built at the previous outline:
+a partition 88.128 um wide, a die 228.096 um wide, a notch 57.024 um wide and
+the east copies at x 139.968. Both runs passed the sign-off command at that
+outline. The current outline has not yet been built or signed off, so every
+run figure here is to be taken again from the release run. Figures that rest
+on the SRAM's abstract views are estimates (see the last section).
 
 Views
 -----
@@ -30,50 +43,349 @@ constraints                  ``constraints/bremen_rx_func.sdc`` and
                              ``constraints/bremen_rx_shift.sdc``
 ===========================  =====================================================
 
-The cluster and its partition pass the machine's sign-off command (the
-README gives the runs, the commit and the margins that are thin).
-Every figure that rests on the SRAMs' abstract views is an estimate.
+Pins
+----
 
-Placement
----------
+Signals route on M1 to M7, and M8 and M9 carry only power. Every pin sits on a
+track of its layer. Within its span a group takes every k-th track that the
+supply shapes leave free, so the exact pin positions are those of the release
+run's abstract. The spans below follow from the pin placement at the current
+outline. The pin counts per layer are run 17's, at the previous outline.
 
-- PHY lanes enter on the south edge under the spine, crossbar beats and
-  credits leave and enter on the north edge west of the notch, and APB and
-  scan pins are on the west edge within the north band.
-- The notch (57.024 x 105.57 um at the north-east corner) is blocked on every
-  layer and belongs to the transmit cluster. The ``tx*`` pins sit on its west
-  and south edges.
-- The block routes signals on M1 to M7. M8 and M9 carry the power mesh, which
-  expects supply bumps of each rail on a 50 um grid.
+=============  ===================================  ==========  ================================  ===================
+edge           ports                                layers      span (um)                         run 17 pins
+=============  ===================================  ==========  ================================  ===================
+south          ``clk``, ``rst_n``                   M7          x 117.004 to 118.004              2 (on M7)
+south          ``phy0*``, ``phy2*`` west of the     M3, M5, M7  x 92.584 to 116.504               1,040 in all:
+               clock, ``phy1*``, ``phy3*`` east     M3, M5, M7  x 118.504 to 142.424              461, 341, 238
+north          ``xbar2*``, ``xbar0*``               M3, M5, M7  x 59.752 to 117.004               1,064 in all:
+               ``xbar1*``, ``xbar3*``               M3, M5, M7  x 118.004 to 175.256              472, 347, 245
+notch west     ``tx0*``, ``tx1*``                   M4, M6      x 176.256, y 422.47 to 474.255    19, 13
+notch south    ``tx2*``, ``tx3*``                   M3, M5, M7  y 421.47, x 177.256 to 205.632    14, 10, 8
+west           ``apb_*``, ``scan_*``                M4, M6      x 0, y 407.08 to 526.04           46, 59
+=============  ===================================  ==========  ================================  ===================
 
-Clock and reset
----------------
+The PHY pins lie under the spine and the crossbar pins west of the notch,
+with the north ports in the outer places. Run 17's pin report found no pin off
+its track or edge and none on a supply shape.
 
-- ``clk`` enters at the middle of the south edge and runs at 0.888 ns.
-  ``apb_pclk`` runs at 10 ns and is asynchronous to it.
-- ``rst_n`` is shared with the link partners' transmitters and the crossbar
-  ingress of the four ports. Core registers leave reset at the sixth ``clk``
-  edge after ``rst_n`` rises, and the crossbar ingress and link partners must
-  hold their first credit and word until the seventh.
-- ``rst_n`` must stay low for at least 50 ns and ``apb_presetn`` for at least
-  20 ns.
+Notch
+-----
 
-Budgets
--------
+The notch spans x 176.256 to 235.008 and y 421.47 to 527.04. It belongs to the
+transmit cluster, whose corner is placed in it and which takes the ``tx*``
+pins on its west and south edges. Inside the cluster the notch is a hard
+blockage on every layer. It holds no rows or cells, the M7 to M9 straps stop
+at it, and no bump is placed where its pad would reach into it. Run 17's
+routed layout has no wire, signal or supply, inside its notch. The top keeps
+15.39 um of rows between ``u_port3`` and the notch for the transmit station.
+
+Note that run 17's cluster abstract does not open the notch. It declares a
+rectangle of 228.096 x 527.04 um whose obstruction covers the whole rectangle
+on M1 to M9, notch included, so a placer or router that reads it sees no room
+there. The release abstract must leave the notch free before the transmit
+cluster is placed against it.
+
+Power
+-----
+
+The partition has M1 and M2 rails, M5 straps (0.12 um on a 2.7 um pitch) and
+M6 straps (0.288 um on 5.4 um), and its M6 straps are its supply pins. The top
+adds its own rails and M5 and M6 straps in the spine and the north band, and
+M7 (0.544 um), M8 and M9 (1.6 um) straps over the die outside the notch, each
+rail every 10 um. The M7 straps drop onto the partitions' M6 pins. The
+cluster's supply pins are its M9 straps, VDD on x = 10 + 10k um and VSS on
+x = 15 + 10k um.
+
+The mesh expects bumps of each rail on a 50 um grid, VDD from (25, 25) um and
+VSS from (50, 50) um, with 16 um pads that each cover two M9 straps of their
+own rail. At the current outline that gives 46 VDD and 38 VSS bumps. Run 17,
+at the previous outline, had 38 of each. The analysis takes every bump as an
+ideal source, so drop in the bumps, the package and the chip's grid is not
+part of the figures below.
+
+The 3% static drop per rail is shared between the levels, because their drops
+add:
+
+=========  =======  ==================  ==================
+level      share    VDD                 VSS
+=========  =======  ==================  ==================
+rx_port    0.5%     0.40% (run 13)      0.37% (run 13)
+bremen_rx  2.5%     1.99% (run 17)      1.61% (run 17)
+sum        3%       2.39%               1.98%
+=========  =======  ==================  ==================
+
+The partition's drop is from its M6 pins to its cells, and the top's from the
+bumps to the partition pins and the top's cells. Both were solved at the
+typical corner's 0.7 V with the power of the testbench's sustained workload,
+237.7 mW for the cluster and 54.8 mW a partition (run 17 and run 13). They are
+estimates, because the SRAM power is assumed (see the last section).
+
+Clock
+-----
+
+``clk`` enters at the middle of the south edge on M7 and runs at 0.888 ns.
+``apb_pclk`` enters on the west edge, runs at 10 ns and is asynchronous to it.
+
+A root buffer at the clock pin drives the H-tree up the middle of the spine to
+a centre in the channel between the pairs (117.504, 203.04 at the current
+outline), then out to both spine edges and north and south along them to one
+tap buffer beside each partition's clock pin. The spine's own flops hang from
+the root through a chain of delay buffers, set so that their mean arrival
+matches the taps plus the partition's own mean insertion (225.8 ps at the slow
+corner, run 13), so that port registers on both sides of a boundary see the
+same mean arrival. In the flat run the mean arrival of each copy's registers
+lies between 473.9 and 481.8 ps at the slow corner, against 475.7 ps for all
+the cluster's registers (run 17 with run 13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 20 15
+
+   * - figure (run 17, routed)
+     - slow
+     - fast
+     - limit
+   * - tap arrivals, ``u_port0`` to ``u_port3``
+     - 242.7, 244.1, 249.2, 250.7 ps
+     - 153.5 to 160.2 ps
+     -
+   * - tap spread
+     - 7.9 ps
+     - 6.7 ps
+     - 20 ps
+   * - cluster insertion, latest flop
+     - 520.2 ps
+     - 339.1 ps
+     - 595 ps
+   * - cluster skew
+     - 92.8 ps
+     - 67.4 ps
+     - 100 ps
+   * - mean arrival at the port registers (sign-off)
+     - 464.9 ps
+     - 303.1 ps
+     -
+   * - port register skew (sign-off)
+     - 37.4 ps
+     - 31.4 ps
+     - 44.4 ps
+
+The cluster's timing views carry this insertion. The port budgets below count
+from the mean arrival at the port registers, not from the clock pin.
+
+Every timing run, at each level and flat, used the SDC's derates of 5% early
+and late on cells and nets (10% on the SRAM), 25 ps of setup and 8 ps of hold
+uncertainty, and removal of common-path pessimism. In the flat reports the
+launch and capture clocks of a boundary path share only the root buffer, so
+the derates act on nearly the whole insertion on both sides. Hold across the
+partition boundary closed with at least 21.2 ps at the fast corner (the
+status group, below), and the worst hold of the cluster is +1.5 ps inside the
+top (``xbar0_last_reg`` to ``xbar0_data[254]_reg/SI``, run 17, sign-off and
+flat alike). A chip flow that uses larger derates or another OCV model must
+time the boundary paths flat again.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through two-flop
+synchronizers at the top. The partitions take the synchronized core reset
+through a reset pipeline as a synchronous input, and the top's own registers
+through a pipeline of the same depth, so every core register leaves reset on
+the same edge.
+
+=================  ===============  ========================================================
+reset              minimum low      after release
+=================  ===============  ========================================================
+``rst_n``          50 ns            inputs accepted from the sixth rising ``clk`` edge,
+                                    counting the first edge that samples ``rst_n`` high
+                                    as edge 1
+``apb_presetn``    20 ns            the APB side is idle, and an access whose setup phase
+                                    falls in the release is taken once it has left reset
+=================  ===============  ========================================================
+
+Either reset alone returns both sides of the APB handshake to idle, and the
+register values survive ``apb_presetn``. While the core is in reset every
+output is 0 and every input is ignored, and an APB access completes at once
+with ``apb_pslverr`` and read data 0. In the functional mode the paths from
+both reset pins to their synchronizers are bounded at 888 ps, and the pins get
+no removal or hold check.
+
+The core reset is a port reset, and the chip must drive the same ``rst_n`` to
+the link partners' transmitters and to the crossbar ingress of the four ports:
+
+- The crossbar ingress drops any flit that it holds open and then announces
+  its depth by credit pulses on ``xbar{p}_credit``. The cluster's credit
+  counters reset to 0 and gain credit only from those pulses.
+- The link partners' transmitters reset with the port, so that they start,
+  like the receiver, from sequence number 0 with 16 link credits a VC.
+- A synchronizer may resolve one edge late, so the crossbar ingress and the
+  link partners must hold their first credit and their first word until edge 7.
+
+Cluster port budgets
+--------------------
 
 All budgets are against the mean clock arrival at the port registers, with
 minimum delays of 0. Every input is taken as driven by ``BUFx4_ASAP7_75t_L``
 and every output as loaded by 4 fF.
 
-==================  =====================  =================
-ports               direction              budget outside
-==================  =====================  =================
-``phy*``            in                     355 ps
-``xbar*``           in and out             445 ps
-``tx*``             out                    400 ps
-``apb_*``           in and out             4 ns
-every port, shift   in and out             40% of 10 ns
-==================  =====================  =================
+===========================  ===========  ==============
+ports                        direction    budget outside
+===========================  ===========  ==============
+``phy*``                     in           355 ps
+``xbar*``                    in and out   445 ps
+``tx*``                      out          400 ps
+``apb_*``                    in and out   4 ns
+``scan_in``, ``scan_out``    in and out   90 ps
+every port, shift            in and out   40% of 10 ns
+===========================  ===========  ==============
+
+The scan ports keep only 90 ps outside in the functional mode, where the
+tester parks the chains, because their routes to the partitions take most of
+the period.
+
+Partition budgets
+-----------------
+
+Every ``rx_port`` input and output is registered at the partition boundary,
+so each boundary path starts and ends at a register, one in each level. The
+partition's SDC gives the top's side 420 ps for every input and
+360 ps for every output in the functional mode. The partition keeps the rest
+of the period less the 25 ps of setup uncertainty, 443 ps for an input and
+503 ps for an output. Every pair therefore fits the 863 ps exactly, with
+nothing spare. The bremen-rx physical plan, Partition budgets, derives the
+top's side from one register and up to 350 um of repeated wire (415 ps in,
+348 ps out) and the partition's side from a pin, up to 100 um of wire and one
+register (about 110 ps in and 175 ps out). In the shift mode every port has
+4,000 ps outside and 5,975 ps inside, which also fits the 10 ns period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 5 9 9 13 42
+
+   * - group
+     - dir
+     - outside
+     - inside
+     - sum
+     - top's side, as planned
+   * - PHY (``phy_*``)
+     - in
+     - 420 ps
+     - 443 ps
+     - 863 ps, fits
+     - south station capture flop, route to the partition's PHY pins
+   * - crossbar beats (``xbar_data``, ``xbar_valid``, ``xbar_first``,
+       ``xbar_last``, ``xbar_vc``, ``xbar_cancel``)
+     - out
+     - 360 ps
+     - 503 ps
+     - 863 ps, fits
+     - north station's crossbar output register
+   * - credit count (``xbar_credit_count``)
+     - in
+     - 420 ps
+     - 443 ps
+     - 863 ps, fits
+     - crossbar credit counters at the north station, about 300 um from the
+       south pair
+   * - ACK, NAK and link credits (``tx_*``)
+     - out
+     - 360 ps
+     - 503 ps
+     - 863 ps, fits
+     - transmit station by the notch
+   * - configuration (``cfg_*``)
+     - in
+     - 420 ps
+     - 443 ps
+     - 863 ps, fits
+     - register block at the north end of the spine, about 350 um from the
+       south pair
+   * - status (``sts_*``)
+     - out
+     - 360 ps
+     - 503 ps
+     - 863 ps, fits
+     - register block, as for configuration
+   * - reset (``rst_n``)
+     - in
+     - 420 ps
+     - 443 ps
+     - 863 ps, fits
+     - last stage of the top's reset pipeline
+   * - scan in (``scan_in``)
+     - in
+     - 420 ps
+     - 443 ps
+     - 863 ps, fits
+     - no register, up to 440 um from the west pins, after the top's own 90 ps
+   * - scan out (``scan_out``)
+     - out
+     - 360 ps
+     - 503 ps
+     - 863 ps, fits
+     - no register, up to 440 um to the west pins, before the top's own 90 ps
+
+We measured each side for these notes. The partition's side is the worst
+slack of the group in run 13's sign-off timing check, setup at the slow corner
+and hold at the fast one, against its own share of the budget. The top's side and the
+whole path come from flat timing of run 17's final netlist with run 13's
+netlist and parasitics in each copy, in the functional mode, with the worst
+path through each group's pins in any of the four copies. The top's share of
+that path is the time that it uses, given against its budget. It runs from
+the mean clock arrival of the copy's registers to the first partition cell for
+an input, and from the last partition cell to the capture for an output, so
+the wire that crosses the boundary counts to the top.
+
+=====================  ===============  ===============  ==================  ================  ===============
+group                  partition side,  partition side,  top's share of the  whole path,       whole path,
+                       setup (run 13)   hold (run 13)    worst flat path     setup, slow       hold, fast
+=====================  ===============  ===============  ==================  ================  ===============
+PHY                    +177.1 ps        +10.3 ps         448 ps of 420       +186.2 (port 3)   +34.4 (port 1)
+crossbar beats         +337.4 ps        +23.7 ps         679 ps of 360       +17.7 (port 1)    +35.8 (port 2)
+credit count           +270.3 ps        +14.6 ps         517 ps of 420       +160.1 (port 1)   +84.6 (port 3)
+ACK, NAK, credits      +363.7 ps        +31.1 ps         556 ps of 360       +172.3 (port 1)   +81.6 (port 3)
+configuration          +202.3 ps        +8.5 ps          521 ps of 420       +99.4 (port 1)    +120.9 (port 3)
+status                 +360.2 ps        +31.5 ps         483 ps of 360       +253.3 (port 1)   +21.2 (port 3)
+reset                  +290.8 ps        +13.1 ps         321 ps of 420       +385.7 (port 2)   +100.2 (port 0)
+scan in                +243.7 ps        +18.6 ps         471 ps of 420       +191.0 (port 1)   +89.8 (port 2)
+scan out               +285.8 ps        +78.2 ps         459 ps of 360       +146.4 (port 0)   +220.0 (port 2)
+=====================  ===============  ===============  ==================  ================  ===============
+
+The whole-path figures are from run 17 with run 13, and this table too is to
+be taken again from the release run. Flat timing's own report of run 17 gives
+only the worst path of the cluster, +17.7 ps at the slow corner, which is the
+crossbar row. No boundary group was measured in the shift mode, where flat
+timing gives +1,763 ps of setup and +2.0 ps of hold for the whole cluster
+(run 17).
+
+Every whole path closes, but the top's share exceeds its budget in every group
+except the reset. The paths close only because the partition's side uses much
+less than its 443 or 503 ps (167 ps in the crossbar path, for example). Flat
+timing is right about the cluster as built, and the plan's estimate of the
+top's side is what is wrong:
+
+- The crossbar credit counters take ``xbar_valid``, ``xbar_first`` and
+  ``xbar_vc`` from the partition pins through their adders in the same cycle
+  (``u_port1/xbar_valid_reg`` to ``credit_count[24]_reg``), and their flops
+  are clocked earlier than the partition's port register (429 against 503 ps
+  in that path). The top's side of that path is a long repeated wire and the
+  counter logic, not one register and a wire.
+- The transmit station sits by the notch, far from the south pair.
+- The routes from the credit counters and the register block to the south
+  pair take about 100 ps more than the plan's 300 and 350 um of repeated wire.
+- The north pair's PHY words start from capture flops at the south end of the
+  spine and climb to their partitions' pins.
+- The scan rows include the top's own 90 ps at its scan pins.
+
+Note that the partition's sign-off checks only its own side against these
+budgets, and the top's sign-off times the top's side against the partition's
+timing views as built, not against the budgets. That is why both passed. A partition whose side grew towards its budget would still pass its
+sign-off and break these paths, by up to about 320 ps on the crossbar beats.
+Until the budgets are split again from these measurements, any change to the
+partition must be followed by the top's sign-off on the partition's new timing
+views and by flat timing.
 
 Crossbar and link partner
 -------------------------
@@ -84,14 +396,58 @@ Crossbar and link partner
 - The link partner spends a link credit on a flit's first transmission only,
   keeps at most 512 flits unacknowledged and replays on a NAK or on its own
   timer. Markers are sent on all four lanes together every ``MARKER_PERIOD``
-  data words, 1,024 after reset; the cluster's 1.15 Tb/s needs at least 576.
+  data words, 1,024 after reset. The cluster's 1.15 Tb/s needs at least 576.
 - ACKs and NAKs must reach the link partner in the order sent.
 
-Test
+Scan
 ----
 
 Ten scan chains enter on ``scan_in[9:0]``. Chains ``2p`` and ``2p+1`` are
 port ``p``'s, and chains 8 and 9 are the top's, with the ``apb_pclk`` flops at
-the head of chain 9 behind a lockup latch. Scan flops have only an inverting
-output, so a chain of odd length delivers its data inverted. Both clocks are
-taken in phase at 10 ns during shift, with ``scan_en`` and ``scan_mode`` at 1.
+the head of chain 9 behind a lockup latch. Every flop except the reset and
+crossing synchronizers is a scan flop. Scan flops have only an inverting
+output, so a chain of odd length delivers its data inverted.
+
+========================  ============  ============
+chains                    stages        data out
+========================  ============  ============
+0, 2, 4, 6                1,926         as sent
+1, 3, 5, 7                1,925         inverted
+8, 9                      1,499         inverted
+========================  ============  ============
+
+The lengths are those of runs 13 and 17. In shift, both clocks are driven in
+phase from one 10 ns tester strobe, with ``scan_en`` and ``scan_mode`` at 1.
+``scan_mode`` passes both resets around their synchronizers to the tester. The
+tester holds both resets released while it shifts, and changes them only with
+the clocks stopped. Every port has 40% of the period outside in each
+direction, and the paths from the reset pins are bounded at 6 ns.
+
+``make check-scan`` shifts 1,990 bits (a walking one, its complement and a
+pseudo-random stream) through every chain of the final netlists. On runs 13
+and 17 all ten chains returned them as sent, inverted where the table says so.
+Capture, with ``scan_en`` at 0 and ``scan_mode`` at 1, is not a constrained
+mode and was not timed, and we have generated no test patterns.
+
+SRAM abstract views
+-------------------
+
+Each partition holds four ``fakeram7_64x256`` from the kit, and what the kit
+provides for it is an abstract. The following figures rest on it and are
+estimates:
+
+- Timing. The SRAM has one typical view, used at every corner, and the
+  partition's constraints and the flat run derate its cells by 10% each way
+  instead of 5%. The worst setup path of the partition ends at an SRAM
+  write-data pin (+16.9 ps, run 13), and so does the second worst of the flat
+  run (+19.4 ps into ``u_port2``).
+- Power. Sign-off counts every SRAM at the assumed 8 mW plus the 3.2 mW that
+  the kit's view gives for the workload, 11.2 mW in all (run 13). The power
+  figures and the static drop above rest on that.
+- Layout. The SRAM cells in the GDS are the kit's abstract, with outline,
+  pins and obstructions only. LVS was run only as far as the kit's decks
+  reach, and DRC on sampled windows (36 of 180 in the partition, run 13, and
+  244 of 1,219 at the top, run 17). The SRAM's size and pins, on which the
+  partition outline and the SRAM column rest, come from the same abstract,
+  so a characterized SRAM of another size or pin plan means a new partition
+  outline.
