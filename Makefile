@@ -65,6 +65,7 @@ signoff: rx_port-final rx_port-abstract bremen_rx-final bremen_rx-abstract
 -include flow/backend.mk
 -include scripts/checks.mk
 -include scripts/targets.mk
+-include scripts/handoff.mk
 
 # STAGE RUNNER
 # $(1) level, $(2) stage, $(3) command. The log goes to the level's logs
@@ -78,7 +79,7 @@ define run_stage
 endef
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
-FLOW_COMMON := flow/kit.tcl flow/common.tcl
+FLOW_COMMON := flow/kit.tcl flow/common.tcl flow/layer_rc.tcl
 MACRO_PLACEMENT_rx_port := flow/sram_column.tcl
 
 # STAGE SCRIPTS
@@ -95,10 +96,10 @@ TOP_COMMON := flow/top/geometry.tcl flow/top/settings.tcl
 POWER_SOURCES_bremen_rx := signoff/bremen_rx_bumps.toml
 FLOORPLAN_bremen_rx := flow/top_floorplan.tcl flow/scan_swap.tcl $(TOP_COMMON)
 PDN_bremen_rx := flow/top_pdn.tcl flow/top/pins.tcl $(TOP_COMMON)
-GLOBAL_bremen_rx := flow/top_place.tcl flow/scan_stitch.tcl $(TOP_COMMON)
+GLOBAL_bremen_rx := flow/top_place.tcl flow/scan_stitch.tcl flow/top/port_buffers.tcl $(TOP_COMMON)
 PLACE_bremen_rx := flow/top_place.tcl
-CTS_bremen_rx := flow/top/htree.tcl $(TOP_COMMON)
-ECO_bremen_rx := flow/top/eco_steps.tcl
+CTS_bremen_rx := flow/top/htree.tcl flow/top/clock_leaves.tcl $(TOP_COMMON)
+ECO_bremen_rx := flow/top/eco_steps.tcl flow/top/port_buffers.tcl flow/top/clock_leaves.tcl flow/top/geometry.tcl
 
 # The top places the partitions from their final abstract and timing views.
 BLOCKS_bremen_rx := $(BUILD)/rx_port/rx_port.lef $(BUILD)/rx_port/rx_port_slow.lib $(BUILD)/rx_port/rx_port_fast.lib \

@@ -65,6 +65,16 @@ if {[info exists eco_script]} {
   source $eco_script
 }
 
+# A level may ask for more hold slack than zero on the extraction
+# (eco_hold_floor), and repair hold in the ECO to a margin of its own
+# (eco_hold_margin) that allows for what the reroute takes.
+if {![info exists eco_hold_floor]} {
+  set eco_hold_floor 0
+}
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin $hold_margin
+}
+
 proc violations {} {
   set counts [dict create electrical [electrical_violations]]
   if {[info exists ::eco_script]} {
@@ -72,7 +82,7 @@ proc violations {} {
   }
   foreach corner {slow fast} {
     dict set counts setup_$corner [expr {[worst_slack -max -scene $corner] < 0}]
-    dict set counts hold_$corner [expr {[worst_slack -min -scene $corner] < 0}]
+    dict set counts hold_$corner [expr {[worst_slack -min -scene $corner] < $::eco_hold_floor}]
   }
   return $counts
 }
@@ -101,6 +111,7 @@ if {$total} {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
+  set_level_routing_layers
   global_route -start_incremental
   if {[info exists eco_script]} {
     lappend lines [eco_apply]
@@ -108,7 +119,7 @@ if {$total} {
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   repair_timing -setup -setup_margin 5 -verbose
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
   set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 
   # Only new and resized cells move in legalization.

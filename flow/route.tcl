@@ -8,24 +8,79 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# ROUTING LAYERS
-# Signals use M2 up to the level's top layer, for global and detailed
-# routing alike. Clock nets start at M4, whose resistance is close to the M5
-# figure that the tree was built with, unless the level names its own range.
-if {![info exists clock_route_layers]} {
-  set clock_route_layers M4-$max_route_layer
-}
-set_routing_layers -signal M2-$max_route_layer -clock $clock_route_layers
-
-# The global router is given three quarters of every layer, as the platform
-# does, so that the detailed router keeps room for pin access beside the
-# 256-bit buses. With it the partition routes globally at 28% usage and
-# without overflow.
-set_global_routing_layer_adjustment M2-$max_route_layer 0.25
-
 # GLOBAL ROUTE
+set_level_routing_layers
 pin_access
 global_route -congestion_report_file $reports_dir/route_congestion.rpt -verbose
+
+# TREE LAYERS
+# A level may hold its own clock tree's nets (tree_net_pattern) to a layer
+# range (tree_route_layers). Each guide of such a net that spans more than
+# one gcell below the range moves to the range's layer of its direction,
+# and every gcell where the net changes layer or meets a pin gets a guide
+# on each layer up to the range's top, so that the route stays connected.
+proc lift_tree_guides {pattern range} {
+  set tech [ord::get_db_tech]
+  lassign [split $range -] bottom top
+  set bottom_level [[$tech findLayer $bottom] getRoutingLevel]
+  set top_level [[$tech findLayer $top] getRoutingLevel]
+  for {set level $bottom_level} {$level <= $top_level} {incr level} {
+    set layer [$tech findRoutingLayer $level]
+    set target([$layer getDirection]) $layer
+  }
+  set lifted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match $pattern [$net getName]]} {
+      continue
+    }
+    # Gcells at the ends of every guide, with the lowest layer there, and
+    # the square guides that exist.
+    set corners {}
+    set have {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set level [[$guide getLayer] getRoutingLevel]
+      set gcell [expr {min([$box dx], [$box dy])}]
+      set long [expr {max([$box dx], [$box dy]) > $gcell}]
+      set ends [list [list [$box xMin] [$box yMin] $gcell]]
+      if {$long} {
+        lappend ends [list [expr {[$box xMax] - $gcell}] [expr {[$box yMax] - $gcell}] $gcell]
+      } else {
+        dict set have [list [$box xMin] [$box yMin] $level] 1
+      }
+      foreach end $ends {
+        if {![dict exists $corners $end] || [dict get $corners $end] > $level} {
+          dict set corners $end $level
+        }
+      }
+      if {$level >= $bottom_level || !$long} {
+        continue
+      }
+      set layer $target([expr {[$box dx] > [$box dy] ? "HORIZONTAL" : "VERTICAL"}])
+      set rect [odb::Rect]
+      $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      odb::dbGuide_create $net $layer $layer $rect 0
+      odb::dbGuide_destroy $guide
+      incr lifted
+    }
+    dict for {end level} $corners {
+      lassign $end x y gcell
+      for {} {$level < $top_level} {incr level} {
+        if {[dict exists $have [list $x $y $level]]} {
+          continue
+        }
+        set rect [odb::Rect]
+        $rect init $x $y [expr {$x + $gcell}] [expr {$y + $gcell}]
+        odb::dbGuide_create $net [$tech findRoutingLayer $level] [$tech findRoutingLayer [expr {$level + 1}]] $rect 0
+        dict set have [list $x $y $level] 1
+      }
+    }
+  }
+  return $lifted
+}
+if {[info exists tree_net_pattern]} {
+  puts "route: [lift_tree_guides $tree_net_pattern $tree_route_layers] guides of $tree_net_pattern nets lifted to $tree_route_layers"
+}
 
 # REPAIR ON GLOBAL ROUTES
 # Timing is repaired once more on the routed estimate, setup first. The
@@ -42,9 +97,18 @@ report_tns -min
 if {![info exists repair_on_global_routes]} {
   set repair_on_global_routes 1
 }
+# The repair bounds fanout for its own pass. The routed trees of the read
+# mux's select nets (92 and 138 loads beside the SRAM column) came out with
+# 1.7 times the resistance that the global routes gave, and cost run 13 its
+# -39.2 ps; up to 30 loads the two agree within 10%.
+if {![info exists repair_max_fanout]} {
+  set repair_max_fanout 30
+}
 if {$repair_on_global_routes} {
   global_route -start_incremental
+  set_max_fanout $repair_max_fanout [current_design]
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  set_max_fanout 10000 [current_design]
   repair_timing -setup -setup_margin 10 -verbose
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
   repair_timing -hold -hold_margin $hold_margin -verbose

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/top/geometry.tcl
 source flow/top/settings.tcl
+source flow/top/port_buffers.tcl
 
 read_libraries
 read_db $build_dir/3_pdn.odb
@@ -86,9 +87,20 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 lassign [lrange [lindex $band_rows 0] 1 2] row_west row_east
 # Columns stand three flop widths apart, which leaves two thirds of the band
 # for the hold buffers that each PHY input needs beside its flop; at two
-# widths the band's rows were 87 to 96% full after the clock tree.
+# widths the band's rows were 87 to 96% full after the clock tree. The band
+# spans the north pair's PHY pins and a column on either side, not the
+# whole spine. Across the whole spine, the flops of port 2's first pins
+# stood 12 um west of them, over port 0's pins, and global routing
+# overflowed where those wires crossed port 0's climb to its partition (211
+# at x 100 to 106 um and y 0 to 10 um, run 20's first route); centred, it
+# finished after two extra passes.
 set column_pitch [expr {3 * $flop_width}]
-set columns [expr {($row_east - $row_west - $flop_width) / $column_pitch + 1}]
+set pin_west [lindex $capture 0 0]
+set pin_east [lindex $capture end 0]
+set band_west [expr {max($row_west, $pin_west - $column_pitch)}]
+set band_west [expr {$band_west - ($band_west - $row_west) % $site_width}]
+set band_east [expr {min($row_east, $pin_east + $column_pitch)}]
+set columns [expr {($band_east - $band_west - $flop_width) / $column_pitch + 1}]
 set rows_used [expr {([llength $capture] + $columns - 1) / $columns}]
 if {$rows_used > [llength $band_rows]} {
   error "the south station needs $rows_used rows in the spine"
@@ -97,7 +109,7 @@ set index 0
 foreach item $capture {
   set inst [lindex $item 1]
   lassign [lindex $band_rows [expr {$index % $rows_used}]] y west east orientation
-  set x [expr {$west + ($index / $rows_used) * $column_pitch}]
+  set x [expr {$band_west + ($index / $rows_used) * $column_pitch}]
   set x [expr {$x - $x % $site_width}]
   $inst setOrient $orientation
   $inst setLocation $x $y
@@ -121,6 +133,54 @@ create_blockage -soft -region [list $port_width $south_band \
   [expr {$port_width + $spine_width}] [expr {2 * $port_height + $channel_height}]]
 create_blockage -soft -region [list 0 $port_height $die_width [expr {$port_height + $channel_height}]]
 
+# PIN EDGE KEEP-OUT
+# The crossbar beats leave each partition northward along its pin edge, and
+# took the vertical tracks beside its crossbar pins. The router then
+# reached a pin from above through the partition's own obstruction (a short
+# on M5 and M6 at u_port2's xbar_valid in runs 14, 15 and 17). The layer
+# above the pin layer is therefore kept free in a strip as wide as the halo
+# along the span of each partition's crossbar pins, so that those pins
+# leave on their own layer and change layer in the spine. Along the whole
+# edge and on M3 as well, the strip took tracks on which the PHY wires climb
+# to their pins, and global routing ended with overflow at the spine's south
+# end (run 19).
+foreach placed [insts_of_master rx_port] {
+  set box [$placed getBBox]
+  set pin_x 0
+  set pin_count 0
+  set pin_layers {}
+  set span {}
+  foreach iterm [$placed getITerms] {
+    if {![string match xbar_* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach pin_box [$mpin getGeometry] {
+        dict set pin_layers [[$pin_box getTechLayer] getName] 1
+      }
+    }
+    set pin_box [$iterm getBBox]
+    incr pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    incr pin_count
+    if {![llength $span]} {
+      set span [list [$pin_box yMin] [$pin_box yMax]]
+    }
+    set span [list [expr {min([lindex $span 0], [$pin_box yMin])}] [expr {max([lindex $span 1], [$pin_box yMax])}]]
+  }
+  if {[dict size $pin_layers] != 1} {
+    error "[$placed getName] has crossbar pins on [dict keys $pin_layers], expected one layer"
+  }
+  set pin_layer [[ord::get_db_tech] findLayer [dict keys $pin_layers]]
+  set strip [um $partition_halo]
+  if {$pin_x / $pin_count > ([$box xMin] + [$box xMax]) / 2} {
+    set strip_x [list [$box xMax] [expr {[$box xMax] + $strip}]]
+  } else {
+    set strip_x [list [expr {[$box xMin] - $strip}] [$box xMin]]
+  }
+  set layer [[ord::get_db_tech] findRoutingLayer [expr {[$pin_layer getRoutingLevel] + 1}]]
+  odb::dbObstruction_create $block $layer [lindex $strip_x 0] [lindex $span 0] [lindex $strip_x 1] [lindex $span 1]
+}
+
 # GLOBAL PLACEMENT
 # A first placement for wire length alone orders the scan chains. The chains
 # are stitched before the timing-driven pass, because repair_design failed
@@ -138,8 +198,12 @@ foreach item $capture {
 write_db $build_dir/4_1_global.odb
 
 # REPAIR
+# The ports get their buffers first, and the nets that the SDC holds by
+# case analysis (scan_en and scan_mode) get their trees in the same repair.
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+lassign [buffer_ports_meeting_logic] port_buffers gate_buffers
+puts "placement: $port_buffers port buffers, $gate_buffers beside far gates of a port"
+repair_with_held_ports_free -max_wire_length $max_wire_length
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -232,3 +232,24 @@ proc place_edge_pins {names edge position from to layers} {
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -placed_status
   }
 }
+
+# CELL KINDS
+proc port_load_kind {master} {
+  set name [$master getName]
+  if {[$master isBlock]} {return block}
+  if {[regexp {^(BUF|HB|INV)} $name]} {return buffer}
+  if {[regexp {^(DFF|SDF|DLL|ICG)} $name]} {return register}
+  return logic
+}
+
+# INSERTED CELLS
+# A name PREFIX_N for a new cell and its net that no instance has yet, so
+# that a later stage can insert more of the same kind.
+proc free_name {prefix} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_net_$index] ne "NULL"} {
+    incr index
+  }
+  return ${prefix}_$index
+}

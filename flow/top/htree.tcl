@@ -12,6 +12,7 @@
 # same arrival.
 source flow/top/geometry.tcl
 source flow/top/settings.tcl
+source flow/top/clock_leaves.tcl
 
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -381,6 +382,14 @@ for {set round 0} {$round < $htree_trim_rounds} {incr round} {
   estimate_parasitics -placement
 }
 
+# FAR REGISTERS
+# The tool's clusters leave a few lone registers at the north edge in a
+# cluster whose buffer stands 60 to 100 um south of them. Each is fed from a
+# nearer leaf of like arrival, or through a buffer halfway.
+set far_before [llength [far_clock_registers]]
+lassign [refeed_far_registers] far_fed far_buffered
+estimate_parasitics -placement
+
 set report [open $reports_dir/cts_htree.txt w]
 foreach corner {slow fast} {
   set taps {}
@@ -394,5 +403,7 @@ foreach corner {slow fast} {
 }
 puts $report [format "delay chain %d buffers, slow target %.1f ps" $delays $target]
 puts $report [format "late or early leaves fed again %d" $trimmed]
+puts $report [format "registers further than %.0f um from their leaf %d, %d fed from a nearer leaf, %d through a buffer halfway, %d left" \
+  $clock_leaf_reach $far_before $far_fed $far_buffered [llength [far_clock_registers]]]
 close $report
 puts [read [open $reports_dir/cts_htree.txt]]
