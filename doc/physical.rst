@@ -151,13 +151,24 @@ VSS and VDD within 0.3 um of the south and north edges.
 The south station's capture flops of the north pair are placed by script in
 a band at the south end of the spine, in columns three flop widths apart,
 sorted by the position of the PHY pin that feeds each one: left to the placer
-they went beside their partition, 220 um from the pins. The south pair's
-capture flops, the hold buffers of all PHY inputs and the repeaters are left
-to the placer in the spine up to the top of the south partitions' PHY pin
-group (69.12 um). With all 1,040 capture flops in a band below 16 um, global
-routing overflowed on 3,322 gcell edges at the band's ends beside the spine
-edges, where the south pair's 520 PHY wires climb to their pins; with this
-arrangement the top routes globally without overflow.
+they went beside their partition, 220 um from the pins. The band spans the
+north pair's PHY pins and one column on either side (nine columns of 58
+rows), which leaves the spine's edges to the south pair's PHY wires as they
+climb to their partitions. Spread across the whole spine (twelve columns of
+44 rows), it put the flops of port 2's first pins 12 um west of them, over
+port 0's pins, and global routing overflowed where those wires crossed
+(run 20's first route). The south pair's capture flops, the hold buffers of
+all PHY inputs and the repeaters are left to the placer in the spine up to
+the top of the south partitions' PHY pin group (69.12 um). With all 1,040
+capture flops in a band below 16 um, global routing overflowed on 3,322 gcell
+edges at the band's ends beside the spine edges, where the south pair's 520
+PHY wires climb to their pins.
+
+Along the span of each partition's crossbar pins, M5 is kept free in a strip
+as wide as the halo, so that those M4 pins leave on their own layer and
+change layer in the spine. Without it the router reached ``u_port2``'s
+``xbar_valid`` from above, through the partition's obstruction, and ended
+runs 14, 15 and 17 at its bound on that short.
 
 Routing layers are M1 to M6 in the partition and M1 to M7 at the top. M8 and M9
 carry only power.
@@ -168,12 +179,38 @@ Clock
 ``clk`` enters at the middle of the south edge. The H-tree
 (``flow/top/htree.tcl``) is built from the floorplan: a root buffer at the
 clock pin, a trunk of repeaters up the middle of the spine to a centre in the
-channel between the pairs (117.504, 203.04), one arm to each spine edge, and
-from there one run north and one south to a tap buffer beside each partition
-clock pin at the middle of each spine-facing edge. Repeaters stand at most
-70 um apart, all of them BUFx12 but the BUFx8 taps, and the tree's nets carry
-a rule of twice the width and spacing. Mirrored placement gives the four
-taps the same wire and the same buffers.
+channel between the pairs, one arm to each spine edge, and from there one run
+north and one south to a tap buffer beside each partition clock pin at the
+middle of each spine-facing edge. Mirrored placement gives the four taps the
+same wire and the same buffers.
+
+Every point of the tree follows from the placed partitions, so the script
+holds no coordinate:
+
+=====================  ===========================================  =================
+point                  rule                                         this outline (um)
+=====================  ===========================================  =================
+root                   the clock pin's x, on the core's first row   (117.504, 0.27)
+centre                 middle of the spine, middle of the channel   (117.504, 203.04)
+arm ends               spine edges, inset by the halo and 1.5 um    x 94.164, 140.844
+taps                   arm x, half a row under each clock pin       y 99.23, 306.59
+=====================  ===========================================  =================
+
+A run of length L gets ceil(L / 70 um) repeaters, evenly spaced, the last one
+at its end. The trunk (202.8 um) therefore has three and each arm (23.3 um)
+and each run to a tap (68.5 and 68.8 um, from the centre to 35 um short of
+the tap) one.
+The repeaters are BUFx12 and the taps BUFx8. At 70 um a repeater drives about
+1.3 kOhm and 13 fF of M5 wire (less on M6 and M7), which keeps the tree's
+slew inside the 60 ps clock slew limit (49.9 ps worst at the typical corner,
+run 17). The tree's nets keep twice the signal spacing at the minimum width,
+since the deck forbids even multiples of the minimum width on M4 to M7.
+
+For another outline only the inputs change: the partition's size and clock
+pin, the spine width, the channel and the halo. A taller partition lengthens
+the trunk and the runs and adds a repeater every 70 um; a wider spine
+lengthens the arms. The four paths stay equal as long as the pairs are
+mirrored about the spine's middle and the channel's middle.
 
 The spine's own flops and clock gates get the tool's tree, built with the
 partitions' clock pins taken off the net, and hung from the root through a
@@ -181,16 +218,23 @@ chain of delay buffers. The chain grows until the spine's mean flop arrival
 sits nearest the taps' mean arrival plus the partition's own mean insertion,
 which the partition's abstract stage writes beside each timing view, so that a
 partition's port registers and the spine flops across the boundary see the
-same arrival. The tool repairs its long clock wires after it has balanced
+same arrival. The chain is a row of BUFx4 beside the root and stops the
+stage at 40 buffers. At this outline the target was 504.4 ps (taps at
+277.1 ps plus 225.8 ps of partition insertion) and one buffer brought the
+spine's mean to 496.9 ps (run 19's clock tree, on run 13's partition views). The tool repairs its long clock wires after it has balanced
 them, which left a few leaf buffers of the free (ungated) tree up to 90 ps
 late and 50 ps early; each leaf with a flop more than 30 ps off the mean is
 then fed from the net of the free tree, within 80 um of it, that brings it
 nearest the mean.
 
-Clock nets route on M4 to M7, like every clock net of the top. The tree's
-nets are not held to M6 and M7 by a rule of their own, since the global
-router takes one layer range for all clock nets; which layers they took is
-to be measured on the routed top, which this pass did not finish.
+The H-tree's nets route on M6 and M7. The global router gives one layer
+range to every clock net that drives no register, and held to M6 and M7 the
+south station's gated lane trees overflowed the spine's south end. The
+routing stage therefore moves each guide of an ``htree_*`` net that runs
+below M6 to M6 or M7 by its direction after global routing, and adds guides
+up to M7 at every gcell where the net meets a pin. Run 19 routed 93% of the
+tree's 755 um on M6 and M7 (110 and 593 um), the rest in the via landings at
+its pins. The spine's own trees route on M4 to M7.
 
 We budgeted the insertion delay as follows (estimates at the slow corner),
 against what the top's clock tree stage measured with placement parasitics

@@ -75,16 +75,16 @@ the other way. Two kinds of net make up the difference:
   M5 and M6). Three quarters of their wire capacitance is coupling to
   neighbours of the same bus, and they extract 10 to 35% above the estimate.
 
-===========================  ===========  ===========  ========  ========
-stage (worst path)           wire C (fF)  path R       stage     slew at
-                             est / ext    est / ext    est / ext load
-                                          (ohm)        (ps)      est / ext
-===========================  ===========  ===========  ========  ========
-``_14181_`` to place2440     13.0 / 15.9  2508 / 2736  124 / 140 171 / 202
-``place2438`` (net2438)      17.6 / 22.3  2268 / 4009  118 / 158 210 / 329
-AO22 after net2438           0.3 / 0.1                 67 / 80   22 / 25
-``place2029`` (net2029)      24.5 / 26.8  3153 / 3160  97 / 104  164 / 184
-===========================  ===========  ===========  ========  ========
+===========================  ===========  ===========  ==========  ==========
+stage (worst path)           wire C (fF)  path R       stage (ps)  slew at
+                             est / ext    est / ext    est / ext   load (ps)
+                                          (ohm)                    est / ext
+===========================  ===========  ===========  ==========  ==========
+``_14181_`` to place2440     13.0 / 15.9  2508 / 2736  124 / 140   171 / 202
+``place2438`` (net2438)      17.6 / 22.3  2268 / 4009  118 / 158   210 / 329
+AO22 after net2438           0.3 / 0.1                 67 / 80     22 / 25
+``place2029`` (net2029)      24.5 / 26.8  3153 / 3160  97 / 104    164 / 184
+===========================  ===========  ===========  ==========  ==========
 
 The AO22 stage is slower only because of the slew it receives. Net2438
 accounts for about 53 ps of the 83, the crossbar and inverter nets for the

@@ -58,6 +58,20 @@ views are estimates.
                                          passed
                                          through),
                                          final
+18   rx_port at 91.584 um,     de89b35   route        -25.6      n/a  +2.3      0         0    n/a
+     estimate correction
+18   rx_port at 91.584 um      de89b35   ECO (two     +2.9       0    +6.0      0         0    3,197
+                                         rounds),
+                                         final
+19   bremen_rx, scratch, on    scratch   global       n/a        n/a  n/a       654       n/a  n/a
+     run 13's views, clocks              route
+     on M6 and M7                        (failed)
+19   bremen_rx, scratch,       scratch   route (9     -10.9      n/a  -3.0      0         0    n/a
+     H-tree guides lifted                of 16
+                                         passes)
+20   bremen_rx on run 18's     de89b35   global       n/a        n/a  n/a       211       n/a  n/a
+     views, band across the              route
+     spine                               (failed)
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the
@@ -67,4 +81,6 @@ the model runs (``model_checking.rst``), the partition's first whole sign-off
 run (``rx_port_signoff.rst``) and the top's first pass to GDS
 (``bremen_rx_route.rst``, runs 10 and 12), the partition's pins, grid,
 port buffers and second ECO round (``rx_port_eco.rst``, run 11), and the
-partition's gap rows and the top's rebuilds (``gap_rows.rst``, runs 13 to 17).
+partition's gap rows and the top's rebuilds (``gap_rows.rst``, runs 13 to 17),
+the estimate study on run 13 (``estimates.rst``) and the 54% outline with
+the closure flow (``closure.rst``, runs 18 to 20).

@@ -1,0 +1,133 @@
+The 54% outline and the closure flow (runs 18 to 20)
+====================================================
+
+The locked limits now hold the partition's outline to 17,800 to 18,300 um2,
+which at 198.72 um tall is 89.856 or 91.584 um wide. We took 91.584 um, the
+step nearer 54% for the frozen netlist, and the die grew to 235.008 um. These
+runs rebuilt both levels at that outline, stage by stage, and tried each fix
+of the closure flow at the earliest stage that can judge it. None of them is
+the clean run from a fresh checkout; that run has not been made.
+
+Run 18: the partition at 91.584 um
+----------------------------------
+
+Run 18 was built with ``make THREADS=8 rx_port-abstract`` on the flow of
+``de89b35`` as far as the partition is concerned. Its ECO2, final and
+abstract stamps were rewritten by hand, and their outputs touched, after an
+edit to ``flow/common.tcl`` that was made and taken out again while the run
+went on (a layer adjustment that only the top reads). A first routing at the
+new outline without the estimate correction was stopped in detailed routing
+and is not counted.
+
+The routing stage now reads the capacitance of M3 and M5 and the via
+resistance from the partition's own extraction, and bounds fanout at 30 in
+its repair on global routes (``runs/estimates.rst`` has the study). The gap
+between the global-route estimate and the routed extraction fell from 76 ps
+to 18.5 ps, and no slew miss was left after routing::
+
+    global route slow setup -7.1 ps hold 21.5 ps
+    routed slow setup -25.6 ps hold 16.6 ps
+    routed fast setup 319.7 ps hold 2.3 ps
+    detailed route violations 0
+
+The repair on global routes found 119 slew and 90 fanout violations and
+inserted 391 buffers in 207 nets and 164 hold buffers. The worst path after
+routing is no longer the read mux's select but the write data of SRAM 0
+(``u_buffer.hold_index[0]_reg`` to ``wd_in[233]``), which the estimate
+already read 7 ps short and the repair did not close.
+
+======================================  ==============  ==============
+figure                                  run 13          run 18
+======================================  ==============  ==============
+outline                                 88.128 um       91.584 um
+global route, slow setup                +36.7 ps        -7.1 ps
+routed, slow setup                      -39.2 ps        -25.6 ps
+estimate less routed                    75.9 ps         18.5 ps
+slew and capacitance misses, routed     120             0
+ECO round 1, slow setup                 -11.0 ps        -7.9 ps
+ECO round 2, slow setup                 +16.9 ps        +2.9 ps
+final fast hold (flow)                  +5.3 ps         +6.0 ps
+utilization (target script)             55.99%          53.96%
+hold buffers                            6.44%           6.13%
+SLVT                                    0.41%           0.68%
+insertion, skew                         267.0, 40.5 ps  259.6, 30.9 ps
+======================================  ==============  ==============
+
+``signoff run -j 3 --out build/signoff/rx_port signoff/rx_port.toml``
+passed every check but the record::
+
+    FAIL  record       16 of 18 items passed, 0 s
+            fail core_area_um2: 17577, recorded as 16898 (within 338)
+            fail die_area_um2: 18200, recorded as 17513 (within 350)
+    SIGNOFF FAIL rx_port (not signed off): 28 passed; failed: record
+
+The two areas are the new outline's against the record of run 13, which is
+to be taken again from the clean run. The sign-off command read setup
++3.5 ps and hold +6.1 ps, and the die's 18,200 um2 met the locked goal. The
+thin setup margin lies on the SRAM's write data, whose view is the kit's
+typical one with the SDC's derate, so it is an estimate.
+
+Run 19: the top's flow on run 13's timing views
+-----------------------------------------------
+
+Run 19 ran the top's stages by hand in a scratch folder, on the abstract of
+run 18's clock tree database and run 13's timing views, while run 18 routed.
+It judged each top fix at global route before a detailed route was started.
+
+- Port buffers and scan trees at placement: 78 ports got a buffer and one a
+  second one beside its far gates, and ``scan_en`` and ``scan_mode`` got
+  their trees in the placement's repair.
+- Far registers in the clock tree: clusters of 20 sinks within 30 um left 13
+  registers over 60 um from their leaf, against four with the tool's own
+  choice of 30 within 50 um, all lone registers at the north edge. With the
+  tool's clustering the clock tree stage found one and fed it from a nearer
+  leaf of like arrival.
+- Holding every clock net that drives no register to M6 and M7 (the router's
+  clock layer range) and keeping M3 and M5 free along every pin edge: global
+  routing ended with 654 overflow after 250 passes, at the spine's south end.
+- The same with a global layer adjustment of 0.15 in place of 0.25: no
+  overflow after 97 passes, but detailed routing began with 8,226 violations
+  against run 17's 1,074. Stopped.
+- Global routing alone, to separate the causes: with the M4 to M7 clock range
+  and no keep-out it finished after 33 passes. With the M6 and M7 range and
+  no keep-out it had not finished after 61 passes, nor with the keep-out and
+  the M4 to M7 range once it began to drop the lane clocks' rules, and both
+  were stopped. With M3 and M5 kept free along the crossbar pins alone it
+  ended with 5 overflow, and with M5 alone there it finished. Rerouting the
+  H-tree nets on M6 and M7 in an incremental pass, with their loads
+  reconnected, left their guides unchanged.
+- The flow as committed: the H-tree nets' guides moved to M6 and M7 after
+  global routing, and M5 alone kept free along the crossbar pins. Global
+  routing finished after 49 passes, and detailed routing ended with no
+  violation after 9 of its 16 passes (5,847, 1,259, 1,211, 229, 119, 63, 3,
+  3, 0), where runs 14, 15 and 17 ended at their bound on the short at
+  ``u_port2``'s ``xbar_valid``::
+
+    routed slow setup -10.9 ps hold -3.0 ps
+    routed fast setup 245.6 ps hold -2.6 ps
+    detailed route violations 0
+
+The H-tree's 15 nets in the routed database (``make report-taps`` section)::
+
+    M2 1.9  M3 3.5  M4 10.0  M5 36.6  M6 109.9  M7 593.0  total 754.9 um
+
+so 93% of the tree lies on M6 and M7, and the rest is the 31 via landings at
+its buffer and partition pins. Run 17's tree lay on M5 (629.8 um) and M4
+(120.5 um).
+
+Run 20: the top on run 18's views
+---------------------------------
+
+Run 20 is the top in the project's build, ``make THREADS=8
+bremen_rx-abstract`` at ``de89b35``. Its first global route, with the capture
+band across the whole spine, failed with 211 overflow at x 100 to 106 um and
+y 0 to 10 um::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The flops of port 2's first PHY pins stood 12 um west of them, over port 0's
+pins, and their wires crossed port 0's climb to its partition there. With the
+band spanning the north pair's pins and a column on either side (nine columns
+of 58 rows in place of twelve of 44), global routing of the same clock tree
+database finished after two extra passes in 13 s. Run 20 was started again
+from placement with that band.

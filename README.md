@@ -10,106 +10,98 @@ each.
 
 ![bremen_rx routed](runs/bremen_rx_final.png)
 
-**Status: signed off at both levels.** Both levels are laid out at full size
-to GDS on the current flow, and both pass every check of the machine's
-`signoff` command: the partition `rx_port` (run 13, `SIGNOFF PASS`) and the
-top `bremen_rx` (run 17, `SIGNOFF PASS`), with no pending row. Both were
-judged at `a3897de`. The figures below are the sign-off command's where it
-measures them and the project's own scripts' elsewhere, from the runs named
-in the last column (`runs/runs.rst`). Run 13 is `rx_port`, built at
-`042ec54`; run 17 is the top, built at `82f914d` through routing and at
-`a3897de` from the first ECO round on, on run 13's views
-(`runs/gap_rows.rst`). The layout picture is run 17's.
+**Status: not signed off.** The partition's outline was widened to
+91.584 um for 54% utilization, as the locked limits now require, and the
+closure flow was changed at several stages. At the new outline the partition
+`rx_port` (run 18) passes every check of the machine's `signoff` command but
+the record, whose areas are still the previous outline's. The top
+`bremen_rx` has been routed at the new outline only in a scratch run on the
+previous partition views (run 19), and the top in the project's build (run
+20) had not finished when these figures were taken. The one clean
+`make signoff` from a fresh checkout, which alone can sign the design off,
+has not been run. The earlier `SIGNOFF PASS` at both levels (runs 13 and 17,
+judged at `a3897de`) was at the previous outline, from builds made stage by
+stage over several sessions, and no longer stands for the design.
+
+The figures below are the sign-off command's where it measures them and the
+project's own scripts' elsewhere, from the runs named in the last column
+(`runs/runs.rst`, `runs/closure.rst`). Run 18 is `rx_port` at `de89b35`;
+runs 13 and 17 are the previous outline's partition and top, whose figures
+stand only where no run at the new outline has measured the target yet. The
+layout picture is run 17's.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup | 0.888 ns | rx_port +16.9 ps; top +23.9 ps (sign-off, slow, func); flat +17.7 ps | 13; 17; 17 |
-| hold | not negative | rx_port +5.3 ps; top +1.5 ps (sign-off, fast, both modes); flat +1.5 ps | 13; 17; 17 |
+| core clock, setup | 0.888 ns | rx_port +3.5 ps (sign-off, slow); top +23.9 ps and flat +17.7 ps at the previous outline | 18; 17 |
+| hold | not negative | rx_port +6.1 ps (sign-off, fast); top +1.5 ps and flat +1.5 ps at the previous outline | 18; 17 |
 | port rate | at least 288 Gb/s | 288.00 | bench `test=workload` |
 | cluster rate | at least 1,150 Gb/s | 1,150.88 | bench `test=workload` |
 | bypass latency | at most 11 cycles | 7 | bench `test=workload` |
 | cancel latency | at most 3 cycles | 2 | bench `test=workload` |
-| partition utilization | 54% (51 to 57 accepted) | 55.99% | 13 |
-| channels between partitions | at most 12 um | 8.64 um | 17 |
-| SLVT share | at most 35% of cells | rx_port 0.41%; top 1.53% | 13; 17 |
-| clock insertion | at most 595 ps | rx_port 267.0 ps; cluster 520.2 ps | 13; 17 |
-| clock skew | at most 100 ps | rx_port 40.5 ps; cluster 92.8 ps | 13; 17 |
-| taps within | 20 ps | 7.9 ps | 17 |
-| hold buffers | under 8% of cell area | rx_port 6.44%; top 6.14% | 13; 17 |
-| static IR drop | 3% per rail (0.5% + 2.5%) | rx_port 0.40% (VDD) against 0.5%; top 1.99% against 2.5%; sum 2.39% | 13; 17 |
-| cells | about 105,000 | 15,957 a partition and 11,632 at the top synthesized, about 75,000 in all | `runs/cell_count.rst` |
-| coverage | 90% of lines and branches | rx_port 99.4% / 98.5%; top 99.6% / 98.6% (sign-off) | 13; 17 |
-| mutants | 85% and 70% caught | rx_port 90% / 80%; top 100% / 90% (sign-off) | 13; 17 |
-| scan shift | every chain | all ten chains shift 1,990 bits as sent on the final netlists (rx_port 1,926 and 1,925 stages, top 1,499 and 1,499) | 13 and 17 |
+| partition utilization | 54% (53 to 55 accepted) | 53.96% | 18 |
+| partition outline | 17,800 to 18,300 um2 | 91.584 x 198.72 um, 18,199.5 um2 | 18 |
+| cluster outline | 121,800 to 124,000 um2 | 235.008 x 527.04 um, 123,859.6 um2 | 20 (floorplan) |
+| channels between partitions | at most 12 um | 8.64 um | 20 (floorplan) |
+| SLVT share | at most 35% of cells | rx_port 0.68%; top 1.53% at the previous outline | 18; 17 |
+| clock insertion | at most 595 ps | rx_port 259.6 ps; cluster 520.2 ps at the previous outline | 18; 17 |
+| clock skew | at most 100 ps | rx_port 30.9 ps; cluster 92.8 ps at the previous outline | 18; 17 |
+| taps within | 20 ps | 7.9 ps at the previous outline | 17 |
+| hold buffers | under 8% of cell area | rx_port 6.13%; top 6.14% at the previous outline | 18; 17 |
+| static IR drop | 3% per rail (0.5% + 2.5%) | rx_port 0.34% (VDD) against 0.5%; top 1.99% at the previous outline | 18; 17 |
+| cells | about 105,000 planned, corrected to the synthesized 76,000 | 15,957 a partition and 11,632 at the top synthesized, about 75,000 in all | `runs/cell_count.rst` |
+| coverage | 90% of lines and branches | rx_port 99.4% / 98.5%; top 99.6% / 98.6% (sign-off) | 18; 17 |
+| mutants | 85% and 70% caught | rx_port 90% / 85%; top 100% / 90% (sign-off) | 18; 17 |
+| scan shift | every chain | all ten chains at the previous outline | 13 and 17 |
 | four-state reset | no unknown control output | RTL and synthesized netlist pass | `make check-reset` at `a3897de` |
-| flat timing | no negative slack | func: setup +17.7 ps (slow), hold +1.5 ps (fast); shift: setup +1,763 ps, hold +2.0 ps | 17 |
+| flat timing | no negative slack | func: setup +17.7 ps, hold +1.5 ps; shift: setup +1,763 ps, hold +2.0 ps, at the previous outline | 17 |
 
-The cluster synthesizes to about 75,000 cells at the largest lane buffer
-depth (8), short of the planned 105,000; `runs/cell_count.rst` has the
-figures. No logic was added to reach a size.
+The plan's first estimate was 105,000 cells. The RTL synthesizes to about
+16,000 cells a partition and 12,000 at the top, 76,000 in all at the largest
+lane buffer depth (8), and the planned size is corrected to that;
+`runs/cell_count.rst` has the figures. No logic was added to reach a size.
 
 ## RTL freeze
 
-The RTL is frozen at `d15bdc6`. Run 15's reports called for no RTL change:
-its two misses were a port buffer and a clock leaf, both physical, and run 17
-closed them in the ECO without one. Measured
-outlines: the partition `rx_port` 88.128 x 198.72 um (17,512.8 um2); the die
-228.096 x 527.04 um (120,215.7 um2), with the notch of 57.024 x 105.57 um at
-its north-east corner. Later RTL changes need a reason from a report, a
-review or a failing test.
+The RTL is frozen at `d15bdc6`. No later run called for an RTL change: the
+misses since were physical. Outlines: the partition `rx_port` 91.584 x
+198.72 um (18,199.5 um2); the die 235.008 x 527.04 um (123,859.6 um2), with
+the notch of 58.752 x 105.57 um at its north-east corner. Later RTL changes
+need a reason from a report, a review or a failing test.
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the Murphi models of the link and
 the port pipeline, the RTL of both levels, the self-checking testbench,
-constraints for both modes, and both levels to GDS with their abstract and
-timing views. Both levels pass every check of the sign-off command, judged
-at `a3897de`: bench, coverage, mutants, gate-level simulation from random
-starts, equivalence, crossings, placement, macros, routing (0 violations),
-the grid and its static drop, DRC on the sampled windows and LVS as far as
-the kit's decks go, parasitics, timing in both modes at every corner, clocks
-(worst clock slew 49.9 ps at the top), electrical rules (no port meets a
-logic gate unbuffered) and power (rx_port 54.8 mW, cluster 237.7 mW). The
-project's floorplan check, the scan shift through all ten chains, the reset
-check, flat timing in both modes at both corners, the IR sum and the clock,
-utilization, Vt and hold-buffer targets pass on runs 13 and 17.
-`signoff/pending` is empty.
+constraints for both modes, and the partition at the new outline through its
+final views (run 18), where every sign-off check but the record passes.
 
-Open: nothing that a check reports. The thin margins and the known
-weaknesses are these:
+Open:
 
-- Hold at the top is +1.5 ps at the fast corner (sign-off and flat timing
-  alike), on a scan input of a crossbar output register
-  (`xbar0_last_reg` to `xbar0_data[254]_reg/SI`); the hold repair's margin of
-  8 ps was met before extraction but not after, and the second ECO round,
-  finding no miss, passed the database through.
-- The top's detailed routing stops at its 16-pass bound with one short at
-  `u_port2`'s `xbar_valid` pin (reached by a via stack inside the partition),
-  in runs 15 and 17 alike; the ECO's full reroute cleared it in both. The
-  ECO's extra pass over nets left in violations has not yet run to its end
-  on any database.
-- `make signoff` has not been run from a clean checkout in one go: the
-  results come from `make` stage by stage over several sessions, each stage
-  rerun when its inputs' content changed. A clean clone of `71669fb` built
-  `rx_port` with `make THREADS=5` through routing, and every stage's output
-  (synthesis to `6_route.odb`) came out byte for byte equal to run 13's,
-  the SPEF but for its date line; it was stopped before the ECO rounds,
-  which were not compared.
-- The lane lock rule can be delayed by payload that repeats the marker value
-  more often than once a period; the rule that a clearing write and a
-  counter event in one cycle leave the counter at 1 is not checked at the
-  pins; mutants survive at the partition (lane overflow, lock candidate,
-  reset of self-clearing registers, a write into a free slot) and at the
-  top, and the test plan explains the ones that change nothing at the
-  ports; the cluster is about 28% smaller than the planned cell count.
-- The H-tree's nets route on M4 to M7 with every clock net, since the global
-  router takes one layer range for all clock nets.
-- The partition's routing is 39 ps short at the slow corner before the ECO
-  (run 13), which the two ECO rounds close.
-- The south capture flops and their hold buffers fill the bottom 10 um of
-  the spine.
-- The sign-off drc check samples windows (244 of 1,219 at the top, 36 of 180
-  at the partition).
+- The clean `make signoff` from a fresh checkout at both levels, with the
+  project's own checks, and `runs/signoff.csv` taken from it. Until it has
+  passed the design is not signed off.
+- The top at the new outline: run 20 in the project's build had not finished
+  when these figures were taken. Run 19 (scratch, on run 13's timing views)
+  routed with no violation after 9 of 16 passes and placed 93% of the
+  H-tree's wire on M6 and M7 (`runs/closure.rst`); its ECO rounds were still
+  running.
+- The partition's setup margin is thin: +3.5 ps at the slow corner on the
+  write data of SRAM 0, a path that rests on the SRAM's typical-only view.
+  The estimate correction brought the routed slack within 18.5 ps of the
+  global-route estimate, against 76 ps before (`runs/estimates.rst`).
+- `runs/signoff.csv` holds the previous outline's areas, so the sign-off
+  record check fails until the clean run records it.
+- The top's hold repair in the ECO now aims at 12 ps and repeats below 4 ps,
+  to keep a margin after the reroute (run 17 read +1.5 ps). It has not yet
+  been judged on a routed top.
+- Two mutants are listed as misses in the test plan: the lane fault flag's
+  survivor at the partition and the lane overflow within the skew limit at
+  the top. The lane lock rule can be delayed by payload that repeats the
+  marker value more often than once a period.
+- Flat timing shows the top using more than its budget on eight of the nine
+  partition port groups while every whole path closes on the partition's
+  unused share (the integration notes, Partition budgets).
+- The sign-off drc check samples windows.
 
 ## Layout of the repository
 
@@ -139,9 +131,10 @@ needs Debian's `rumur`.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` |
-| `make ci` | lock, design, bench, coverage and mutants at both levels; `rx_port` through placement; early sign-off of both levels; the floorplan check and its bad cases (about 11 minutes) |
+| `make ci` | lock, design, bench, coverage and mutants at both levels; the Verilator bench with the register block's clearing check (`make sim`); `rx_port` through placement; early sign-off of both levels; the floorplan check and its bad cases (about 13 minutes) |
 | `make` | both levels to GDS, with the partition's and the top's LEF and Liberty views (one corner a session) |
 | `make signoff` | `make`, then `signoff run` at each level and the project's own checks below; fails at the end if any step failed |
+| `make handoff`, `make report-flat`, `make report-taps` | both levels to their final views, copied with a manifest into `build/handoff/` (`make handoff-collect` copies an existing build); the worst boundary paths of flat timing and the tap spread, in `build/reports/` |
 | `make check-floorplan-bremen_rx` | the top's floorplan, pins and chains on its placement |
 | `make check-targets-rx_port`, `make check-targets-bremen_rx` | utilization, Vt mix, hold-buffer share, clock insertion, skew and tap spread, and at the top the IR sum |
 | `make check-targets-flat` | flat timing of both final netlists with each copy's SPEF, both modes, slow and fast |
