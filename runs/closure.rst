@@ -131,3 +131,23 @@ band spanning the north pair's pins and a column on either side (nine columns
 of 58 rows in place of twelve of 44), global routing of the same clock tree
 database finished after two extra passes in 13 s. Run 20 was started again
 from placement with that band.
+
+Run 20's second routing, from placement with the centred band::
+
+    route: 39 guides of htree_* nets lifted to M6-M7
+    global route slow setup 10.8 ps hold 10.3 ps
+    global route fast setup 251.9 ps hold -20.6 ps
+    routed slow setup 10.3 ps hold -2.0 ps
+    routed fast setup 262.9 ps hold -19.7 ps
+    detailed route violations 0
+
+Global routing needed two extra passes. Detailed routing ended with no
+violation after 7 of its 16 passes (4,686, 680, 524, 14, 1, 1, 0), so the
+short at ``u_port2``'s ``xbar_valid`` did not come back, and routed setup
+landed 0.5 ps from the global-route estimate. The clock tree stage found no
+register over 60 um from its leaf, and placement buffered 78 ports and built
+the scan nets' trees. The H-tree's 14 nets in the routed database::
+
+    M2 1.4  M3 2.8  M4 6.9  M5 24.6  M6 99.7  M7 591.4  total 726.7 um
+
+which puts 95% of the tree on M6 and M7.
