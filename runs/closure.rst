@@ -151,3 +151,74 @@ the scan nets' trees. The H-tree's 14 nets in the routed database::
     M2 1.4  M3 2.8  M4 6.9  M5 24.6  M6 99.7  M7 591.4  total 726.7 um
 
 which puts 95% of the tree on M6 and M7.
+
+Run 20's first ECO round found none of its own steps to take, since
+placement and the clock tree had taken them, and repaired hold to 12 ps::
+
+    before fast setup 252.6 ps hold -11.5 ps
+    before slew, capacitance and fanout violations 83
+    eco: 0 port buffers, 0 buffers beside far gates of a port, 0 far registers fed from a nearer clock leaf, 0 driven by a buffer halfway, repair_design on the nets of 2 ports under case analysis
+    eco: 542 cells new or resized, 1016 nets touched, every signal and clock net routed again
+    eco: 0 violations after detailed routing
+    after slow setup 17.7 ps hold 24.1 ps
+    after fast setup 252.1 ps hold 8.5 ps
+    after slew, capacitance and fanout violations 1
+
+Of the 12 ps that the repair aimed at, 8.5 ps was left after the reroute and
+its extraction, where run 17 kept 1.5 ps of 8. The one slew miss left sent
+the database to a second round.
+
+The second round repaired that miss and the hold that the first round's
+extraction read under 12 ps, and routed clean again::
+
+    eco: 67 cells new or resized, 127 nets touched, every signal and clock net routed again
+    eco: 0 violations after detailed routing
+    after slow setup 12.7 ps hold 27.2 ps
+    after fast setup 252.2 ps hold 11.4 ps
+    after slew, capacitance and fanout violations 0
+
+The final stage wrote the GDS with the new merge and the top's abstract with
+the notch cut from its obstructions (14 layers). Hold buffers are 6.50% of
+the top's cell area (2,152 buffers, 219.6 of 3,381.5 um2).
+
+Run 20 was judged with ``signoff run -j 9 --out build/signoff/bremen_rx
+signoff/bremen_rx.toml`` at ``27b2c5e``::
+
+    FAIL  clocks       14 of 16 items passed, 1165 s
+            fail port_skew/func/TT/clk: 0.049269 ns (at most 0.0444), g_station[0].u_south.g_lane[0].word[1]_reg/CLK at 0.4021, mean 0.3528; 64 of 2169 port registers over
+            fail port_skew/func/FF/clk: 0.056022 ns (at most 0.0444), g_station[0].u_south.g_lane[0].word[1]_reg/CLK at 0.3502, mean 0.2942; 64 of 2169 port registers over
+    FAIL  record       17 of 19 items passed, 0 s
+    SIGNOFF FAIL bremen_rx (not signed off): 27 passed; failed: clocks, levels, record
+
+Setup was +12.8 ps and hold +11.4 ps, the clock slew 39.2 ps, the drop
+2.03% on VDD and 1.82% on VSS, and power 237.5 mW. ``levels`` fails because
+the partition's report fails its record, and ``record`` on the new areas.
+
+The port skew miss is the 64 capture flops of station 0's lane 0. The tool
+takes the 20 clock gates as macro sinks and clusters them in groups of four
+up to 397 um across, and the gate of that lane, at (95.8, 9.7) um, hangs on a
+leaf at y 378.8 um through three repeaters 370 um long. The far-register step
+does not see it, because the gate's driver is a repeater, not a leaf. A macro
+clustering diameter of 50 um gave that gate a local leaf at the clock tree
+stage, but the leaf was then fed from the north through the same chain, and
+the spine's mean arrival moved 25 ps past its target (535.4 against 510.0
+ps), which the delay chain cannot take back. That change was not kept. The
+fix is open: the south gates want a branch of their own from the root.
+
+The project's own checks on run 20 at ``27b2c5e``:
+
+=========================  ============================  ==============
+check                      figure                        verdict
+=========================  ============================  ==============
+floorplan (top)            15 of 15                      pass
+flat, func                 setup +4.5 ps, hold +6.0 ps   pass
+flat, shift                setup +1,707.7 ps, hold       pass
+                           +8.2 ps
+scan shift                 ten chains, 1,990 bits as     pass
+                           sent
+four-state reset           RTL and netlist               pass
+insertion, skew            515.7 ps, 94.8 ps             pass
+taps                       8.6 ps                        pass
+SLVT, hold buffers         2.75%, 6.50%                  pass
+IR sum                     2.376% (VDD)                  pass
+=========================  ============================  ==============

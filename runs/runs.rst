@@ -72,6 +72,11 @@ views are estimates.
 20   bremen_rx on run 18's     de89b35   global       n/a        n/a  n/a       211       n/a  n/a
      views, band across the              route
      spine                               (failed)
+20   bremen_rx on run 18's     de89b35   route        +10.3      n/a  -19.7     0         0    n/a
+     views, band centred
+20   bremen_rx on run 18's     de89b35   ECO (two     +12.7      0    +11.4     0         0    3,382
+     views                               rounds),
+                                         final
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the
