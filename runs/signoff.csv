@@ -3,9 +3,9 @@ bremen_rx,bench_bypass_latency_cycles,7
 bremen_rx,bench_cancel_latency_cycles,2
 bremen_rx,bench_cluster_gbps,1150.88
 bremen_rx,bench_port_gbps,288
-bremen_rx,cell_area_um2,3386.57
-bremen_rx,core_area_um2,120093
-bremen_rx,die_area_um2,120216
+bremen_rx,cell_area_um2,3381.5
+bremen_rx,core_area_um2,123732
+bremen_rx,die_area_um2,123859
 bremen_rx,excepted_endpoints,2034
 bremen_rx,exceptions,13
 bremen_rx,hold_slack_ns,0.001534
@@ -20,9 +20,9 @@ rx_port,bench_bypass_latency_cycles,7
 rx_port,bench_cancel_latency_cycles,2
 rx_port,bench_cluster_gbps,1150.88
 rx_port,bench_port_gbps,288
-rx_port,cell_area_um2,3182.97
-rx_port,core_area_um2,16897.9
-rx_port,die_area_um2,17512.8
+rx_port,cell_area_um2,3196.53
+rx_port,core_area_um2,17577.2
+rx_port,die_area_um2,18199.6
 rx_port,excepted_endpoints,0
 rx_port,exceptions,4
 rx_port,hold_slack_ns,0.005271
