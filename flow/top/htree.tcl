@@ -382,6 +382,174 @@ for {set round 0} {$round < $htree_trim_rounds} {incr round} {
   estimate_parasitics -placement
 }
 
+# CLOCK GATES
+# The tool balances the spine's clock gates as macro sinks, by its own
+# estimate of the tree behind each, and clusters them up to 397 um apart. In
+# run 20 the registers behind ten lane gates at the south end arrived 26 ps
+# before the spine's mean at the clock tree stage, and those behind one lane
+# gate, fed over 144 um from a repeater further north, 12 ps (slow) and 33 ps
+# (fast) after it. Routed, that lane missed the port skew limit: 49.3 ps
+# against 44.4 at the typical corner (run 20's sign-off). A gate whose
+# registers' mean lies more than htree_gate_trim from the spine's mean at the
+# slow or the fast corner is fed again. A late one is fed from the free
+# tree's buffer within clock_leaf_reach of it whose arrival brings its
+# registers nearest the mean without leaving them late. An early one then
+# gets delay buffers beside it, one a round, while each brings it nearer at
+# the slow corner, as the delay chain below the root does. The names keep
+# clear of htree_*, whose guides the routing stage lifts to M6 and M7.
+set htree_gate_trim 15.0
+set htree_gate_delay_buffer BUFx4_ASAP7_75t_L
+set htree_gate_delay_limit 4
+
+# The registers' clock pins behind a gate, through the buffers of its tree.
+proc gate_registers {gate} {
+  set pins {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[port_load_kind [$inst getMaster]] eq "register"} {
+        lappend pins [sta_name $iterm]
+      }
+    }
+  }
+  return $pins
+}
+
+# The mean arrival of a gate's registers less the spine's mean, in ps.
+proc gate_offset {pins corner mean} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin $corner]}]
+  }
+  return [expr {$total / [llength $pins] - $mean}]
+}
+
+sta::worst_slack_cmd max
+set gate_mean(slow) [mean_clock_arrival clk slow]
+set gate_mean(fast) [mean_clock_arrival clk fast]
+set in_tree {}
+foreach inst [free_tree $last_net] {
+  dict set in_tree [$inst getName] 1
+}
+set gate_lines {}
+set gates_fed 0
+set gate_delays 0
+# Each gate off the mean, with its registers and its offsets when found.
+set off_gates {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![dict exists $in_tree [[$driver getInst] getName]]} {
+    continue
+  }
+  set pins [gate_registers $gate]
+  if {![llength $pins]} {
+    continue
+  }
+  set slow [gate_offset $pins slow $gate_mean(slow)]
+  set fast [gate_offset $pins fast $gate_mean(fast)]
+  if {max(abs($slow), abs($fast)) > $htree_gate_trim} {
+    lappend off_gates [list $gate $pins $slow $fast]
+  }
+}
+set candidates {}
+foreach inst [free_tree $last_net] {
+  set output [sta_name [$inst findITerm Y]]
+  lappend candidates [list $inst [pin_arrival $output slow] [pin_arrival $output fast]]
+}
+foreach entry $off_gates {
+  lassign $entry gate pins slow fast
+  if {max($slow, $fast) <= $htree_gate_trim} {
+    continue
+  }
+  set clock_pin [sta_name [$gate findITerm CLK]]
+  set through_slow [expr {$slow + $gate_mean(slow) - [pin_arrival $clock_pin slow]}]
+  set through_fast [expr {$fast + $gate_mean(fast) - [pin_arrival $clock_pin fast]}]
+  set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+  set best ""
+  set best_error {}
+  foreach candidate $candidates {
+    lassign $candidate inst feed_slow feed_fast
+    if {$inst eq [$driver getInst] || [inst_distance $inst $gate] > $clock_leaf_reach} {
+      continue
+    }
+    set error_slow [expr {$feed_slow + $through_slow - $gate_mean(slow)}]
+    set error_fast [expr {$feed_fast + $through_fast - $gate_mean(fast)}]
+    if {max($error_slow, $error_fast) > $htree_gate_trim} {
+      continue
+    }
+    if {$best eq "" || abs($error_slow) < $best_error} {
+      set best $inst
+      set best_error [expr {abs($error_slow)}]
+    }
+  }
+  if {$best ne ""} {
+    set clock_iterm [$gate findITerm CLK]
+    $clock_iterm disconnect
+    $clock_iterm connect [[$best findITerm Y] getNet]
+    incr gates_fed
+    lappend gate_lines [format "clock gate %s fed from %s (was %s)" [$gate getName] \
+      [$best getName] [[$driver getInst] getName]]
+  }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+# Delay buffers, one a round for every gate still early by more than half
+# of its last step.
+set early {}
+foreach entry $off_gates {
+  lassign $entry gate pins
+  dict set early [$gate getName] [list $gate $pins 0.0]
+}
+for {set round 0} {$round < $htree_gate_delay_limit && [dict size $early]} {incr round} {
+  set added 0
+  dict for {name state} $early {
+    lassign $state gate pins step
+    set offset [gate_offset $pins slow $gate_mean(slow)]
+    if {-$offset <= $step / 2 || ($step == 0.0 && -$offset <= $htree_gate_trim / 2)} {
+      dict unset early $name
+      continue
+    }
+    set clock_iterm [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    set delay [add_buffer [free_name clock_gate_delay] $htree_gate_delay_buffer $x $y [$clock_iterm getNet]]
+    $clock_iterm disconnect
+    $clock_iterm connect [[$delay findITerm Y] getNet]
+    dict set early $name [list $gate $pins $offset]
+    incr gate_delays
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  # The step of each gate that got a buffer this round.
+  dict for {name state} $early {
+    lassign $state gate pins before
+    dict set early $name [list $gate $pins [expr {[gate_offset $pins slow $gate_mean(slow)] - $before}]]
+  }
+}
+foreach entry $off_gates {
+  lassign $entry gate pins slow fast
+  lappend gate_lines [format "clock gate %s registers %d: slow %+.1f to %+.1f ps, fast %+.1f to %+.1f ps" \
+    [$gate getName] [llength $pins] $slow [gate_offset $pins slow $gate_mean(slow)] \
+    $fast [gate_offset $pins fast $gate_mean(fast)]]
+}
+
 # FAR REGISTERS
 # The tool's clusters leave a few lone registers at the north edge in a
 # cluster whose buffer stands 60 to 100 um south of them. Each is fed from a
@@ -403,6 +571,11 @@ foreach corner {slow fast} {
 }
 puts $report [format "delay chain %d buffers, slow target %.1f ps" $delays $target]
 puts $report [format "late or early leaves fed again %d" $trimmed]
+puts $report [format "clock gates off the mean by more than %.0f ps %d, %d fed again, %d delay buffers" \
+  $htree_gate_trim [llength $off_gates] $gates_fed $gate_delays]
+foreach line $gate_lines {
+  puts $report $line
+}
 puts $report [format "registers further than %.0f um from their leaf %d, %d fed from a nearer leaf, %d through a buffer halfway, %d left" \
   $clock_leaf_reach $far_before $far_fed $far_buffered [llength [far_clock_registers]]]
 close $report
