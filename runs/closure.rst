@@ -222,3 +222,45 @@ taps                       8.6 ps                        pass
 SLVT, hold buffers         2.75%, 6.50%                  pass
 IR sum                     2.376% (VDD)                  pass
 =========================  ============================  ==============
+
+Clock gates fed again (trial on run 20's placement)
+---------------------------------------------------
+
+The clock tree stage of ``0960704`` adds a step after the late and early
+leaves: a clock gate whose registers' mean arrival lies more than 15 ps from
+the spine's mean at the slow or the fast corner is fed again. A late gate is
+fed from the free tree's buffer within 60 um whose arrival brings its
+registers nearest the mean without leaving them late; an early one then gets
+one BUFx4 beside it a round while each brings it nearer at the slow corner.
+
+It was run on run 20's placed database (``flow/cts.tcl`` then
+``flow/route.tcl``, 4 and 5 threads, in a scratch folder), and the figures
+below come from the flow's reports and from the project's arrival script on
+the databases (estimated parasitics at the tree stage, the route stage's SPEF
+after routing). Offsets are the mean of a gate's registers less the spine's
+mean, in ps::
+
+    clock gates off the mean by more than 15 ps 9, 1 fed again, 8 delay buffers
+    clock gate g_station\[0\].u_south.g_lane\[0\].u_gate fed from clkbuf_leaf_2_clk (was wire19957)
+
+=====================================  ================  ================  ================
+gate                                   run 20, routed    trial, tree       trial, routed
+                                       slow / fast       slow / fast       slow / fast
+=====================================  ================  ================  ================
+station 0 lane 0 (was on a repeater    +35.3 / +54.2     +13.9 / -2.2      +5.1 / -5.2
+144 um north)
+the eight early lane gates (range)     -28.2 to -24.8 /  -6.2 to -1.5 /    -8.2 to -5.5 /
+                                       -25.5 to -23.7    -13.9 to -10.7    -12.6 to -10.4
+every lane and stage gate (range)      -28.2 to +35.3 /  n/a               -11.7 to +17.0 /
+                                       -25.5 to +54.2                      -12.6 to +18.1
+=====================================  ================  ================  ================
+
+At the tree stage the flops' skew fell from 81.1 to 70.9 ps (slow) and from
+65.1 to 56.1 ps (fast); the latest flops are still the reset synchronisers on
+one leaf (+47.8 ps slow), as in run 20, which no nearer buffer can bring
+closer. Global routing had no overflow, setup +18.5 ps and hold +0.16 ps
+before any repair (run 20: +10.8 ps and -20.6 ps). Detailed routing ended
+with 0 violations after 7 of 16 passes, at setup +14.5 ps and hold -7.7 ps
+(slow) and -9.3 ps (fast), which the ECO stage repairs (run 20: +10.3,
+-2.0 and -19.7 ps). The sign-off command was not run on the trial; the fix
+went into run 21.
