@@ -327,7 +327,7 @@ register (about 110 ps in and 175 ps out). In the shift mode every port has
      - 863 ps, fits
      - no register, up to 440 um to the west pins, before the top's own 90 ps
 
-We measured each side for these notes. The partition's side is the worst
+Each side was measured for these notes. The partition's side is the worst
 slack of the group in run 13's sign-off timing check, setup at the slow corner
 and hold at the fast one, against its own share of the budget. The top's side and the
 whole path come from flat timing of run 17's final netlist with run 13's
@@ -427,7 +427,7 @@ direction, and the paths from the reset pins are bounded at 6 ns.
 pseudo-random stream) through every chain of the final netlists. On runs 13
 and 17 all ten chains returned them as sent, inverted where the table says so.
 Capture, with ``scan_en`` at 0 and ``scan_mode`` at 1, is not a constrained
-mode and was not timed, and we have generated no test patterns.
+mode and was not timed, and no test patterns have been generated.
 
 SRAM abstract views
 -------------------

@@ -38,7 +38,7 @@ logic region               53.15 wide        core less the column and its keep-o
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-We size the partition to 54% utilization of the routed design, counted as
+The partition is sized to 54% utilization of the routed design, counted as
 standard cells, taps and SRAMs over the core. The height is set by the SRAM
 column (195.84 um) and the two margins, rounded up to 198.72 um, and the width
 follows from the area.
@@ -46,7 +46,7 @@ follows from the area.
 The frozen netlist ends routing and the ECO with 9,460 um2 of cells, taps and
 SRAMs (run 13), 6,224 um2 of it in the SRAMs. At 54% that needs 17,519 um2
 of core, 89.13 um wide at 196.56 um, for an outline of 91.29 um. The grid's
-steps on either side are 89.856 um (54.9%) and 91.584 um (53.8%), and we take
+steps on either side are 89.856 um (54.9%) and 91.584 um (53.8%), and the outline takes
 91.584 um, the nearer one. One step of 1.728 um moves utilization by one
 point, so the check holds the routed partition to 54% within one point. The
 placed design lies 2.7 points lower, because the clock tree, the hold buffers
@@ -227,6 +227,23 @@ late and 50 ps early; each leaf with a flop more than 30 ps off the mean is
 then fed from the net of the free tree, within 80 um of it, that brings it
 nearest the mean.
 
+The tool takes the spine's 20 clock gates as macro sinks, balances them by
+its own estimate of the tree behind each, and clusters them up to 397 um
+apart. In run 20 the 64 registers behind station 0's lane 0 gate, fed from
+a repeater 144 um north, arrived 49.3 ps after the port registers' mean at
+the typical corner (the limit is 44.4 ps), and eight other lane gates at the
+south end were 25 to 30 ps early. The tree stage therefore feeds again every
+gate whose registers' mean lies more than 15 ps from the spine's mean at the
+slow or the fast corner: a late gate from the free tree's buffer within 60
+um whose arrival brings its registers nearest the mean without leaving them
+late, and an early one through BUFx4 delay buffers beside it, one a round
+while each brings it nearer at the slow corner. A BUFx4 there is worth about
+24 ps at the slow corner and 14 ps at the fast one, which is why the early
+gates stay about 11 ps early at the fast corner. On run 20's placement every
+gate's registers then lay within -12.6 and +18.1 ps of the spine's mean
+after routing, against -28.2 and +54.2 ps in run 20 (``runs/closure.rst``,
+clock gate trial).
+
 The H-tree's nets route on M6 and M7. The global router gives one layer
 range to every clock net that drives no register, and held to M6 and M7 the
 south station's gated lane trees overflowed the spine's south end. The
@@ -236,9 +253,8 @@ up to M7 at every gcell where the net meets a pin. Run 19 routed 93% of the
 tree's 755 um on M6 and M7 (110 and 593 um), the rest in the via landings at
 its pins. The spine's own trees route on M4 to M7.
 
-We budgeted the insertion delay as follows (estimates at the slow corner),
-against what the top's clock tree stage measured with placement parasitics
-(run 10):
+The insertion delay budget (estimates at the slow corner), against what the
+top's clock tree stage measured with placement parasitics (run 10):
 
 =========================================  ==========  ==========
 segment                                    budget ps   run 10 ps
@@ -266,7 +282,7 @@ and M9 mesh over the whole die, each rail's straps every 10 um. Bumps of each
 rail lie on a 50 um grid, the two rails offset by half a pitch, and each bump
 is modelled as source points on the M9 straps under a 16 um pad.
 
-We expect about 250 mW at the typical corner, 128 mW of it in the 16 SRAMs at
+The estimate is about 250 mW at the typical corner, 128 mW of it in the 16 SRAMs at
 8 mW each, which is 2.1 W/mm2 over the die. The 3% static drop per rail is
 shared because the drops of the two levels add:
 

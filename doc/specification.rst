@@ -3,7 +3,7 @@ bremen-rx specification
 
 bremen-rx is the receive cluster of a 72-port scale-up switch. It terminates
 four links, checks every 128-byte flit and forwards it to the crossbar,
-speculatively when the flit's virtual channel (VC) is empty. We build it in
+speculatively when the flit's virtual channel (VC) is empty. It is built in
 ASAP7 at 1.125 GHz as one top level, ``bremen_rx``, and one hardened partition,
 ``rx_port``, placed four times. The switch carries 18 clusters.
 
@@ -74,7 +74,7 @@ It is set by the ``MARKER_PERIOD`` register, is a multiple of four, and markers
 therefore always fall between flits. A marker costs one word slot in every
 ``P + 1``, so a port delivers ``288 * P / (P + 1)`` Gb/s at most. The cluster's
 1.15 Tb/s needs ``4 * 288 * P / (P + 1) >= 1150``, that is ``P >= 575``, and
-the smallest legal value is 576. We use 1,024, which gives 287.72 Gb/s a port
+the smallest legal value is 576. The design uses 1,024, which gives 287.72 Gb/s a port
 and 1,150.9 Gb/s for the cluster.
 
 Each lane finds its markers as follows:

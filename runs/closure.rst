@@ -2,7 +2,7 @@ The 54% outline and the closure flow (runs 18 to 20)
 ====================================================
 
 The locked limits now hold the partition's outline to 17,800 to 18,300 um2,
-which at 198.72 um tall is 89.856 or 91.584 um wide. We took 91.584 um, the
+which at 198.72 um tall is 89.856 or 91.584 um wide. The outline takes 91.584 um, the
 step nearer 54% for the frozen netlist, and the die grew to 235.008 um. These
 runs rebuilt both levels at that outline, stage by stage, and tried each fix
 of the closure flow at the earliest stage that can judge it. None of them is

@@ -5,7 +5,7 @@ Run 13's partition (routing at 042ec54) met setup by +36.7 ps on the
 global-route estimate after the repair on global routes, and missed it by
 -39.2 ps once it was routed and extracted, with 120 slew violations that the
 estimate did not show. Two ECO rounds of about 50 minutes each were needed to
-recover. We compared the two on the same database and the same paths to find
+recover. The two were compared on the same database and the same paths to find
 where they part.
 
 What was run

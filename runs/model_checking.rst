@@ -1,7 +1,7 @@
 Model checking of the replay and credit rules
 =============================================
 
-We ran the two Murphi models with ``make model`` (rumur, C compiled with
+The two Murphi models were run with ``make model`` (rumur, C compiled with
 ``-O2 -mcx16``, 4 threads) before the replay tracker's RTL was written, and
 each rejected rule with ``make model-variants``.
 

@@ -4,8 +4,8 @@ First placement of rx_port
 The first full ``rx_port`` (run 1, depth 6) was placed on the plan's outline of
 95.04 x 198.72 um. The floorplan check read 47.5% utilization against the
 specification's 54%, because the plan's 3,900 um2 of cells had been estimated
-for 22,000 cells and the RTL synthesized to 15,008 cells and 2,190 um2. We cut
-the width to 88.128 um (51 steps of 1.728 um), keeping the height of 23 rows
+for 22,000 cells and the RTL synthesized to 15,008 cells and 2,190 um2. The width
+was cut to 88.128 um (51 steps of 1.728 um), keeping the height of 23 rows
 of 8.64 um that the SRAM column sets. The check then read 51.4%, and 53% after
 the depth change of run 2.
 

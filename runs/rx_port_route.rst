@@ -23,9 +23,9 @@ the 4 to 6 ps that flat timing is known to lose inside a block.
 
 The routing stage's own script stopped after writing its DEF, on a reporting
 line that was being edited during the run, and make removed the half-written
-database. We rebuilt ``6_route.odb`` from that DEF, with the supply
-connections added again, and ran fill, the GDS stream and the three timing
-views by hand from it. This run is therefore not reproduced by ``make``
+database. ``6_route.odb`` was rebuilt from that DEF, with the supply
+connections added again, and fill, the GDS stream and the three timing
+views were run by hand from it. This run is therefore not reproduced by ``make``
 as it stands; the next ``make`` reruns routing.
 
 The top, placed on those views, has +151 ps of setup slack with ideal clocks
