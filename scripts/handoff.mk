@@ -14,10 +14,12 @@ handoff-collect:
 	BUILD=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RUN="$(HANDOFF_RUN)" $(PYTHON_EXE) scripts/handoff.py
 
 # FLAT BOUNDARY REPORT
-# The worst path of each boundary class between the partitions and the top,
-# one sta session for each mode and corner. Neither report builds anything.
+# The worst path of each boundary class and of each partition port group
+# between the partitions and the top, and the partition's own slack by port
+# group, one sta session for each mode, corner and level. Neither report
+# builds anything.
 report-flat:
-	@rm -rf $(REPORTS_DIR)/flat $(REPORTS_DIR)/flat_boundary.txt
+	@rm -rf $(REPORTS_DIR)/flat $(REPORTS_DIR)/flat_boundary.txt $(REPORTS_DIR)/partition_groups.txt
 	@mkdir -p $(REPORTS_DIR)/flat
 	@failed=0; \
 	for mode in func shift; do \
@@ -27,6 +29,11 @@ report-flat:
 	      sta -no_splash -exit scripts/reports/flat_boundary.tcl \
 	      > $(REPORTS_DIR)/flat/$${mode}_$${corner}.log 2>&1 || failed=1; \
 	    tail -n 20 $(REPORTS_DIR)/flat/$${mode}_$${corner}.log; \
+	    echo "== partition groups $$mode $$corner"; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner PORT_BUILD=$(BUILD) REPORTS_DIR=$(REPORTS_DIR)/flat THREADS=$(THREADS) \
+	      sta -no_splash -exit scripts/reports/partition_groups.tcl \
+	      > $(REPORTS_DIR)/flat/groups_$${mode}_$${corner}.log 2>&1 || failed=1; \
+	    tail -n 22 $(REPORTS_DIR)/flat/groups_$${mode}_$${corner}.log; \
 	  done; \
 	done; \
 	if ((failed)); then echo "report-flat: a session failed, see $(REPORTS_DIR)/flat"; exit 1; fi; \
@@ -35,8 +42,14 @@ report-flat:
 	    cat $(REPORTS_DIR)/flat/flat_boundary_$${mode}_$${corner}.txt; \
 	    echo; \
 	  done; \
-	done > $(REPORTS_DIR)/flat_boundary.txt
-	@echo "report-flat: $(REPORTS_DIR)/flat_boundary.txt"
+	done > $(REPORTS_DIR)/flat_boundary.txt; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    cat $(REPORTS_DIR)/flat/partition_groups_$${mode}_$${corner}.txt; \
+	    echo; \
+	  done; \
+	done > $(REPORTS_DIR)/partition_groups.txt
+	@echo "report-flat: $(REPORTS_DIR)/flat_boundary.txt, $(REPORTS_DIR)/partition_groups.txt"
 
 # TAP SPREAD REPORT
 # The cluster's insertion and skew are the clock target script's, run on both

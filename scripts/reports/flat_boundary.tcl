@@ -61,7 +61,7 @@ proc clock_arrival {points} {
 # to the level of the pin that it reaches. A path from an input port keeps the
 # port's arrival (its input delay after the reference register's clock) apart.
 # No path gives an empty row.
-proc worst_path {name check selection} {
+proc path_of {name check selection} {
   set min_max [expr {$check eq "setup" ? "max" : "min"}]
   sta::redirect_string_begin
   set failed [catch {report_checks -path_delay $min_max {*}$selection -group_path_count 1 \
@@ -91,6 +91,14 @@ proc worst_path {name check selection} {
     if {![dict exists $path $key]} {
       error "$name $check: the path has no $key"
     }
+  }
+  return $path
+}
+
+proc worst_path {name check selection} {
+  set path [path_of $name $check $selection]
+  if {$path eq ""} {
+    return ""
   }
 
   set launch [clock_arrival [expr {[dict exists $path source_clock_path] ? [dict get $path source_clock_path] : {}}]]
@@ -138,6 +146,81 @@ proc worst_path {name check selection} {
     [dict get $path startpoint] [dict get $path endpoint] $estimate]
 }
 
+# PORT GROUPS
+# The partition's budgets count from the mean clock arrival at the registers
+# of the copy, so each group's worst path is placed against that mean: an
+# input crosses the boundary at its first point inside a copy, an output at
+# its last. The top's share of an input is the time from the copy's mean to
+# the crossing; of an output, the period less the setup uncertainty, less the
+# partition's part and the slack.
+proc copy_means {corner} {
+  global flat_partitions
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set means {}
+  foreach inst $flat_partitions {
+    set total 0.0
+    set count 0
+    dict for {pin corners} $latencies {
+      if {[string match $inst/* [get_full_name $pin]]} {
+        set total [expr {$total + [dict get $corners $corner]}]
+        incr count
+      }
+    }
+    if {!$count} {
+      error "no register clock arrival inside $inst"
+    }
+    dict set means $inst [expr {$total / $count}]
+  }
+  return $means
+}
+
+proc setup_uncertainty {sdc clock} {
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  foreach line [split $text \n] {
+    if {[regexp {^\s*set_clock_uncertainty\s+-setup\s+([\d.]+)\s+\[get_clocks\s+\{?([^\]\}]*)} $line -> value clocks]
+        && $clock in $clocks} {
+      return [sta::time_ui_sta $value]
+    }
+  }
+  error "$sdc sets no setup uncertainty on $clock"
+}
+
+proc group_row {name check direction selection means period uncertainty} {
+  set path [path_of $name $check $selection]
+  if {$path eq ""} {
+    return [format "%-22s %-5s  not timed" $name $check]
+  }
+  set copy ""
+  set crossing ""
+  foreach point [dict get $path source_path] {
+    if {[regexp {^(u_port\d)/} [dict get $point instance] -> inst]} {
+      if {$direction eq "input" && $copy eq ""} {
+        set copy $inst
+        set crossing [dict get $point arrival]
+      } elseif {$direction eq "output"} {
+        set copy $inst
+        set crossing [dict get $point arrival]
+      }
+    }
+  }
+  if {$copy eq ""} {
+    error "$name $check: the worst path [dict get $path startpoint] -> [dict get $path endpoint] enters no copy"
+  }
+  set relative [expr {$crossing - [dict get $means $copy]}]
+  set slack [dict get $path slack]
+  if {$check ne "setup"} {
+    set share -
+  } elseif {$direction eq "input"} {
+    set share [ps $relative]
+  } else {
+    set share [ps [expr {$period - $uncertainty - $relative - $slack}]]
+  }
+  return [format "%-22s %-5s %8s %-7s %9s %9s %9s  %s -> %s" $name $check [ps $slack] $copy \
+    [ps [dict get $means $copy]] [ps $relative] $share [dict get $path startpoint] [dict get $path endpoint]]
+}
+
 set status [catch {
   sta::set_thread_count $threads
   set header {}
@@ -172,6 +255,27 @@ set status [catch {
     lappend rows $row
   }
 
+  set groups [list \
+    PHY input {phy_*} \
+    "crossbar beats" output {xbar_data* xbar_valid xbar_first xbar_last xbar_vc* xbar_cancel} \
+    "credit count" input {xbar_credit_count*} \
+    "ACK, NAK, credits" output {tx_*} \
+    configuration input {cfg_*} \
+    status output {sts_*} \
+    reset input {rst_n} \
+    "scan in" input {scan_in*} \
+    "scan out" output {scan_out*}]
+  set means [copy_means $corner]
+  set period [sta::time_ui_sta [get_property [get_clocks clk] period]]
+  set uncertainty [setup_uncertainty constraints/bremen_rx_$mode.sdc clk]
+  set group_rows {}
+  foreach {name direction patterns} $groups {
+    set selection [list -through [boundary_pins $direction $patterns]]
+    foreach check {setup hold} {
+      lappend group_rows [group_row $name $check $direction $selection $means $period $uncertainty]
+    }
+  }
+
   set handle [open $table w]
   puts $handle [join $header \n]
   puts $handle "slack, clock arrival at the launch and capture registers from the clock's port, data path delay\
@@ -179,6 +283,14 @@ set status [catch {
   puts $handle [format "%-34s %-5s %8s %8s %8s %9s %8s %8s  %s" class check slack launch capture partition top \
     input "startpoint -> endpoint"]
   puts $handle [join $rows \n]
+  puts $handle ""
+  puts $handle "BY PORT GROUP: the worst path through each group of partition pins over the four copies, the copy's\
+    mean clock arrival at its registers, the boundary crossing against that mean, and the top's share of a\
+    setup path (an input: the crossing; an output: the period less [ps $uncertainty] ps of setup uncertainty,\
+    the partition's part and the slack), in ps"
+  puts $handle [format "%-22s %-5s %8s %-7s %9s %9s %9s  %s" group check slack copy "copy mean" crossing \
+    "top share" "startpoint -> endpoint"]
+  puts $handle [join $group_rows \n]
   close $handle
   puts [read [open $table]]
 } message]
