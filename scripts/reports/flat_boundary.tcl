@@ -1,5 +1,3 @@
-package require json
-
 if {![info exists ::env(FLAT_MODE)] || ![info exists ::env(FLAT_CORNER)]} {
   puts "flat boundary: set FLAT_MODE and FLAT_CORNER"
   exit 1
@@ -8,15 +6,12 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 source scripts/targets/flat_design.tcl
+source scripts/reports/paths.tcl
 set out_dir [expr {[info exists ::env(REPORTS_DIR)] ? $::env(REPORTS_DIR) : "$flat_build/reports"}]
 set table $out_dir/flat_boundary_${mode}_$corner.txt
 
 file mkdir $out_dir
 file delete $table
-
-proc ps {seconds} {
-  return [format %.1f [expr {$seconds * 1e12}]]
-}
 
 # The partition pins of every copy whose names match and whose direction is
 # given, less the pins that match skip.
@@ -61,40 +56,6 @@ proc clock_arrival {points} {
 # to the level of the pin that it reaches. A path from an input port keeps the
 # port's arrival (its input delay after the reference register's clock) apart.
 # No path gives an empty row.
-proc path_of {name check selection} {
-  set min_max [expr {$check eq "setup" ? "max" : "min"}]
-  sta::redirect_string_begin
-  set failed [catch {report_checks -path_delay $min_max {*}$selection -group_path_count 1 \
-    -endpoint_path_count 1 -format json} message]
-  set text [sta::redirect_string_end]
-  if {$failed} {
-    error "$name $check: $message"
-  }
-  set start [string first "\{\"checks\"" $text]
-  if {$start < 0} {
-    error "$name $check: no path report in: [string range $text 0 200]"
-  }
-  foreach line [split [string range $text 0 [expr {$start - 1}]] \n] {
-    if {[string trim $line] ne "" && ![string match Warning* $line]} {
-      error "$name $check: unread line ahead of the path report: $line"
-    }
-  }
-  set checks [dict get [json::json2dict [string range $text $start end]] checks]
-  if {![llength $checks]} {
-    return ""
-  }
-  if {[llength $checks] != 1} {
-    error "$name $check: [llength $checks] paths where one was asked for"
-  }
-  set path [lindex $checks 0]
-  foreach key {startpoint endpoint slack source_path data_arrival_time} {
-    if {![dict exists $path $key]} {
-      error "$name $check: the path has no $key"
-    }
-  }
-  return $path
-}
-
 proc worst_path {name check selection} {
   set path [path_of $name $check $selection]
   if {$path eq ""} {
@@ -255,21 +216,11 @@ set status [catch {
     lappend rows $row
   }
 
-  set groups [list \
-    PHY input {phy_*} \
-    "crossbar beats" output {xbar_data* xbar_valid xbar_first xbar_last xbar_vc* xbar_cancel} \
-    "credit count" input {xbar_credit_count*} \
-    "ACK, NAK, credits" output {tx_*} \
-    configuration input {cfg_*} \
-    status output {sts_*} \
-    reset input {rst_n} \
-    "scan in" input {scan_in*} \
-    "scan out" output {scan_out*}]
   set means [copy_means $corner]
   set period [sta::time_ui_sta [get_property [get_clocks clk] period]]
   set uncertainty [setup_uncertainty constraints/bremen_rx_$mode.sdc clk]
   set group_rows {}
-  foreach {name direction patterns} $groups {
+  foreach {name direction patterns} $port_groups {
     set selection [list -through [boundary_pins $direction $patterns]]
     foreach check {setup hold} {
       lappend group_rows [group_row $name $check $direction $selection $means $period $uncertainty]

@@ -51,6 +51,36 @@ proc read_flat_parasitics {} {
   }
 }
 
+# The kit's libraries of one corner, one corner a session, so that no view or
+# latency mixes corners.
+proc read_corner_libraries {corner} {
+  uplevel #0 {source flow/kit.tcl}
+  global vt_logic macro_liberty
+  array set corner_library {slow SS fast FF}
+  suppress_msg 1212
+  define_corners $corner
+  foreach lib [concat [liberty_files $corner_library($corner) $vt_logic] $macro_liberty] {
+    read_liberty $lib
+  }
+}
+
+# Reads an SDC with the clock tree built; a failure or a warning stops the
+# session.
+proc read_sdc_checked {sdc} {
+  set ::clock_tree_built 1
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $sdc} message]
+  set log [sta::redirect_string_end]
+  puts -nonewline $log
+  if {$failed} {
+    error "reading $sdc failed: $message"
+  }
+  set warnings [regexp -all -inline -line {^Warning:.*$} $log]
+  if {[llength $warnings]} {
+    error "[llength $warnings] warnings while reading $sdc: [lindex $warnings 0]"
+  }
+}
+
 # Loads the design for one mode and corner and hands each line worth keeping
 # to the command prefix report.
 proc load_flat_design {mode corner develop report} {
@@ -87,16 +117,7 @@ proc load_flat_design {mode corner develop report} {
     {*}$report "DEVELOPMENT RUN on the inputs given, not a sign-off figure"
   }
 
-  # LIBRARIES
-  # One corner a session, so that no view or latency mixes corners.
-  uplevel #0 {source flow/kit.tcl}
-  global vt_logic macro_liberty
-  array set corner_library {slow SS fast FF}
-  suppress_msg 1212
-  define_corners $corner
-  foreach lib [concat [liberty_files $corner_library($corner) $vt_logic] $macro_liberty] {
-    read_liberty $lib
-  }
+  read_corner_libraries $corner
 
   # LINK
   read_verilog $top_netlist
@@ -126,18 +147,7 @@ proc load_flat_design {mode corner develop report} {
   # The top's SDC of the mode, with the clock tree built. The SRAMs sit in the
   # partitions and take the partition's own derate, because their one typical
   # view stands for every corner.
-  set ::clock_tree_built 1
-  sta::redirect_string_begin
-  set failed [catch {read_sdc $sdc} message]
-  set log [sta::redirect_string_end]
-  puts -nonewline $log
-  if {$failed} {
-    error "reading $sdc failed: $message"
-  }
-  set warnings [regexp -all -inline -line {^Warning:.*$} $log]
-  if {[llength $warnings]} {
-    error "[llength $warnings] warnings while reading $sdc: [lindex $warnings 0]"
-  }
+  read_sdc_checked $sdc
   set_propagated_clock [all_clocks]
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
