@@ -10,7 +10,7 @@ BLOCK_GDS_bremen_rx := $(BUILD)/rx_port/7_final.gds
 define backend_rules
 $(1)-cts: $(BUILD)/$(1)/5_cts.odb
 $(1)-route: $(BUILD)/$(1)/6_route.odb
-$(1)-eco: $(BUILD)/$(1)/6_2_eco.odb
+$(1)-eco: $(BUILD)/$(1)/6_3_eco.odb
 $(1)-final: $(BUILD)/$(1)/7_final.gds
 $(1)-abstract: $(BUILD)/$(1)/$(1).lef $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
 
@@ -41,8 +41,17 @@ $(BUILD)/$(1)/stamps/eco2: FORCE $(BUILD)/$(1)/6_1_eco.odb
 $(BUILD)/$(1)/6_2_eco.odb: $(BUILD)/$(1)/stamps/eco2
 	$$(call run_stage,$(1),eco2,ECO_ROUND=2 $$(OPENROAD) flow/eco.tcl)
 
-$(BUILD)/$(1)/stamps/final: FORCE $(BUILD)/$(1)/6_2_eco.odb $$(BLOCK_GDS_$(1))
-	@flow/stamp.sh $$@ $(BUILD)/$(1)/6_2_eco.odb $$(BLOCK_GDS_$(1)) $$(SDC_$(1)_func) $$(FLOW_COMMON) flow/$(1).tcl \
+# A spot round repairs the slew, capacitance and fanout misses that the
+# second round's route left, and routes only the nets that it touches.
+$(BUILD)/$(1)/stamps/eco3: FORCE $(BUILD)/$(1)/6_2_eco.odb
+	@flow/stamp.sh $$@ $(BUILD)/$(1)/6_2_eco.odb $$(SDC_$(1)_func) $$(FLOW_COMMON) flow/$(1).tcl \
+	  flow/eco_common.tcl flow/eco_spot.tcl
+
+$(BUILD)/$(1)/6_3_eco.odb: $(BUILD)/$(1)/stamps/eco3
+	$$(call run_stage,$(1),eco3,$$(OPENROAD) flow/eco_spot.tcl)
+
+$(BUILD)/$(1)/stamps/final: FORCE $(BUILD)/$(1)/6_3_eco.odb $$(BLOCK_GDS_$(1))
+	@flow/stamp.sh $$@ $(BUILD)/$(1)/6_3_eco.odb $$(BLOCK_GDS_$(1)) $$(SDC_$(1)_func) $$(FLOW_COMMON) flow/$(1).tcl \
 	  flow/finish.tcl flow/supply_check.tcl
 
 # The final stage writes the database, the DEF, the netlist and the GDS.

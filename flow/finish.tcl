@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 read_libraries
-read_db $build_dir/6_2_eco.odb
+read_db $build_dir/6_3_eco.odb
 
 # FILL
 # Plain fillers close every row. Decap cells are left out because, placed
