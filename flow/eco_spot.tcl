@@ -39,8 +39,13 @@ read_parasitics $spef
 set lines [summary before]
 if {![electrical_violations]} {
   lappend lines "eco3: nothing to repair"
+  # A copy keeps its source's date, which left make taking the copy for out
+  # of date and running this round again at every call (run 21, part 2):
+  # the copies are dated now.
   file copy $input.odb $output.odb
   file copy $spef $output.spef
+  file mtime $output.odb [clock seconds]
+  file mtime $output.spef [clock seconds]
 } else {
   set before [cells_as_placed]
   set_level_routing_layers

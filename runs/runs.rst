@@ -77,6 +77,17 @@ views are estimates.
 20   bremen_rx on run 18's     de89b35   ECO (two     +12.7      0    +11.4     0         0    3,382
      views                               rounds),
                                          final
+21   rx_port, clean run        0960704   route        -25.6      n/a  +2.3      0         0    n/a
+21   rx_port, clean run        0960704   ECO (two     +2.9       0    +6.0      0         0    3,197
+                                         rounds),
+                                         final
+21   bremen_rx, clean run,     0960704   clock tree   +63.1      0    +8.0      n/a       n/a  n/a
+     clock gates fed again
+21   bremen_rx, clean run      0960704   route        +14.5      n/a  -9.3      0         0    n/a
+21   bremen_rx, clean run      0960704   ECO (two     +14.8      0    +11.9     0         0    n/a
+                                         rounds)
+21   bremen_rx, clean run,     cb79d01   spot ECO,    +14.9      0    +11.7     0         0    3,389
+     part 2                              final
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the
@@ -87,5 +98,6 @@ run (``rx_port_signoff.rst``) and the top's first pass to GDS
 (``bremen_rx_route.rst``, runs 10 and 12), the partition's pins, grid,
 port buffers and second ECO round (``rx_port_eco.rst``, run 11), and the
 partition's gap rows and the top's rebuilds (``gap_rows.rst``, runs 13 to 17),
-the estimate study on run 13 (``estimates.rst``) and the 54% outline with
-the closure flow (``closure.rst``, runs 18 to 20).
+the estimate study on run 13 (``estimates.rst``), the 54% outline with
+the closure flow (``closure.rst``, runs 18 to 20) and the clean run
+(``clean_run21.rst``, run 21).

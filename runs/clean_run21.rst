@@ -1,0 +1,112 @@
+Run 21: make signoff from a fresh clone
+========================================
+
+Run 21 is the closure work's clean run: ``make THREADS=14 signoff`` in a
+fresh clone of the project, with ``build/`` a link to an empty folder under
+/var/cache, every stage built from committed files, the sign-off command at
+both levels and then the project's own checks. It ran in two parts in the
+same clone and build.
+
+=====  ==========  =================================================  ========
+part   commit      what ran                                           time
+=====  ==========  =================================================  ========
+1      ``0960704``  every stage of both levels from synthesis, the     181 min
+                   sign-off at both levels, every own check
+2      ``cb79d01``  the clone fast-forwarded to the spot ECO round:    see below
+                   the new stage at both levels, the stages after it
+                   whose inputs changed, the sign-off at both levels
+                   and every own check again
+=====  ==========  =================================================  ========
+
+A first start at ``9926f2a`` with ten threads was stopped after 40 minutes
+in the partition's routing, to take the clock gate fix of ``0960704``
+(``closure.rst``, clock gate trial), and was not used.
+
+Part 1
+------
+
+Stage times in seconds (``reports/runtime.txt`` of each level)::
+
+    rx_port    synth 14, floorplan 8, pdn 22, global 48, place 42, cts 51, route 1302,
+               eco 1087, eco2 1051, final 91, abstract 22 + 19 + 19
+    bremen_rx  synth 7, floorplan 1, pdn 113, global 339, cts 71, route 1047,
+               eco 1147, eco2 1160, final 331, abstract 47 + 32 + 33
+
+The partition repeated run 18 to the tenth of a picosecond at every stage
+(routed -25.6 ps, after the two ECO rounds +2.9 ps setup and +6.0 ps hold),
+although run 18 had routed with six threads and this run with fourteen. The
+top's clock tree and routing repeated the clock gate trial on run 20's
+placement exactly::
+
+    clock gates off the mean by more than 15 ps 9, 1 fed again, 8 delay buffers
+    slow flops 2941 insertion mean 514.4 min 491.0 max 561.9 skew 70.9 ps
+    fast flops 2941 insertion mean 330.7 min 310.2 max 366.3 skew 56.1 ps
+    route: 0 violations after detailed routing
+    routed slow setup 14.5 ps hold -7.7 ps
+    routed fast setup 256.3 ps hold -9.3 ps
+
+The top's ECO rounds (``reports/eco_summary.txt``, ``eco2_summary.txt``)::
+
+    eco: 450 cells new or resized, 839 nets touched, every signal and clock net routed again
+    eco: 0 violations after detailed routing
+    after slow setup 12.8 ps hold 23.3 ps
+    after fast setup 252.8 ps hold 5.3 ps
+    after slew, capacitance and fanout violations 1
+    eco: 38 cells new or resized, 70 nets touched, every signal and clock net routed again
+    eco: 0 violations after detailed routing
+    after slow setup 14.8 ps hold 25.2 ps
+    after fast setup 251.3 ps hold 11.9 ps
+    after slew, capacitance and fanout violations 1
+
+The sign-off command's verdicts::
+
+    SIGNOFF PASS rx_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    FAIL  electrical   11 of 13 items passed, 932 s
+            fail slew/func/SS: 1 pins over; worst place12302/A 0.3221 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst place12302/A 0.3221 ns (at most 0.32)
+    SIGNOFF FAIL bremen_rx (not signed off): 28 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``lock`` is not applicable in the clone, where the command finds nothing to
+compare with; in the working tree it passes (2 of 2). The clocks check now
+passes at the top: port skew 29.6 ps (slow), 32.9 ps (typical) and 37.9 ps
+(fast) against 44.4, where run 20 read 49.3 and 56.0 ps on station 0's lane
+0. The record check passed at both levels against the areas recorded from
+runs 18 and 20.
+
+The one miss is the pin ``place12302/A``, a repair buffer at the north
+station fed from ``u_port3``'s ``xbar_data[91]`` over 246 um. The first ECO
+round's extraction read 215 ps there; the second round routed every net
+again and left it at 322.3 ps (the flow's own reading), over the 320 ps
+limit. Every own check passed:
+
+=========================  ==========================================  =======
+check                      figure                                      verdict
+=========================  ==========================================  =======
+floorplan (top)            15 of 15                                    pass
+utilization, rx_port       53.96% (54 within one point)                pass
+channels                   8.64 um                                     pass
+SLVT                       rx_port 0.68%, top 2.74%                    pass
+hold buffers               rx_port 6.13%, top 6.76%                    pass
+insertion, skew            rx_port 259.6 and 30.9 ps; cluster 514.3    pass
+                           and 81.4 ps
+taps                       9.4 ps                                      pass
+IR sum                     2.376%                                      pass
+flat, func                 setup +5.2 ps (slow), hold +6.0 ps (fast)   pass
+flat, shift                setup +1,709.1 ps, hold +8.2 ps             pass
+scan shift                 all ten chains, 1,990 bits as sent; its     pass
+                           three bad cases caught
+four-state reset           RTL and netlist; its two bad cases caught   pass
+=========================  ==========================================  =======
+
+Part 2
+------
+
+The spot ECO round (``flow/eco_spot.tcl``) follows the second full round at
+both levels: it repairs the slew, capacitance and fanout misses left on the
+last extraction, legalizes only the new and resized cells and routes again
+only the nets that touch them. The clone was fast-forwarded from
+``0960704`` to ``cb79d01`` (the spot round, and report scripts that the
+stages do not read) and ``make THREADS=14 signoff`` ran again in the same
+build. Because each stage reruns only when the content of its inputs
+changes, it ran the new stage at both levels and the stages downstream whose
+inputs changed, and left the rest as part 1 built them.
