@@ -110,3 +110,42 @@ stages do not read) and ``make THREADS=14 signoff`` ran again in the same
 build. Because each stage reruns only when the content of its inputs
 changes, it ran the new stage at both levels and the stages downstream whose
 inputs changed, and left the rest as part 1 built them.
+
+Stage times of part 2 in seconds: rx_port eco3 37 (nothing to repair),
+final 112 (the partition's abstract views were not written again: the final
+database came out with the same content); bremen_rx eco3 1005, final 395,
+abstract 47 + 35 + 36. The make took 95.5 minutes in all. The partition's
+spot round copied its input, and the copy kept its source's date, so make ran
+that round again (50 s) when the floorplan check asked for the top's
+placement; ``5d7b8f9`` dates the copies.
+
+The top's spot round (``reports/eco3_summary.txt``)::
+
+    before slew, capacitance and fanout violations 1
+    eco3: 5 cells new or resized, 10 nets touched and routed again: g_station\[2\].u_north.port_data\[249\] g_station\[3\].u_north.port_data\[91\] ...
+    eco: 0 violations after detailed routing
+    after slow setup 14.9 ps hold 25.1 ps
+    after fast setup 251.3 ps hold 11.7 ps
+    after slew, capacitance and fanout violations 0
+
+The detailed router did not keep the other nets' wires untouched: its first
+pass over the whole die read 414 violations, and the third optimization pass
+0 (1005 s for the round at 14 threads).
+
+The sign-off command's verdicts in part 2::
+
+    SIGNOFF PASS rx_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  electrical   13 of 13 items passed, 1076 s
+    FAIL  record       18 of 19 items passed, 0 s
+            fail power_mw: 237.5, recorded as 18.127 (within 0.363)
+    SIGNOFF FAIL bremen_rx (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The record file that the top's sign-off compared with was not the committed
+one. A post-run script written for part 1, meant to be stopped before part
+2, was still waiting on part 1's make; when that ended it ran ``signoff run
+--only ... --record`` at both levels in the clone, and at the top it did so
+while part 2's final stage was rewriting the database, which gave a power of
+18.127 mW and wrote it to the clone's ``runs/signoff.csv``. The same script
+also ran the report, hand-off and ``--release`` steps on a build in flux;
+none of their output is used. The record file was restored from the commit
+and the top's sign-off was run again on the unchanged build.
