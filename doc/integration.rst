@@ -327,42 +327,45 @@ register (about 110 ps in and 175 ps out). In the shift mode every port has
      - 863 ps, fits
      - no register, up to 440 um to the west pins, before the top's own 90 ps
 
-Each side was measured for these notes. The partition's side is the worst
-slack of the group in run 13's sign-off timing check, setup at the slow corner
-and hold at the fast one, against its own share of the budget. The top's side and the
-whole path come from flat timing of run 17's final netlist with run 13's
-netlist and parasitics in each copy, in the functional mode, with the worst
-path through each group's pins in any of the four copies. The top's share of
-that path is the time that it uses, given against its budget. It runs from
-the mean clock arrival of the copy's registers to the first partition cell for
-an input, and from the last partition cell to the capture for an output, so
-the wire that crosses the boundary counts to the top.
+Each side was measured on run 21's build (part 2, at ``cb79d01``) by ``make
+report-flat`` (``runs/partition_groups_run21.txt`` and
+``runs/flat_boundary_run21.txt``), in the functional mode. The partition's
+side is the worst slack of the group on the partition alone, from its final
+netlist and SPEF against its own SDC, which holds each port to its share of
+the budget: setup at the slow corner and hold at the fast one. The top's side
+and the whole path come from flat timing of both final netlists with the
+partition's SPEF in each copy, with the worst path through the group's pins
+over the four copies. The top's share of that path is the time that it uses,
+given against its budget. It runs from the mean clock arrival of the copy's
+registers to the first partition cell for an input, and from the last
+partition cell to the capture for an output (the period less the 25 ps setup
+uncertainty, the partition's part and the slack), so the wire that crosses
+the boundary counts to the top.
 
 =====================  ===============  ===============  ==================  ================  ===============
 group                  partition side,  partition side,  top's share of the  whole path,       whole path,
-                       setup (run 13)   hold (run 13)    worst flat path     setup, slow       hold, fast
+                       setup            hold             worst flat path     setup, slow       hold, fast
 =====================  ===============  ===============  ==================  ================  ===============
-PHY                    +177.1 ps        +10.3 ps         448 ps of 420       +186.2 (port 3)   +34.4 (port 1)
-crossbar beats         +337.4 ps        +23.7 ps         679 ps of 360       +17.7 (port 1)    +35.8 (port 2)
-credit count           +270.3 ps        +14.6 ps         517 ps of 420       +160.1 (port 1)   +84.6 (port 3)
-ACK, NAK, credits      +363.7 ps        +31.1 ps         556 ps of 360       +172.3 (port 1)   +81.6 (port 3)
-configuration          +202.3 ps        +8.5 ps          521 ps of 420       +99.4 (port 1)    +120.9 (port 3)
-status                 +360.2 ps        +31.5 ps         483 ps of 360       +253.3 (port 1)   +21.2 (port 3)
-reset                  +290.8 ps        +13.1 ps         321 ps of 420       +385.7 (port 2)   +100.2 (port 0)
-scan in                +243.7 ps        +18.6 ps         471 ps of 420       +191.0 (port 1)   +89.8 (port 2)
-scan out               +285.8 ps        +78.2 ps         459 ps of 360       +146.4 (port 0)   +220.0 (port 2)
+PHY                    +197.3 ps        +9.6 ps          420.5 ps of 420     +235.4 (port 2)   +32.3 (port 1)
+crossbar beats         +343.9 ps        +26.7 ps         704.9 ps of 360     +6.7 (port 0)     +13.5 (port 3)
+credit count           +270.5 ps        +13.4 ps         452.2 ps of 420     +234.5 (port 0)   +87.5 (port 3)
+ACK, NAK, credits      +362.7 ps        +33.9 ps         507.6 ps of 360     +230.3 (port 0)   +55.4 (port 3)
+configuration          +264.5 ps        +13.4 ps         544.0 ps of 420     +149.4 (port 1)   +134.2 (port 3)
+status                 +358.1 ps        +34.4 ps         409.7 ps of 360     +268.2 (port 0)   +34.2 (port 3)
+reset                  +218.2 ps        +41.2 ps         334.6 ps of 420     +259.8 (port 2)   +128.1 (port 1)
+scan in                +223.4 ps        +30.7 ps         543.0 ps of 420     +71.9 (port 1)    +128.9 (port 2)
+scan out               +288.8 ps        +83.9 ps         586.0 ps of 360     +42.3 (port 1)    +213.6 (port 2)
 =====================  ===============  ===============  ==================  ================  ===============
 
-The whole-path figures are from run 17 with run 13, and this table too is to
-be taken again from the release run. Flat timing's own report of run 17 gives
-only the worst path of the cluster, +17.7 ps at the slow corner, which is the
-crossbar row. No boundary group was measured in the shift mode, where flat
-timing gives +1,763 ps of setup and +2.0 ps of hold for the whole cluster
-(run 17).
+The same reports give the shift mode and both corners. Run 21 is the clean
+run of the closure work; ``signoff run --release`` has not been run on it,
+so these are not yet release figures. The worst flat path of the cluster is
++5.2 ps at the slow corner (the project's flat timing check), and the
+crossbar row above is +6.7 ps.
 
 Every whole path closes, but the top's share exceeds its budget in every group
-except the reset. The paths close only because the partition's side uses much
-less than its 443 or 503 ps (167 ps in the crossbar path, for example). Flat
+except the reset (PHY by 0.5 ps). The paths close only because the partition's side uses much
+less than its 443 or 503 ps (151 ps in run 21's crossbar path, for example). Flat
 timing is right about the cluster as built, and the plan's estimate of the
 top's side is what is wrong:
 
@@ -370,7 +373,7 @@ top's side is what is wrong:
   ``xbar_vc`` from the partition pins through their adders in the same cycle
   (``u_port1/xbar_valid_reg`` to ``credit_count[24]_reg``), and their flops
   are clocked earlier than the partition's port register (429 against 503 ps
-  in that path). The top's side of that path is a long repeated wire and the
+  in that path of run 17). The top's side of that path is a long repeated wire and the
   counter logic, not one register and a wire.
 - The transmit station sits by the notch, far from the south pair.
 - The routes from the credit counters and the register block to the south
