@@ -149,3 +149,25 @@ while part 2's final stage was rewriting the database, which gave a power of
 also ran the report, hand-off and ``--release`` steps on a build in flux;
 none of their output is used. The record file was restored from the commit
 and the top's sign-off was run again on the unchanged build.
+
+The top's sign-off repeated on part 2's build with the committed record file
+(``signoff run -j 10 --out build/signoff/bremen_rx_repeat
+signoff/bremen_rx.toml``, 42 minutes beside the reports)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  clocks       16 of 16 items passed, 1487 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bremen_rx: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Setup +15.0 ps (slow), hold +11.7 ps (fast), port skew 37.7 ps (fast), IR
+2.03% (VDD) and 1.82% (VSS), power 237.5 mW. Part 2's own checks, run by the
+make: floorplan 15 of 15; utilization 53.96%; SLVT 0.68% and 2.74%; hold
+buffers 6.13% and 6.76%; insertion 259.6 ps and 514.8 ps, skew 30.9 and
+81.4 ps, taps 9.2 ps; IR sum 2.376%; flat func setup +5.2 ps and hold
++6.0 ps, shift setup +1,709.1 ps and hold +8.2 ps; all ten scan chains; the
+four-state reset on RTL and netlist. Every one passed, with its bad cases
+caught.
+
+Still to do: one uninterrupted ``make signoff`` from a fresh clone at
+``cb79d01`` or later, the record taken from it, and ``signoff run
+--release`` at both levels.

@@ -10,49 +10,65 @@ each.
 
 ![bremen_rx routed](runs/bremen_rx_final.png)
 
-**Status: not signed off.** The partition's outline was widened to
-91.584 um for 54% utilization, as the locked limits now require, and the
-closure flow was changed at several stages. Both levels were rebuilt at the
-new outline stage by stage: the partition `rx_port` (run 18) passes every
-check of the machine's `signoff` command but the record, whose areas are
-still the previous outline's, and the top `bremen_rx` (run 20) fails the
-clocks check on one lane's port registers (port skew 49.3 ps against 44.4)
-besides the record and the levels check that follows the partition's
-verdict. The one clean `make signoff` from a fresh checkout, which alone can
-sign the design off, has not been run. The earlier `SIGNOFF PASS` at both
-levels (runs 13 and 17, judged at `a3897de`) was at the previous outline,
-from builds made stage by stage, and no longer stands for the design.
+**Status:** both levels give `SIGNOFF PASS` on run 21's build at `cb79d01`,
+with every check of the project's own passing. One uninterrupted `make
+signoff` from a fresh clone at that commit, which would confirm it in a
+single run, has not been made.
 
-The figures below are the sign-off command's where it measures them and the
-project's own scripts' elsewhere, from the runs named in the last column
-(`runs/runs.rst`, `runs/closure.rst`). Run 18 is `rx_port`, built on the flow
-of `de89b35`; run 20 is the top on run 18's views, built at `de89b35` and
-judged at `27b2c5e`. The layout picture is run 20's.
+Run 21 is the closure work's clean run: `make THREADS=14 signoff` in a fresh
+clone with `build/` linked to an empty folder, every stage built from
+committed files, then the sign-off command at both levels and every check
+of the project's own (`runs/clean_run21.rst`). Part 1, at `0960704`, built
+both levels from synthesis in 181 minutes; the partition passed and the top
+failed one check, electrical, on one pin (322.1 ps of slew against 320 ps).
+The spot ECO round of `cb79d01` repairs such a miss after the full ECO
+rounds. For part 2 the same clone was fast-forwarded to `cb79d01` and `make
+THREADS=14 signoff` ran again in the same build: it ran the new round at
+both levels and the stages after it whose inputs had changed (the top's
+spot round, final layout and views, the partition's final layout), and
+then the whole sign-off and every own check. No stage was built by hand.
+In part 2 the top's spot round repaired five nets and routed ten again
+without violation, and the electrical check passed. The make's own call of
+the sign-off at the top then failed the record check alone (power "recorded
+as 18.127" mW): a post-run script left over from part 1 had run `signoff run
+--record` in the clone while the top's final stage was rewriting its files,
+and so had rewritten the clone's `runs/signoff.csv`. The file was restored
+to the committed one and the top's sign-off was run again on the same build
+(`signoff run -j 10 --out build/signoff/bremen_rx_repeat
+signoff/bremen_rx.toml`): `SIGNOFF PASS bremen_rx: 29 passed`, with the
+same figures as the make's own call (setup +15.0 ps, hold +11.7 ps, power
+237.5 mW). The partition's `SIGNOFF PASS` of part 2 stands as the make gave
+it, and every own check passed.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, setup | 0.888 ns | rx_port +3.5 ps; top +12.8 ps (sign-off, slow, func); flat +4.5 ps | 18; 20; 20 |
-| hold | not negative | rx_port +6.1 ps; top +11.4 ps (sign-off, fast); flat +6.0 ps (func), +8.2 ps (shift) | 18; 20; 20 |
-| port rate | at least 288 Gb/s | 288.00 | bench `test=workload` |
-| cluster rate | at least 1,150 Gb/s | 1,150.88 | bench `test=workload` |
-| bypass latency | at most 11 cycles | 7 | bench `test=workload` |
-| cancel latency | at most 3 cycles | 2 | bench `test=workload` |
-| partition utilization | 54% (53 to 55 accepted) | 53.96% | 18 |
-| partition outline | 17,800 to 18,300 um2 | 91.584 x 198.72 um, 18,199.5 um2 | 18 |
-| cluster outline | 121,800 to 124,000 um2 | 235.008 x 527.04 um, 123,859.6 um2 | 20 |
-| channels between partitions | at most 12 um | 8.64 um | 20 |
-| SLVT share | at most 35% of cells | rx_port 0.68%; top 2.75% | 18; 20 |
-| clock insertion | at most 595 ps | rx_port 259.6 ps; cluster 515.7 ps | 18; 20 |
-| clock skew | at most 100 ps | rx_port 30.9 ps; cluster 94.8 ps; port skew at the top 49.3 ps against 44.4 (sign-off, 64 registers of one lane) | 18; 20 |
-| taps within | 20 ps | 8.6 ps | 20 |
-| hold buffers | under 8% of cell area | rx_port 6.13%; top 6.50% | 18; 20 |
-| static IR drop | 3% per rail (0.5% + 2.5%) | rx_port 0.34% against 0.5%; top 2.03% against 2.5%; sum 2.38% | 18; 20 |
-| cells | about 105,000 planned, corrected to the synthesized 76,000 | 15,957 a partition and 11,632 at the top synthesized, about 75,000 in all | `runs/cell_count.rst` |
-| coverage | 90% of lines and branches | rx_port 99.4% / 98.5%; top 99.6% / 98.6% (sign-off) | 18; 20 |
-| mutants | 85% and 70% caught | rx_port 90% / 85%; top 100% / 95% (sign-off) | 18; 20 |
-| scan shift | every chain | all ten chains shift 1,990 bits as sent on the final netlists | 20 (with run 18) |
-| four-state reset | no unknown control output | RTL and synthesized netlist pass | `make check-reset` at `27b2c5e` |
-| flat timing | no negative slack | func: setup +4.5 ps (slow), hold +6.0 ps (fast); shift: setup +1,707.7 ps, hold +8.2 ps | 20 |
+Every figure below comes from run 21 at `cb79d01` (part 2): the sign-off
+command's where it measures them, the project's own scripts' elsewhere. The
+layout picture is run 21's.
+
+| target | limit | measured |
+|---|---|---|
+| core clock, setup | 0.888 ns | rx_port +3.5 ps, top +15.0 ps (sign-off, slow, func); flat +5.2 ps (func, slow) |
+| hold | not negative | rx_port +6.1 ps, top +11.7 ps (sign-off, fast); flat +6.0 ps (func, fast), +8.2 ps (shift, fast) |
+| port rate | at least 288 Gb/s | 288.00 (bench `test=workload`) |
+| cluster rate | at least 1,150 Gb/s | 1,150.88 (bench `test=workload`) |
+| bypass latency | at most 11 cycles | 7 (bench `test=workload`) |
+| cancel latency | at most 3 cycles | 2 (bench `test=workload`) |
+| partition utilization | 54% (53 to 55 accepted) | 53.96% |
+| partition outline | 17,800 to 18,300 um2 | 91.584 x 198.72 um, 18,199.6 um2 |
+| cluster outline | 121,800 to 124,000 um2 | 235.008 x 527.04 um, 123,858.6 um2 |
+| channels between partitions | at most 12 um | 8.64 um |
+| SLVT share | at most 35% of cells | rx_port 0.68%, top 2.74% |
+| clock insertion | at most 595 ps | rx_port 259.6 ps, cluster 514.8 ps |
+| clock skew | at most 100 ps | rx_port 30.9 ps, cluster 81.4 ps; port skew at the top 37.7 ps against 44.4 ps (sign-off, fast) |
+| taps within | 20 ps | 9.2 ps |
+| H-tree layers | M6 and M7 | 730.9 of 767.3 um on M6 and M7 (95%), the rest in via landings at its pins (`runs/tap_spread_run21.txt`) |
+| hold buffers | under 8% of cell area | rx_port 6.13%, top 6.76% |
+| static IR drop | 3% per rail (0.5% + 2.5%) | rx_port 0.34% against 0.5%, top 2.03% against 2.5%, sum 2.38% |
+| cells | about 105,000 planned, corrected to the synthesized 76,000 | 15,957 a partition and 11,632 at the top synthesized, about 75,000 in all (`runs/cell_count.rst`) |
+| coverage | 90% of lines and branches | rx_port 99.4% / 98.5%, top 99.6% / 98.6% (sign-off) |
+| mutants | 85% and 70% caught | rx_port 90% / 85%, top 100% / 95% (sign-off) |
+| scan shift | every chain | all ten chains shift 1,990 bits as sent on the final netlists |
+| four-state reset | no unknown control output | RTL and synthesized netlist pass |
+| flat timing | no negative slack | func: setup +5.2 ps (slow), hold +6.0 ps (fast); shift: setup +1,709.1 ps, hold +8.2 ps |
 
 The plan's first estimate was 105,000 cells. The RTL synthesizes to about
 16,000 cells a partition and 12,000 at the top, 76,000 in all at the largest
@@ -71,44 +87,46 @@ need a reason from a report, a review or a failing test.
 
 Closed: the specification and interface, the Murphi models of the link and
 the port pipeline, the RTL of both levels, the self-checking testbench,
-constraints for both modes, and both levels at the new outline through their
-final views (runs 18 and 20). At the top, detailed routing now ends without
-violation inside its bound (7 of 16 passes), the H-tree lies 95% on M6 and
-M7, the ECO finds no port or clock-leaf work of its own, hold keeps 11.4 ps
-after the ECO's reroute, and routed setup landed within 0.5 ps of the
-global-route estimate.
+constraints for both modes, both levels at the 54% outline through their
+final views, and the clean run (run 21). At the top, detailed routing ends
+without violation inside its bound, the H-tree lies on M6 and M7 but for its
+via landings, the clock gates are fed within 15 ps of the spine's mean, the
+ECO finds no port or clock-leaf work of its own, and routed setup lands
+within a few picoseconds of the global-route estimate.
 
 Open:
 
-- The clean `make signoff` from a fresh checkout at both levels, with the
-  project's own checks, and `runs/signoff.csv` taken from it. Until it has
-  passed the design is not signed off. `runs/signoff.csv` still holds the
-  previous outline's areas, so the record check fails at both levels, and the
-  top's levels check with it.
-- Port skew at the top: the 64 capture flops of station 0's lane 0 arrive
-  49.3 ps (typical) and 56.0 ps (fast) from the port registers' mean, against
-  44.4 ps (run 20). Their clock gate hangs on a leaf 370 um north, because
-  the tool clusters the clock gates as macro sinks up to 397 um apart. A 50
-  um gate cluster moved the spine's mean arrival 25 ps past its target at
-  the clock tree stage and was not kept; the fix is open.
+- One uninterrupted `make signoff` from a fresh clone at `cb79d01` or later,
+  and `runs/signoff.csv` recorded from it. The record now holds the areas of
+  runs 18 and 20 and the other figures of runs 13 and 17; run 21 passed
+  against it.
+  Run 21 reached its verdict in two parts in one clone and build, and the
+  top's sign-off of part 2 was repeated after its record file had been
+  overwritten (above). Parts 1 and 2 showed every stage repeating earlier
+  runs exactly at a fixed thread count, so the single run is expected to
+  repeat run 21; it has not been made.
+- Release 1.0 (`signoff run --release` at both levels) waits on that run.
+  From run 21 (part 2) `make handoff-collect` gathered 18 views with their
+  manifest, and the flat boundary report (`runs/flat_boundary_run21.txt`,
+  with the port groups), the partition's slack by port group
+  (`runs/partition_groups_run21.txt`) and the tap-spread report
+  (`runs/tap_spread_run21.txt`) are committed. The integration notes'
+  budget table is taken from run 21.
 - The partition's setup margin is thin: +3.5 ps at the slow corner on the
   write data of SRAM 0, a path that rests on the SRAM's typical-only view.
-  The estimate correction brought the routed slack within 18.5 ps of the
-  global-route estimate, against 76 ps before (`runs/estimates.rst`). Flat
-  setup is +4.5 ps.
-- The rebuilds were made stage by stage. rx_port's ECO2, final and abstract
-  stamps were rewritten by hand after an edit that does not reach the
-  partition, and their outputs touched.
+  Flat setup is +5.2 ps (func, slow).
 - Two mutants are listed as misses in the test plan: the lane fault flag's
   survivor at the partition and the lane overflow within the skew limit at
   the top. The lane lock rule can be delayed by payload that repeats the
   marker value more often than once a period.
-- Flat timing shows the top using more than its budget on eight of the nine
-  partition port groups while every whole path closes on the partition's
-  unused share (the integration notes, Partition budgets).
-- The release views, reports and `signoff run --release` wait on the clean
-  run.
-- The sign-off drc check samples windows.
+- Flat timing shows the top using more than its budget on most partition
+  port groups while every whole path closes on the partition's unused share
+  (the integration notes, Partition budgets).
+- The sign-off drc check samples windows (255 of the top's 1,272).
+- The two full ECO rounds keep their own copies of the steps that the spot
+  round shares (`flow/eco_common.tcl`); folding them together changes
+  `flow/eco.tcl` and reruns every ECO round of both levels, and is left to
+  the next rebuild from routing.
 
 ## Layout of the repository
 
