@@ -1,11 +1,6 @@
-import argparse
-import os
 import re
-import sys
 
-import odb
-
-from target_common import load, record
+from target_common import finish, record, run_target
 
 # The specification's limit on hold buffers at each level, as a share of the
 # cell area.
@@ -45,36 +40,15 @@ def measure(block):
     return cell_area, hold_count, hold_area, by_name, by_master
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Hold buffer area as a share of the cell area.")
-    parser.add_argument("level", choices=["rx_port", "bremen_rx"])
-    parser.add_argument("database")
-    parser.add_argument("--out", help="folder for the record (default build/targets/LEVEL)")
-    args = parser.parse_args()
-    folder = args.out or os.path.join("build", "targets", args.level)
-    key = "hold_buffer_area_pct"
-    print(f"{args.level}: {args.database}")
-    try:
-        block = load(args.database)
-        if block.getName() != args.level:
-            raise ValueError(f"{args.database} holds {block.getName()}, not {args.level}")
-        cell_area, hold_count, hold_area, by_name, by_master = measure(block)
-        if cell_area <= 0:
-            raise ValueError("no logic cells")
-        print(f"hold cells {hold_count} ({by_name} named hold<N>, {by_master} HB delay cells), "
-              f"{hold_area:.2f} um2 of {cell_area:.2f} um2 cell area")
-        share = 100.0 * hold_area / cell_area
-        ok = record(folder, key, f"{share:.2f}", f"<{HOLD_MAX_PCT:g}", share < HOLD_MAX_PCT)
-    except Exception as error:
-        print(f"the script stopped: {type(error).__name__}: {error}")
-        record(folder, key, "none", "-", False)
-        ok = False
-    return 0 if ok else 1
+def judge(level, block, folder):
+    cell_area, hold_count, hold_area, by_name, by_master = measure(block)
+    if cell_area <= 0:
+        raise ValueError("no logic cells")
+    print(f"hold cells {hold_count} ({by_name} named hold<N>, {by_master} HB delay cells), "
+          f"{hold_area:.2f} um2 of {cell_area:.2f} um2 cell area")
+    share = 100.0 * hold_area / cell_area
+    return record(folder, "hold_buffer_area_pct", f"{share:.2f}", f"<{HOLD_MAX_PCT:g}", share < HOLD_MAX_PCT)
 
 
-# openroad -python turns sys.exit into a traceback, so the status is set
-# directly.
 if __name__ == "__main__":
-    status = main()
-    sys.stdout.flush()
-    os._exit(status)
+    finish(run_target("Hold buffer area as a share of the cell area.", lambda level: "hold_buffer_area_pct", judge))

@@ -1,10 +1,4 @@
-import argparse
-import os
-import sys
-
-import odb
-
-from target_common import load, record
+from target_common import finish, record, run_target
 
 # LIMITS
 # The partition is sized to 54% and held within one point of it, one step of
@@ -117,30 +111,10 @@ def top(block, folder):
     return record(folder, "channel_um", f"{worst:.3f}", f"<={CHANNEL_MAX_UM:g}", ok)
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Partition utilization, and the channels between partitions at the top.")
-    parser.add_argument("level", choices=["rx_port", "bremen_rx"])
-    parser.add_argument("database")
-    parser.add_argument("--out", help="folder for the record (default build/targets/LEVEL)")
-    args = parser.parse_args()
-    folder = args.out or os.path.join("build", "targets", args.level)
-    key = "utilization_pct" if args.level == "rx_port" else "channel_um"
-    print(f"{args.level}: {args.database}")
-    try:
-        block = load(args.database)
-        if block.getName() != args.level:
-            raise ValueError(f"{args.database} holds {block.getName()}, not {args.level}")
-        ok = partition(block, folder) if args.level == "rx_port" else top(block, folder)
-    except Exception as error:
-        print(f"the script stopped: {type(error).__name__}: {error}")
-        record(folder, key, "none", "-", False)
-        ok = False
-    return 0 if ok else 1
+def judge(level, block, folder):
+    return partition(block, folder) if level == "rx_port" else top(block, folder)
 
 
-# openroad -python turns sys.exit into a traceback, so the status is set
-# directly.
 if __name__ == "__main__":
-    status = main()
-    sys.stdout.flush()
-    os._exit(status)
+    finish(run_target("Partition utilization, and the channels between partitions at the top.",
+                      lambda level: "utilization_pct" if level == "rx_port" else "channel_um", judge))

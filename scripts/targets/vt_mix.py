@@ -1,12 +1,7 @@
-import argparse
 import collections
-import os
 import re
-import sys
 
-import odb
-
-from target_common import load, record
+from target_common import finish, record, run_target
 
 # The specification's limit on SLVT cells at each level, as a share of the
 # cell count.
@@ -38,42 +33,21 @@ def count(block):
     return flavours, left_out, unknown
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Cell count by threshold flavour, against the SLVT limit.")
-    parser.add_argument("level", choices=["rx_port", "bremen_rx"])
-    parser.add_argument("database")
-    parser.add_argument("--out", help="folder for the record (default build/targets/LEVEL)")
-    args = parser.parse_args()
-    folder = args.out or os.path.join("build", "targets", args.level)
-    key = "slvt_pct"
-    print(f"{args.level}: {args.database}")
-    try:
-        block = load(args.database)
-        if block.getName() != args.level:
-            raise ValueError(f"{args.database} holds {block.getName()}, not {args.level}")
-        flavours, left_out, unknown = count(block)
-        if unknown:
-            raise ValueError(f"{len(unknown)} cells of no known flavour, such as {sorted(set(unknown))[:3]}")
-        total = sum(flavours.values())
-        if not total:
-            raise ValueError("no logic cells")
-        print(f"{'flavour':<8} {'cells':>7} {'share':>7}")
-        for name in ("LVT", "SLVT", "RVT", "SRAM"):
-            print(f"{name:<8} {flavours[name]:>7} {100.0 * flavours[name] / total:>6.2f}%")
-        print(f"{'total':<8} {total:>7}")
-        print("left out: " + ", ".join(f"{number} {what}" for what, number in sorted(left_out.items())))
-        share = 100.0 * flavours["SLVT"] / total
-        ok = record(folder, key, f"{share:.2f}", f"<={SLVT_MAX_PCT:g}", share <= SLVT_MAX_PCT)
-    except Exception as error:
-        print(f"the script stopped: {type(error).__name__}: {error}")
-        record(folder, key, "none", "-", False)
-        ok = False
-    return 0 if ok else 1
+def judge(level, block, folder):
+    flavours, left_out, unknown = count(block)
+    if unknown:
+        raise ValueError(f"{len(unknown)} cells of no known flavour, such as {sorted(set(unknown))[:3]}")
+    total = sum(flavours.values())
+    if not total:
+        raise ValueError("no logic cells")
+    print(f"{'flavour':<8} {'cells':>7} {'share':>7}")
+    for name in ("LVT", "SLVT", "RVT", "SRAM"):
+        print(f"{name:<8} {flavours[name]:>7} {100.0 * flavours[name] / total:>6.2f}%")
+    print(f"{'total':<8} {total:>7}")
+    print("left out: " + ", ".join(f"{number} {what}" for what, number in sorted(left_out.items())))
+    share = 100.0 * flavours["SLVT"] / total
+    return record(folder, "slvt_pct", f"{share:.2f}", f"<={SLVT_MAX_PCT:g}", share <= SLVT_MAX_PCT)
 
 
-# openroad -python turns sys.exit into a traceback, so the status is set
-# directly.
 if __name__ == "__main__":
-    status = main()
-    sys.stdout.flush()
-    os._exit(status)
+    finish(run_target("Cell count by threshold flavour, against the SLVT limit.", lambda level: "slvt_pct", judge))
