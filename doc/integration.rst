@@ -12,13 +12,12 @@ the register block. The ports, registers and the rules behind them are in the
 bremen-rx interface and the bremen-rx specification, and the floorplan and the
 budgets are derived in the bremen-rx physical plan.
 
-Every measured figure below comes from run 13 (``rx_port``) and run 17
-(``bremen_rx``, on run 13's views), which were built at the previous outline:
-a partition 88.128 um wide, a die 228.096 um wide, a notch 57.024 um wide and
-the east copies at x 139.968. Both runs passed the sign-off command at that
-outline. The current outline has not yet been built or signed off, so every
-run figure here is to be taken again from the release run. Figures that rest
-on the SRAM's abstract views are estimates (see the last section).
+Every measured figure below comes from run 21 (part 2, at ``cb79d01``), which
+built both levels at this outline from a clean checkout and passed the
+sign-off command at both (the top's on a second call on the same build). No
+release sign-off (``signoff run --release``) stands for that build, so none
+of these is yet a release figure. Figures that rest on the SRAM's abstract
+views are estimates (see the last section).
 
 Views
 -----
@@ -48,26 +47,27 @@ Pins
 
 Signals route on M1 to M7, and M8 and M9 carry only power. Every pin sits on a
 track of its layer. Within its span a group takes every k-th track that the
-supply shapes leave free, so the exact pin positions are those of the release
-run's abstract. The spans below follow from the pin placement at the current
-outline. The pin counts per layer are run 17's, at the previous outline.
+supply shapes leave free, so the exact pin positions are those of the
+cluster abstract. The spans below are those that the pin placement assigns at
+this outline, and the pin counts per layer are those of run 21's abstract.
 
 =============  ===================================  ==========  ================================  ===================
-edge           ports                                layers      span (um)                         run 17 pins
+edge           ports                                layers      span (um)                         run 21 pins
 =============  ===================================  ==========  ================================  ===================
 south          ``clk``, ``rst_n``                   M7          x 117.004 to 118.004              2 (on M7)
 south          ``phy0*``, ``phy2*`` west of the     M3, M5, M7  x 92.584 to 116.504               1,040 in all:
-               clock, ``phy1*``, ``phy3*`` east     M3, M5, M7  x 118.504 to 142.424              461, 341, 238
+               clock, ``phy1*``, ``phy3*`` east     M3, M5, M7  x 118.504 to 142.424              459, 340, 241
 north          ``xbar2*``, ``xbar0*``               M3, M5, M7  x 59.752 to 117.004               1,064 in all:
-               ``xbar1*``, ``xbar3*``               M3, M5, M7  x 118.004 to 175.256              472, 347, 245
+               ``xbar1*``, ``xbar3*``               M3, M5, M7  x 118.004 to 175.256              472, 348, 244
 notch west     ``tx0*``, ``tx1*``                   M4, M6      x 176.256, y 422.47 to 474.255    19, 13
 notch south    ``tx2*``, ``tx3*``                   M3, M5, M7  y 421.47, x 177.256 to 205.632    14, 10, 8
 west           ``apb_*``, ``scan_*``                M4, M6      x 0, y 407.08 to 526.04           46, 59
 =============  ===================================  ==========  ================================  ===================
 
 The PHY pins lie under the spine and the crossbar pins west of the notch,
-with the north ports in the outer places. Run 17's pin report found no pin off
-its track or edge and none on a supply shape.
+with the north ports in the outer places. Run 21's pin report finds no pin off
+its track or edge and none on a supply shape, and all 2,500 partition signal
+pins of the four copies lie on the top's tracks.
 
 Notch
 -----
@@ -76,15 +76,18 @@ The notch spans x 176.256 to 235.008 and y 421.47 to 527.04. It belongs to the
 transmit cluster, whose corner is placed in it and which takes the ``tx*``
 pins on its west and south edges. Inside the cluster the notch is a hard
 blockage on every layer. It holds no rows or cells, the M7 to M9 straps stop
-at it, and no bump is placed where its pad would reach into it. Run 17's
-routed layout has no wire, signal or supply, inside its notch. The top keeps
-15.39 um of rows between ``u_port3`` and the notch for the transmit station.
+at it, and no bump is placed where its pad would reach into it. Run 21's
+routed layout has no wire, signal or supply, and no cell, row or pin inside
+the notch. The top keeps the 15.39 um between ``u_port3`` and the notch for
+the transmit station. In run 21 that gap holds 52 rows under the notch
+(y 407.16 to 421.2 um).
 
-Note that run 17's cluster abstract does not open the notch. It declares a
-rectangle of 228.096 x 527.04 um whose obstruction covers the whole rectangle
-on M1 to M9, notch included, so a placer or router that reads it sees no room
-there. The release abstract must leave the notch free before the transmit
-cluster is placed against it.
+Run 21's cluster abstract opens the notch. It declares the 235.008 x
+527.04 um rectangle, and its obstruction on M1 to M9 (and on the pad and
+threshold-voltage layers) is the outline less the notch, as two rectangles:
+y 0 to 421.47 over the full width, and x 0 to 176.256 above it. No pin or
+supply shape of the abstract lies in the notch, so a placer or router that
+reads it sees the notch free for the transmit cluster.
 
 Power
 -----
@@ -95,30 +98,32 @@ adds its own rails and M5 and M6 straps in the spine and the north band, and
 M7 (0.544 um), M8 and M9 (1.6 um) straps over the die outside the notch, each
 rail every 10 um. The M7 straps drop onto the partitions' M6 pins. The
 cluster's supply pins are its M9 straps, VDD on x = 10 + 10k um and VSS on
-x = 15 + 10k um.
+x = 15 + 10k um. Run 21's abstract also lists as supply pin shapes the ends
+of M1, M2, M6 and M8 supply shapes where they meet the west and east edges,
+none reaching more than 0.04 um into the die.
 
 The mesh expects bumps of each rail on a 50 um grid, VDD from (25, 25) um and
 VSS from (50, 50) um, with 16 um pads that each cover two M9 straps of their
-own rail. At the current outline that gives 46 VDD and 38 VSS bumps. Run 17,
-at the previous outline, had 38 of each. The analysis takes every bump as an
-ideal source, so drop in the bumps, the package and the chip's grid is not
-part of the figures below.
+own rail. At this outline that gives 46 VDD and 38 VSS bumps, and run 21's
+analysis used all of them (460 and 380 source points). The analysis takes
+every bump as an ideal source, so drop in the bumps, the package and the
+chip's grid is not part of the figures below.
 
 The 3% static drop per rail is shared between the levels, because their drops
 add:
 
 =========  =======  ==================  ==================
-level      share    VDD                 VSS
+level      share    VDD (run 21)        VSS (run 21)
 =========  =======  ==================  ==================
-rx_port    0.5%     0.40% (run 13)      0.37% (run 13)
-bremen_rx  2.5%     1.99% (run 17)      1.61% (run 17)
-sum        3%       2.39%               1.98%
+rx_port    0.5%     0.342%              0.293%
+bremen_rx  2.5%     2.035%              1.824%
+sum        3%       2.376%              2.117%
 =========  =======  ==================  ==================
 
 The partition's drop is from its M6 pins to its cells, and the top's from the
 bumps to the partition pins and the top's cells. Both were solved at the
 typical corner's 0.7 V with the power of the testbench's sustained workload,
-237.7 mW for the cluster and 54.8 mW a partition (run 17 and run 13). They are
+237.5 mW for the cluster and 54.8 mW a partition (run 21). They are
 estimates, because the SRAM power is assumed (see the last section).
 
 Clock
@@ -132,43 +137,44 @@ a centre in the channel between the pairs (117.504, 203.04 at the current
 outline), then out to both spine edges and north and south along them to one
 tap buffer beside each partition's clock pin. The spine's own flops hang from
 the root through a chain of delay buffers, set so that their mean arrival
-matches the taps plus the partition's own mean insertion (225.8 ps at the slow
-corner, run 13), so that port registers on both sides of a boundary see the
-same mean arrival. In the flat run the mean arrival of each copy's registers
-lies between 473.9 and 481.8 ps at the slow corner, against 475.7 ps for all
-the cluster's registers (run 17 with run 13).
+matches the taps plus the partition's own mean insertion (224.2 ps at the slow
+corner, run 21), so that port registers on both sides of a boundary see the
+same mean arrival. In run 21 the spine flops' mean arrival is 463.1 ps at the
+slow corner, 8.0 ps earlier than that sum. In the flat run the mean arrival of
+each copy's registers lies between 471.0 and 480.1 ps at the slow corner,
+against 474.0 ps for all the cluster's registers (run 21).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 25 20 15
 
-   * - figure (run 17, routed)
+   * - figure (run 21, routed)
      - slow
      - fast
      - limit
    * - tap arrivals, ``u_port0`` to ``u_port3``
-     - 242.7, 244.1, 249.2, 250.7 ps
-     - 153.5 to 160.2 ps
+     - 241.8, 246.0, 248.9, 251.0 ps
+     - 148.1 to 155.8 ps
      -
    * - tap spread
-     - 7.9 ps
-     - 6.7 ps
+     - 9.2 ps
+     - 7.7 ps
      - 20 ps
    * - cluster insertion, latest flop
-     - 520.2 ps
-     - 339.1 ps
+     - 514.8 ps
+     - 338.7 ps
      - 595 ps
    * - cluster skew
-     - 92.8 ps
-     - 67.4 ps
+     - 81.4 ps
+     - 64.6 ps
      - 100 ps
-   * - mean arrival at the port registers (sign-off)
-     - 464.9 ps
-     - 303.1 ps
+   * - mean arrival over the top's registers (sign-off)
+     - 462.8 ps
+     - 297.3 ps
      -
-   * - port register skew (sign-off)
-     - 37.4 ps
-     - 31.4 ps
+   * - port register skew, from that mean (sign-off)
+     - 29.7 ps
+     - 37.7 ps
      - 44.4 ps
 
 The cluster's timing views carry this insertion. The port budgets below count
@@ -178,12 +184,16 @@ Every timing run, at each level and flat, used the SDC's derates of 5% early
 and late on cells and nets (10% on the SRAM), 25 ps of setup and 8 ps of hold
 uncertainty, and removal of common-path pessimism. In the flat reports the
 launch and capture clocks of a boundary path share only the root buffer, so
-the derates act on nearly the whole insertion on both sides. Hold across the
-partition boundary closed with at least 21.2 ps at the fast corner (the
-status group, below), and the worst hold of the cluster is +1.5 ps inside the
-top (``xbar0_last_reg`` to ``xbar0_data[254]_reg/SI``, run 17, sign-off and
-flat alike). A chip flow that uses larger derates or another OCV model must
-time the boundary paths flat again.
+the derates act on nearly the whole insertion on both sides. In run 21, hold
+across the partition boundary closed with at least 13.5 ps at the fast corner
+(the crossbar beats group, below). The worst hold of the cluster is +6.0 ps
+at the fast corner inside every copy of the partition, on the scan path from
+``u_deskew.g_lane[0].u_aligner.entry_data[234]_reg`` to
+``entry_data[346]_reg/SI`` of the same aligner (flat, and +6.1 ps in the
+partition's sign-off). The top's worst hold in its sign-off is +11.7 ps, from
+``phy0_data[69]`` to ``g_station[0].u_south.g_lane[1].word[5]_reg/D``. A chip
+flow that uses larger derates or another OCV model must time the boundary
+paths flat again.
 
 Resets
 ------
@@ -357,11 +367,9 @@ scan in                +223.4 ps        +30.7 ps         543.0 ps of 420     +71
 scan out               +288.8 ps        +83.9 ps         586.0 ps of 360     +42.3 (port 1)    +213.6 (port 2)
 =====================  ===============  ===============  ==================  ================  ===============
 
-The same reports give the shift mode and both corners. Run 21 is the clean
-run of the closure work; ``signoff run --release`` has not been run on it,
-so these are not yet release figures. The worst flat path of the cluster is
-+5.2 ps at the slow corner (the project's flat timing check), and the
-crossbar row above is +6.7 ps.
+The same reports give the shift mode and both corners. The worst flat path
+of the cluster is +5.2 ps at the slow corner (the project's flat timing
+check), and the crossbar row above is +6.7 ps.
 
 Every whole path closes, but the top's share exceeds its budget in every group
 except the reset (PHY by 0.5 ps). The paths close only because the partition's side uses much
@@ -371,13 +379,15 @@ top's side is what is wrong:
 
 - The crossbar credit counters take ``xbar_valid``, ``xbar_first`` and
   ``xbar_vc`` from the partition pins through their adders in the same cycle
-  (``u_port1/xbar_valid_reg`` to ``credit_count[24]_reg``), and their flops
-  are clocked earlier than the partition's port register (429 against 503 ps
-  in that path of run 17). The top's side of that path is a long repeated wire and the
-  counter logic, not one register and a wire.
+  (``u_port0/xbar_first_reg`` to ``credit_count[9]_reg``), and their flops
+  are clocked earlier than the partition's port register (449.4 against
+  499.3 ps in that path of run 21, at the slow corner). The top's side of that
+  path is a long repeated wire and the counter logic, not one register and a
+  wire.
 - The transmit station sits by the notch, far from the south pair.
 - The routes from the credit counters and the register block to the south
-  pair take about 100 ps more than the plan's 300 and 350 um of repeated wire.
+  pair take 37 and 129 ps more than the plan's 415 ps for up to 350 um of
+  repeated wire (run 21).
 - The north pair's PHY words start from capture flops at the south end of the
   spine and climb to their partitions' pins.
 - The scan rows include the top's own 90 ps at its scan pins.
@@ -385,7 +395,7 @@ top's side is what is wrong:
 Note that the partition's sign-off checks only its own side against these
 budgets, and the top's sign-off times the top's side against the partition's
 timing views as built, not against the budgets. That is why both passed. A partition whose side grew towards its budget would still pass its
-sign-off and break these paths, by up to about 320 ps on the crossbar beats.
+sign-off and break these paths, by up to about 345 ps on the crossbar beats.
 Until the budgets are split again from these measurements, any change to the
 partition must be followed by the top's sign-off on the partition's new timing
 views and by flat timing.
@@ -419,16 +429,17 @@ chains                    stages        data out
 8, 9                      1,499         inverted
 ========================  ============  ============
 
-The lengths are those of runs 13 and 17. In shift, both clocks are driven in
-phase from one 10 ns tester strobe, with ``scan_en`` and ``scan_mode`` at 1.
+The lengths are run 21's, as the scan shift check measured them on the final
+netlists. In shift, both clocks are driven in phase from one 10 ns tester
+strobe, with ``scan_en`` and ``scan_mode`` at 1.
 ``scan_mode`` passes both resets around their synchronizers to the tester. The
 tester holds both resets released while it shifts, and changes them only with
 the clocks stopped. Every port has 40% of the period outside in each
 direction, and the paths from the reset pins are bounded at 6 ns.
 
 ``make check-scan`` shifts 1,990 bits (a walking one, its complement and a
-pseudo-random stream) through every chain of the final netlists. On runs 13
-and 17 all ten chains returned them as sent, inverted where the table says so.
+pseudo-random stream) through every chain of the final netlists. On run 21
+all ten chains returned them as sent, inverted where the table says so.
 Capture, with ``scan_en`` at 0 and ``scan_mode`` at 1, is not a constrained
 mode and was not timed, and no test patterns have been generated.
 
@@ -442,15 +453,16 @@ estimates:
 - Timing. The SRAM has one typical view, used at every corner, and the
   partition's constraints and the flat run derate its cells by 10% each way
   instead of 5%. The worst setup path of the partition ends at an SRAM
-  write-data pin (+16.9 ps, run 13), and so does the second worst of the flat
-  run (+19.4 ps into ``u_port2``).
+  write-data pin (+3.5 ps at ``wd_in[237]``, run 21), and so do the four
+  worst paths of the flat run, one into each copy (+5.2 to +5.4 ps, run 21).
 - Power. Sign-off counts every SRAM at the assumed 8 mW plus the 3.2 mW that
-  the kit's view gives for the workload, 11.2 mW in all (run 13). The power
+  the kit's view gives for the workload, 11.2 mW in all (run 21). The power
   figures and the static drop above rest on that.
 - Layout. The SRAM cells in the GDS are the kit's abstract, with outline,
-  pins and obstructions only. LVS was run only as far as the kit's decks
-  reach, and DRC on sampled windows (36 of 180 in the partition, run 13, and
-  244 of 1,219 at the top, run 17). The SRAM's size and pins, on which the
+  pins and obstructions only. The sign-off LVS check holds each cell's
+  layout to its library's and traces metal and vias to every pin, with no
+  device extracted, and DRC on sampled windows (40 of 200 in the partition and 255 of
+  1,272 at the top, run 21). The SRAM's size and pins, on which the
   partition outline and the SRAM column rest, come from the same abstract,
   so a characterized SRAM of another size or pin plan means a new partition
   outline.
