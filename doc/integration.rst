@@ -12,11 +12,10 @@ the register block. The ports, registers and the rules behind them are in the
 bremen-rx interface and the bremen-rx specification, and the floorplan and the
 budgets are derived in the bremen-rx physical plan.
 
-Every measured figure below comes from run 21 (part 2, at ``cb79d01``), which
-built both levels at this outline from a clean checkout and passed the
-sign-off command at both (the top's on a second call on the same build). No
-release sign-off (``signoff run --release``) stands for that build, so none
-of these is yet a release figure. Figures that rest on the SRAM's abstract
+Every measured figure below comes from run 22, the release run: one ``make
+signoff`` from a clean checkout at ``3a16ba5``, which built both levels at
+this outline and passed the sign-off command at both, with ``signoff run
+--release`` passing on the same build. Figures that rest on the SRAM's abstract
 views are estimates (see the last section).
 
 Views
@@ -42,6 +41,12 @@ constraints                  ``constraints/bremen_rx_func.sdc`` and
                              ``constraints/bremen_rx_shift.sdc``
 ===========================  =====================================================
 
+``make handoff`` builds the same views from a clean checkout and copies them,
+with the partition's SDCs, into ``build/handoff/``, together with a manifest
+that gives each file's size and checksum, the commit and the run, and marks
+every file whose figures rest on the SRAM's abstract views. From run 22 it
+gathered 18 views.
+
 Pins
 ----
 
@@ -49,10 +54,10 @@ Signals route on M1 to M7, and M8 and M9 carry only power. Every pin sits on a
 track of its layer. Within its span a group takes every k-th track that the
 supply shapes leave free, so the exact pin positions are those of the
 cluster abstract. The spans below are those that the pin placement assigns at
-this outline, and the pin counts per layer are those of run 21's abstract.
+this outline, and the pin counts per layer are those of run 22's abstract.
 
 =============  ===================================  ==========  ================================  ===================
-edge           ports                                layers      span (um)                         run 21 pins
+edge           ports                                layers      span (um)                         run 22 pins
 =============  ===================================  ==========  ================================  ===================
 south          ``clk``, ``rst_n``                   M7          x 117.004 to 118.004              2 (on M7)
 south          ``phy0*``, ``phy2*`` west of the     M3, M5, M7  x 92.584 to 116.504               1,040 in all:
@@ -65,7 +70,7 @@ west           ``apb_*``, ``scan_*``                M4, M6      x 0, y 407.08 to
 =============  ===================================  ==========  ================================  ===================
 
 The PHY pins lie under the spine and the crossbar pins west of the notch,
-with the north ports in the outer places. Run 21's pin report finds no pin off
+with the north ports in the outer places. Run 22's pin report finds no pin off
 its track or edge and none on a supply shape, and all 2,500 partition signal
 pins of the four copies lie on the top's tracks.
 
@@ -76,13 +81,13 @@ The notch spans x 176.256 to 235.008 and y 421.47 to 527.04. It belongs to the
 transmit cluster, whose corner is placed in it and which takes the ``tx*``
 pins on its west and south edges. Inside the cluster the notch is a hard
 blockage on every layer. It holds no rows or cells, the M7 to M9 straps stop
-at it, and no bump is placed where its pad would reach into it. Run 21's
+at it, and no bump is placed where its pad would reach into it. Run 22's
 routed layout has no wire, signal or supply, and no cell, row or pin inside
 the notch. The top keeps the 15.39 um between ``u_port3`` and the notch for
-the transmit station. In run 21 that gap holds 52 rows under the notch
+the transmit station. In run 22 that gap holds 52 rows under the notch
 (y 407.16 to 421.2 um).
 
-Run 21's cluster abstract opens the notch. It declares the 235.008 x
+Run 22's cluster abstract opens the notch. It declares the 235.008 x
 527.04 um rectangle, and its obstruction on M1 to M9 (and on the pad and
 threshold-voltage layers) is the outline less the notch, as two rectangles:
 y 0 to 421.47 over the full width, and x 0 to 176.256 above it. No pin or
@@ -98,13 +103,13 @@ adds its own rails and M5 and M6 straps in the spine and the north band, and
 M7 (0.544 um), M8 and M9 (1.6 um) straps over the die outside the notch, each
 rail every 10 um. The M7 straps drop onto the partitions' M6 pins. The
 cluster's supply pins are its M9 straps, VDD on x = 10 + 10k um and VSS on
-x = 15 + 10k um. Run 21's abstract also lists as supply pin shapes the ends
+x = 15 + 10k um. Run 22's abstract also lists as supply pin shapes the ends
 of M1, M2, M6 and M8 supply shapes where they meet the west and east edges,
 none reaching more than 0.04 um into the die.
 
 The mesh expects bumps of each rail on a 50 um grid, VDD from (25, 25) um and
 VSS from (50, 50) um, with 16 um pads that each cover two M9 straps of their
-own rail. At this outline that gives 46 VDD and 38 VSS bumps, and run 21's
+own rail. At this outline that gives 46 VDD and 38 VSS bumps, and run 22's
 analysis used all of them (460 and 380 source points). The analysis takes
 every bump as an ideal source, so drop in the bumps, the package and the
 chip's grid is not part of the figures below.
@@ -113,7 +118,7 @@ The 3% static drop per rail is shared between the levels, because their drops
 add:
 
 =========  =======  ==================  ==================
-level      share    VDD (run 21)        VSS (run 21)
+level      share    VDD (run 22)        VSS (run 22)
 =========  =======  ==================  ==================
 rx_port    0.5%     0.342%              0.293%
 bremen_rx  2.5%     2.035%              1.824%
@@ -123,7 +128,7 @@ sum        3%       2.376%              2.117%
 The partition's drop is from its M6 pins to its cells, and the top's from the
 bumps to the partition pins and the top's cells. Both were solved at the
 typical corner's 0.7 V with the power of the testbench's sustained workload,
-237.5 mW for the cluster and 54.8 mW a partition (run 21). They are
+237.5 mW for the cluster and 54.8 mW a partition (run 22). They are
 estimates, because the SRAM power is assumed (see the last section).
 
 Clock
@@ -138,17 +143,17 @@ outline), then out to both spine edges and north and south along them to one
 tap buffer beside each partition's clock pin. The spine's own flops hang from
 the root through a chain of delay buffers, set so that their mean arrival
 matches the taps plus the partition's own mean insertion (224.2 ps at the slow
-corner, run 21), so that port registers on both sides of a boundary see the
-same mean arrival. In run 21 the spine flops' mean arrival is 463.1 ps at the
+corner, run 22), so that port registers on both sides of a boundary see the
+same mean arrival. In run 22 the spine flops' mean arrival is 463.1 ps at the
 slow corner, 8.0 ps earlier than that sum. In the flat run the mean arrival of
 each copy's registers lies between 471.0 and 480.1 ps at the slow corner,
-against 474.0 ps for all the cluster's registers (run 21).
+against 474.0 ps for all the cluster's registers (run 22).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 25 20 15
 
-   * - figure (run 21, routed)
+   * - figure (run 22, routed)
      - slow
      - fast
      - limit
@@ -184,7 +189,7 @@ Every timing run, at each level and flat, used the SDC's derates of 5% early
 and late on cells and nets (10% on the SRAM), 25 ps of setup and 8 ps of hold
 uncertainty, and removal of common-path pessimism. In the flat reports the
 launch and capture clocks of a boundary path share only the root buffer, so
-the derates act on nearly the whole insertion on both sides. In run 21, hold
+the derates act on nearly the whole insertion on both sides. In run 22, hold
 across the partition boundary closed with at least 13.5 ps at the fast corner
 (the crossbar beats group, below). The worst hold of the cluster is +6.0 ps
 at the fast corner inside every copy of the partition, on the scan path from
@@ -337,9 +342,9 @@ register (about 110 ps in and 175 ps out). In the shift mode every port has
      - 863 ps, fits
      - no register, up to 440 um to the west pins, before the top's own 90 ps
 
-Each side was measured on run 21's build (part 2, at ``cb79d01``) by ``make
-report-flat`` (``runs/partition_groups_run21.txt`` and
-``runs/flat_boundary_run21.txt``), in the functional mode. The partition's
+Each side was measured on run 22's build (at ``3a16ba5``) by ``make
+report-flat`` (``runs/partition_groups_run22.txt`` and
+``runs/flat_boundary_run22.txt``), in the functional mode. The partition's
 side is the worst slack of the group on the partition alone, from its final
 netlist and SPEF against its own SDC, which holds each port to its share of
 the budget: setup at the slow corner and hold at the fast one. The top's side
@@ -373,7 +378,7 @@ check), and the crossbar row above is +6.7 ps.
 
 Every whole path closes, but the top's share exceeds its budget in every group
 except the reset (PHY by 0.5 ps). The paths close only because the partition's side uses much
-less than its 443 or 503 ps (151 ps in run 21's crossbar path, for example). Flat
+less than its 443 or 503 ps (151 ps in run 22's crossbar path, for example). Flat
 timing is right about the cluster as built, and the plan's estimate of the
 top's side is what is wrong:
 
@@ -381,13 +386,13 @@ top's side is what is wrong:
   ``xbar_vc`` from the partition pins through their adders in the same cycle
   (``u_port0/xbar_first_reg`` to ``credit_count[9]_reg``), and their flops
   are clocked earlier than the partition's port register (449.4 against
-  499.3 ps in that path of run 21, at the slow corner). The top's side of that
+  499.3 ps in that path of run 22, at the slow corner). The top's side of that
   path is a long repeated wire and the counter logic, not one register and a
   wire.
 - The transmit station sits by the notch, far from the south pair.
 - The routes from the credit counters and the register block to the south
   pair take 37 and 129 ps more than the plan's 415 ps for up to 350 um of
-  repeated wire (run 21).
+  repeated wire (run 22).
 - The north pair's PHY words start from capture flops at the south end of the
   spine and climb to their partitions' pins.
 - The scan rows include the top's own 90 ps at its scan pins.
@@ -429,7 +434,7 @@ chains                    stages        data out
 8, 9                      1,499         inverted
 ========================  ============  ============
 
-The lengths are run 21's, as the scan shift check measured them on the final
+The lengths are run 22's, as the scan shift check measured them on the final
 netlists. In shift, both clocks are driven in phase from one 10 ns tester
 strobe, with ``scan_en`` and ``scan_mode`` at 1.
 ``scan_mode`` passes both resets around their synchronizers to the tester. The
@@ -438,7 +443,7 @@ the clocks stopped. Every port has 40% of the period outside in each
 direction, and the paths from the reset pins are bounded at 6 ns.
 
 ``make check-scan`` shifts 1,990 bits (a walking one, its complement and a
-pseudo-random stream) through every chain of the final netlists. On run 21
+pseudo-random stream) through every chain of the final netlists. On run 22
 all ten chains returned them as sent, inverted where the table says so.
 Capture, with ``scan_en`` at 0 and ``scan_mode`` at 1, is not a constrained
 mode and was not timed, and no test patterns have been generated.
@@ -453,16 +458,16 @@ estimates:
 - Timing. The SRAM has one typical view, used at every corner, and the
   partition's constraints and the flat run derate its cells by 10% each way
   instead of 5%. The worst setup path of the partition ends at an SRAM
-  write-data pin (+3.5 ps at ``wd_in[237]``, run 21), and so do the four
-  worst paths of the flat run, one into each copy (+5.2 to +5.4 ps, run 21).
+  write-data pin (+3.5 ps at ``wd_in[237]``, run 22), and so do the four
+  worst paths of the flat run, one into each copy (+5.2 to +5.4 ps, run 22).
 - Power. Sign-off counts every SRAM at the assumed 8 mW plus the 3.2 mW that
-  the kit's view gives for the workload, 11.2 mW in all (run 21). The power
+  the kit's view gives for the workload, 11.2 mW in all (run 22). The power
   figures and the static drop above rest on that.
 - Layout. The SRAM cells in the GDS are the kit's abstract, with outline,
   pins and obstructions only. The sign-off LVS check holds each cell's
   layout to its library's and traces metal and vias to every pin, with no
   device extracted, and DRC on sampled windows (40 of 200 in the partition and 255 of
-  1,272 at the top, run 21). The SRAM's size and pins, on which the
+  1,272 at the top, run 22). The SRAM's size and pins, on which the
   partition outline and the SRAM column rest, come from the same abstract,
   so a characterized SRAM of another size or pin plan means a new partition
   outline.
