@@ -88,6 +88,14 @@ views are estimates.
                                          rounds)
 21   bremen_rx, clean run,     cb79d01   spot ECO,    +14.9      0    +11.7     0         0    3,389
      part 2                              final
+22   rx_port, clean run        3a16ba5   route        -25.6      n/a  +2.3      0         0    n/a
+22   rx_port, clean run        3a16ba5   ECO (three   +2.9       0    +6.0      0         0    3,197
+                                         rounds),
+                                         final
+22   bremen_rx, clean run      3a16ba5   route        +14.5      n/a  -9.3      0         0    n/a
+22   bremen_rx, clean run      3a16ba5   ECO (three   +14.9      0    +11.7     0         0    3,389
+                                         rounds),
+                                         final
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the
@@ -99,5 +107,6 @@ run (``rx_port_signoff.rst``) and the top's first pass to GDS
 port buffers and second ECO round (``rx_port_eco.rst``, run 11), and the
 partition's gap rows and the top's rebuilds (``gap_rows.rst``, runs 13 to 17),
 the estimate study on run 13 (``estimates.rst``), the 54% outline with
-the closure flow (``closure.rst``, runs 18 to 20) and the clean run
-(``clean_run21.rst``, run 21).
+the closure flow (``closure.rst``, runs 18 to 20), the clean run
+in two parts (``clean_run21.rst``, run 21) and the clean sign-off run in one
+piece with the release (``clean_run22.rst``, run 22).
