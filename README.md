@@ -10,39 +10,17 @@ each.
 
 ![bremen_rx routed](runs/bremen_rx_final.png)
 
-**Status:** both levels give `SIGNOFF PASS` on run 21's build at `cb79d01`,
-with every check of the project's own passing. One uninterrupted `make
-signoff` from a fresh clone at that commit, which would confirm it in a
-single run, has not been made.
+**Status:** signed off. Run 22, one uninterrupted `make THREADS=14 signoff`
+from a fresh clone at `3a16ba5` with `build/` linked to an empty folder,
+built both levels from synthesis to their final views, gave `SIGNOFF PASS`
+at both levels, and passed every check of the project's own. `signoff run
+--release` then passed at both levels on the same build, and
+`runs/signoff.csv` records run 22's figures. This build is release 1.0
+(below).
 
-Run 21 is the closure work's clean run: `make THREADS=14 signoff` in a fresh
-clone with `build/` linked to an empty folder, every stage built from
-committed files, then the sign-off command at both levels and every check
-of the project's own (`runs/clean_run21.rst`). Part 1, at `0960704`, built
-both levels from synthesis in 181 minutes; the partition passed and the top
-failed one check, electrical, on one pin (322.1 ps of slew against 320 ps).
-The spot ECO round of `cb79d01` repairs such a miss after the full ECO
-rounds. For part 2 the same clone was fast-forwarded to `cb79d01` and `make
-THREADS=14 signoff` ran again in the same build: it ran the new round at
-both levels and the stages after it whose inputs had changed (the top's
-spot round, final layout and views, the partition's final layout), and
-then the whole sign-off and every own check. No stage was built by hand.
-In part 2 the top's spot round repaired five nets and routed ten again
-without violation, and the electrical check passed. The make's own call of
-the sign-off at the top then failed the record check alone (power "recorded
-as 18.127" mW): a post-run script left over from part 1 had run `signoff run
---record` in the clone while the top's final stage was rewriting its files,
-and so had rewritten the clone's `runs/signoff.csv`. The file was restored
-to the committed one and the top's sign-off was run again on the same build
-(`signoff run -j 10 --out build/signoff/bremen_rx_repeat
-signoff/bremen_rx.toml`): `SIGNOFF PASS bremen_rx: 29 passed`, with the
-same figures as the make's own call (setup +15.0 ps, hold +11.7 ps, power
-237.5 mW). The partition's `SIGNOFF PASS` of part 2 stands as the make gave
-it, and every own check passed.
-
-Every figure below comes from run 21 at `cb79d01` (part 2): the sign-off
-command's where it measures them, the project's own scripts' elsewhere. The
-layout picture is run 21's.
+Every figure below comes from run 22 at `3a16ba5` (`runs/clean_run22.rst`):
+the sign-off command's where it measures them, the project's own scripts'
+elsewhere. The layout picture is run 22's.
 
 | target | limit | measured |
 |---|---|---|
@@ -60,13 +38,14 @@ layout picture is run 21's.
 | clock insertion | at most 595 ps | rx_port 259.6 ps, cluster 514.8 ps |
 | clock skew | at most 100 ps | rx_port 30.9 ps, cluster 81.4 ps; port skew at the top 37.7 ps against 44.4 ps (sign-off, fast) |
 | taps within | 20 ps | 9.2 ps |
-| H-tree layers | M6 and M7 | 730.9 of 767.3 um on M6 and M7 (95%), the rest in via landings at its pins (`runs/tap_spread_run21.txt`) |
+| H-tree layers | M6 and M7 | 730.9 of 767.3 um (95%) on M6 and M7, the rest in via landings at its pins (`runs/tap_spread_run22.txt`) |
 | hold buffers | under 8% of cell area | rx_port 6.13%, top 6.76% |
 | static IR drop | 3% per rail (0.5% + 2.5%) | rx_port 0.34% against 0.5%, top 2.03% against 2.5%, sum 2.38% |
+| power | (not a limit) | 237.5 mW for the cluster in the sustained workload, SRAMs at their assumed power (sign-off, typical) |
 | cells | about 105,000 planned, corrected to the synthesized 76,000 | 15,957 a partition and 11,632 at the top synthesized, about 75,000 in all (`runs/cell_count.rst`) |
 | coverage | 90% of lines and branches | rx_port 99.4% / 98.5%, top 99.6% / 98.6% (sign-off) |
 | mutants | 85% and 70% caught | rx_port 90% / 85%, top 100% / 95% (sign-off) |
-| scan shift | every chain | all ten chains shift 1,990 bits as sent on the final netlists |
+| scan shift | every chain | all ten chains return 1,990 bits as sent on the final netlists, inverted on the six odd-length chains as their length predicts |
 | four-state reset | no unknown control output | RTL and synthesized netlist pass |
 | flat timing | no negative slack | func: setup +5.2 ps (slow), hold +6.0 ps (fast); shift: setup +1,709.1 ps, hold +8.2 ps |
 
@@ -75,11 +54,16 @@ The plan's first estimate was 105,000 cells. The RTL synthesizes to about
 lane buffer depth (8), and the planned size is corrected to that;
 `runs/cell_count.rst` has the figures. No logic was added to reach a size.
 
+Figures that rest on the SRAM's abstract, typical-only views are estimates:
+the partition's worst setup path ends at an SRAM's write data, and the power
+and the static drop count each SRAM at an assumed power (the integration
+notes, SRAM abstract views).
+
 ## RTL freeze
 
 The RTL is frozen at `d15bdc6`. No later run called for an RTL change: the
 misses since were physical. Outlines: the partition `rx_port` 91.584 x
-198.72 um (18,199.5 um2); the die 235.008 x 527.04 um (123,859.6 um2), with
+198.72 um (18,199.6 um2); the die 235.008 x 527.04 um (123,858.6 um2), with
 the notch of 58.752 x 105.57 um at its north-east corner. Later RTL changes
 need a reason from a report, a review or a failing test.
 
@@ -88,45 +72,66 @@ need a reason from a report, a review or a failing test.
 Closed: the specification and interface, the Murphi models of the link and
 the port pipeline, the RTL of both levels, the self-checking testbench,
 constraints for both modes, both levels at the 54% outline through their
-final views, and the clean run (run 21). At the top, detailed routing ends
-without violation inside its bound, the H-tree lies on M6 and M7 but for its
-via landings, the clock gates are fed within 15 ps of the spine's mean, the
-ECO finds no port or clock-leaf work of its own, and routed setup lands
-within a few picoseconds of the global-route estimate.
+final views, the clean sign-off run (run 22) and the release run on its
+build. At the top, detailed routing ends without violation inside its
+bound, the H-tree lies on M6 and M7 but for its via landings, the clock
+gates are fed within 15 ps of the spine's mean, the ECO finds no port or
+clock-leaf work of its own, and routed setup lands within a few picoseconds
+of the global-route estimate. The hand-off views, the flat boundary report
+(`runs/flat_boundary_run22.txt`), the partition's slack by port group
+(`runs/partition_groups_run22.txt`), the tap-spread report
+(`runs/tap_spread_run22.txt`) and the integration notes come from run 22.
 
-Open:
+Open, and listed as the release's weaknesses:
 
-- One uninterrupted `make signoff` from a fresh clone at `cb79d01` or later,
-  and `runs/signoff.csv` recorded from it. The record now holds the areas of
-  runs 18 and 20 and the other figures of runs 13 and 17; run 21 passed
-  against it.
-  Run 21 reached its verdict in two parts in one clone and build, and the
-  top's sign-off of part 2 was repeated after its record file had been
-  overwritten (above). Parts 1 and 2 showed every stage repeating earlier
-  runs exactly at a fixed thread count, so the single run is expected to
-  repeat run 21; it has not been made.
-- Release 1.0 (`signoff run --release` at both levels) waits on that run.
-  From run 21 (part 2) `make handoff-collect` gathered 18 views with their
-  manifest, and the flat boundary report (`runs/flat_boundary_run21.txt`,
-  with the port groups), the partition's slack by port group
-  (`runs/partition_groups_run21.txt`) and the tap-spread report
-  (`runs/tap_spread_run21.txt`) are committed. The integration notes'
-  budget table is taken from run 21.
-- The partition's setup margin is thin: +3.5 ps at the slow corner on the
-  write data of SRAM 0, a path that rests on the SRAM's typical-only view.
-  Flat setup is +5.2 ps (func, slow).
+- The partition's setup margin is thin: +3.5 ps at the slow corner on
+  the write data of SRAM 0, a path that rests on the SRAM's typical-only
+  view. Flat setup is +5.2 ps (func, slow), on the same kind of path.
+- The budgets per partition port group do not match the cluster as built.
+  Flat timing shows the top using more than its budget in eight of nine
+  groups while every whole path closes on the partition's unused share (the
+  integration notes, Partition budgets). A partition change must be followed
+  by the top's sign-off on its new views and by flat timing until the
+  budgets are split again.
 - Two mutants are listed as misses in the test plan: the lane fault flag's
   survivor at the partition and the lane overflow within the skew limit at
   the top. The lane lock rule can be delayed by payload that repeats the
   marker value more often than once a period.
-- Flat timing shows the top using more than its budget on most partition
-  port groups while every whole path closes on the partition's unused share
-  (the integration notes, Partition budgets).
-- The sign-off drc check samples windows (255 of the top's 1,272).
+- The sign-off drc check samples windows (255 of the top's 1,272), and its
+  LVS traces metal to pins without extracting devices.
+- Scan capture (`scan_en` at 0, `scan_mode` at 1) is not a constrained mode
+  and was not timed, and no test patterns have been generated.
 - The two full ECO rounds keep their own copies of the steps that the spot
-  round shares (`flow/eco_common.tcl`); folding them together changes
-  `flow/eco.tcl` and reruns every ECO round of both levels, and is left to
-  the next rebuild from routing.
+  round shares (`flow/eco_common.tcl`). Folding them together changes
+  `flow/eco.tcl` and reruns every ECO round of both levels. The spot round's
+  detailed route passes over the whole die (about 17 minutes at the top).
+- The partition's mean insertion in its abstract stage (224.2 ps, slow) is
+  about 20 ps below the figure of the flow's clock stage; the driving cell
+  that the abstract drops is the likely cause, not checked.
+
+## Release 1.0
+
+Release 1.0 is run 22's build of `3a16ba5`. The commits after it, up to the
+one that records the release, change no input of any stage: they add run
+22's record, reports and pictures, the integration notes' figures, this
+README, and one shared entry point for the utilization, Vt mix and
+hold-buffer scripts, which print the same figures as before on run 20's
+databases. `make handoff` builds the views from a clean checkout, and
+`make handoff-collect` gathered 18 views from run 22 with a manifest
+of sizes, checksums, the commit and the run.
+
+| tool | version |
+|---|---|
+| OpenROAD | 26Q2 |
+| Yosys | 0.69 (with `read_slang`) |
+| OpenSTA | 3.1.0 |
+| Verilator | 5.046 |
+| Icarus Verilog | 13.0 |
+| KLayout | 0.30.8 |
+| `signoff` | 1.6d |
+| ASAP7 platform | as installed under `$FLOW_HOME/platforms/asap7` |
+
+The weaknesses of the release are the open items above.
 
 ## Layout of the repository
 
