@@ -97,23 +97,25 @@ Open, and listed as the release's weaknesses:
   survivor at the partition and the lane overflow within the skew limit at
   the top. The lane lock rule can be delayed by payload that repeats the
   marker value more often than once a period.
-- The sign-off drc check samples windows (255 of the top's 1,272), and its
-  LVS traces metal to pins without extracting devices.
+- The sign-off drc check samples windows (40 of the partition's 200 and
+  255 of the top's 1,272), and its LVS traces metal to pins without
+  extracting devices.
 - Scan capture (`scan_en` at 0, `scan_mode` at 1) is not a constrained mode
   and was not timed, and no test patterns have been generated.
 - The two full ECO rounds keep their own copies of the steps that the spot
   round shares (`flow/eco_common.tcl`). Folding them together changes
   `flow/eco.tcl` and reruns every ECO round of both levels. The spot round's
   detailed route passes over the whole die (about 17 minutes at the top).
-- The partition's mean insertion in its abstract stage (224.2 ps, slow) is
-  about 20 ps below the figure of the flow's clock stage; the driving cell
-  that the abstract drops is the likely cause, not checked.
+- The partition's mean insertion as its abstract stage writes it (224.2 ps,
+  slow) is 21 ps below the mean that the project's clock script measures on
+  the final database (245.2 ps). The driving cell that the abstract's SDC
+  drops is the likely cause. This has not been checked.
 
 ## Release 1.0
 
 Release 1.0 is run 22's build of `3a16ba5`. The commits after it, up to the
 one that records the release, change no input of any stage: they add run
-22's record, reports and pictures, the integration notes' figures, this
+22's record and reports, the integration notes' figures, this
 README, and one shared entry point for the utilization, Vt mix and
 hold-buffer scripts, which print the same figures as before on run 20's
 databases. `make handoff` builds the views from a clean checkout, and
