@@ -19,26 +19,7 @@ read_db $build_dir/7_final.odb
 read_spef $build_dir/7_final.spef
 
 # CONSTRAINTS
-# The views come from the SDC less its set_driving_cell, because
-# write_timing_model counts the clock port's driving cell into every arc.
-set original [open $::env(SDC_FILE)]
-set lines [split [read $original] \n]
-close $original
-set kept {}
-foreach line $lines {
-  if {[regexp {^\s*set_driving_cell\M} $line]} {
-    if {[string match {*\\} $line]} {
-      error "abstract: a set_driving_cell continues on the next line"
-    }
-    continue
-  }
-  lappend kept $line
-}
-set ::env(SDC_FILE) $build_dir/abstract_$corner.sdc
-set handle [open $::env(SDC_FILE) w]
-puts $handle [join $kept \n]
-close $handle
-
+set ::env(SDC_FILE) [write_context_sdc $::env(SDC_FILE) $build_dir/abstract_$corner.sdc]
 set ::clock_tree_built 1
 read_constraints
 read_spef $build_dir/7_final.spef

@@ -65,6 +65,36 @@ proc read_constraints {} {
   }
 }
 
+# CLOCK PIN IN CONTEXT
+# The views and the insertion beside them come from a copy of the SDC less its
+# set_driving_cell, because write_timing_model counts the clock port's driving
+# cell into every arc. At the top a tap buffer drives clk, and its delay counts
+# in the tap's arrival, so a level that sets clock_pin_transition gives clk that
+# slew in the copy. Returns the copy's path.
+proc write_context_sdc {sdc path} {
+  global clock_pin_transition
+  set handle [open $sdc]
+  set lines [split [read $handle] \n]
+  close $handle
+  set kept {}
+  foreach line $lines {
+    if {[regexp {^\s*set_driving_cell\M} $line]} {
+      if {[string match {*\\} $line]} {
+        error "$sdc: a set_driving_cell continues on the next line"
+      }
+      continue
+    }
+    lappend kept $line
+  }
+  if {[info exists clock_pin_transition]} {
+    lappend kept "set_input_transition $clock_pin_transition \[get_ports clk\]"
+  }
+  set handle [open $path w]
+  puts $handle [join $kept \n]
+  close $handle
+  return $path
+}
+
 # ROUTING LAYERS
 # Signals use M2 up to the level's top layer, for global and detailed
 # routing alike. The global router gives the clock range to clock nets that

@@ -3,6 +3,14 @@ set black_boxes {}
 set block_lefs {}
 set clock_period_ps 888
 
+# CLOCK PIN
+# The top's tap buffer (BUFx8) gives clk 13 ps of slew at the fast corner, 17
+# at the typical and 23 at the slow one (run 22). The insertion that the top
+# balances its spine to is measured with the typical figure there, in place of
+# the SDC's BUFx4, whose delay the top already counts in the tap's arrival.
+# Flat timing of run 22 then reads within 3 ps of it at every corner.
+set clock_pin_transition 17
+
 # OUTLINE
 # Width is a multiple of 1.728 um and height of 8.64 um, so that mirrored
 # copies keep their pins on the top's tracks. The height follows from the

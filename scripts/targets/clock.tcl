@@ -96,6 +96,10 @@ set status [catch {
   }
   load_parasitics
   set ::clock_tree_built 1
+  if {[info exists clock_pin_transition]} {
+    file mkdir $out_dir
+    set ::env(SDC_FILE) [write_context_sdc $::env(SDC_FILE) $out_dir/clock_context.sdc]
+  }
   read_constraints
   load_parasitics
   set_propagated_clock [all_clocks]
