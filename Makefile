@@ -44,7 +44,8 @@ check-floorplan-bremen_rx: $(BUILD)/bremen_rx/4_place.odb
 # failed, and the target fails at the end. The command exits 0 on an open
 # verdict, where every failure stands in signoff/pending.
 SIGNOFF_JOBS ?= $(THREADS)
-OWN_CHECKS := check-floorplan-bremen_rx check-targets-rx_port check-targets-bremen_rx check-targets-flat check-scan check-reset
+OWN_CHECKS := check-floorplan-bremen_rx check-targets-rx_port check-targets-bremen_rx check-targets-flat check-budgets-flat \
+  check-scan check-reset
 
 signoff: rx_port-final rx_port-abstract bremen_rx-final bremen_rx-abstract
 	@failed=0; \

@@ -50,9 +50,28 @@ check-targets-flat:
 	cat $(TARGETS_OUT)/flat/flat_*_ps.txt | sed 's/^/  /' || true; \
 	exit $$failed
 
+# PORT BUDGETS
+# The top's share of each partition port group against the budget table on
+# the flat design at the slow and fast corners, and the partition's insertion
+# in context against its abstract's figure at every corner.
+check-budgets-flat:
+	@mkdir -p $(TARGETS_OUT)/flat
+	@failed=0; \
+	for corner in slow typical fast; do \
+	  echo "== flat budgets $$corner"; \
+	  FLAT_MODE=func FLAT_CORNER=$$corner THREADS=$(THREADS) sta -no_splash -exit scripts/targets/flat_budgets.tcl \
+	    > $(TARGETS_OUT)/flat/budgets_$$corner.log 2>&1 || failed=1; \
+	  if [[ -f $(TARGETS_OUT)/flat/budgets_$$corner.rpt ]]; then cat $(TARGETS_OUT)/flat/budgets_$$corner.rpt; fi; \
+	  grep -E '^(PASS|FAIL) |^flat budgets: ' $(TARGETS_OUT)/flat/budgets_$$corner.log \
+	    || tail -n 20 $(TARGETS_OUT)/flat/budgets_$$corner.log; \
+	done; \
+	echo "budgets flat:"; \
+	cat $(TARGETS_OUT)/flat/flat_budget_*.txt $(TARGETS_OUT)/flat/partition_insertion_*.txt | sed 's/^/  /' || true; \
+	exit $$failed
+
 # The target scripts, each shown to fail on a bad input made from the
 # databases that exist.
 check-targets-cases:
 	tests/cases/targets/run.sh
 
-.PHONY: check-targets-flat check-targets-cases
+.PHONY: check-targets-flat check-budgets-flat check-targets-cases

@@ -13,36 +13,6 @@ set table $out_dir/flat_boundary_${mode}_$corner.txt
 file mkdir $out_dir
 file delete $table
 
-# The partition pins of every copy whose names match and whose direction is
-# given, less the pins that match skip.
-proc boundary_pins {direction patterns {skip {}}} {
-  global flat_partitions
-  set found {}
-  foreach inst $flat_partitions {
-    foreach pin [get_pins -quiet -filter "direction == $direction" $inst/*] {
-      set name [get_property $pin lib_pin_name]
-      set keep 0
-      foreach pattern $patterns {
-        if {[string match $pattern $name]} {
-          set keep 1
-        }
-      }
-      foreach pattern $skip {
-        if {[string match $pattern $name]} {
-          set keep 0
-        }
-      }
-      if {$keep} {
-        lappend found $pin
-      }
-    }
-  }
-  if {![llength $found]} {
-    error "no $direction partition pin matches $patterns"
-  }
-  return $found
-}
-
 # Clock arrival at the end of a clock path, from the clock's source.
 proc clock_arrival {points} {
   if {![llength $points]} {
@@ -108,46 +78,11 @@ proc worst_path {name check selection} {
 }
 
 # PORT GROUPS
-# The partition's budgets count from the mean clock arrival at the registers
-# of the copy, so each group's worst path is placed against that mean: an
-# input crosses the boundary at its first point inside a copy, an output at
-# its last. The top's share of an input is the time from the copy's mean to
-# the crossing; of an output, the period less the setup uncertainty, less the
+# Each group's worst path is placed against the copy's mean: an input
+# crosses the boundary at its first point inside a copy, an output at its
+# last. The top's share of an input is the time from the copy's mean to the
+# crossing; of an output, the period less the setup uncertainty, less the
 # partition's part and the slack.
-proc copy_means {corner} {
-  global flat_partitions
-  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
-  set means {}
-  foreach inst $flat_partitions {
-    set total 0.0
-    set count 0
-    dict for {pin corners} $latencies {
-      if {[string match $inst/* [get_full_name $pin]]} {
-        set total [expr {$total + [dict get $corners $corner]}]
-        incr count
-      }
-    }
-    if {!$count} {
-      error "no register clock arrival inside $inst"
-    }
-    dict set means $inst [expr {$total / $count}]
-  }
-  return $means
-}
-
-proc setup_uncertainty {sdc clock} {
-  set handle [open $sdc]
-  set text [read $handle]
-  close $handle
-  foreach line [split $text \n] {
-    if {[regexp {^\s*set_clock_uncertainty\s+-setup\s+([\d.]+)\s+\[get_clocks\s+\{?([^\]\}]*)} $line -> value clocks]
-        && $clock in $clocks} {
-      return [sta::time_ui_sta $value]
-    }
-  }
-  error "$sdc sets no setup uncertainty on $clock"
-}
-
 proc group_row {name check direction selection means period uncertainty} {
   set path [path_of $name $check $selection]
   if {$path eq ""} {
@@ -218,7 +153,7 @@ set status [catch {
 
   set means [copy_means $corner]
   set period [sta::time_ui_sta [get_property [get_clocks clk] period]]
-  set uncertainty [setup_uncertainty constraints/bremen_rx_$mode.sdc clk]
+  set uncertainty [clock_uncertainty constraints/bremen_rx_$mode.sdc setup clk]
   set group_rows {}
   foreach {name direction patterns} $port_groups {
     set selection [list -through [boundary_pins $direction $patterns]]

@@ -1,9 +1,9 @@
 package require json
 
 # PATHS
-# What the boundary and port group reports share: times in ps, the worst
-# timed path of a selection as the dict of sta's JSON report, and the
-# partition's port groups.
+# What the boundary, port group and budget scripts share: times in ps, the
+# worst timed path of a selection as the dict of sta's JSON report, the
+# partition's port groups and pins, and each copy's mean clock arrival.
 proc ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
 }
@@ -45,15 +45,90 @@ proc path_of {name check selection} {
   return $path
 }
 
-# The partition's port groups: name, direction and pin patterns. Every port
-# of rx_port but its clock and the scan controls is in one group.
-set port_groups [list \
-  PHY input {phy_*} \
-  "crossbar beats" output {xbar_data* xbar_valid xbar_first xbar_last xbar_vc* xbar_cancel} \
-  "credit count" input {xbar_credit_count*} \
-  "ACK, NAK, credits" output {tx_*} \
-  configuration input {cfg_*} \
-  status output {sts_*} \
-  reset input {rst_n} \
-  "scan in" input {scan_in*} \
-  "scan out" output {scan_out*}]
+# PORT GROUPS
+# The partition's port groups, each a name, a direction and its pin patterns,
+# from the budget table that the partition's SDC also reads. Every port of
+# rx_port but its clock and the scan controls is in one group. BUDGETS_FILE
+# names another table.
+set budgets_file [expr {[info exists ::env(BUDGETS_FILE)] ? $::env(BUDGETS_FILE) : "constraints/rx_port_budgets.tcl"}]
+source $budgets_file
+foreach name {partition_budgets budget_allowance unread_partition_inputs} {
+  if {![info exists $name]} {
+    error "$budgets_file sets no $name"
+  }
+}
+set port_groups {}
+foreach group_budget $partition_budgets {
+  if {[llength $group_budget] != 5 || [lindex $group_budget 1] ni {input output}} {
+    error "$budgets_file: a group is not {name input|output patterns max min}: $group_budget"
+  }
+  lappend port_groups {*}[lrange $group_budget 0 2]
+}
+
+# The partition pins of every copy whose names match and whose direction is
+# given, less the pins that match skip.
+proc boundary_pins {direction patterns {skip {}}} {
+  global flat_partitions
+  set found {}
+  foreach inst $flat_partitions {
+    foreach pin [get_pins -quiet -filter "direction == $direction" $inst/*] {
+      set name [get_property $pin lib_pin_name]
+      set keep 0
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          set keep 1
+        }
+      }
+      foreach pattern $skip {
+        if {[string match $pattern $name]} {
+          set keep 0
+        }
+      }
+      if {$keep} {
+        lappend found $pin
+      }
+    }
+  }
+  if {![llength $found]} {
+    error "no $direction partition pin matches $patterns"
+  }
+  return $found
+}
+
+# COPY MEANS
+# The partition's budgets count from the mean clock arrival at the registers
+# of each copy, midway between early and late, in seconds.
+proc copy_means {corner} {
+  global flat_partitions
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set means {}
+  foreach inst $flat_partitions {
+    set total 0.0
+    set count 0
+    dict for {pin corners} $latencies {
+      if {[string match $inst/* [get_full_name $pin]]} {
+        set total [expr {$total + [dict get $corners $corner]}]
+        incr count
+      }
+    }
+    if {!$count} {
+      error "no register clock arrival inside $inst"
+    }
+    dict set means $inst [expr {$total / $count}]
+  }
+  return $means
+}
+
+# The setup or hold uncertainty that an SDC sets on a clock, in seconds.
+proc clock_uncertainty {sdc check clock} {
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  foreach line [split $text \n] {
+    if {[regexp {^\s*set_clock_uncertainty\s+-(setup|hold)\s+([\d.]+)\s+\[get_clocks\s+\{?([^\]\}]*)} $line -> kind value clocks]
+        && $kind eq $check && $clock in $clocks} {
+      return [sta::time_ui_sta $value]
+    }
+  }
+  error "$sdc sets no $check uncertainty on $clock"
+}

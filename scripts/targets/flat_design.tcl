@@ -52,11 +52,15 @@ proc read_flat_parasitics {} {
 }
 
 # The kit's libraries of one corner, one corner a session, so that no view or
-# latency mixes corners.
+# latency mixes corners. The typical corner serves only figures that the
+# abstract stage also writes at typical.
 proc read_corner_libraries {corner} {
   uplevel #0 {source flow/kit.tcl}
   global vt_logic macro_liberty
-  array set corner_library {slow SS fast FF}
+  array set corner_library {slow SS typical TT fast FF}
+  if {![info exists corner_library($corner)]} {
+    error "no libraries for the corner $corner"
+  }
   suppress_msg 1212
   define_corners $corner
   foreach lib [concat [liberty_files $corner_library($corner) $vt_logic] $macro_liberty] {
@@ -83,10 +87,10 @@ proc read_sdc_checked {sdc} {
 
 # Loads the design for one mode and corner and hands each line worth keeping
 # to the command prefix report.
-proc load_flat_design {mode corner develop report} {
+proc load_flat_design {mode corner develop report {corners {slow fast}}} {
   global flat_build flat_partitions top_spef port_spef
-  if {$mode ni {func shift} || $corner ni {slow fast}} {
-    error "FLAT_MODE must be func or shift and FLAT_CORNER slow or fast"
+  if {$mode ni {func shift} || $corner ni $corners} {
+    error "FLAT_MODE must be func or shift and FLAT_CORNER one of [join $corners {, }]"
   }
 
   # INPUTS

@@ -212,5 +212,48 @@ else
   fi
 fi
 
+# PORT BUDGETS
+# The budget check on the final netlists and SPEF at the slow corner. The
+# table as it stands is the reference. A copy with every budget 100 ps tighter
+# must fail and lose exactly 100 ps of margin, while the partition's insertion
+# is written as measured in context and must pass. The same figure written
+# 10 ps late must fail.
+budgets=$folder/budgets
+mkdir -p "$budgets/matched" "$budgets/late"
+budget_run() {
+  local name=$1
+  shift
+  env FLAT_MODE=func FLAT_CORNER=slow THREADS="$threads" TARGETS_DIR="$budgets/$name" "$@" \
+    sta -no_splash -exit scripts/targets/flat_budgets.tcl >"$budgets/$name.log" 2>&1
+}
+margin_key=flat_budget_margin_ps_slow
+insertion_key=partition_insertion_error_ps_slow
+
+budget_run reference
+measured=$(awk '/^INSERTION IN CONTEXT/ { table = 1 } table && /^u_port[0-3] / { sum += $4; count++ }
+  END { if (count == 4) printf "%.1f", sum / count }' "$budgets/reference/budgets_slow.rpt" 2>/dev/null)
+reference_margin=$(awk '{ print $2 }' "$budgets/reference/$margin_key.txt" 2>/dev/null)
+if [[ -z $measured || -z $reference_margin || $reference_margin == none ]]; then
+  fail "budgets: the reference run measured no margin or insertion, see $budgets/reference.log"
+else
+  tclsh $cases/make_tight_budgets.tcl constraints/rx_port_budgets.tcl "$budgets/tight.tcl"
+  echo "$measured" >"$budgets/matched/rx_port_slow.insertion"
+  awk -v value="$measured" 'BEGIN { printf "%.1f\n", value + 10 }' >"$budgets/late/rx_port_slow.insertion"
+
+  budget_run tight BUDGETS_FILE="$budgets/tight.tcl" PARTITION_INSERTION_DIR="$budgets/matched"
+  status=$?
+  tight_margin=$(awk '{ print $2 }' "$budgets/tight/$margin_key.txt" 2>/dev/null)
+  if [[ $(verdict "$budgets/tight" $margin_key) == FAIL ]] && ((status != 0)) \
+    && awk -v reference="$reference_margin" -v tight="$tight_margin" \
+      'BEGIN { exit !(tight != "" && tight != "none" && reference - tight > 99.8 && reference - tight < 100.2) }'; then
+    pass "budgets_tight: least margin $tight_margin ps against $reference_margin ps with the table as it stands"
+  else
+    fail "budgets_tight: least margin $tight_margin ps against $reference_margin ps, see $budgets/tight.log"
+  fi
+
+  budget_run late_insertion PARTITION_INSERTION_DIR="$budgets/late"
+  judge late_insertion $insertion_key "$budgets/tight" "$budgets/late_insertion" $?
+fi
+
 echo "$passed passed, $failed failed"
 ((failed == 0 && passed > 0))
