@@ -24,13 +24,27 @@ set_case_analysis 0 [get_ports scan_mode]
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 4 [all_outputs]
+# The top's wires load the outputs with 1.6 to 23.2 fF (run 22), against the
+# first plan's 4 fF. Setup is timed at the heaviest and hold at the lightest.
+set_load -max 24 [all_outputs]
+set_load -min 1.5 [all_outputs]
 
 # SPINE INTERFACE
+# Each port group has a budget of its own, the top's share of its paths, with
+# an allowance for the variation that the partition alone cannot see.
+source constraints/rx_port_budgets.tcl
 set spine [at_mean_arrival clk]
-set spine_inputs [get_ports {rst_n phy_data* phy_valid* xbar_credit_count* cfg_* scan_in*}]
-set spine_outputs [get_ports {xbar_data* xbar_valid xbar_first xbar_last xbar_vc* xbar_cancel tx_* sts_* scan_out*}]
-set_input_delay {*}$spine -max 420 $spine_inputs
-set_input_delay {*}$spine -min 0 $spine_inputs
-set_output_delay {*}$spine -max 360 $spine_outputs
-set_output_delay {*}$spine -min 0 $spine_outputs
+foreach group_budget $partition_budgets {
+  lassign $group_budget group_name group_direction group_patterns group_latest group_earliest
+  set group_ports [get_ports $group_patterns]
+  set group_latest [expr {$group_latest + [dict get $budget_allowance setup]}]
+  if {$group_direction eq "input"} {
+    set group_earliest [expr {$group_earliest - [dict get $budget_allowance input_hold]}]
+    set_input_delay {*}$spine -max $group_latest $group_ports
+    set_input_delay {*}$spine -min $group_earliest $group_ports
+  } else {
+    set group_earliest [expr {$group_earliest - [dict get $budget_allowance output_hold]}]
+    set_output_delay {*}$spine -max $group_latest $group_ports
+    set_output_delay {*}$spine -min $group_earliest $group_ports
+  }
+}

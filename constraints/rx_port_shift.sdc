@@ -24,7 +24,10 @@ set_case_analysis 1 [get_ports scan_mode]
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 4 [all_outputs]
+# The top's wires load the outputs with 1.6 to 23.2 fF (run 22), against the
+# first plan's 4 fF. Setup is timed at the heaviest and hold at the lightest.
+set_load -max 24 [all_outputs]
+set_load -min 1.5 [all_outputs]
 
 # TESTER INTERFACE
 set tester [at_mean_arrival clk]

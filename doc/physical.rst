@@ -218,7 +218,19 @@ chain of delay buffers. The chain grows until the spine's mean flop arrival
 sits nearest the taps' mean arrival plus the partition's own mean insertion,
 which the partition's abstract stage writes beside each timing view, so that a
 partition's port registers and the spine flops across the boundary see the
-same arrival. The chain is a row of BUFx4 beside the root and stops the
+same arrival.
+
+That insertion counts from the partition's clock pin, with the slew that the
+top's tap buffer (``BUFx8``) gives there, not from the SDC's ``BUFx4`` driving
+cell, whose delay the top already counts in the tap's arrival. Up to run 22 the
+abstract stage measured it with no driver at all (an ideal edge, 224.2 ps at
+the slow corner), while the clock targets kept the ``BUFx4`` (245.2 ps), and
+flat timing read 229.2 ps at every copy as the mean of its registers less the
+arrival at its clock pin. Both now give the pin 17 ps of slew, the tap's
+figure at the typical corner (13 ps fast, 23 ps slow). On run 22's partition
+that reads 229.3, 172.2 and 139.1 ps at the slow, typical and fast corners,
+against 229.2, 170.5 and 136.9 ps in context. The flat check fails a
+difference over 3 ps. The chain is a row of BUFx4 beside the root and stops the
 stage at 40 buffers. At this outline the target was 504.4 ps (taps at
 277.1 ps plus 225.8 ps of partition insertion) and one buffer brought the
 spine's mean to 496.9 ps (run 19's clock tree, on run 13's partition views). The tool repairs its long clock wires after it has balanced
@@ -299,40 +311,112 @@ Both estimates rest on the assumed SRAM power.
 Partition budgets
 -----------------
 
-Every ``rx_port`` input and output is registered at the partition boundary,
-so the top's side of each boundary path is one register and one wire. The
-longest such wire runs from the register block's core side, at the north end
-of the spine, to the configuration and status pins of the south pair, about
-350 um. The crossbar credit counters are 300 um from the south pair's credit
-pins, and the stations are closer. At the slow corner:
+Every ``rx_port`` input and output is registered at the partition boundary.
+The first plan assumed that the top's side of each boundary path was likewise
+one register and one wire, and gave the top 420 ps on every input and 360 ps
+on every output. Run 22 showed that this holds only in part. The crossbar
+credit counters take ``xbar_valid``, ``xbar_first`` and ``xbar_vc`` from the
+partition pins through their adders in the same cycle, and the transmit
+station, the register block and the north pair's PHY capture flops lie further
+from their partitions than assumed. The top then used more than its share in
+eight of nine groups, and the whole paths closed only on the partition's
+unused share. The budgets are therefore split again for each port group from
+each side's measured need.
 
-- a flop's clock to output is 87 ps (``DFFHQNx1``, LVT) and its setup 23 ps
-- a ``BUFx4`` with 100 um of M4 or M5 (20 ohm/um, 0.19 fF/um) takes 80 ps
+The budget of a group is the top's share, one figure for every corner, set in
+the partition's SDC against the register nearest the mean clock arrival
+(``constraints/rx_port_budgets.tcl``):
 
-====================================  ===========  ============
-term                                  input (ps)   output (ps)
-====================================  ===========  ============
-top register, clock to output         87           
-350 um of repeated wire               280          280
-top register setup                                 23
-5% late derate                        18           15
-port register spread about the mean   30           30
-total                                 415          348
-budget                                **420**      **360**
-====================================  ===========  ============
+- For an input, the top delivers data at the pin no later than the maximum and
+  no earlier than the minimum after the mean.
+- For an output, the top's side takes at most the maximum after the pin, so
+  the partition has 863 ps less the maximum from the mean to the pin. The
+  minimum is the hold that the top asks of the partition, as a minimum output
+  delay.
 
-The partition keeps 443 ps for an input (pin to boundary register) and 503 ps
-for an output (boundary register to pin). Its own side is a pin, up to 100 um of
-wire and one register, about 110 ps and 175 ps. The spare time therefore lies
-on the partition's side, which is short by construction, while the top's side
-gets what its longest wire needs. Minimum delays
-are 0 at both levels. In the shift mode every port gets 40% of the 10 ns period
-each way, as at the top.
+The needs come from run 22. The top's need is the worst share over every pin
+of the group in all four copies, from flat timing of both final netlists
+(``make check-budgets-flat``). For an input that is the latest (setup) or
+earliest (hold) arrival at the pin less the copy's mean. For an output it is
+863 ps plus the mean less the pin's setup required time, or the mean plus
+8 ps less its hold required time. The partition's limit is the old budget plus
+its worst slack alone, the largest top share that it accepts, or for hold the
+smallest. The margin of each side is the distance from its need to the budget.
 
-The scan ports take the same budgets in the functional mode, although the tester
-parks the chains there. At the top they keep 90 ps outside, about a tenth of the
-period, because their routes between the west edge and the partitions' pins run
-up to 440 um and take most of the rest.
+The partition alone times its boundary from an ideal clock at its pin. In the
+cluster the top's clock to that pin (247 ps at the slow corner, 153 ps at the
+fast one) is derated 5% each way with no common path. On the same paths, run
+22 read 17 to 28 ps more on the partition's side of a setup path in flat timing
+than alone, and 24 ps less hold at an output, while input hold read 7 to 15 ps
+more alone. The partition's SDC therefore adds 30 ps to every maximum and
+takes 25 ps from every output minimum (``budget_allowance``), and the
+partition's limits below are the SDC's less these.
+
+The setup budget splits the spare between the two needs equally. The hold
+budget does the same, with two exceptions:
+
+- PHY hold stays at 0. Its spare is 26 ps at the fast corner, and more hold on
+  the partition's side costs hold buffers on 260 inputs: a repair margin of
+  12 ps took 2,701 of them, 8.6% of the cell area against the 8% target.
+- The top's hold share of the crossbar data bits is negative (-26.6 ps at
+  ``u_port3/xbar_data[250]``), because the north station's beat registers are
+  clocked up to 63 ps after the copies' mean at the fast corner, and the group
+  has no spare. The partition keeps the hold that it has (its minimum output
+  delay at -20 ps), and the top's side is left short by 31.6 ps. That is a
+  listed miss of the flat check until the top's beat clocks move.
+
+The crossbar beats are split into control and data, because the control bits
+feed the counters in the same cycle and the data bits only a register.
+
+Run 22, setup at the slow corner and hold at the fast one, in ps. Each limit
+is the partition's, with the allowance taken off:
+
+====================  ===  ======  ======  ======  =====  =====  ======  ======  =====  =====  =====
+group                 dir  top     part.   budget  top    part.  top     part.   budget top    part.
+                           setup   limit   max     margin margin hold    limit   min    margin margin
+====================  ===  ======  ======  ======  =====  =====  ======  ======  =====  =====  =====
+PHY                   in   445.5   587.3   516     70.5   71.3   16.4    -9.6    0      16.4   9.6
+crossbar control      out  651.2   673.9   663     11.8   10.9   -15.5   -21.0   -18    2.5    3.0
+crossbar data         out  532.0   674.0   603     71.0   71.0   -26.6   -1.7    5      -31.6  6.7
+credit count          in   452.2   660.5   556     103.8  104.5  54.1    -13.4   20     34.1   33.4
+ACK, NAK, credits     out  513.0   692.7   603     90.0   89.7   24.0    -8.9    8      16.0   16.9
+configuration         in   545.7   654.5   600     54.3   54.5   99.7    -13.4   43     56.7   56.4
+status                out  454.4   688.1   571     116.6  117.1  17.2    -9.4    4      13.2   13.4
+reset                 in   358.8   608.2   484     125.2  125.4  80.3    -41.2   20     60.3   61.2
+scan in               in   543.2   613.4   578     34.8   35.4   82.9    -30.7   26     56.9   56.7
+scan out              out  586.0   618.8   602     16.0   16.8   135.3   -58.9   38     97.3   96.9
+====================  ===  ======  ======  ======  =====  =====  ======  ======  =====  =====  =====
+
+The crossbar control group had no spare in run 22 (-1.0 ps), although its
+whole worst path closed at +6.7 ps flat, because the two sides' worst pins
+differ. Its budget rests on three changes at the cause:
+
+- The south pair's credit counters sat in the north band, 250 um from their
+  partitions' crossbar pins, and 240 ps of the path from ``xbar_first`` were
+  repeaters up the spine. Their flops and the gates that feed only them are
+  now placed in the spine beside those pins, and hang on a clock branch of
+  their own from the H-tree's arm, whose chain of delay buffers brings them to
+  the spine's mean arrival. At the clock tree stage the counter path gained
+  221 ps, and the group's worst path became the enable of the north station's
+  beat clock gates, 53.7 ps better than the counter path of run 22 (the
+  crossbar trials' run record).
+- The partition drove ``xbar_first`` with an ``INVx1`` sized for the plan's
+  4 fF, and the top's wire to its first repeater loaded it with 9.1 fF (57 ps,
+  120 ps of slew). The top's wires load the partition outputs with 1.6 to
+  23.2 fF (run 22), so the partition's SDC now times setup at 24 fF and hold
+  at 1.5 fF on every output, and its repair sizes the drivers for that.
+- The spine's tree is balanced to the partition's insertion, which is now
+  measured as the top sees it (Clock), 5 ps later at the slow corner.
+
+The control group's top need in the table is therefore run 22's 704.9 ps less
+these 53.7 ps. The partition's limit and the other margins are run 22's, as
+the 24 fF load is met by resizing that run 22's netlist lacks.
+
+Groups with less than 20 ps a side are listed as weaknesses with their figures
+from the release build. The flat check
+holds the top to the same table on every build, and the partition's sign-off
+holds the partition to it. In the shift mode every port gets 40% of the 10 ns
+period each way, as at the top.
 
 Floorplan check
 ---------------

@@ -17,14 +17,60 @@ name = "shift"
 sdc = ["constraints/rx_port_shift.sdc"]
 
 # PARTITION BUDGETS
-# The top's side of every boundary path is one register and up to 350 um of
-# route, as derived in the bremen-rx physical plan, Partition budgets.
+# One entry for each port group of constraints/rx_port_budgets.tcl, with the
+# figures that the SDC sets there in ns as [minimum, maximum] delay: the top's
+# share plus the allowance for cross-level variation. The split is derived in
+# the bremen-rx physical plan, Partition budgets.
 
 [[timing.port]]
-name = ["rst_n", "phy_*", "xbar_*", "cfg_*", "tx_*", "sts_*", "scan_in*", "scan_out*"]
+name = ["phy_*"]
 modes = ["func"]
-input_ns = [0.0, 0.420]
-output_ns = [0.0, 0.360]
+input_ns = [0.000, 0.546]
+
+[[timing.port]]
+name = ["xbar_valid", "xbar_first", "xbar_last", "xbar_vc*", "xbar_cancel"]
+modes = ["func"]
+output_ns = [-0.043, 0.693]
+
+[[timing.port]]
+name = ["xbar_data*"]
+modes = ["func"]
+output_ns = [-0.020, 0.633]
+
+[[timing.port]]
+name = ["xbar_credit_count*"]
+modes = ["func"]
+input_ns = [0.020, 0.586]
+
+[[timing.port]]
+name = ["tx_*"]
+modes = ["func"]
+output_ns = [-0.017, 0.633]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.043, 0.630]
+
+[[timing.port]]
+name = ["sts_*"]
+modes = ["func"]
+output_ns = [-0.021, 0.601]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.020, 0.514]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.026, 0.608]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.013, 0.632]
 
 [[timing.port]]
 name = ["*"]

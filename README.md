@@ -46,7 +46,7 @@ elsewhere. The layout picture is run 22's.
 | coverage | 90% of lines and branches | rx_port 99.4% / 98.5%, top 99.6% / 98.6% (sign-off) |
 | mutants | 85% and 70% caught | rx_port 90% / 85%, top 100% / 95% (sign-off) |
 | scan shift | every chain | all ten chains return 1,990 bits as sent on the final netlists, inverted on the six odd-length chains as their length predicts |
-| four-state reset | no unknown control output | RTL and synthesized netlist pass |
+| four-state reset | no unknown control output | top RTL with the partitions' synthesized netlist, and both synthesized netlists, pass; Icarus cannot read `rtl/credit_view.sv` line 43 and `rtl/input_buffer.sv` line 201, so the partition's own RTL is not simulated |
 | flat timing | no negative slack | func: setup +5.2 ps (slow), hold +6.0 ps (fast); shift: setup +1,709.1 ps, hold +8.2 ps |
 
 The plan's first estimate was 105,000 cells. The RTL synthesizes to about
