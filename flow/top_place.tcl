@@ -125,6 +125,149 @@ set south_band [ceil_grid [expr {max(1.5 * $station_top, $south_station_height *
 puts [format "south station: %d flops in %d columns of %d rows, band to %.2f um" \
   [llength $capture] $columns $rows_used $south_band]
 
+# CREDIT COUNTERS
+# A counter takes its debit from the partition's crossbar pins in the same
+# cycle. In the north band, the south pair's counters sat 250 um from those
+# pins, and the path from u_port0's xbar_first closed by 6.7 ps flat (run 22),
+# with 240 ps of it in repeaters up the spine. The south pair's counter flops
+# and the gates that feed only them are therefore placed by script in the
+# spine beside their partition's crossbar control pins, one cell every other
+# site, and held there through global placement, where the spine's blockage
+# keeps other cells out. A shared gate, such as the one that forms a beat
+# clock gate's enable from xbar_valid, is left to the placer. The clock tree
+# stage gives these flops a branch of their own.
+proc logic_cone {inst found} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set cell [$driver getInst]
+      if {![$driver isOutputSignal] || [dict exists $found [$cell getName]]} {
+        continue
+      }
+      set master [$cell getMaster]
+      if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      dict set found [$cell getName] $cell
+      set found [logic_cone $cell $found]
+    }
+  }
+  return $found
+}
+
+# Drops every gate with a load outside the set, until none is left.
+proc exclusive_cone {flops cone} {
+  set members {}
+  foreach inst [concat $flops [dict values $cone]] {
+    dict set members [$inst getName] 1
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    dict for {name inst} $cone {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+          continue
+        }
+        set shared [expr {[llength [$net getBTerms]] > 0}]
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+            set shared 1
+          }
+        }
+        if {$shared} {
+          dict unset cone $name
+          dict unset members $name
+          set changed 1
+          break
+        }
+      }
+    }
+  }
+  return [dict values $cone]
+}
+
+set counter_ports 0
+foreach placed [insts_of_master rx_port] {
+  set box [$placed getBBox]
+  if {[$box yMax] > [um [expr {$port_height + $channel_height / 2}]]} {
+    continue
+  }
+  regexp {u_port(\d)} [$placed getName] -> port
+  set pin_y {}
+  foreach iterm [$placed getITerms] {
+    if {[regexp {^xbar_(valid|first|vc|cancel)} [[$iterm getMTerm] getName]]} {
+      set pin_box [$iterm getBBox]
+      lappend pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    }
+  }
+  if {![llength $pin_y]} {
+    error "[$placed getName] has no crossbar control pins"
+  }
+  set centre_y [expr {([tcl::mathfunc::min {*}$pin_y] + [tcl::mathfunc::max {*}$pin_y]) / 2}]
+
+  set flops {}
+  set cone {}
+  for {set bit [expr {20 * $port}]} {$bit < 20 * ($port + 1)} {incr bit} {
+    set name "credit_count\\\[$bit\\\]_reg"
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no counter flop $name"
+    }
+    lappend flops $inst
+    set cone [logic_cone $inst $cone]
+  }
+  set cells [concat $flops [exclusive_cone $flops $cone]]
+
+  # Half of the spine on the partition's side, nearest rows first.
+  set spine_west [um $port_width]
+  set spine_east [um [expr {$port_width + $spine_width}]]
+  set west [expr {[$box xMax] <= $spine_west + [um $partition_halo]}]
+  if {$west} {
+    set span [list [expr {$spine_west + [um $partition_halo]}] [expr {($spine_west + $spine_east) / 2}]]
+  } else {
+    set span [list [expr {($spine_west + $spine_east) / 2}] [expr {$spine_east - [um $partition_halo]}]]
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] >= $spine_west && [$row_box xMax] <= $spine_east} {
+      lappend rows [list [expr {abs([$row_box yMin] - $centre_y)}] [$row_box yMin] [$row_box xMin] [$row getOrient]]
+    }
+  }
+  set rows [lsort -integer -index 0 $rows]
+
+  set row_index 0
+  lassign [lindex $rows 0] distance y row_west orientation
+  set x [lindex $span 0]
+  foreach inst $cells {
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width > [lindex $span 1]} {
+      incr row_index
+      if {$row_index >= [llength $rows]} {
+        error "no room for the credit counters of port $port"
+      }
+      lassign [lindex $rows $row_index] distance y row_west orientation
+      set x [lindex $span 0]
+    }
+    set x [expr {$x + ($row_west - $x) % $site_width}]
+    $inst setOrient $orientation
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend capture [list 0 $inst]
+    set x [expr {$x + $width + $site_width}]
+  }
+  puts [format "credit counters of port %s: %d flops and %d gates in %d rows at y %.2f um beside %s" $port \
+    [llength $flops] [expr {[llength $cells] - [llength $flops]}] [expr {$row_index + 1}] \
+    [expr {$centre_y / double($dbu)}] [$placed getName]]
+  incr counter_ports
+}
+if {$counter_ports != 2} {
+  error "expected two partitions south of the channel, found $counter_ports"
+}
+
 # SPINE AND CHANNELS
 # Between the south station and the north band the spine carries buses only,
 # and the channels carry the clock. Soft blockages keep global placement out
