@@ -179,3 +179,101 @@ Second review
        handshake to idle, and core reset ends a pending access with
        ``apb_pslverr``.
      - bench run ``test=sweep`` (a 50 ns core reset swept over an APB write)
+
+Review of the partition budgets
+-------------------------------
+
+Before release 1.1 was built, the budget table split again from run 22 was
+given to a reviewer with no part in it, with the requirements and run 22's
+flat and partition-alone reports, to break it with concrete paths. Its eight
+findings follow. "Run 23" is the release 1.1 build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Crossbar control, slow setup: the top needs 704.9 ps (``u_port0/xbar_first``
+       to ``credit_count[9]_reg``) and the partition accepts at most 703.9 ps
+       (``sts_cancel_reg`` to ``xbar_cancel``), so no budget leaves both sides a
+       margin, and 24 fF on run 22's drivers costs the partition 183 ps more.
+     - high
+     - The south pair's counters and the gates that feed only them moved beside
+       their partitions' crossbar pins on a clock branch of their own (53.7 ps
+       on the group's worst path at the clock tree stage), and the partition's
+       drivers are sized for 24 fF. The reviewer's RTL fix, the debit taken
+       from the north station's register outputs with a credit round trip of
+       five cycles, is not taken in this release: it changes the credit rules
+       and needs the model, the bench and a review of its own.
+     - crossbar trials 23 to 25; run 23's flat budget check and partition
+       sign-off
+   * - 2
+     - The partition alone reads less of its own side than flat timing on the
+       same path: ``scan_in[1]`` into ``u_port1``'s ``entry_data[334]_reg/SI``
+       28.3 ps more in flat at both corners, ``rst_n`` 19.6 ps (slow), and
+       ``sts_duplicate`` 23.6 ps less hold at the fast corner. A partition that
+       meets its budget can then miss in flat.
+     - high
+     - The partition's SDC adds an allowance for the derated top clock to every
+       budget (30 ps to each maximum, 25 ps off each output minimum), kept in
+       the budget table beside the top's shares.
+     - run 23's partition sign-off against the SDC figures, and its flat check
+       against the shares
+   * - 3
+     - The 24 fF output load voids the partition margins measured at 4 fF: on
+       run 22's netlist crossbar data reads -28.9 ps, ACK -76.4 ps and scan out
+       -12.8 ps at the slow corner.
+     - high
+     - Setup is timed at 24 fF and hold at 1.5 fF, the heaviest and lightest
+       loads of run 22's top. The drivers are resized in the rebuild, and the
+       margins are taken again on it.
+     - run 23's partition sign-off (slack, electrical)
+   * - 4
+     - Crossbar data, fast hold: the top's share is -26.6 ps
+       (``u_port3/xbar_data[250]``) against the partition's 26.7 ps, a spare of
+       0.1 ps before the allowance. ``xbar3_data[139]_reg`` captures 63.4 ps
+       after ``u_port3``'s mean.
+     - high
+     - None in this release. The partition keeps the hold that it has, and the
+       top's side is a listed miss until the north station's beat clocks move
+       (or the top is repaired against a view that carries the budget).
+     - run 23's flat budget check (expected to fail on this group)
+   * - 5
+     - ``sts_cancel_reg`` drives both ``xbar_cancel`` (crossbar pins, upper third)
+       and ``sts_cancel`` (middle), because synthesis merged the two boundary
+       registers, and it is the crossbar control group's worst partition path.
+     - medium
+     - None in this release. Splitting the register changes the RTL or its
+       synthesis and is left with finding 1's RTL change.
+     - listed as a weakness
+   * - 6
+     - ``cfg_marker_period[1:0]`` has no timed path in any copy, so the
+       configuration group fails the flat check whatever its budget.
+     - medium
+     - The marker period is a multiple of four words, so the two bits are never
+       read (bremen-rx specification, Flits and the link). The budget table
+       lists them as unread, and the flat check leaves them out and fails if a
+       path ever crosses them.
+     - run 23's flat budget check
+   * - 7
+     - The corrected insertion was said to change only the slow figure, and
+       moving the spine later adds about 5 ps to every input group's setup
+       share.
+     - low
+     - No change. The abstract stage writes the insertion of every corner (fast
+       139.1 against 135.4 ps before), and the flat check compares all three.
+       The shares are measured again on the rebuild.
+     - run 23's flat budget check (insertion in context)
+   * - 8
+     - The scan ports carry functional budgets although they only shift, and
+       in shift the top's share of ``scan_in`` is 4,400.6 ps at the slow corner
+       against 40% of the 10 ns period.
+     - low
+     - None in this release. The shift budgets stay at 40% of the period each
+       way, and the top's shift share is listed as a weakness.
+     - listed as a weakness
