@@ -1,4 +1,4 @@
-Crossbar counters in the spine (trials 23 to 25)
+Crossbar counters in the spine (trials 23 to 25, run 23)
 =========================================
 
 Run 22's worst crossbar path runs from ``u_port0/xbar_first_reg`` to
@@ -57,4 +57,30 @@ alone, half of the south pair's beat registers moved into the gap, 250 um
 from their north pins (-64.8 ps at placement), and a fence around the counters
 stopped global placement (GPL-0304).
 
-Release 1.1 takes trial 24's placement and clock branch.
+Run 23 built trial 24's placement and clock branch from a fresh clone,
+with the partition of the new budgets. The top's stock tree then came out
+37 ps after its target (545.6 against 508.4 ps at the clock tree stage), and
+the counters' new place lengthened two paths that the trials had read with
+margin:
+
+==========================================  ==========  ==========  ==========
+path, slow corner, run 23                   clock tree  global      routed
+                                                        route
+==========================================  ==========  ==========  ==========
+``access_address[0]_reg`` to                +62.0       -27.5       -83.9
+``u_apb.held_read_data[3]_reg`` (the
+register block's read of the counters)
+credit return register to                   +35.9       -17.2       +0.02
+``credit_count[29]_reg``
+worst of the top                            +35.9       -27.5       -86.6
+worst hold of the top, fast                 +8.0        -18.6       -15.1
+==========================================  ==========  ==========  ==========
+
+The APB read data takes every counter through the register block's read
+mux in one cycle, and from the spine's middle that is 250 um further than
+from the north band (run 22 read +174 ps on the same path after placement).
+Run 23 was stopped in its first ECO round, and the change was taken out
+again: the counters return to the north band, on the stock tree. The
+crossbar control group needs its fix in the counters' timing instead (the
+debit taken from the north station's register outputs, which the design
+review's budget findings give), which changes the RTL.

@@ -112,44 +112,9 @@ foreach partition $partitions {
 
 # SPINE TREE
 # The partition clock pins leave the clock net, and the stock tree is built
-# for the spine's flops and clock gates and for the APB clock. So do the south
-# pair's credit counters, which the placement stage put in the spine beside
-# their partitions: reaching them from the north band made the stock tree
-# 18 ps later everywhere (trial 23). They get a branch of their own below.
+# for the spine's flops and clock gates and for the APB clock.
 foreach iterm $tap_pins {
   $iterm disconnect
-}
-set counter_pins {}
-foreach partition $partitions {
-  if {[[$partition getBBox] yMax] > [um $centre_y]} {
-    continue
-  }
-  regexp {u_port(\d)} [$partition getName] -> port
-  set side [expr {[[$partition getBBox] xMax] <= [um $centre_x] ? "west" : "east"}]
-  set flops {}
-  for {set bit [expr {20 * $port}]} {$bit < 20 * ($port + 1)} {incr bit} {
-    set flop [$block findInst "credit_count\\\[$bit\\\]_reg"]
-    if {$flop eq "NULL"} {
-      error "htree: no counter flop credit_count\\\[$bit\\\]_reg"
-    }
-    lappend flops $flop
-  }
-  foreach flop $flops {
-    set iterm [$flop findITerm CLK]
-    if {[$iterm getNet] ne $clock_net} {
-      error "htree: [$flop getName] is not clocked from $clock_port"
-    }
-    $iterm disconnect
-    dict lappend counter_pins $side $iterm
-  }
-}
-dict for {side pins} $counter_pins {
-  if {[llength $pins] != 20} {
-    error "htree: [llength $pins] counter flops on the $side side, expected 20"
-  }
-}
-if {[dict size $counter_pins] != 2} {
-  error "htree: counters found on [dict size $counter_pins] sides, expected 2"
 }
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
@@ -187,7 +152,6 @@ set tap_nets {}
 foreach side {west east} {
   set arm_x [expr {$side eq "west" ? $spine_west + $arm_inset : $spine_east - $arm_inset}]
   set arm [htree_run htree_arm_$side $centre_x $centre_y $arm_x $centre_y $centre]
-  dict set arm_nets $side [list $arm $arm_x]
   foreach iterm $tap_pins {
     set box [$iterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -261,58 +225,6 @@ for {} {$delays < $htree_delay_limit && $target - $arrival > $step / 2} {incr de
 }
 if {$delays == $htree_delay_limit} {
   error "htree: $htree_delay_limit delay buffers leave the spine [format %.1f [expr {$target - $arrival}]] ps early"
-}
-
-# COUNTER BRANCHES
-# Each side's counters hang on one leaf buffer beside them, fed from the arm
-# that passes them through a chain of delay buffers. The chain grows until
-# the counters' mean arrival sits closest to the spine's at the slow corner.
-proc pins_mean_arrival {pins corner} {
-  set total 0.0
-  foreach iterm $pins {
-    set total [expr {$total + [pin_arrival [iterm_name $iterm] $corner]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-estimate_parasitics -placement
-set spine_mean [mean_clock_arrival clk slow]
-dict for {side pins} $counter_pins {
-  lassign [dict get $arm_nets $side] arm arm_x
-  set ys {}
-  set xs {}
-  foreach iterm $pins {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set leaf_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
-  set leaf_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
-  set leaf [htree_buffer counter_clock_${side}_leaf $htree_tap_buffer $leaf_x \
-    [expr {$leaf_y + 2 * $row_height / double($dbu)}] $arm]
-  foreach iterm $pins {
-    $iterm connect $leaf
-  }
-  set leaf_input [[$block findInst counter_clock_${side}_leaf] findITerm A]
-  estimate_parasitics -placement
-  set arrival [pins_mean_arrival $pins slow]
-  set step 0.0
-  for {set count 0} {$count < $htree_delay_limit && $spine_mean - $arrival > $step / 2} {incr count} {
-    set feed [$leaf_input getNet]
-    set delay_x [expr {$arm_x + ($side eq "west" ? 1 : -1) * 2.0 * ($count / 4 + 1)}]
-    set delay_y [expr {$leaf_y + $row_height / double($dbu) * (3 + $count % 4)}]
-    set delay [htree_buffer counter_clock_${side}_delay_$count $htree_delay_buffer $delay_x $delay_y $feed]
-    $leaf_input disconnect
-    $leaf_input connect $delay
-    set previous $arrival
-    estimate_parasitics -placement
-    set arrival [pins_mean_arrival $pins slow]
-    set step [expr {$arrival - $previous}]
-  }
-  if {$count == $htree_delay_limit} {
-    error "htree: $count delay buffers leave the $side counters [format %.1f [expr {$spine_mean - $arrival}]] ps early"
-  }
-  puts [format "counter branch %s: %d flops, %d delay buffers, mean %.1f ps against the spine's %.1f ps" \
-    $side [llength $pins] $count $arrival $spine_mean]
 }
 
 # LATE AND EARLY LEAVES
