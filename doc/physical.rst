@@ -389,17 +389,8 @@ scan out              out  586.0   618.8   602     16.0   16.8   135.3   -58.9  
 
 The crossbar control group had no spare in run 22 (-1.0 ps), although its
 whole worst path closed at +6.7 ps flat, because the two sides' worst pins
-differ. Its budget rests on three changes at the cause:
+differ. Two changes at the cause went into run 23:
 
-- The south pair's credit counters sat in the north band, 250 um from their
-  partitions' crossbar pins, and 240 ps of the path from ``xbar_first`` were
-  repeaters up the spine. Their flops and the gates that feed only them are
-  now placed in the spine beside those pins, and hang on a clock branch of
-  their own from the H-tree's arm, whose chain of delay buffers brings them to
-  the spine's mean arrival. At the clock tree stage the counter path gained
-  221 ps, and the group's worst path became the enable of the north station's
-  beat clock gates, 53.7 ps better than the counter path of run 22 (the
-  crossbar trials' run record).
 - The partition drove ``xbar_first`` with an ``INVx1`` sized for the plan's
   4 fF, and the top's wire to its first repeater loaded it with 9.1 fF (57 ps,
   120 ps of slew). The top's wires load the partition outputs with 1.6 to
@@ -408,9 +399,20 @@ differ. Its budget rests on three changes at the cause:
 - The spine's tree is balanced to the partition's insertion, which is now
   measured as the top sees it (Clock), 5 ps later at the slow corner.
 
-The control group's top need in the table is therefore run 22's 704.9 ps less
-these 53.7 ps. The partition's limit and the other margins are run 22's, as
-the 24 fF load is met by resizing that run 22's netlist lacks.
+The control budget was split on a third, which did not hold. With the south
+pair's counters and the gates that feed only them placed in the spine beside
+their partitions' crossbar pins, on a clock branch of their own, the group's
+worst top path gained 53.7 ps at the clock tree stage (trial 24), and the
+table takes the top's need as 704.9 ps less that. Built in run 23, the move
+cost the register block's read of the counters 84 ps after routing, and it
+was taken out again (the crossbar trials' run record). With the counters back
+in the north band the group has no spare, and the top's side exceeds the
+663 ps budget by about 40 ps. That is a listed miss of the flat check. The
+fix lies in the counters' timing: the debit and restore taken from the north
+station's register outputs, one edge later, with a credit window one entry
+longer, so that the top's side of every control path is one register and a
+wire. That changes the RTL and the credit rules' timing, and needs the model,
+the bench and a review of its own before it is written.
 
 Groups with less than 20 ps a side are listed as weaknesses with their figures
 from the release build. The flat check
