@@ -16,7 +16,9 @@ Every measured figure below comes from run 22, the release run: one ``make
 signoff`` from a clean checkout at ``3a16ba5``, which built both levels at
 this outline and passed the sign-off command at both, with ``signoff run
 --release`` passing on the same build. Figures that rest on the SRAM's abstract
-views are estimates (see the last section).
+views are estimates (see the last section). The exceptions are the partition
+budgets and the partition's insertion, which come from run 23, a build of the
+release 1.1 work at ``261c5fe`` that is not signed off.
 
 Views
 -----
@@ -144,7 +146,11 @@ tap buffer beside each partition's clock pin. The spine's own flops hang from
 the root through a chain of delay buffers, set so that their mean arrival
 matches the taps plus the partition's own mean insertion (224.2 ps at the slow
 corner, run 22), so that port registers on both sides of a boundary see the
-same mean arrival. In run 22 the spine flops' mean arrival is 463.1 ps at the
+same mean arrival. Run 22's figure was measured from an ideal edge at the
+partition's clock pin and read 5 ps short of flat timing. The abstract stage
+now gives the pin the tap buffer's slew (17 ps), and in run 23 it wrote 232.1,
+174.0 and 140.3 ps at the slow, typical and fast corners, against 231.6 to
+231.7, 172.0 and 137.8 to 137.9 ps for the four copies in flat timing. In run 22 the spine flops' mean arrival is 463.1 ps at the
 slow corner, 8.0 ps earlier than that sum. In the flat run the mean arrival of
 each copy's registers lies between 471.0 and 480.1 ps at the slow corner,
 against 474.0 ps for all the cluster's registers (run 22).
@@ -264,146 +270,65 @@ Partition budgets
 
 Every ``rx_port`` input and output is registered at the partition boundary,
 so each boundary path starts and ends at a register, one in each level. The
-partition's SDC gives the top's side 420 ps for every input and
-360 ps for every output in the functional mode. The partition keeps the rest
-of the period less the 25 ps of setup uncertainty, 443 ps for an input and
-503 ps for an output. Every pair therefore fits the 863 ps exactly, with
-nothing spare. The bremen-rx physical plan, Partition budgets, derives the
-top's side from one register and up to 350 um of repeated wire (415 ps in,
-348 ps out) and the partition's side from a pin, up to 100 um of wire and one
-register (about 110 ps in and 175 ps out). In the shift mode every port has
-4,000 ps outside and 5,975 ps inside, which also fits the 10 ns period.
+budget of each port group is the top's share of its paths in the functional
+mode, against the mean clock arrival at the partition's registers, one figure
+for every corner (``constraints/rx_port_budgets.tcl``). For an input it bounds
+the latest and the earliest arrival that the top delivers at the pin. For an
+output it bounds the time that the top's side takes after the pin, and the
+hold that the top asks of the partition. The partition signs off against the
+budgets with an allowance for the derated top clock that it cannot see alone
+(30 ps on every maximum, 25 ps off every output minimum), and ``make
+check-budgets-flat`` holds the top to them on flat timing of both final
+netlists, pin by pin over the four copies. The bremen-rx physical plan,
+Partition budgets, derives the split from run 22's needs.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 5 9 9 13 42
+====================  ====  =======  =======  =======  =======  =======  =======  =======  =======
+group                 dir   top      budget   top      part.    top      budget   top      part.
+                            setup    max      margin   margin   hold     min      margin   margin
+                            (slow)            (worst)  (worst)  (fast)            (worst)  (worst)
+====================  ====  =======  =======  =======  =======  =======  =======  =======  =======
+PHY                   in    424.2    516      91.8     58.6     16.3     0        16.3     7.4
+crossbar control      out   618.9    663      44.1     34.4     -15.9    -18      2.1      -2.5
+crossbar data         out   534.3    603      68.7     37.4     -21.8    5        -26.8    11.3
+credit count          in    501.3    556      54.7     98.6     60.8     20       40.8     36.5
+ACK, NAK, credits     out   539.6    603      63.4     81.6     2.7      8        -5.3     16.5
+configuration         in    543.3    600      56.7     144.1    115.8    43       72.8     18.5
+status                out   431.6    571      139.4    78.3     -12.7    4        -16.7    11.0
+reset                 in    356.8    484      127.2    207.5    139.6    20       119.6    28.8
+scan in               in    552.6    578      25.4     66.1     76.1     26       50.1     46.5
+scan out              out   554.5    602      47.5     14.4     156.8    38       118.8    74.7
+====================  ====  =======  =======  =======  =======  =======  =======  =======  =======
 
-   * - group
-     - dir
-     - outside
-     - inside
-     - sum
-     - top's side, as planned
-   * - PHY (``phy_*``)
-     - in
-     - 420 ps
-     - 443 ps
-     - 863 ps, fits
-     - south station capture flop, route to the partition's PHY pins
-   * - crossbar beats (``xbar_data``, ``xbar_valid``, ``xbar_first``,
-       ``xbar_last``, ``xbar_vc``, ``xbar_cancel``)
-     - out
-     - 360 ps
-     - 503 ps
-     - 863 ps, fits
-     - north station's crossbar output register
-   * - credit count (``xbar_credit_count``)
-     - in
-     - 420 ps
-     - 443 ps
-     - 863 ps, fits
-     - crossbar credit counters at the north station, about 300 um from the
-       south pair
-   * - ACK, NAK and link credits (``tx_*``)
-     - out
-     - 360 ps
-     - 503 ps
-     - 863 ps, fits
-     - transmit station by the notch
-   * - configuration (``cfg_*``)
-     - in
-     - 420 ps
-     - 443 ps
-     - 863 ps, fits
-     - register block at the north end of the spine, about 350 um from the
-       south pair
-   * - status (``sts_*``)
-     - out
-     - 360 ps
-     - 503 ps
-     - 863 ps, fits
-     - register block, as for configuration
-   * - reset (``rst_n``)
-     - in
-     - 420 ps
-     - 443 ps
-     - 863 ps, fits
-     - last stage of the top's reset pipeline
-   * - scan in (``scan_in``)
-     - in
-     - 420 ps
-     - 443 ps
-     - 863 ps, fits
-     - no register, up to 440 um from the west pins, after the top's own 90 ps
-   * - scan out (``scan_out``)
-     - out
-     - 360 ps
-     - 503 ps
-     - 863 ps, fits
-     - no register, up to 440 um to the west pins, before the top's own 90 ps
+The table gives run 23's figures, a build of these budgets that is not
+signed off (below), from ``make check-budgets-flat`` for the top's side and
+the partition alone against its SDC for the partition's side. A share is the
+worst pin of the group over the four copies, setup at the slow corner and
+hold at the fast one. Each margin is the worse of the slow and fast corners,
+the partition's after the allowance. The table is printed by
+``scripts/reports/budget_table.py`` from those reports.
 
-Each side was measured on run 22's build (at ``3a16ba5``) by ``make
-report-flat`` (``runs/partition_groups_run22.txt`` and
-``runs/flat_boundary_run22.txt``), in the functional mode. The partition's
-side is the worst slack of the group on the partition alone, from its final
-netlist and SPEF against its own SDC, which holds each port to its share of
-the budget: setup at the slow corner and hold at the fast one. The top's side
-and the whole path come from flat timing of both final netlists with the
-partition's SPEF in each copy, with the worst path through the group's pins
-over the four copies. The top's share of that path is the time that it uses,
-given against its budget. It runs from the mean clock arrival of the copy's
-registers to the first partition cell for an input, and from the last
-partition cell to the capture for an output (the period less the 25 ps setup
-uncertainty, the partition's part and the slack), so the wire that crosses
-the boundary counts to the top.
+Every setup budget holds on both sides, with at least 14.4 ps (the
+partition's scan out). Hold does not:
 
-=====================  ===============  ===============  ==================  ================  ===============
-group                  partition side,  partition side,  top's share of the  whole path,       whole path,
-                       setup            hold             worst flat path     setup, slow       hold, fast
-=====================  ===============  ===============  ==================  ================  ===============
-PHY                    +197.3 ps        +9.6 ps          420.5 ps of 420     +235.4 (port 2)   +32.3 (port 1)
-crossbar beats         +343.9 ps        +26.7 ps         704.9 ps of 360     +6.7 (port 0)     +13.5 (port 3)
-credit count           +270.5 ps        +13.4 ps         452.2 ps of 420     +234.5 (port 0)   +87.5 (port 3)
-ACK, NAK, credits      +362.7 ps        +33.9 ps         507.6 ps of 360     +230.3 (port 0)   +55.4 (port 3)
-configuration          +264.5 ps        +13.4 ps         544.0 ps of 420     +149.4 (port 1)   +134.2 (port 3)
-status                 +358.1 ps        +34.4 ps         409.7 ps of 360     +268.2 (port 0)   +34.2 (port 3)
-reset                  +218.2 ps        +41.2 ps         334.6 ps of 420     +259.8 (port 2)   +128.1 (port 1)
-scan in                +223.4 ps        +30.7 ps         543.0 ps of 420     +71.9 (port 1)    +128.9 (port 2)
-scan out               +288.8 ps        +83.9 ps         586.0 ps of 360     +42.3 (port 1)    +213.6 (port 2)
-=====================  ===============  ===============  ==================  ================  ===============
+- The top's hold share is whatever its own repair leaves, because the top is
+  repaired against the partition's timing views, which carry the partition's
+  actual output times, not its budget. Where the partition gives more hold
+  than its budget asks, the top takes it, and its share of the crossbar data
+  (-26.8 ps), status (-16.7 ps) and ACK, NAK and credits (-5.3 ps) groups
+  falls below the budget at the fast corner. The whole paths close, by the
+  top's own margin.
+- The partition's crossbar control outputs miss their hold budget by 2.5 ps
+  at the fast corner (``xbar_first``). The flow's hold repair stopped 2.8 ps
+  short there in both ECO rounds (RSZ-0064). Why it found no move was not
+  examined.
+- PHY hold keeps 16.3 ps on the top's side and 7.4 ps on the partition's,
+  because more hold inside the partition costs hold buffers on its 260 PHY
+  inputs.
 
-The same reports give the shift mode and both corners. The worst flat path
-of the cluster is +5.2 ps at the slow corner (the project's flat timing
-check), and the crossbar row above is +6.7 ps.
+Until these close, a change on either side must be followed by flat timing
+of both final netlists.
 
-Every whole path closes, but the top's share exceeds its budget in every group
-except the reset (PHY by 0.5 ps). The paths close only because the partition's side uses much
-less than its 443 or 503 ps (151 ps in run 22's crossbar path, for example). Flat
-timing is right about the cluster as built, and the plan's estimate of the
-top's side is what is wrong:
-
-- The crossbar credit counters take ``xbar_valid``, ``xbar_first`` and
-  ``xbar_vc`` from the partition pins through their adders in the same cycle
-  (``u_port0/xbar_first_reg`` to ``credit_count[9]_reg``), and their flops
-  are clocked earlier than the partition's port register (449.4 against
-  499.3 ps in that path of run 22, at the slow corner). The top's side of that
-  path is a long repeated wire and the counter logic, not one register and a
-  wire.
-- The transmit station sits by the notch, far from the south pair.
-- The routes from the credit counters and the register block to the south
-  pair take 37 and 129 ps more than the plan's 415 ps for up to 350 um of
-  repeated wire (run 22).
-- The north pair's PHY words start from capture flops at the south end of the
-  spine and climb to their partitions' pins.
-- The scan rows include the top's own 90 ps at its scan pins.
-
-Note that the partition's sign-off checks only its own side against these
-budgets, and the top's sign-off times the top's side against the partition's
-timing views as built, not against the budgets. That is why both passed. A partition whose side grew towards its budget would still pass its
-sign-off and break these paths, by up to about 345 ps on the crossbar beats.
-Until the budgets are split again from these measurements, any change to the
-partition must be followed by the top's sign-off on the partition's new timing
-views and by flat timing.
+In the shift mode every port has 40% of the 10 ns period on each side.
 
 Crossbar and link partner
 -------------------------

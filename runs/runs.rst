@@ -96,6 +96,19 @@ views are estimates.
 22   bremen_rx, clean run      3a16ba5   ECO (three   +14.9      0    +11.7     0         0    3,389
                                          rounds),
                                          final
+T24  bremen_rx, counters in    535da86   clock tree   +34.2      0    +7.5      n/a       n/a  n/a
+     the spine (trial 24)
+23   rx_port, budgets per      535da86   route        -6.3       n/a  +0.4      0         0    n/a
+     group, 24 fF
+23   rx_port, budgets per      535da86   ECO (three   +15.7      0    -3.0      0         0    3,202
+     group, 24 fF                        rounds),
+                                         final
+23   bremen_rx, counters in    535da86   route        -86.6      n/a  -15.1     0         0    n/a
+     the spine (stopped)
+23   bremen_rx, part 2         261c5fe   route        +79.8      n/a  -23.2     0         0    n/a
+23   bremen_rx, part 2         261c5fe   ECO (three   +95.9      0    +7.7      0         0    3,172
+                                         rounds),
+                                         final
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the
@@ -109,4 +122,6 @@ partition's gap rows and the top's rebuilds (``gap_rows.rst``, runs 13 to 17),
 the estimate study on run 13 (``estimates.rst``), the 54% outline with
 the closure flow (``closure.rst``, runs 18 to 20), the clean run
 in two parts (``clean_run21.rst``, run 21) and the clean sign-off run in one
-piece with the release (``clean_run22.rst``, run 22).
+piece with the release (``clean_run22.rst``, run 22), the crossbar counter
+trials (``crossbar_trial.rst``, trials 23 to 25 and run 23's first part) and
+the budget and insertion build (``clean_run23.rst``, run 23).

@@ -10,17 +10,29 @@ each.
 
 ![bremen_rx routed](runs/bremen_rx_final.png)
 
-**Status:** signed off. Run 22, one uninterrupted `make THREADS=14 signoff`
-from a fresh clone at `3a16ba5` with `build/` linked to an empty folder,
-built both levels from synthesis to their final views, gave `SIGNOFF PASS`
-at both levels, and passed every check of the project's own. `signoff run
---release` then passed at both levels on the same build, and
-`runs/signoff.csv` records run 22's figures. This build is release 1.0
-(below).
+**Status:** release 1.0 is signed off; the head is not. Run 22, one
+uninterrupted `make THREADS=14 signoff` from a fresh clone at `3a16ba5` with
+`build/` linked to an empty folder, built both levels from synthesis to their
+final views, gave `SIGNOFF PASS` at both levels, and passed every check of the
+project's own. `signoff run --release` then passed at both levels on the same
+build, and `runs/signoff.csv` records run 22's figures. That build is release
+1.0 (below), and it can be built again from `3a16ba5`.
 
-Every figure below comes from run 22 at `3a16ba5` (`runs/clean_run22.rst`):
-the sign-off command's where it measures them, the project's own scripts'
-elsewhere. The layout picture is run 22's.
+The head carries the work toward release 1.1: partition budgets split per
+port group, a flat check that holds the top to them, and the partition's
+insertion measured as the top sees it. Run 23 built it from a fresh clone
+(`runs/clean_run23.rst`). The insertion now matches flat timing within 2.5 ps
+at every corner, and every setup budget holds on both sides, but run 23 is not
+signed off: the partition's sign-off fails on its crossbar control outputs'
+hold (-2.5 ps against their budget), on hold in the shift mode (-24.5 ps on
+the configuration inputs) and on their port buffers, flat timing misses hold
+by 0.4 ps at the fast corner, and the top's hold share falls below its budget
+in three groups. These are open below.
+
+Every figure in the table comes from run 22 at `3a16ba5`
+(`runs/clean_run22.rst`), release 1.0: the sign-off command's where it
+measures them, the project's own scripts' elsewhere. The layout picture is
+run 22's. Run 23's figures are in its run record.
 
 | target | limit | measured |
 |---|---|---|
@@ -82,17 +94,51 @@ of the global-route estimate. The hand-off views, the flat boundary report
 (`runs/partition_groups_run22.txt`), the tap-spread report
 (`runs/tap_spread_run22.txt`) and the integration notes come from run 22.
 
-Open, and listed as the release's weaknesses:
+Closed since release 1.0, on run 23: the partition's insertion written
+beside each timing view matches flat timing within 0.5, 2.0 and 2.5 ps at the
+slow, typical and fast corners (224.2 ps against 229.2 ps before), and the
+spine's tree is balanced to it (1.9 ps after its target at the clock tree
+stage). Every port group's setup budget holds on both sides, the crossbar
+control group with 44.1 ps on the top's side and 34.4 ps on the partition's
+(run 22's top needed 704.9 ps of that group's 663 ps budget).
 
-- The partition's setup margin is thin: +3.5 ps at the slow corner on
-  the write data of SRAM 0, a path that rests on the SRAM's typical-only
-  view. Flat setup is +5.2 ps (func, slow), on the same kind of path.
-- The budgets per partition port group do not match the cluster as built.
-  Flat timing shows the top using more than its budget in eight of nine
-  groups while every whole path closes on the partition's unused share (the
-  integration notes, Partition budgets). A partition change must be followed
-  by the top's sign-off on its new views and by flat timing until the
-  budgets are split again.
+Open on the head, from run 23 (the run record has the figures):
+
+- The partition's sign-off fails. Its crossbar control outputs miss their
+  hold budget by 2.5 ps at the fast corner, where the flow's hold repair
+  stopped 2.8 ps short. In the shift mode, hold misses by 24.5 ps on the 43
+  configuration inputs, whose functional minimum input delay of 43 ps left
+  them without hold delay while the flow repairs the functional mode only,
+  and the same inputs now have no port buffer.
+- Flat timing misses hold by 0.4 ps at the fast corner, on
+  `u_port3/xbar_data[229]` to `xbar3_data[229]_reg`.
+- The top is repaired against the partition's timing views, which carry its
+  actual output times, not its budget, so nothing holds the top's hold share
+  to its budget: it falls below it on crossbar data (-26.8 ps), status
+  (-16.7 ps) and ACK, NAK and credits (-5.3 ps). The north station's beat
+  registers are clocked up to 63 ps after the partition copies' mean at the
+  fast corner, which makes the crossbar data group's hold negative on the
+  top's side.
+- Hold margins under 20 ps a side remain on PHY (16.3 and 7.4 ps), crossbar
+  control, status and ACK, NAK and credits, and the setup margin of the
+  partition's scan out is 14.4 ps (the integration notes, Partition budgets).
+- The top's hold buffers take 7.91% of its cell area against the 8% target
+  (run 22: 6.76%).
+- The counters' move into the spine (the crossbar trials' run record) broke
+  the register block's read of the counters and was taken out. The crossbar
+  control group's lasting fix is the counters' debit taken from the north
+  station's register outputs, an RTL change that is not made.
+- One boundary register, `sts_cancel_reg`, drives both `xbar_cancel` and
+  `sts_cancel`, and in the shift mode the top's share of `scan_in` is
+  4,400.6 ps against 40% of the period (the design review, Review of the
+  partition budgets).
+
+Open since release 1.0:
+
+- The partition's setup margin is thin in release 1.0: +3.5 ps at the slow
+  corner on the write data of SRAM 0, a path that rests on the SRAM's
+  typical-only view. Flat setup is +5.2 ps (func, slow), on the same kind of
+  path.
 - Two mutants are listed as misses in the test plan: the lane fault flag's
   survivor at the partition and the lane overflow within the skew limit at
   the top. The lane lock rule can be delayed by payload that repeats the
@@ -106,21 +152,19 @@ Open, and listed as the release's weaknesses:
   round shares (`flow/eco_common.tcl`). Folding them together changes
   `flow/eco.tcl` and reruns every ECO round of both levels. The spot round's
   detailed route passes over the whole die (about 17 minutes at the top).
-- The partition's mean insertion as its abstract stage writes it (224.2 ps,
-  slow) is 21 ps below the mean that the project's clock script measures on
-  the final database (245.2 ps). The driving cell that the abstract's SDC
-  drops is the likely cause. This has not been checked.
 
 ## Release 1.0
 
-Release 1.0 is run 22's build of `3a16ba5`. The commits after it, up to the
-one that records the release, change no input of any stage: they add run
+Release 1.0 is run 22's build of `3a16ba5`. The commits after it, up to
+`00b10bf`, which records the release, change no input of any stage: they add run
 22's record and reports, the integration notes' figures, this
 README, and one shared entry point for the utilization, Vt mix and
 hold-buffer scripts, which print the same figures as before on run 20's
 databases. `make handoff` builds the views from a clean checkout, and
 `make handoff-collect` gathered 18 views from run 22 with a manifest
-of sizes, checksums, the commit and the run.
+of sizes, checksums, the commit and the run. The commits after `00b10bf`
+carry the release 1.1 work and change the partition's constraints and the
+flow, so release 1.0 is built from `3a16ba5`.
 
 | tool | version |
 |---|---|
@@ -133,7 +177,11 @@ of sizes, checksums, the commit and the run.
 | `signoff` | 1.6d |
 | ASAP7 platform | as installed under `$FLOW_HOME/platforms/asap7` |
 
-The weaknesses of the release are the open items above.
+Release 1.0's weaknesses are the items open since release 1.0 above, and two
+that the head addresses: its budgets per port group did not match the cluster
+as built (the top used more than its share in eight of nine groups, while
+every whole path closed), and the partition insertion written beside its
+timing views read 5 ps short of flat timing at the slow corner.
 
 ## Layout of the repository
 
@@ -170,6 +218,7 @@ needs Debian's `rumur`.
 | `make check-floorplan-bremen_rx` | the top's floorplan, pins and chains on its placement |
 | `make check-targets-rx_port`, `make check-targets-bremen_rx` | utilization, Vt mix, hold-buffer share, clock insertion, skew and tap spread, and at the top the IR sum |
 | `make check-targets-flat` | flat timing of both final netlists with each copy's SPEF, both modes, slow and fast |
+| `make check-budgets-flat` | the top's share of every partition port group against its budget on flat timing (slow and fast), and the partition's insertion in context against the figure beside each timing view (slow, typical and fast) |
 | `make check-scan`, `make check-reset` | the scan shift through every chain of the final netlists, and the four-state reset simulation |
 | `make check-targets-cases` | each target script failing on a bad input |
 | `make sim` | the testbench runs in Verilator |
