@@ -21,28 +21,18 @@ def budgets(path):
     return rows
 
 
-def flat_rows(path):
+FLAT_ROW = re.compile(r"^(.{19}) (setup|hold)\s+\d+\s+\d+\s+(\S+)\s+\S+\s+(\S+)\s+(?:u_port\d|-)\s+.*(?:PASS|FAIL)$")
+GROUPS_ROW = re.compile(r"^(.{22}) (setup|hold)\s+(-?[\d.]+)\s+.*$")
+
+
+def group_rows(path, pattern):
+    """{(group, check): the row's figures} from one report."""
     found = {}
-    pattern = re.compile(r"^(.{19}) (setup|hold)\s+\d+\s+\d+\s+(\S+)\s+(\S+)\s+(\S+)\s+(u_port\d|-)\s+(.*?)\s+(PASS|FAIL)$")
     with open(path) as handle:
         for line in handle:
             match = pattern.match(line.rstrip("\n"))
             if match:
-                found[(match.group(1).strip(), match.group(2))] = (
-                    float(match.group(3)), float(match.group(5)), match.group(6), match.group(7).split()[-1])
-    if not found:
-        sys.exit(f"{path}: no group rows")
-    return found
-
-
-def partition_rows(path):
-    found = {}
-    pattern = re.compile(r"^(.{22}) (setup|hold)\s+(-?[\d.]+)\s+(.*)$")
-    with open(path) as handle:
-        for line in handle:
-            match = pattern.match(line.rstrip("\n"))
-            if match:
-                found[(match.group(1).strip(), match.group(2))] = float(match.group(3))
+                found[(match.group(1).strip(), match.group(2))] = [float(value) for value in match.groups()[2:]]
     if not found:
         sys.exit(f"{path}: no group rows")
     return found
@@ -52,8 +42,8 @@ def main():
     if len(sys.argv) != 6:
         sys.exit(USAGE)
     table = budgets(sys.argv[1])
-    flat = {"slow": flat_rows(sys.argv[2]), "fast": flat_rows(sys.argv[3])}
-    alone = {"slow": partition_rows(sys.argv[4]), "fast": partition_rows(sys.argv[5])}
+    flat = {"slow": group_rows(sys.argv[2], FLAT_ROW), "fast": group_rows(sys.argv[3], FLAT_ROW)}
+    alone = {"slow": group_rows(sys.argv[4], GROUPS_ROW), "fast": group_rows(sys.argv[5], GROUPS_ROW)}
     widths = (20, 4, 7, 7, 7, 7, 7, 7, 7, 7)
     rule = "  ".join("=" * width for width in widths)
     heads = [("group", "", ""), ("dir", "", ""), ("top", "setup", "(slow)"), ("budget", "max", ""),
@@ -71,7 +61,7 @@ def main():
                     sys.exit(f"{name} {check}: missing from the {corner} reports")
             share = flat["slow" if check == "setup" else "fast"][(name, check)][0]
             top = min(flat[corner][(name, check)][1] for corner in ("slow", "fast"))
-            part = min(alone[corner][(name, check)] for corner in ("slow", "fast"))
+            part = min(alone[corner][(name, check)][0] for corner in ("slow", "fast"))
             cells += [f"{share:.1f}", f"{budget:g}", f"{top:.1f}", f"{part:.1f}"]
         print("  ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip())
     print(rule)

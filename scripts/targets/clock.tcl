@@ -16,16 +16,7 @@ foreach key $keys {
   file delete $out_dir/$key.txt
 }
 
-proc record {key value limit ok} {
-  global out_dir
-  file mkdir $out_dir
-  set verdict [expr {$ok ? "PASS" : "FAIL"}]
-  set handle [open $out_dir/$key.txt w]
-  puts $handle "$key $value $limit $verdict"
-  close $handle
-  puts "$verdict $key $value (limit $limit)"
-  return $ok
-}
+source scripts/targets/records.tcl
 
 # Arrivals are midway between the early and the late arrival of the active
 # edge, in ps, one value a corner.
@@ -253,13 +244,4 @@ set status [catch {
   }
 } message]
 
-if {$status} {
-  puts "clock: $message"
-  foreach key $keys {
-    if {![file exists $out_dir/$key.txt]} {
-      record $key none - 0
-    }
-  }
-  exit 1
-}
-exit 0
+finish_records clock $status $message $keys

@@ -19,22 +19,11 @@ foreach key [list $budget_key $untimed_key $insertion_key] {
 }
 file delete $table $excerpt
 
-proc record {key value limit ok} {
-  global out_dir
-  set verdict [expr {$ok ? "PASS" : "FAIL"}]
-  set handle [open $out_dir/$key.txt w]
-  puts $handle "$key $value $limit $verdict"
-  close $handle
-  puts "$verdict $key $value (limit $limit)"
-  return $ok
-}
+source scripts/targets/records.tcl
 
 proc note {text} {
   global table
-  set handle [open $table a]
-  puts $handle $text
-  close $handle
-  puts $text
+  note_to $table $text
 }
 
 proc fixed {value} {
@@ -323,13 +312,4 @@ set status [catch {
   }
 } message]
 
-if {$status} {
-  puts "flat budgets: $message"
-  foreach key $keys {
-    if {![file exists $out_dir/$key.txt]} {
-      record $key none - 0
-    }
-  }
-  exit 1
-}
-exit 0
+finish_records "flat budgets" $status $message $keys

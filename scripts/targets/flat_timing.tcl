@@ -14,22 +14,11 @@ set excerpt $out_dir/${mode}_$corner.rpt
 file mkdir $out_dir
 file delete $out_dir/$setup_key.txt $out_dir/$hold_key.txt $excerpt
 
-proc record {key value limit ok} {
-  global out_dir
-  set verdict [expr {$ok ? "PASS" : "FAIL"}]
-  set handle [open $out_dir/$key.txt w]
-  puts $handle "$key $value $limit $verdict"
-  close $handle
-  puts "$verdict $key $value (limit $limit)"
-  return $ok
-}
+source scripts/targets/records.tcl
 
 proc note {text} {
   global excerpt
-  set handle [open $excerpt a]
-  puts $handle $text
-  close $handle
-  puts $text
+  note_to $excerpt $text
 }
 
 source scripts/targets/flat_design.tcl
@@ -59,13 +48,4 @@ set status [catch {
   }
 } message]
 
-if {$status} {
-  puts "flat: $message"
-  foreach key [list $setup_key $hold_key] {
-    if {![file exists $out_dir/$key.txt]} {
-      record $key none - 0
-    }
-  }
-  exit 1
-}
-exit 0
+finish_records flat $status $message [list $setup_key $hold_key]
