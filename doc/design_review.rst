@@ -210,8 +210,12 @@ findings follow. "Run 23" is the release 1.1 build.
        from the north station's register outputs with a credit round trip of
        five cycles, is not taken in this release: it changes the credit rules
        and needs the model, the bench and a review of its own.
-     - crossbar trials 23 to 25; run 23's flat budget check and partition
-       sign-off
+     - crossbar trials 23 to 25 and run 23. The move broke the register
+       block's read of the counters (-83.9 ps routed) and was taken out. With
+       the counters in the north band and the drivers resized, run 23's
+       group holds setup with 44.1 ps on the top's side and 34.4 ps on the
+       partition's, and misses its hold budget by 2.5 ps on the partition's
+       side
    * - 2
      - The partition alone reads less of its own side than flat timing on the
        same path: ``scan_in[1]`` into ``u_port1``'s ``entry_data[334]_reg/SI``
@@ -223,7 +227,8 @@ findings follow. "Run 23" is the release 1.1 build.
        budget (30 ps to each maximum, 25 ps off each output minimum), kept in
        the budget table beside the top's shares.
      - run 23's partition sign-off against the SDC figures, and its flat check
-       against the shares
+       against the shares. The three paths were not compared again one by
+       one.
    * - 3
      - The 24 fF output load voids the partition margins measured at 4 fF: on
        run 22's netlist crossbar data reads -28.9 ps, ACK -76.4 ps and scan out
@@ -232,7 +237,8 @@ findings follow. "Run 23" is the release 1.1 build.
      - Setup is timed at 24 fF and hold at 1.5 fF, the heaviest and lightest
        loads of run 22's top. The drivers are resized in the rebuild, and the
        margins are taken again on it.
-     - run 23's partition sign-off (slack, electrical)
+     - run 23's partition sign-off: setup passes, and every output group's
+       setup margin is at least 14.4 ps
    * - 4
      - Crossbar data, fast hold: the top's share is -26.6 ps
        (``u_port3/xbar_data[250]``) against the partition's 26.7 ps, a spare of
@@ -242,7 +248,8 @@ findings follow. "Run 23" is the release 1.1 build.
      - None in this release. The partition keeps the hold that it has, and the
        top's side is a listed miss until the north station's beat clocks move
        (or the top is repaired against a view that carries the budget).
-     - run 23's flat budget check (expected to fail on this group)
+     - run 23's flat budget check, which lists the eight pins as unread, which fails on it: the top's share is
+       -21.8 ps against 5 ps at the fast corner
    * - 5
      - ``sts_cancel_reg`` drives both ``xbar_cancel`` (crossbar pins, upper third)
        and ``sts_cancel`` (middle), because synthesis merged the two boundary
@@ -268,7 +275,8 @@ findings follow. "Run 23" is the release 1.1 build.
      - No change. The abstract stage writes the insertion of every corner (fast
        139.1 against 135.4 ps before), and the flat check compares all three.
        The shares are measured again on the rebuild.
-     - run 23's flat budget check (insertion in context)
+     - run 23's flat budget check: within 0.5, 2.0 and 2.5 ps at the slow,
+       typical and fast corners
    * - 8
      - The scan ports carry functional budgets although they only shift, and
        in shift the top's share of ``scan_in`` is 4,400.6 ps at the slow corner
