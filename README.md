@@ -27,7 +27,9 @@ signed off: the partition's sign-off fails on its crossbar control outputs'
 hold (-2.5 ps against their budget), on hold in the shift mode (-24.5 ps on
 the configuration inputs) and on their port buffers, flat timing misses hold
 by 0.4 ps at the fast corner, and the top's hold share falls below its budget
-in three groups. These are open below.
+in three groups. The top's own sign-off passes every check but levels (the
+partition's run failed) and record (its figures moved: setup +97.1 ps against
++15.0). These are open below.
 
 Every figure in the table comes from run 22 at `3a16ba5`
 (`runs/clean_run22.rst`), release 1.0: the sign-off command's where it
