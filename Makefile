@@ -80,7 +80,9 @@ define run_stage
 endef
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
-FLOW_COMMON := flow/kit.tcl flow/common.tcl flow/layer_rc.tcl
+# The partition's port budgets count among every stage's inputs: its SDC
+# reads them, and its abstract stage writes the top's budget view from them.
+FLOW_COMMON := flow/kit.tcl flow/common.tcl flow/layer_rc.tcl constraints/rx_port_budgets.tcl
 MACRO_PLACEMENT_rx_port := flow/sram_column.tcl
 
 # STAGE SCRIPTS
@@ -89,7 +91,10 @@ MACRO_PLACEMENT_rx_port := flow/sram_column.tcl
 FLOORPLAN_rx_port := flow/floorplan.tcl flow/scan_swap.tcl flow/sram_column.tcl flow/macro_check.tcl flow/pins.tcl
 PDN_rx_port := flow/pdn.tcl flow/supply_check.tcl
 GLOBAL_rx_port := flow/global_place.tcl flow/scan_stitch.tcl
-PLACE_rx_port := flow/place.tcl flow/supply_check.tcl flow/macro_check.tcl
+PLACE_rx_port := flow/place.tcl flow/supply_check.tcl flow/macro_check.tcl flow/top/geometry.tcl flow/top/port_buffers.tcl
+CTS_rx_port := flow/output_hold.tcl flow/top/geometry.tcl
+ROUTE_rx_port := flow/output_hold.tcl flow/top/geometry.tcl
+ECO_rx_port := flow/output_hold.tcl flow/top/geometry.tcl
 
 TOP_COMMON := flow/top/geometry.tcl flow/top/settings.tcl
 # The sign-off configuration reads the bump sources that the top's grid stage
@@ -104,7 +109,7 @@ ECO_bremen_rx := flow/top/eco_steps.tcl flow/top/port_buffers.tcl flow/top/clock
 
 # The top places the partitions from their final abstract and timing views.
 BLOCKS_bremen_rx := $(BUILD)/rx_port/rx_port.lef $(BUILD)/rx_port/rx_port_slow.lib $(BUILD)/rx_port/rx_port_fast.lib \
-  $(BUILD)/rx_port/rx_port_slow.insertion $(BUILD)/rx_port/rx_port_fast.insertion
+  $(BUILD)/rx_port/rx_port_fast_budget.lib $(BUILD)/rx_port/rx_port_slow.insertion $(BUILD)/rx_port/rx_port_fast.insertion
 
 # LEVEL RULES
 # Each stage depends on a stamp of its inputs' content, which flow/stamp.sh

@@ -9,15 +9,15 @@
 # only a register.
 set partition_budgets {
   {PHY                 input  {phy_*}                                         516   0}
-  {{crossbar control}  output {xbar_valid xbar_first xbar_last xbar_vc* xbar_cancel} 663 -18}
-  {{crossbar data}     output {xbar_data*}                                    603   5}
+  {{crossbar control}  output {xbar_valid xbar_first xbar_last xbar_vc* xbar_cancel} 645 -26}
+  {{crossbar data}     output {xbar_data*}                                    560 -32}
   {{credit count}      input  {xbar_credit_count*}                            556  20}
-  {{ACK, NAK, credits} output {tx_*}                                          603   8}
-  {configuration       input  {cfg_*}                                         600  43}
-  {status              output {sts_*}                                         571   4}
+  {{ACK, NAK, credits} output {tx_*}                                          603 -18}
+  {configuration       input  {cfg_*}                                         600   0}
+  {status              output {sts_*}                                         571 -33}
   {reset               input  {rst_n}                                         484  20}
   {{scan in}           input  {scan_in*}                                      578  26}
-  {{scan out}          output {scan_out*}                                     602  38}
+  {{scan out}          output {scan_out*}                                     586  38}
 }
 
 # CROSS-LEVEL VARIATION

@@ -27,6 +27,59 @@ read_spef $build_dir/7_final.spef
 # VIEWS
 write_timing_model -scene $corner -library_name ${top}_$corner -cell_name $top \
   $build_dir/${top}_$corner.lib
+
+# BUDGET VIEW
+# A partition with port budgets (budget_file) writes a second fast view for
+# the top's own flow. In it each output's clock-to-output is taken down by
+# the pin's hold slack here plus the output hold allowance, to the earliest
+# time that the budget lets the top count on. The top's hold repair then
+# gives its side of every output group at least the group's budget, however
+# much more the partition gives. Run 23's top, repaired against the true
+# view, fell short of its hold budget by up to 26.8 ps where the partition
+# gave more (Partition budgets). Sign-off, flat timing and the hand-off read
+# the true view.
+if {$corner eq "fast" && [info exists budget_file]} {
+  source $budget_file
+  set allowance [dict get $budget_allowance output_hold]
+  set shifts {}
+  foreach port [get_ports -filter "direction == output"] {
+    set name [get_full_name $port]
+    set path [find_timing_paths -to $port -path_delay min -group_path_count 1]
+    if {![llength $path]} {
+      error "abstract: no hold path to the output $name"
+    }
+    set slack [get_property [lindex $path 0] slack]
+    dict set shifts $name [expr {max(0.0, $slack + $allowance)}]
+  }
+  set handle [open $build_dir/${top}_fast.lib]
+  set lines [split [read $handle] \n]
+  close $handle
+  set kept {}
+  set pin ""
+  set table ""
+  set shifted 0
+  foreach line $lines {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin_name]} {
+      set pin [expr {[dict exists $shifts $pin_name] ? $pin_name : ""}]
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table]} {
+    } elseif {$pin ne "" && [string match cell_* $table] && [regexp {^(\s*values\(")([^"]*)("\);\s*)$} $line -> head values tail]} {
+      set shift [dict get $shifts $pin]
+      set values [lmap value [split $values ,] {format %.5f [expr {[string trim $value] - $shift}]}]
+      set line "$head[join $values ,]$tail"
+      incr shifted
+    }
+    lappend kept $line
+  }
+  if {$shifted != 2 * [dict size $shifts]} {
+    error "abstract: [dict size $shifts] outputs, but $shifted clock-to-output tables shifted in the budget view"
+  }
+  set handle [open $build_dir/${top}_fast_budget.lib w]
+  puts -nonewline $handle [string map [list "library (${top}_fast)" "library (${top}_fast_budget)"] [join $kept \n]]
+  close $handle
+  set most [tcl::mathfunc::max {*}[dict values $shifts]]
+  puts [format "abstract: budget view, %d outputs, clock-to-output taken down by up to %.1f ps" [dict size $shifts] $most]
+}
+
 if {$corner eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$top.lef
 }

@@ -21,7 +21,7 @@ $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/stamps/cts
 	$$(call run_stage,$(1),cts,$$(OPENROAD) flow/cts.tcl)
 
 $(BUILD)/$(1)/stamps/route: FORCE $(BUILD)/$(1)/5_cts.odb
-	@flow/stamp.sh $$@ $(BUILD)/$(1)/5_cts.odb $$(SDC_$(1)_func) $$(FLOW_COMMON) flow/$(1).tcl flow/route.tcl
+	@flow/stamp.sh $$@ $(BUILD)/$(1)/5_cts.odb $$(SDC_$(1)_func) $$(FLOW_COMMON) flow/$(1).tcl flow/route.tcl $$(ROUTE_$(1))
 
 $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/stamps/route
 	$$(call run_stage,$(1),route,$$(OPENROAD) flow/route.tcl)
@@ -69,6 +69,11 @@ $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/stamps/abstract
 	$$(call run_stage,$(1),abstract_$$*,CORNER=$$* $$(OPENROAD) flow/abstract.tcl)
 
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1)_typical.lib
+	@test -f $$@
+
+# A partition with port budgets writes the top's budget view beside its fast
+# view, in the same session.
+$(BUILD)/$(1)/$(1)_fast_budget.lib: $(BUILD)/$(1)/$(1)_fast.lib
 	@test -f $$@
 
 $(BUILD)/$(1)/$(1)_%.insertion: $(BUILD)/$(1)/$(1)_%.lib

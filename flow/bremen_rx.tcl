@@ -1,5 +1,9 @@
 set top bremen_rx
 set black_boxes {rx_port}
+# The stages that repair timing read the partition's fast view taken down to
+# its hold budgets, so that the top's side of each output group keeps its
+# budget however much hold the partition gives (Partition budgets).
+set budget_views {rx_port}
 # The partition views sit beside this level in the same build folder.
 set block_lefs [list [file dirname $::env(BUILD_DIR)]/rx_port/rx_port.lef]
 set clock_period_ps 888

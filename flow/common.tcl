@@ -17,9 +17,18 @@ proc read_physical {} {
 # Both corners are loaded side by side. The SRAM's typical view stands in
 # for both, and the SDC derates it. A level with hardened partitions reads
 # each partition's own timing view of the corner, which lies beside its
-# abstract (PARTITION_VIEWS names another folder).
-proc read_libraries {} {
-  global vt_logic macro_liberty platform black_boxes build_dir
+# abstract (PARTITION_VIEWS names another folder). The stages that repair
+# timing ask for the budget views (read_libraries budget): a partition named
+# in the level's budget_views is then read at the fast corner from the view
+# whose clock-to-output its abstract stage took down to its hold budget, so
+# that the level's hold repair gives its own side of each output group at
+# least the budget. Every other reader, the final reports among them, reads
+# the true views.
+proc read_libraries {{views true}} {
+  global vt_logic macro_liberty platform black_boxes build_dir budget_views
+  if {$views ni {true budget}} {
+    error "read_libraries: views are true or budget, not $views"
+  }
   source $platform/liberty_suppressions.tcl
   define_corners slow fast
   foreach lib [concat [liberty_files SS $vt_logic] $macro_liberty] {
@@ -29,10 +38,13 @@ proc read_libraries {} {
     read_liberty -corner fast $lib
   }
   foreach name $black_boxes {
-    set views [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) \
+    set folder [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) \
       : "[file dirname $build_dir]/$name"}]
     foreach corner {slow fast} {
-      set view $views/${name}_$corner.lib
+      set view $folder/${name}_$corner.lib
+      if {$views eq "budget" && $corner eq "fast" && [info exists budget_views] && $name in $budget_views} {
+        set view $folder/${name}_fast_budget.lib
+      }
       if {![file exists $view]} {
         error "no $corner timing view of $name at $view"
       }

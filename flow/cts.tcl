@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-read_libraries
+read_libraries budget
 read_db $build_dir/4_place.odb
 read_constraints
 set_parasitics_model
@@ -213,6 +213,11 @@ foreach inst [$block getInsts] {
 }
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 repair_timing -hold -hold_margin $hold_margin -verbose
+if {[info exists output_hold_cells]} {
+  source flow/top/geometry.tcl
+  source flow/output_hold.tcl
+  repair_output_hold $hold_margin placement
+}
 set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 
 set hold_count 0

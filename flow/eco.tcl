@@ -25,7 +25,7 @@ set output $build_dir/6_${round}_eco
 set prefix [expr {$round == 1 ? "eco" : "eco$round"}]
 file delete -force $output.spef
 
-read_libraries
+read_libraries budget
 read_db $input.odb
 set_parasitics_model
 
@@ -120,6 +120,11 @@ if {$total} {
   repair_timing -setup -setup_margin 5 -verbose
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
+  if {[info exists output_hold_cells]} {
+    source flow/top/geometry.tcl
+    source flow/output_hold.tcl
+    lappend lines "eco: [repair_output_hold $eco_hold_margin extraction] delay cells ahead of output drivers"
+  }
   set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 
   # Only new and resized cells move in legalization.

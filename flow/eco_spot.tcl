@@ -24,7 +24,7 @@ foreach spef [list $input.spef $build_dir/6_1_eco.spef $build_dir/6_route.spef] 
 set prefix eco3
 file delete -force $output.odb $output.spef
 
-read_libraries
+read_libraries budget
 read_db $input.odb
 set_parasitics_model
 # Placement estimates stand under the extraction for the nets that the

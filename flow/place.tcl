@@ -6,7 +6,18 @@ read_constraints
 set_parasitics_model
 
 # REPAIR
+# A level that asks for it (buffer_input_ports) buffers each input that
+# meets a logic gate beside its pin first. Run 23's partition, with a
+# minimum input delay of 43 ps on its configuration inputs, took no hold
+# buffer there, and 43 of them met the comparators' gates bare.
 estimate_parasitics -placement
+if {[info exists buffer_input_ports] && $buffer_input_ports} {
+  source flow/top/geometry.tcl
+  set port_buffer_directions {INPUT}
+  source flow/top/port_buffers.tcl
+  lassign [buffer_ports_meeting_logic] port_buffers gate_buffers
+  puts "placement: $port_buffers input port buffers, $gate_buffers beside far gates of a port"
+}
 repair_design
 
 # DETAILED PLACEMENT

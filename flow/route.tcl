@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-read_libraries
+read_libraries budget
 read_db $build_dir/5_cts.odb
 set_parasitics_model
 estimate_parasitics -placement
@@ -112,6 +112,11 @@ if {$repair_on_global_routes} {
   repair_timing -setup -setup_margin 10 -verbose
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
   repair_timing -hold -hold_margin $hold_margin -verbose
+  if {[info exists output_hold_cells]} {
+    source flow/top/geometry.tcl
+    source flow/output_hold.tcl
+    repair_output_hold $hold_margin global_routing
+  }
   set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
   detailed_placement
   check_placement -verbose

@@ -11,6 +11,16 @@ set clock_period_ps 888
 # Flat timing of run 22 then reads within 3 ps of it at every corner.
 set clock_pin_transition 17
 
+# PORT BUDGETS
+# The budgets that the SDC sets on the ports, from which the abstract stage
+# also writes the fast view that the top's own flow reads (Partition budgets).
+set budget_file constraints/rx_port_budgets.tcl
+
+# INPUT PORT BUFFERS
+# Each input that meets a logic gate gets a buffer beside its pin at
+# placement, since sign-off's electrical check wants one at each port.
+set buffer_input_ports 1
+
 # OUTLINE
 # Width is a multiple of 1.728 um and height of 8.64 um, so that mirrored
 # copies keep their pins on the top's tracks. The height follows from the
@@ -59,4 +69,10 @@ set place_density 0.45
 # limits, because the extracted capacitance of the long nets beside the SRAM
 # column came out near twice the global-route estimate.
 set hold_margin 7
+# The outputs' hold is repaired by delay cells ahead of their drivers
+# (flow/output_hold.tcl), chosen from these by their fast delay in ps at a
+# light load.
+set output_hold_cells {
+  {HB1xp67_ASAP7_75t_L 10} {HB2xp67_ASAP7_75t_L 15} {HB3xp67_ASAP7_75t_L 21} {HB4xp67_ASAP7_75t_L 28}
+}
 set slew_margin 15

@@ -3,7 +3,7 @@ source flow/top/geometry.tcl
 source flow/top/settings.tcl
 source flow/top/port_buffers.tcl
 
-read_libraries
+read_libraries budget
 read_db $build_dir/3_pdn.odb
 read_constraints
 set_parasitics_model

@@ -30,12 +30,12 @@ input_ns = [0.000, 0.546]
 [[timing.port]]
 name = ["xbar_valid", "xbar_first", "xbar_last", "xbar_vc*", "xbar_cancel"]
 modes = ["func"]
-output_ns = [-0.043, 0.693]
+output_ns = [-0.051, 0.675]
 
 [[timing.port]]
 name = ["xbar_data*"]
 modes = ["func"]
-output_ns = [-0.020, 0.633]
+output_ns = [-0.057, 0.590]
 
 [[timing.port]]
 name = ["xbar_credit_count*"]
@@ -45,17 +45,17 @@ input_ns = [0.020, 0.586]
 [[timing.port]]
 name = ["tx_*"]
 modes = ["func"]
-output_ns = [-0.017, 0.633]
+output_ns = [-0.043, 0.633]
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func"]
-input_ns = [0.043, 0.630]
+input_ns = [0.000, 0.630]
 
 [[timing.port]]
 name = ["sts_*"]
 modes = ["func"]
-output_ns = [-0.021, 0.601]
+output_ns = [-0.058, 0.601]
 
 [[timing.port]]
 name = ["rst_n"]
@@ -70,7 +70,7 @@ input_ns = [0.026, 0.608]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.013, 0.632]
+output_ns = [0.013, 0.616]
 
 [[timing.port]]
 name = ["*"]

@@ -9,14 +9,22 @@
 set port_buffer_cell BUFx6f_ASAP7_75t_L
 # Gates further than this from the port's buffer (um) get a buffer of their own.
 set port_buffer_reach 40.0
+# The directions of the ports so buffered. A partition, whose outputs leave
+# from drivers that its repair sizes for the top's load, buffers its inputs
+# alone.
+if {![info exists port_buffer_directions]} {
+  set port_buffer_directions {INPUT OUTPUT}
+}
 
 # Signal ports, other than clocks, whose nets meet a logic gate.
 proc ports_meeting_logic {} {
+  global port_buffer_directions
   set block [ord::get_db_block]
   set found {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$bterm getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getSigType] ne "SIGNAL"
+        || [$bterm getIoType] ni $port_buffer_directions} {
       continue
     }
     foreach iterm [$net getITerms] {
