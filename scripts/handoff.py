@@ -42,8 +42,22 @@ def views(build):
         add(f"{level}/{level}.v", f"{source}/7_final.v", "netlist")
         add(f"{level}/{level}.spef", f"{source}/7_final.spef", "parasitics", corner="every")
         for mode in MODES:
-            add(f"constraints/{level}_{mode}.sdc", f"constraints/{level}_{mode}.sdc", "constraints", mode=mode)
+            sdc = f"constraints/{level}_{mode}.sdc"
+            add(sdc, sdc, "constraints", mode=mode)
+            for included in sourced_constraints(sdc):
+                if included not in [view["file"] for view in found]:
+                    add(included, included, "constraint data", mode=mode)
     return found
+
+
+# Files of the project's own that an SDC reads (the partition's port budgets)
+# go with it, under the same path. The sign-off command's own helpers do not.
+def sourced_constraints(sdc):
+    if not os.path.isfile(sdc):
+        return []
+    with open(sdc) as handle:
+        return [line.split()[1] for line in handle
+                if line.split()[:1] == ["source"] and line.split()[1].startswith("constraints/")]
 
 
 def head_has(path, text, size=1 << 20):
@@ -61,6 +75,7 @@ def check_text(path, kind, level):
         "netlist": f"module {level}",
         "parasitics": f'*DESIGN "{level}"',
         "constraints": "create_clock",
+        "constraint data": "set ",
     }[kind]
     if os.path.getsize(path) == 0:
         return f"{path} is empty"
@@ -177,7 +192,9 @@ Run label: {run}. The views were collected in a checkout at commit
 Each level has its GDS, LEF abstract, Liberty at the slow, typical and fast
 corners, final netlist and SPEF. The kit has one RC set, so one SPEF serves
 every corner. The constraints folder has each level's SDC for the functional
-(func) and scan shift (shift) modes.
+(func) and scan shift (shift) modes, with the partition's port budgets that
+its functional SDC reads (rx_port_budgets.tcl). Read the SDCs from this
+folder, since they name that file by its path here.
 
 The SRAMs are the kit's fakeram7_64x256, an abstract view with typical timing
 only. The Liberty figures, the abstracts' sizes and pins and the SRAM cells in
