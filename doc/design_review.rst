@@ -186,7 +186,8 @@ Review of the partition budgets
 Before release 1.1 was built, the budget table split again from run 22 was
 given to a reviewer with no part in it, with the requirements and run 22's
 flat and partition-alone reports, to break it with concrete paths. Its eight
-findings follow. "Run 23" is the release 1.1 build.
+findings follow. Run 23 built that split, and run 24, the release 1.1 build,
+the split that followed it (Review of the second split).
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +216,8 @@ findings follow. "Run 23" is the release 1.1 build.
        the counters in the north band and the drivers resized, run 23's
        group holds setup with 44.1 ps on the top's side and 34.4 ps on the
        partition's, and misses its hold budget by 2.5 ps on the partition's
-       side
+       side. Run 24 meets both of the group's budgets, with 0.2 ps of setup
+       left on the top's side and 5.5 ps on the partition's
    * - 2
      - The partition alone reads less of its own side than flat timing on the
        same path: ``scan_in[1]`` into ``u_port1``'s ``entry_data[334]_reg/SI``
@@ -245,11 +247,14 @@ findings follow. "Run 23" is the release 1.1 build.
        0.1 ps before the allowance. ``xbar3_data[139]_reg`` captures 63.4 ps
        after ``u_port3``'s mean.
      - high
-     - None in this release. The partition keeps the hold that it has, and the
-       top's side is a listed miss until the north station's beat clocks move
-       (or the top is repaired against a view that carries the budget).
-     - run 23's flat budget check, which lists the eight pins as unread, which fails on it: the top's share is
-       -21.8 ps against 5 ps at the fast corner
+     - Run 23 left it a listed miss. Run 24 splits the group's hold from run
+       23's needs, the partition carries the rest by delay cells ahead of its
+       output drivers, and the top is repaired against a view that carries the
+       budget.
+     - run 23's flat budget check, which fails on it: the top's share is
+       -21.8 ps against 5 ps at the fast corner. Run 24 (the top repaired
+       against the budget view, and the partition's hold delay ahead of its
+       output drivers) passes it with 10.6 ps
    * - 5
      - ``sts_cancel_reg`` drives both ``xbar_cancel`` (crossbar pins, upper third)
        and ``sts_cancel`` (middle), because synthesis merged the two boundary
@@ -284,4 +289,79 @@ findings follow. "Run 23" is the release 1.1 build.
      - low
      - None in this release. The shift budgets stay at 40% of the period each
        way, and the top's shift share is listed as a weakness.
+     - listed as a weakness
+
+Review of the second split
+--------------------------
+
+The split from run 23's needs, with the top's budget view and the
+partition's output hold step, was given to a second reviewer with no part in
+it, with the requirements and run 23's flat and partition-alone reports, while
+run 24 built it. Its five findings follow. None changed run 24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The budget view is not referenced to the mean. The partition's SDC
+       times output hold against the reference register's early arrival
+       (135.1 ps at the fast corner, against a mean of 144.8 ps), the view's
+       clock-to-output reads about 10 ps above the partition's early arrival,
+       and the top derates the view's arc by 0.95. The three terms nearly
+       cancel, and on seven pins of run 23 the view put data 3.2 to 7.8 ps
+       before the budget's time (``u_port3/xbar_data[229]`` 6.1 ps). An output
+       more than 25 ps short alone gets no shift, without a message
+       (``xbar_data[79]`` and ``sts_duplicate`` in the trial).
+     - medium
+     - None in this release. The error is on the top's safe side and costs it
+       hold buffers. Computing the shift from the view's own arc and the mean
+       insertion, and listing the outputs left unshifted, change the abstract
+       stage and are left for the next build.
+     - run 24's flat budget check: every output group's top hold share
+       holds its budget at the fast corner, the least by 10.6 ps (crossbar
+       data), and the top's hold buffers take 7.41% of its cell area
+   * - 2
+     - No pin was found where the top meets the view and misses its budget in
+       flat timing. Common path credit (2.1 ps) and the top's derated clock to
+       the partition pin are the same in both sessions, and the boundary slew
+       favours the top by 0.4 to 2.8 ps. Only seven pins were measured.
+     - low
+     - No change.
+     - run 24's flat budget check, which passes at the slow and fast
+       corners
+   * - 3
+     - The output hold step guards setup with 1.8 times a cell's fast delay.
+       The library gives 1.77, and the 1.05 and 0.95 derates make it about
+       2.0 (an HB4 costs about 59 ps at the slow corner, not 50.4), so a pin
+       near its setup limit can take a cell that breaks it.
+     - low
+     - None in this release. Setup is repaired and re-timed by the routing
+       and ECO stages after the step.
+     - run 24's partition sign-off: setup +3.7 ps, and every output group
+       keeps at least 5.5 ps of setup alone (crossbar control)
+   * - 4
+     - The flow repairs hold in func only. Credit count, reset and scan in keep
+       functional minimums of 20, 20 and 26 ps while the shift mode gives 0,
+       so their shift hold rests on the spare of their natural paths (16.5,
+       8.8 and 20.5 ps in run 23). A build whose repair stopped at the 7 ps
+       margin there would miss by up to 19 ps, as the configuration inputs did.
+     - medium
+     - None in this release. A minimum of 0, or hold repair in shift too, is
+       the fix if a build comes close.
+     - run 24's partition sign-off, which passes hold in the shift mode at
+       every corner (+5.9 ps at the fast one)
+   * - 5
+     - The 25 ps output hold allowance is larger than the need measured on the
+       seven pins (12.3 to 18.0 ps), and at about 2 ps of slow setup per
+       picosecond of fast hold it costs the crossbar groups their setup.
+       Referencing the SDC to the mean arrival would remove 9.7 ps of it.
+     - medium
+     - None in this release. The allowance is to be measured on every output
+       of all four copies first, then set to the worst plus a few picoseconds.
      - listed as a weakness

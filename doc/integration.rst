@@ -12,13 +12,16 @@ the register block. The ports, registers and the rules behind them are in the
 bremen-rx interface and the bremen-rx specification, and the floorplan and the
 budgets are derived in the bremen-rx physical plan.
 
-Every measured figure below comes from run 22, the release run: one ``make
-signoff`` from a clean checkout at ``3a16ba5``, which built both levels at
-this outline and passed the sign-off command at both, with ``signoff run
---release`` passing on the same build. Figures that rest on the SRAM's abstract
-views are estimates (see the last section). The exceptions are the partition
-budgets and the partition's insertion, which come from run 23, a build of the
-release 1.1 work at ``261c5fe`` that is not signed off.
+Every measured figure below comes from run 24, the release 1.1 run: one
+``make signoff`` from a clean checkout at ``ad1ba0d``, which built both levels
+at this outline. The sign-off command passed at the partition, and at the top
+every check but record, since the top's figures had moved from release 1.0's
+record. Once they were recorded, ``signoff run --release`` passed at both
+levels on the same build. The pin, notch and abstract figures name run 22,
+release 1.0: run 24's cluster abstract and bump sources are the same files as
+run 22's, and run 24's routed layout inside the notch was not examined again.
+Figures that rest on the SRAM's abstract views are estimates (see the last
+section).
 
 Views
 -----
@@ -44,10 +47,13 @@ constraints                  ``constraints/bremen_rx_func.sdc`` and
 ===========================  =====================================================
 
 ``make handoff`` builds the same views from a clean checkout and copies them,
-with the partition's SDCs, into ``build/handoff/``, together with a manifest
-that gives each file's size and checksum, the commit and the run, and marks
-every file whose figures rest on the SRAM's abstract views. From run 22 it
-gathered 18 views.
+with the partition's SDCs and the port budgets that its functional SDC reads
+(``constraints/rx_port_budgets.tcl``), into ``build/handoff/``, together with
+a manifest that gives each file's size and checksum, the commit and the run,
+and marks every file whose figures rest on the SRAM's abstract views. From
+run 24 it gathered 19 views. The SDCs also source the sign-off command's own
+helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival, which is not
+part of the hand-off.
 
 Pins
 ----
@@ -120,17 +126,17 @@ The 3% static drop per rail is shared between the levels, because their drops
 add:
 
 =========  =======  ==================  ==================
-level      share    VDD (run 22)        VSS (run 22)
+level      share    VDD (run 24)        VSS (run 24)
 =========  =======  ==================  ==================
-rx_port    0.5%     0.342%              0.293%
-bremen_rx  2.5%     2.035%              1.824%
-sum        3%       2.376%              2.117%
+rx_port    0.5%     0.360%              0.357%
+bremen_rx  2.5%     2.050%              1.837%
+sum        3%       2.410%              2.195%
 =========  =======  ==================  ==================
 
 The partition's drop is from its M6 pins to its cells, and the top's from the
 bumps to the partition pins and the top's cells. Both were solved at the
 typical corner's 0.7 V with the power of the testbench's sustained workload,
-237.5 mW for the cluster and 54.8 mW a partition (run 22). They are
+238.0 mW for the cluster and 55.3 mW a partition (run 24). They are
 estimates, because the SRAM power is assumed (see the last section).
 
 Clock
@@ -144,48 +150,48 @@ a centre in the channel between the pairs (117.504, 203.04 at the current
 outline), then out to both spine edges and north and south along them to one
 tap buffer beside each partition's clock pin. The spine's own flops hang from
 the root through a chain of delay buffers, set so that their mean arrival
-matches the taps plus the partition's own mean insertion (224.2 ps at the slow
-corner, run 22), so that port registers on both sides of a boundary see the
-same mean arrival. Run 22's figure was measured from an ideal edge at the
-partition's clock pin and read 5 ps short of flat timing. The abstract stage
-now gives the pin the tap buffer's slew (17 ps), and in run 23 it wrote 232.1,
-174.0 and 140.3 ps at the slow, typical and fast corners, against 231.6 to
-231.7, 172.0 and 137.8 to 137.9 ps for the four copies in flat timing. In run 22 the spine flops' mean arrival is 463.1 ps at the
-slow corner, 8.0 ps earlier than that sum. In the flat run the mean arrival of
-each copy's registers lies between 471.0 and 480.1 ps at the slow corner,
-against 474.0 ps for all the cluster's registers (run 22).
+matches the taps plus the partition's own mean insertion (227.5 ps at the slow
+corner, run 24), so that port registers on both sides of a boundary see the
+same mean arrival. The abstract stage measures that insertion with the tap
+buffer's slew at the partition's clock pin (17 ps). In run 24 it wrote 227.5,
+170.5 and 137.4 ps at the slow, typical and fast corners, against 227.0,
+168.5 and 135.0 ps for each of the four copies in flat timing. The spine
+flops' mean arrival is 462.5 ps at the slow corner, 7.5 ps before the taps'
+mean plus that insertion. In the flat
+run the mean arrival of each copy's registers lies between 467.2 and 471.5 ps
+at the slow corner (run 24).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 25 20 15
 
-   * - figure (run 22, routed)
+   * - figure (run 24, routed)
      - slow
      - fast
      - limit
    * - tap arrivals, ``u_port0`` to ``u_port3``
-     - 241.8, 246.0, 248.9, 251.0 ps
-     - 148.1 to 155.8 ps
+     - 239.9, 242.3, 244.2, 243.6 ps
+     - 147.3 to 150.5 ps
      -
    * - tap spread
-     - 9.2 ps
-     - 7.7 ps
+     - 4.3 ps
+     - 3.1 ps
      - 20 ps
    * - cluster insertion, latest flop
-     - 514.8 ps
-     - 338.7 ps
+     - 505.3 ps
+     - 329.8 ps
      - 595 ps
    * - cluster skew
-     - 81.4 ps
-     - 64.6 ps
+     - 71.7 ps
+     - 60.0 ps
      - 100 ps
    * - mean arrival over the top's registers (sign-off)
-     - 462.8 ps
-     - 297.3 ps
+     - 462.2 ps
+     - 297.2 ps
      -
    * - port register skew, from that mean (sign-off)
-     - 29.7 ps
-     - 37.7 ps
+     - 33.4 ps
+     - 29.4 ps
      - 44.4 ps
 
 The cluster's timing views carry this insertion. The port budgets below count
@@ -195,14 +201,16 @@ Every timing run, at each level and flat, used the SDC's derates of 5% early
 and late on cells and nets (10% on the SRAM), 25 ps of setup and 8 ps of hold
 uncertainty, and removal of common-path pessimism. In the flat reports the
 launch and capture clocks of a boundary path share only the root buffer, so
-the derates act on nearly the whole insertion on both sides. In run 22, hold
-across the partition boundary closed with at least 13.5 ps at the fast corner
-(the crossbar beats group, below). The worst hold of the cluster is +6.0 ps
-at the fast corner inside every copy of the partition, on the scan path from
-``u_deskew.g_lane[0].u_aligner.entry_data[234]_reg`` to
-``entry_data[346]_reg/SI`` of the same aligner (flat, and +6.1 ps in the
-partition's sign-off). The top's worst hold in its sign-off is +11.7 ps, from
-``phy0_data[69]`` to ``g_station[0].u_south.g_lane[1].word[5]_reg/D``. A chip
+the derates act on nearly the whole insertion on both sides. In run 24, hold
+across the partition boundary closed with at least 35.5 ps at the fast corner
+(``u_port3/xbar_data[205]_reg`` to ``xbar3_data[205]_reg``,
+``runs/flat_boundary_run24.txt``). The worst hold of the cluster is +6.1 ps
+at the fast corner, from ``phy0_data[94]`` to
+``g_station[0].u_south.g_lane[1].word[30]_reg`` (flat). Inside the partition
+its sign-off reads +5.9 ps, on the scan path from ``beat_data[9]_reg`` to
+``u_deskew.g_lane[0].u_aligner.candidate_reg/SI``, and the top's sign-off
++11.5 ps, on the scan path from ``xbar0_data[134]_reg`` to
+``xbar0_data[131]_reg/SI``. A chip
 flow that uses larger derates or another OCV model must time the boundary
 paths flat again.
 
@@ -280,53 +288,55 @@ budgets with an allowance for the derated top clock that it cannot see alone
 (30 ps on every maximum, 25 ps off every output minimum), and ``make
 check-budgets-flat`` holds the top to them on flat timing of both final
 netlists, pin by pin over the four copies. The bremen-rx physical plan,
-Partition budgets, derives the split from run 22's needs.
+Partition budgets, derives the split from run 23's needs. The top's flow is
+repaired against a fast view of the partition whose clock-to-output is taken
+down to the hold budgets, so that the top's side keeps them whatever the
+partition gives. That view lies in the build beside the timing views
+(``rx_port_fast_budget.lib``) and is not part of the hand-off, which carries
+the true views.
 
 ====================  ====  =======  =======  =======  =======  =======  =======  =======  =======
 group                 dir   top      budget   top      part.    top      budget   top      part.
                             setup    max      margin   margin   hold     min      margin   margin
                             (slow)            (worst)  (worst)  (fast)            (worst)  (worst)
 ====================  ====  =======  =======  =======  =======  =======  =======  =======  =======
-PHY                   in    424.2    516      91.8     58.6     16.3     0        16.3     7.4
-crossbar control      out   618.9    663      44.1     34.4     -15.9    -18      2.1      -2.5
-crossbar data         out   534.3    603      68.7     37.4     -21.8    5        -26.8    11.3
-credit count          in    501.3    556      54.7     98.6     60.8     20       40.8     36.5
-ACK, NAK, credits     out   539.6    603      63.4     81.6     2.7      8        -5.3     16.5
-configuration         in    543.3    600      56.7     144.1    115.8    43       72.8     18.5
-status                out   431.6    571      139.4    78.3     -12.7    4        -16.7    11.0
-reset                 in    356.8    484      127.2    207.5    139.6    20       119.6    28.8
-scan in               in    552.6    578      25.4     66.1     76.1     26       50.1     46.5
-scan out              out   554.5    602      47.5     14.4     156.8    38       118.8    74.7
+PHY                   in    459.9    516      56.1     62.3     15.0     0        15.0     8.8
+crossbar control      out   644.8    645      0.2      5.5      -8.2     -26      17.8     10.5
+crossbar data         out   522.7    560      37.3     13.6     -21.4    -32      10.6     6.6
+credit count          in    495.8    556      60.2     80.2     67.1     20       47.1     47.8
+ACK, NAK, credits     out   557.1    603      45.9     43.0     6.5      -18      24.5     7.0
+configuration         in    528.8    600      71.2     41.9     108.5    0        108.5    22.1
+status                out   499.3    571      71.7     27.6     -10.0    -33      23.0     8.3
+reset                 in    349.7    484      134.3    208.1    111.0    20       91.0     27.7
+scan in               in    560.1    578      17.9     49.0     91.2     26       65.2     47.4
+scan out              out   571.1    586      14.9     23.0     120.9    38       82.9     80.1
 ====================  ====  =======  =======  =======  =======  =======  =======  =======  =======
 
-The table gives run 23's figures, a build of these budgets that is not
-signed off (below), from ``make check-budgets-flat`` for the top's side and
-the partition alone against its SDC for the partition's side. A share is the
-worst pin of the group over the four copies, setup at the slow corner and
-hold at the fast one. Each margin is the worse of the slow and fast corners,
-the partition's after the allowance. The table is printed by
+The table gives run 24's figures, from ``make check-budgets-flat`` for the
+top's side and the partition alone against its SDC for the partition's side.
+A share is the worst pin of the group over the four copies, setup at the slow
+corner and hold at the fast one. Each margin is the worse of the slow and fast
+corners, the partition's after the allowance. The table is printed by
 ``scripts/reports/budget_table.py`` from those reports.
 
-Every setup budget holds on both sides, with at least 14.4 ps (the
-partition's scan out). Hold does not:
+Every budget holds on both sides. Less than 20 ps is left in these places:
 
-- The top's hold share is whatever its own repair leaves, because the top is
-  repaired against the partition's timing views, which carry the partition's
-  actual output times, not its budget. Where the partition gives more hold
-  than its budget asks, the top takes it, and its share of the crossbar data
-  (-26.8 ps), status (-16.7 ps) and ACK, NAK and credits (-5.3 ps) groups
-  falls below the budget at the fast corner. The whole paths close, by the
-  top's own margin.
-- The partition's crossbar control outputs miss their hold budget by 2.5 ps
-  at the fast corner (``xbar_first``). The flow's hold repair stopped 2.8 ps
-  short there in both ECO rounds (RSZ-0064). Why it found no move was not
-  examined.
-- PHY hold keeps 16.3 ps on the top's side and 7.4 ps on the partition's,
+- Crossbar control setup has 0.2 ps on the top's side and 5.5 ps on the
+  partition's. Its worst path runs from ``sts_cancel_reg`` in the partition
+  through the top's credit counters' adders in the same cycle (+31.0 ps flat).
+  The partition's delay cells for its 26 ps hold budget and the top's own hold
+  repair spent the group's spare.
+- Crossbar data setup has 13.6 ps on the partition's side, and its hold
+  10.6 ps on the top's, since the north station's beat registers are clocked
+  up to 63 ps after the copies' mean at the fast corner (run 23).
+- The partition's hold margins on its output groups (6.6 to 10.5 ps) and on
+  PHY (8.8 ps) are its repair margin. PHY hold keeps 15.0 ps on the top's side,
   because more hold inside the partition costs hold buffers on its 260 PHY
   inputs.
+- Scan in and scan out setup keep 17.9 and 14.9 ps on the top's side.
 
-Until these close, a change on either side must be followed by flat timing
-of both final netlists.
+A change on either side must be followed by flat timing of both final
+netlists and the flat budget check.
 
 In the shift mode every port has 40% of the 10 ns period on each side.
 
@@ -359,7 +369,7 @@ chains                    stages        data out
 8, 9                      1,499         inverted
 ========================  ============  ============
 
-The lengths are run 22's, as the scan shift check measured them on the final
+The lengths are run 24's, as the scan shift check measured them on the final
 netlists. In shift, both clocks are driven in phase from one 10 ns tester
 strobe, with ``scan_en`` and ``scan_mode`` at 1.
 ``scan_mode`` passes both resets around their synchronizers to the tester. The
@@ -368,7 +378,7 @@ the clocks stopped. Every port has 40% of the period outside in each
 direction, and the paths from the reset pins are bounded at 6 ns.
 
 ``make check-scan`` shifts 1,990 bits (a walking one, its complement and a
-pseudo-random stream) through every chain of the final netlists. On run 22
+pseudo-random stream) through every chain of the final netlists. On run 24
 all ten chains returned them as sent, inverted where the table says so.
 Capture, with ``scan_en`` at 0 and ``scan_mode`` at 1, is not a constrained
 mode and was not timed, and no test patterns have been generated.
@@ -383,16 +393,16 @@ estimates:
 - Timing. The SRAM has one typical view, used at every corner, and the
   partition's constraints and the flat run derate its cells by 10% each way
   instead of 5%. The worst setup path of the partition ends at an SRAM
-  write-data pin (+3.5 ps at ``wd_in[237]``, run 22), and so do the four
-  worst paths of the flat run, one into each copy (+5.2 to +5.4 ps, run 22).
+  write-data pin (+3.7 ps at ``wd_in[245]``, run 24), and so do the four
+  worst paths of the flat run, one into each copy (+5.4 to +5.5 ps, run 24).
 - Power. Sign-off counts every SRAM at the assumed 8 mW plus the 3.2 mW that
-  the kit's view gives for the workload, 11.2 mW in all (run 22). The power
+  the kit's view gives for the workload, 11.2 mW in all (run 24). The power
   figures and the static drop above rest on that.
 - Layout. The SRAM cells in the GDS are the kit's abstract, with outline,
   pins and obstructions only. The sign-off LVS check holds each cell's
   layout to its library's and traces metal and vias to every pin, with no
   device extracted, and DRC on sampled windows (40 of 200 in the partition and 255 of
-  1,272 at the top, run 22). The SRAM's size and pins, on which the
+  1,272 at the top, run 24). The SRAM's size and pins, on which the
   partition outline and the SRAM column rest, come from the same abstract,
   so a characterized SRAM of another size or pin plan means a new partition
   outline.

@@ -334,14 +334,15 @@ the partition's SDC against the register nearest the mean clock arrival
   minimum is the hold that the top asks of the partition, as a minimum output
   delay.
 
-The needs come from run 22. The top's need is the worst share over every pin
-of the group in all four copies, from flat timing of both final netlists
-(``make check-budgets-flat``). For an input that is the latest (setup) or
-earliest (hold) arrival at the pin less the copy's mean. For an output it is
-863 ps plus the mean less the pin's setup required time, or the mean plus
-8 ps less its hold required time. The partition's limit is the old budget plus
-its worst slack alone, the largest top share that it accepts, or for hold the
-smallest. The margin of each side is the distance from its need to the budget.
+The needs come from a build of the cluster. The top's need is the worst share
+over every pin of the group in all four copies, from flat timing of both final
+netlists (``make check-budgets-flat``). For an input that is the latest
+(setup) or earliest (hold) arrival at the pin less the copy's mean. For an
+output it is 863 ps plus the mean less the pin's setup required time, or the
+mean plus 8 ps less its hold required time. The partition's limit is the
+build's budget plus its worst slack alone, the largest top share that it
+accepts, or for hold the smallest. The margin of each side is the distance
+from its need to the budget.
 
 The partition alone times its boundary from an ideal clock at its pin. In the
 cluster the top's clock to that pin (247 ps at the slow corner, 153 ps at the
@@ -352,73 +353,100 @@ more alone. The partition's SDC therefore adds 30 ps to every maximum and
 takes 25 ps from every output minimum (``budget_allowance``), and the
 partition's limits below are the SDC's less these.
 
-The setup budget splits the spare between the two needs equally. The hold
-budget does the same, with two exceptions:
-
-- PHY hold stays at 0. Its spare is 26 ps at the fast corner, and more hold on
-  the partition's side costs hold buffers on 260 inputs: a repair margin of
-  12 ps took 2,701 of them, 8.6% of the cell area against the 8% target.
-- The top's hold share of the crossbar data bits is negative (-26.6 ps at
-  ``u_port3/xbar_data[250]``), because the north station's beat registers are
-  clocked up to 63 ps after the copies' mean at the fast corner, and the group
-  has no spare. The partition keeps the hold that it has (its minimum output
-  delay at -20 ps), and the top's side is left short by 31.6 ps. That is a
-  listed miss of the flat check until the top's beat clocks move.
-
 The crossbar beats are split into control and data, because the control bits
 feed the counters in the same cycle and the data bits only a register.
 
-Run 22, setup at the slow corner and hold at the fast one, in ps. Each limit
-is the partition's, with the allowance taken off:
+The first split, from run 22's needs, was built as run 23 (its table is in the
+run records). Every setup budget held there on both sides, but four output
+groups missed their hold budget on the top's side at the fast corner (crossbar
+data by 26.8 ps, status by 16.7, ACK by 5.3) or on the partition's (crossbar
+control by 2.5). Two causes lay behind them, and both are now fixed in the
+flow:
+
+- The two sides' hold was not independent. The top repairs hold against the
+  partition's timing view, so a partition that gives more hold lets the top
+  give less. From run 22 to run 23 the partition's status outputs gained the
+  hold that their new budget asked, and the top's share of the group fell from
+  17.2 to -12.7 ps, its ACK share from 24.0 to 2.7 ps. The top's stages that
+  repair timing now read, at the fast corner, a budget view of the partition:
+  its fast view with each output's clock-to-output taken down by the pin's
+  hold slack alone plus the 25 ps allowance, to the earliest time that the
+  budget lets the top count on (``flow/abstract.tcl``, ``read_libraries
+  budget``). The top's repair then gives each output group at least its
+  budget, whatever the partition gives above it. Sign-off, flat timing and the
+  hand-off read the true view. Run 23's top, read against the budget view of
+  run 23's partition with the budgets below, had 20 partition outputs under
+  its 12 ps ECO margin and none under 0.
+- ``repair_timing -hold`` cannot give an output hold: it puts its cells
+  between the output's driver, sized for 24 fF, and the pin, and gives up.
+  Run 23's partition missed ``xbar_first`` by 2.5 ps so, and with the budgets
+  below its clock tree stage stopped at -21.1 ps on ``xbar_data[79]`` (trial
+  on run 23's placement). The partition now puts delay cells ahead of the
+  output drivers at its clock tree, global route and ECO stages
+  (``flow/output_hold.tcl``); on run 23's placement 461 cells left no output
+  short, at 5.91% of the cell area in hold buffers.
+
+The hold budgets of the four output groups are therefore split from run 23's
+needs afresh, and the partition carries the rest, since the top's hold
+buffers stood at 7.91% of its cell area against the 8% target and the
+partition's at 5.50%. The top keeps 20 ps below its need in the status and
+ACK groups. In the crossbar groups it keeps 10 ps: each picosecond of hold
+that the partition adds at the fast corner costs it about 1.8 at the slow one
+(the HB cells' delays), and the groups' setup spare over both sides (78.5 ps
+for control and 106.1 ps for data in run 23) then leaves about 25 ps a side
+for data and 10 to 26 ps for control. The crossbar data and control setup
+budgets move down by that much, and scan out's by 16 ps, since the partition
+had 14.4 ps there.
+
+The configuration inputs' minimum is 0, as in the shift mode. With 43 ps in
+func the partition added no hold delay there, its shift mode, whose inputs
+keep a minimum of 0, missed hold by 24.5 ps on 43 of them, and the same 43
+met the comparators' gates with no buffer. The partition's placement now also
+buffers every input that meets a logic gate beside its pin (67 on run 23's
+placement).
+
+Run 23, setup at the slow corner and hold at the fast one, in ps. Each limit
+is the partition's, with the allowance taken off; a partition margin below 0
+is the delay that the partition's repair adds in the new build, and its setup
+margin is before that delay:
 
 ====================  ===  ======  ======  ======  =====  =====  ======  ======  =====  =====  =====
 group                 dir  top     part.   budget  top    part.  top     part.   budget top    part.
                            setup   limit   max     margin margin hold    limit   min    margin margin
 ====================  ===  ======  ======  ======  =====  =====  ======  ======  =====  =====  =====
-PHY                   in   445.5   587.3   516     70.5   71.3   16.4    -9.6    0      16.4   9.6
-crossbar control      out  651.2   673.9   663     11.8   10.9   -15.5   -21.0   -18    2.5    3.0
-crossbar data         out  532.0   674.0   603     71.0   71.0   -26.6   -1.7    5      -31.6  6.7
-credit count          in   452.2   660.5   556     103.8  104.5  54.1    -13.4   20     34.1   33.4
-ACK, NAK, credits     out  513.0   692.7   603     90.0   89.7   24.0    -8.9    8      16.0   16.9
-configuration         in   545.7   654.5   600     54.3   54.5   99.7    -13.4   43     56.7   56.4
-status                out  454.4   688.1   571     116.6  117.1  17.2    -9.4    4      13.2   13.4
-reset                 in   358.8   608.2   484     125.2  125.4  80.3    -41.2   20     60.3   61.2
-scan in               in   543.2   613.4   578     34.8   35.4   82.9    -30.7   26     56.9   56.7
-scan out              out  586.0   618.8   602     16.0   16.8   135.3   -58.9   38     97.3   96.9
+PHY                   in   424.2   574.6   516     91.8   58.6   16.3    -7.4    0      16.3   7.4
+crossbar control      out  618.9   697.4   645     26.1   52.4   -15.9   -15.5   -26    10.1   -10.5
+crossbar data         out  534.3   640.4   560     25.7   80.4   -21.8   -6.3    -32    10.2   -25.7
+credit count          in   501.3   654.6   556     54.7   98.6   60.8    -16.5   20     40.8   36.5
+ACK, NAK, credits     out  539.6   684.6   603     63.4   81.6   2.7     -8.5    -18    20.7   -9.5
+configuration         in   543.3   744.1   600     56.7   144.1  115.8   22.6    0      115.8  -22.6
+status                out  431.6   649.3   571     139.4  78.3   -12.7   -7.0    -33    20.3   -26.0
+reset                 in   356.8   691.5   484     127.2  207.5  139.6   -8.8    20     119.6  28.8
+scan in               in   552.6   644.1   578     25.4   66.1   76.1    -20.5   26     50.1   46.5
+scan out              out  554.5   616.4   586     31.5   30.4   156.8   -36.7   38     118.8  74.7
 ====================  ===  ======  ======  ======  =====  =====  ======  ======  =====  =====  =====
 
-The crossbar control group had no spare in run 22 (-1.0 ps), although its
-whole worst path closed at +6.7 ps flat, because the two sides' worst pins
-differ. Two changes at the cause went into run 23:
+PHY hold stays at 0. Its spare is 23.7 ps at the fast corner, and more hold on
+the partition's side costs hold buffers on 260 inputs: a repair margin of
+12 ps took 2,701 of them, 8.6% of the cell area against the 8% target.
 
-- The partition drove ``xbar_first`` with an ``INVx1`` sized for the plan's
-  4 fF, and the top's wire to its first repeater loaded it with 9.1 fF (57 ps,
-  120 ps of slew). The top's wires load the partition outputs with 1.6 to
-  23.2 fF (run 22), so the partition's SDC now times setup at 24 fF and hold
-  at 1.5 fF on every output, and its repair sizes the drivers for that.
-- The spine's tree is balanced to the partition's insertion, which is now
-  measured as the top sees it (Clock), 5 ps later at the slow corner.
-
-The control budget was split on a third, which did not hold. With the south
-pair's counters and the gates that feed only them placed in the spine beside
-their partitions' crossbar pins, on a clock branch of their own, the group's
-worst top path gained 53.7 ps at the clock tree stage (trial 24), and the
-table takes the top's need as 704.9 ps less that. Built in run 23, the move
-cost the register block's read of the counters 84 ps after routing, and it
-was taken out again (the crossbar trials' run record). With the counters back
-in the north band the group has no spare, and the top's side exceeds the
-663 ps budget by about 40 ps. That is a listed miss of the flat check. The
-fix lies in the counters' timing: the debit and restore taken from the north
-station's register outputs, one edge later, with a credit window one entry
-longer, so that the top's side of every control path is one register and a
-wire. That changes the RTL and the credit rules' timing, and needs the model,
-the bench and a review of its own before it is written.
+The crossbar control group's setup spare is the thinnest. Its worst top path
+runs from the partition's ``xbar_first``, ``xbar_valid`` or ``sts_cancel``
+register to the north band's credit counters through their adders in the
+same cycle. Placing the south pair's counters in the spine beside their
+partitions gained the path 53.7 ps at the clock tree stage (trial 24), but in
+run 23's first part it cost the register block's read of the counters 84 ps
+after routing, and it was taken out again (the crossbar trials' run record).
+The fix lies in the counters' timing: the debit and restore taken from the
+north station's register outputs, one edge later, with a credit window one
+entry longer, so that the top's side of every control path is one register
+and a wire. That changes the RTL and the credit rules' timing, and needs the
+model, the bench and a review of its own before it is written.
 
 Groups with less than 20 ps a side are listed as weaknesses with their figures
-from the release build. The flat check
-holds the top to the same table on every build, and the partition's sign-off
-holds the partition to it. In the shift mode every port gets 40% of the 10 ns
-period each way, as at the top.
+from the release build. The flat check holds the top to the same table on
+every build, and the partition's sign-off holds the partition to it. In the
+shift mode every port gets 40% of the 10 ns period each way, as at the top.
 
 Floorplan check
 ---------------

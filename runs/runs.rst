@@ -109,6 +109,15 @@ T24  bremen_rx, counters in    535da86   clock tree   +34.2      0    +7.5      
 23   bremen_rx, part 2         261c5fe   ECO (three   +95.9      0    +7.7      0         0    3,172
                                          rounds),
                                          final
+24   rx_port, budget split     ad1ba0d   route        -1.1       n/a  +0.5      0         0    n/a
+     from run 23
+24   rx_port, release 1.1      ad1ba0d   ECO (three   +3.1       0    +5.9      0         0    3,250
+                                         rounds),
+                                         final
+24   bremen_rx, budget view    ad1ba0d   route        +29.2      n/a  -19.8     0         0    n/a
+24   bremen_rx, release 1.1    ad1ba0d   ECO (three   +37.8      0    +11.5     0         0    3,165
+                                         rounds),
+                                         final
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the
@@ -124,4 +133,5 @@ the closure flow (``closure.rst``, runs 18 to 20), the clean run
 in two parts (``clean_run21.rst``, run 21) and the clean sign-off run in one
 piece with the release (``clean_run22.rst``, run 22), the crossbar counter
 trials (``crossbar_trial.rst``, trials 23 to 25 and run 23's first part) and
-the budget and insertion build (``clean_run23.rst``, run 23).
+the budget and insertion build (``clean_run23.rst``, run 23) and the release
+1.1 build (``clean_run24.rst``, run 24).

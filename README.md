@@ -10,58 +10,47 @@ each.
 
 ![bremen_rx routed](runs/bremen_rx_final.png)
 
-**Status:** release 1.0 is signed off; the head is not. Run 22, one
-uninterrupted `make THREADS=14 signoff` from a fresh clone at `3a16ba5` with
-`build/` linked to an empty folder, built both levels from synthesis to their
-final views, gave `SIGNOFF PASS` at both levels, and passed every check of the
-project's own. `signoff run --release` then passed at both levels on the same
-build, and `runs/signoff.csv` records run 22's figures. That build is release
-1.0 (below), and it can be built again from `3a16ba5`.
+**Status:** release 1.1 is signed off. Run 24, one `make THREADS=14 signoff`
+from a fresh clone at `ad1ba0d` with `build/` linked to an empty folder, built
+both levels from synthesis to their final views and passed every check of the
+project's own. The sign-off command passed at the partition, and at the top
+every check but record, because the top's figures had moved from release
+1.0's record. Once run 24's figures were recorded (`runs/signoff.csv`),
+`signoff run --release` gave `SIGNOFF PASS` at both levels on the same build.
+That build is release 1.1 (below). Release 1.0 (run 22 at `3a16ba5`) stays
+as it was.
 
-The head carries the work toward release 1.1: partition budgets split per
-port group, a flat check that holds the top to them, and the partition's
-insertion measured as the top sees it. Run 23 built it from a fresh clone
-(`runs/clean_run23.rst`). The insertion now matches flat timing within 2.5 ps
-at every corner, and every setup budget holds on both sides, but run 23 is not
-signed off: the partition's sign-off fails on its crossbar control outputs'
-hold (-2.5 ps against their budget), on hold in the shift mode (-24.5 ps on
-the configuration inputs) and on their port buffers, flat timing misses hold
-by 0.4 ps at the fast corner, and the top's hold share falls below its budget
-in three groups. The top's own sign-off passes every check but levels (the
-partition's run failed) and record (its figures moved: setup +97.1 ps against
-+15.0). These are open below.
-
-Every figure in the table comes from run 22 at `3a16ba5`
-(`runs/clean_run22.rst`), release 1.0: the sign-off command's where it
-measures them, the project's own scripts' elsewhere. The layout picture is
-run 22's. Run 23's figures are in its run record.
+Every figure in the table comes from run 24 at `ad1ba0d`
+(`runs/clean_run24.rst`): the sign-off command's where it measures them, the
+project's own scripts' elsewhere. The layout pictures are run 24's.
 
 | target | limit | measured |
 |---|---|---|
-| core clock, setup | 0.888 ns | rx_port +3.5 ps, top +15.0 ps (sign-off, slow, func); flat +5.2 ps (func, slow) |
-| hold | not negative | rx_port +6.1 ps, top +11.7 ps (sign-off, fast); flat +6.0 ps (func, fast), +8.2 ps (shift, fast) |
+| core clock, setup | 0.888 ns | rx_port +3.7 ps, top +37.9 ps (sign-off, slow, func); flat +5.4 ps (func, slow) |
+| hold | not negative | rx_port +5.9 ps, top +11.5 ps (sign-off, fast); flat +6.1 ps (func, fast), +7.0 ps (shift, fast) |
 | port rate | at least 288 Gb/s | 288.00 (bench `test=workload`) |
 | cluster rate | at least 1,150 Gb/s | 1,150.88 (bench `test=workload`) |
 | bypass latency | at most 11 cycles | 7 (bench `test=workload`) |
 | cancel latency | at most 3 cycles | 2 (bench `test=workload`) |
-| partition utilization | 54% (53 to 55 accepted) | 53.96% |
+| partition utilization | 54% (53 to 55 accepted) | 54.26% |
 | partition outline | 17,800 to 18,300 um2 | 91.584 x 198.72 um, 18,199.6 um2 |
 | cluster outline | 121,800 to 124,000 um2 | 235.008 x 527.04 um, 123,858.6 um2 |
 | channels between partitions | at most 12 um | 8.64 um |
-| SLVT share | at most 35% of cells | rx_port 0.68%, top 2.74% |
-| clock insertion | at most 595 ps | rx_port 259.6 ps, cluster 514.8 ps |
-| clock skew | at most 100 ps | rx_port 30.9 ps, cluster 81.4 ps; port skew at the top 37.7 ps against 44.4 ps (sign-off, fast) |
-| taps within | 20 ps | 9.2 ps |
-| H-tree layers | M6 and M7 | 730.9 of 767.3 um (95%) on M6 and M7, the rest in via landings at its pins (`runs/tap_spread_run22.txt`) |
-| hold buffers | under 8% of cell area | rx_port 6.13%, top 6.76% |
-| static IR drop | 3% per rail (0.5% + 2.5%) | rx_port 0.34% against 0.5%, top 2.03% against 2.5%, sum 2.38% |
-| power | (not a limit) | 237.5 mW for the cluster in the sustained workload, SRAMs at their assumed power (sign-off, typical) |
+| SLVT share | at most 35% of cells | rx_port 0.64%, top 0.36% |
+| clock insertion | at most 595 ps | rx_port 251.0 ps, cluster 505.3 ps |
+| clock skew | at most 100 ps | rx_port 46.1 ps, cluster 71.7 ps; port skew at the top 33.4 ps against 44.4 ps (sign-off, slow) |
+| taps within | 20 ps | 4.3 ps |
+| H-tree layers | M6 and M7 | 687.3 of 701.3 um (98%) on M6 and M7, the rest in via landings at its pins (`runs/tap_spread_run24.txt`) |
+| hold buffers | under 8% of cell area | rx_port 6.69%, top 7.41% |
+| static IR drop | 3% per rail (0.5% + 2.5%) | rx_port 0.36% against 0.5%, top 2.05% against 2.5%, sum 2.41% |
+| power | (not a limit) | 238.0 mW for the cluster in the sustained workload, SRAMs at their assumed power (sign-off, typical) |
 | cells | about 105,000 planned, corrected to the synthesized 76,000 | 15,957 a partition and 11,632 at the top synthesized, about 75,000 in all (`runs/cell_count.rst`) |
 | coverage | 90% of lines and branches | rx_port 99.4% / 98.5%, top 99.6% / 98.6% (sign-off) |
 | mutants | 85% and 70% caught | rx_port 90% / 85%, top 100% / 95% (sign-off) |
 | scan shift | every chain | all ten chains return 1,990 bits as sent on the final netlists, inverted on the six odd-length chains as their length predicts |
-| four-state reset | no unknown control output | top RTL with the partitions' synthesized netlist, and both synthesized netlists, pass; Icarus cannot read `rtl/credit_view.sv` line 43 and `rtl/input_buffer.sv` line 201, so the partition's own RTL is not simulated |
-| flat timing | no negative slack | func: setup +5.2 ps (slow), hold +6.0 ps (fast); shift: setup +1,709.1 ps, hold +8.2 ps |
+| four-state reset | no unknown control output | the top's RTL, with the partitions simulated from their synthesized netlist, and both synthesized netlists pass. Icarus cannot read `rtl/credit_view.sv` line 43 and `rtl/input_buffer.sv` line 201, so the partition's own RTL is not simulated |
+| flat timing | no negative slack | func: setup +5.4 ps (slow), hold +6.1 ps (fast); shift: setup +1,715.8 ps, hold +7.0 ps |
+| partition budgets | each side within its budget | every group on both sides; least margin +0.2 ps (crossbar control setup, top) and +10.6 ps (crossbar data hold, top), `make check-budgets-flat` |
 
 The plan's first estimate was 105,000 cells. The RTL synthesizes to about
 16,000 cells a partition and 12,000 at the top, 76,000 in all at the largest
@@ -86,61 +75,65 @@ need a reason from a report, a review or a failing test.
 Closed: the specification and interface, the Murphi models of the link and
 the port pipeline, the RTL of both levels, the self-checking testbench,
 constraints for both modes, both levels at the 54% outline through their
-final views, the clean sign-off run (run 22) and the release run on its
-build. At the top, detailed routing ends without violation inside its
-bound, the H-tree lies on M6 and M7 but for its via landings, the clock
-gates are fed within 15 ps of the spine's mean, the ECO finds no port or
-clock-leaf work of its own, and routed setup lands within a few picoseconds
-of the global-route estimate. The hand-off views, the flat boundary report
-(`runs/flat_boundary_run22.txt`), the partition's slack by port group
-(`runs/partition_groups_run22.txt`), the tap-spread report
-(`runs/tap_spread_run22.txt`) and the integration notes come from run 22.
+final views, and two signed-off releases. At the top, detailed routing ends
+without violation inside its bound, the H-tree lies on M6 and M7 but for its
+via landings, the clock gates are fed within 15 ps of the spine's mean, and
+the ECO finds no port or clock-leaf work of its own.
 
-Closed since release 1.0, on run 23: the partition's insertion written
-beside each timing view matches flat timing within 0.5, 2.0 and 2.5 ps at the
-slow, typical and fast corners (224.2 ps against 229.2 ps before), and the
-spine's tree is balanced to it (1.9 ps after its target at the clock tree
-stage). Every port group's setup budget holds on both sides, the crossbar
-control group with 44.1 ps on the top's side and 34.4 ps on the partition's
-(run 22's top needed 704.9 ps of that group's 663 ps budget).
+Closed in release 1.1, on run 24:
 
-Open on the head, from run 23 (the run record has the figures):
+- The partition's insertion written beside each timing view matches flat
+  timing within 0.5, 2.0 and 2.5 ps at the slow, typical and fast corners
+  (release 1.0: 5 ps short at the slow corner), and the spine's tree is
+  balanced to it.
+- Every port group has its own budget, split from each side's measured need
+  (the physical plan, Partition budgets), which the partition signs off
+  against and which `make check-budgets-flat` holds the top to on flat timing.
+  Every group meets its budget on both sides.
+- The top's hold repair reads a view of the partition whose outputs come at
+  their hold budget, so its side keeps the budget however much hold the
+  partition gives. In run 23 the top's share fell below it by up to 26.8 ps.
+- The partition gives its outputs' hold by delay cells ahead of their
+  drivers, where the flow's hold repair stopped short (`xbar_first`, -2.5 ps
+  in run 23), and buffers every input that meets a logic gate.
 
-- The partition's sign-off fails. Its crossbar control outputs miss their
-  hold budget by 2.5 ps at the fast corner, where the flow's hold repair
-  stopped 2.8 ps short. In the shift mode, hold misses by 24.5 ps on the 43
-  configuration inputs, whose functional minimum input delay of 43 ps left
-  them without hold delay while the flow repairs the functional mode only,
-  and the same inputs now have no port buffer.
-- Flat timing misses hold by 0.4 ps at the fast corner, on
-  `u_port3/xbar_data[229]` to `xbar3_data[229]_reg`.
-- The top is repaired against the partition's timing views, which carry its
-  actual output times, not its budget, so nothing holds the top's hold share
-  to its budget: it falls below it on crossbar data (-26.8 ps), status
-  (-16.7 ps) and ACK, NAK and credits (-5.3 ps). The north station's beat
-  registers are clocked up to 63 ps after the partition copies' mean at the
-  fast corner, which makes the crossbar data group's hold negative on the
-  top's side.
-- Hold margins under 20 ps a side remain on PHY (16.3 and 7.4 ps), crossbar
-  control, status and ACK, NAK and credits, and the setup margin of the
-  partition's scan out is 14.4 ps (the integration notes, Partition budgets).
-- The top's hold buffers take 7.91% of its cell area against the 8% target
-  (run 22: 6.76%).
-- The counters' move into the spine (the crossbar trials' run record) broke
-  the register block's read of the counters and was taken out. The crossbar
-  control group's lasting fix is the counters' debit taken from the north
-  station's register outputs, an RTL change that is not made.
+Open, and listed as weaknesses of release 1.1:
+
+- The crossbar control group's setup has 0.2 ps on the top's side and 5.5 ps
+  on the partition's. Its paths run from the partition's boundary registers
+  through the top's credit counters' adders in the same cycle. The fix is the
+  counters' debit and restore taken from the north station's register
+  outputs, an RTL change with the credit rules' timing, the model, the bench
+  and a review of its own, not made. Run 24's own changes (the partition's
+  output hold delay and the top's repair against its hold budget) spent the
+  group's spare.
+- Margins under 20 ps a side (the integration notes, Partition budgets):
+  crossbar data setup 13.6 ps on the partition's side and hold 10.6 ps on the
+  top's, where the north station's beat registers are clocked late at the fast
+  corner; the partition's hold on its output groups and PHY (6.6 to 10.5 ps,
+  its repair margin); PHY hold 15.0 ps on the top's side; scan in and scan out
+  setup 17.9 and 14.9 ps on the top's side.
+- The budget view is not referenced to the mean arrival. Its error is on the
+  top's safe side (3 to 8 ps on the pins sampled) and costs the top hold
+  buffers, which take 7.41% of its cell area against the 8% target. Outputs
+  more than 25 ps short alone are left unshifted without a message. The 25 ps
+  output hold allowance is larger than the 12 to 18 ps measured on seven pins.
+  (The design review, Review of the second split.)
+- The shift mode's hold of the credit count, reset and scan in groups rests on
+  their natural paths, since the flow repairs hold in func only; run 24 passes
+  it.
 - One boundary register, `sts_cancel_reg`, drives both `xbar_cancel` and
   `sts_cancel`, and in the shift mode the top's share of `scan_in` is
   4,400.6 ps against 40% of the period (the design review, Review of the
   partition budgets).
-
-Open since release 1.0:
-
-- The partition's setup margin is thin in release 1.0: +3.5 ps at the slow
-  corner on the write data of SRAM 0, a path that rests on the SRAM's
-  typical-only view. Flat setup is +5.2 ps (func, slow), on the same kind of
-  path.
+- The partition's skew is 46.1 ps (release 1.0: 30.9 ps), not examined.
+- Both levels' SDCs source the sign-off command's helper
+  (`/opt/signoff/sdc.tcl`) for the mean clock arrival, which the hand-off
+  does not carry, so a chip flow without the command must supply that
+  procedure.
+- The partition's setup margin is thin: +3.7 ps at the slow corner on the
+  write data of SRAM 0, a path that rests on the SRAM's typical-only view.
+  Flat setup is +5.4 ps (func, slow), on the same kind of path.
 - Two mutants are listed as misses in the test plan: the lane fault flag's
   survivor at the partition and the lane overflow within the skew limit at
   the top. The lane lock rule can be delayed by payload that repeats the
@@ -152,21 +145,34 @@ Open since release 1.0:
   and was not timed, and no test patterns have been generated.
 - The two full ECO rounds keep their own copies of the steps that the spot
   round shares (`flow/eco_common.tcl`). Folding them together changes
-  `flow/eco.tcl` and reruns every ECO round of both levels. The spot round's
-  detailed route passes over the whole die (about 17 minutes at the top).
+  `flow/eco.tcl` and reruns every ECO round of both levels.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is run 22's build of `3a16ba5`. The commits after it, up to
-`00b10bf`, which records the release, change no input of any stage: they add run
-22's record and reports, the integration notes' figures, this
-README, and one shared entry point for the utilization, Vt mix and
-hold-buffer scripts, which print the same figures as before on run 20's
-databases. `make handoff` builds the views from a clean checkout, and
-`make handoff-collect` gathered 18 views from run 22 with a manifest
-of sizes, checksums, the commit and the run. The commits after `00b10bf`
-carry the release 1.1 work and change the partition's constraints and the
-flow, so release 1.0 is built from `3a16ba5`.
+Release 1.1 is run 24's build of `ad1ba0d` (`runs/clean_run24.rst`). It
+changes the partition's constraints and the flow, not the RTL:
+
+- The partition budgets are split per port group, ten groups with the
+  crossbar beats split into control and data, from the measured needs of both
+  sides, and the partition's outputs are timed at the top's heaviest and
+  lightest loads (24 and 1.5 fF). Release 1.0 gave the top 420 ps on every
+  input and 360 ps on every output, and the top used more than that in eight
+  of nine groups, while every whole path closed.
+- `make check-budgets-flat`, one of `make signoff`'s own checks, holds the top
+  to the budgets on flat timing and the partition's insertion to flat timing.
+- The partition's insertion is measured with the tap buffer's slew at its
+  clock pin. Release 1.0's read 5 ps short of flat timing at the slow corner.
+- The top's repair reads the partition's budget view, the partition gives its
+  outputs' hold by delay cells ahead of their drivers and buffers its inputs
+  that meet logic, and the configuration inputs keep no minimum delay, as in
+  shift.
+
+The commits after `ad1ba0d` change no input of any stage: they add run 24's
+record, reports and pictures, the recorded figures, the documents and this
+README, and the hand-off collector's copy of the files that an SDC reads.
+`make handoff-collect` gathered 19 views from run 24's build with a manifest
+of sizes, checksums, the commit and the run, the partition's port budgets,
+which its functional SDC reads, among them.
 
 | tool | version |
 |---|---|
@@ -179,11 +185,16 @@ flow, so release 1.0 is built from `3a16ba5`.
 | `signoff` | 1.6d |
 | ASAP7 platform | as installed under `$FLOW_HOME/platforms/asap7` |
 
-Release 1.0's weaknesses are the items open since release 1.0 above, and two
-that the head addresses: its budgets per port group did not match the cluster
-as built (the top used more than its share in eight of nine groups, while
-every whole path closed), and the partition insertion written beside its
-timing views read 5 ps short of flat timing at the slow corner.
+## Release 1.0
+
+Release 1.0 is run 22's build of `3a16ba5` (`runs/clean_run22.rst`), with
+`SIGNOFF PASS` at both levels in the make and in `signoff run --release`, and
+18 hand-off views gathered by `make handoff-collect` with a manifest. It is
+built from `3a16ba5`, since later commits change the partition's constraints
+and the flow. Its weaknesses are release 1.1's above, but for the items that
+release 1.1 closed, and two more: its budgets per port group did not match the
+cluster as built, and the partition insertion written beside its timing views
+read 5 ps short of flat timing at the slow corner.
 
 ## Layout of the repository
 
