@@ -17,7 +17,8 @@ Every measured figure below comes from run 24, the release 1.1 run: one
 at this outline. The sign-off command passed at the partition, and at the top
 every check but record, since the top's figures had moved from release 1.0's
 record. Once they were recorded, ``signoff run --release`` passed at both
-levels on the same build. The pin, notch and abstract figures name run 22,
+levels on the same build, and so did a second ``make signoff`` there, which
+rebuilt nothing. The pin, notch and abstract figures name run 22,
 release 1.0: run 24's cluster abstract and bump sources are the same files as
 run 22's, and run 24's routed layout inside the notch was not examined again.
 Figures that rest on the SRAM's abstract views are estimates (see the last

@@ -73,6 +73,18 @@ The make therefore ended with status 2. The top's figures were then recorded
     SIGNOFF PASS rx_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS bremen_rx: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
+``make signoff`` was then run again in the same clone at ``2e1b5a1``, whose
+commits after ``ad1ba0d`` change no stage input. Every stage's content stamp
+held, so no stage was rebuilt, and the sign-off and the own checks ran on the
+same build against the recorded figures::
+
+    SIGNOFF PASS rx_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bremen_rx: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The own checks gave the same figures as in the first make, and the make ended
+with status 0 after 51 minutes (06:24 to 07:15, ten threads, beside a CI
+run).
+
 ``make handoff-collect`` then gathered 19 views from this build with a
 manifest. The partition's port budgets (``constraints/rx_port_budgets.tcl``),
 which its functional SDC reads, are among them: the first collection from run
@@ -188,7 +200,8 @@ The partition's skew stays at 46 ps (30.9 in run 22), which was not examined.
 What failed or went unchecked
 -----------------------------
 
-- The make's sign-off of the top failed its record check, as described above.
+- The first make's sign-off of the top failed its record check, as described
+  above; the second passed it.
 - The partition's record was taken during the top's stages, before the make's
   sign-off of the partition, so that check compared the build with its own
   figures.

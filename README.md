@@ -16,9 +16,10 @@ both levels from synthesis to their final views and passed every check of the
 project's own. The sign-off command passed at the partition, and at the top
 every check but record, because the top's figures had moved from release
 1.0's record. Once run 24's figures were recorded (`runs/signoff.csv`),
-`signoff run --release` gave `SIGNOFF PASS` at both levels on the same build.
-That build is release 1.1 (below). Release 1.0 (run 22 at `3a16ba5`) stays
-as it was.
+`signoff run --release` gave `SIGNOFF PASS` at both levels on the same build,
+and `make signoff` run again in the same clone, which rebuilt no stage, gave
+`SIGNOFF PASS` at both levels and passed every own check. That build is
+release 1.1 (below). Release 1.0 (run 22 at `3a16ba5`) stays as it was.
 
 Every figure in the table comes from run 24 at `ad1ba0d`
 (`runs/clean_run24.rst`): the sign-off command's where it measures them, the
