@@ -82,8 +82,7 @@ same build against the recorded figures::
     SIGNOFF PASS bremen_rx: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The own checks gave the same figures as in the first make, and the make ended
-with status 0 after 51 minutes (06:24 to 07:15, ten threads, beside a CI
-run).
+with status 0 after 50 minutes (06:25 to 07:15, ten threads).
 
 ``make handoff-collect`` then gathered 19 views from this build with a
 manifest. The partition's port budgets (``constraints/rx_port_budgets.tcl``),
