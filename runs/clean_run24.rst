@@ -84,7 +84,8 @@ same build against the recorded figures::
 The own checks gave the same figures as in the first make, and the make ended
 with status 0 after 50 minutes (06:25 to 07:15, ten threads).
 
-``make handoff-collect`` then gathered 19 views from this build with a
+``make handoff-collect``, run at ``2e1b5a1`` before the second make, gathered
+19 views from this build with a
 manifest. The partition's port budgets (``constraints/rx_port_budgets.tcl``),
 which its functional SDC reads, are among them: the first collection from run
 24 at ``ad1ba0d`` gathered 18 and left that file out, and the collector now
