@@ -52,6 +52,15 @@ foreach module $synchronizers {
   yosys rename -wire -suffix _noscan "$module/t:\$_*DFF*"
 }
 
+# SEPARATE MAPPING
+# The credit counters' final select is mapped by ABC apart from the adders
+# ahead of it and flattened after. ABC sees every input arrive at once, and
+# in one cone it moved the late debit and restore back through the adder.
+set separate [expr {[regexp -line {^\s+credit_select} $modules] ? {credit_select*} : {}}]
+if {[llength $separate]} {
+  setattr -mod -set keep_hierarchy 1 {*}$separate
+}
+
 # GENERIC SYNTHESIS
 synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt_clean -purge
@@ -76,6 +85,10 @@ foreach lib [liberty_files SS $vt_abc] {
   lappend abc_args -liberty $lib
 }
 abc {*}$abc_args {*}$dont_use_args
+if {[llength $separate]} {
+  setattr -mod -unset keep_hierarchy {*}$separate
+  flatten
+}
 
 splitnets
 opt_clean -purge

@@ -8,21 +8,42 @@ module credit_counter (
   output logic [4:0] count
 );
 
-  logic [5:0] sum;
+  // NEXT COUNT
+  // Debit and restore come from the partition's pins late in the cycle, so
+  // the three candidate counts are formed from the counter and the registered
+  // return alone, and debit and restore only select among them.
+  logic [4:0] base;
+  logic [4:0] fewer;
+  logic [4:0] more;
+  logic [4:0] next_count;
 
-  assign sum = {1'b0, count} - {5'b0, debit} + {5'b0, restore} + {5'b0, credit_return};
+  assign base  = count + 5'(credit_return);
+  assign fewer = base - 5'd1;
+  assign more  = base + 5'd1;
+
+  credit_select u_select (
+    .debit      (debit),
+    .restore    (restore),
+    .base       (base),
+    .fewer      (fewer),
+    .more       (more),
+    .next_count (next_count)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
     end else begin
-      count <= sum[4:0];
+      count <= next_count;
     end
   end
 
   // CHECKS
 `ifndef SYNTHESIS
-  logic settled;
+  logic [5:0] sum;
+  logic       settled;
+
+  assign sum = {1'b0, count} - {5'b0, debit} + {5'b0, restore} + {5'b0, credit_return};
 
   reset_settled u_settled (
     .clk     (clk),
@@ -34,8 +55,25 @@ module credit_counter (
   always @(posedge clk) begin
     if (rst_n && settled) begin
       no_wrap: assert (!sum[5]);
+      late_select: assert (next_count == sum[4:0]);
     end
   end
 `endif
+
+endmodule
+
+// Final select of the credit counter. Synthesis maps it apart from the
+// adders (flow/synth.tcl), since ABC, which sees every input arrive at once,
+// otherwise folds debit and restore back into the adder ahead of it.
+module credit_select (
+  input  logic       debit,
+  input  logic       restore,
+  input  logic [4:0] base,
+  input  logic [4:0] fewer,
+  input  logic [4:0] more,
+  output logic [4:0] next_count
+);
+
+  assign next_count = debit == restore ? base : debit ? fewer : more;
 
 endmodule

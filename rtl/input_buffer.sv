@@ -166,11 +166,26 @@ module input_buffer (
   end
 
   // WRITE DATA
+  // Each select has a register of its own, loaded on every edge with what
+  // hold_valid and hold_index will then hold, so that its fan-out of 256
+  // multiplexers starts at a flop and not behind a decode.
+  logic         select_low;           // hold_valid && hold_index != 3
+  logic         select_last;          // hold_valid && hold_index == 3
   logic [255:0] data_low;             // SRAMs 0 to 2
   logic [255:0] data_last;            // SRAM 3
 
-  assign data_low  = hold_valid && hold_index != 2'd3 ? hold_data : frame_data;
-  assign data_last = hold_valid && hold_index == 2'd3 ? hold_data : frame_data;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_low  <= 1'b0;
+      select_last <= 1'b0;
+    end else begin
+      select_low  <= write_conflict && frame_index != 2'd3;
+      select_last <= write_conflict && frame_index == 2'd3;
+    end
+  end
+
+  assign data_low  = select_low ? hold_data : frame_data;
+  assign data_last = select_last ? hold_data : frame_data;
 
   // SRAMS
   logic [3:0] drain;
@@ -218,6 +233,10 @@ module input_buffer (
     !hold_valid || hold_index == 2'd3 || direct == '0);
   drain_last_beside_sram0: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     !hold_valid || hold_index != 2'd3 || direct[3:1] == '0);
+  select_low_held: assert property (@(posedge clk) disable iff (!rst_n || !settled)
+    select_low == (hold_valid && hold_index != 2'd3));
+  select_last_held: assert property (@(posedge clk) disable iff (!rst_n || !settled)
+    select_last == (hold_valid && hold_index == 2'd3));
   claim_in_order: assert property (@(posedge clk) disable iff (!rst_n || !settled)
     !claim || (queue_ready[claim_vc] && reading[2:0] == '0));
 `endif
