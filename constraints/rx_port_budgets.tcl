@@ -8,15 +8,15 @@
 # bits feed the top's credit counters in the same cycle and the data bits
 # only a register.
 set partition_budgets {
-  {PHY                 input  {phy_*}                                         516   0}
-  {{crossbar control}  output {xbar_valid xbar_first xbar_last xbar_vc* xbar_cancel} 645 -26}
+  {PHY                 input  {phy_*}                                         516   3}
+  {{crossbar control}  output {xbar_valid xbar_first xbar_last xbar_vc* xbar_cancel} 610  -8}
   {{crossbar data}     output {xbar_data*}                                    560 -32}
   {{credit count}      input  {xbar_credit_count*}                            556  20}
   {{ACK, NAK, credits} output {tx_*}                                          603 -18}
   {configuration       input  {cfg_*}                                         600   0}
   {status              output {sts_*}                                         571 -33}
   {reset               input  {rst_n}                                         484  20}
-  {{scan in}           input  {scan_in*}                                      578  26}
+  {{scan in}           input  {scan_in*}                                      590  26}
   {{scan out}          output {scan_out*}                                     586  38}
 }
 

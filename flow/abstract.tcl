@@ -30,54 +30,73 @@ write_timing_model -scene $corner -library_name ${top}_$corner -cell_name $top \
 
 # BUDGET VIEW
 # A partition with port budgets (budget_file) writes a second fast view for
-# the top's own flow. In it each output's clock-to-output is taken down by
-# the pin's hold slack here plus the output hold allowance, to the earliest
-# time that the budget lets the top count on. The top's hold repair then
-# gives its side of every output group at least the group's budget, however
-# much more the partition gives. Run 23's top, repaired against the true
-# view, fell short of its hold budget by up to 26.8 ps where the partition
-# gave more (Partition budgets). Sign-off, flat timing and the hand-off read
-# the true view.
+# the top's own flow, in which each output's clock-to-output is no later
+# than the earliest time that its group's hold budget lets the top count on.
+# The top's hold repair then gives its side of every output group at least
+# the group's budget, however much more the partition gives. Run 23's top,
+# repaired against the true view, fell short of its hold budget by up to
+# 26.8 ps where the partition gave more (Partition budgets). Sign-off, flat
+# timing and the hand-off read the true view.
+# The budget's time is the copy's mean clock arrival at its registers less
+# the budget. The top reaches the clock pin at top_clock_arrival_fast and
+# derates that and the view's arc by its early derate, so the arc is set to
+# (pin + mean - budget) / derate - pin. An arc already earlier than that is a
+# partition short of its budget: it is left as it is and listed.
 if {$corner eq "fast" && [info exists budget_file]} {
   source $budget_file
-  set allowance [dict get $budget_allowance output_hold]
-  set shifts {}
-  foreach port [get_ports -filter "direction == output"] {
-    set name [get_full_name $port]
-    set path [find_timing_paths -to $port -path_delay min -group_path_count 1]
-    if {![llength $path]} {
-      error "abstract: no hold path to the output $name"
+  set mean [mean_clock_arrival clk]
+  set pin $top_clock_arrival_fast
+  set targets {}
+  foreach group_budget $partition_budgets {
+    lassign $group_budget group_name group_direction group_patterns group_latest group_earliest
+    if {$group_direction ne "output"} {
+      continue
     }
-    set slack [get_property [lindex $path 0] slack]
-    dict set shifts $name [expr {max(0.0, $slack + $allowance)}]
+    set target [expr {($pin + $mean - $group_earliest) / $top_early_derate - $pin}]
+    foreach port [get_ports $group_patterns] {
+      dict set targets [get_full_name $port] $target
+    }
   }
+  foreach port [get_ports -filter "direction == output"] {
+    if {![dict exists $targets [get_full_name $port]]} {
+      error "abstract: the output [get_full_name $port] is in no budget group"
+    }
+  }
+
   set handle [open $build_dir/${top}_fast.lib]
   set lines [split [read $handle] \n]
   close $handle
   set kept {}
-  set pin ""
+  set port ""
   set table ""
-  set shifted 0
+  set tables 0
+  set early {}
+  set most 0.0
   foreach line $lines {
     if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin_name]} {
-      set pin [expr {[dict exists $shifts $pin_name] ? $pin_name : ""}]
+      set port [expr {[dict exists $targets $pin_name] ? $pin_name : ""}]
     } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table]} {
-    } elseif {$pin ne "" && [string match cell_* $table] && [regexp {^(\s*values\(")([^"]*)("\);\s*)$} $line -> head values tail]} {
-      set shift [dict get $shifts $pin]
-      set values [lmap value [split $values ,] {format %.5f [expr {[string trim $value] - $shift}]}]
-      set line "$head[join $values ,]$tail"
-      incr shifted
+    } elseif {$port ne "" && [string match cell_* $table] && [regexp {^(\s*values\(")([^"]*)("\);\s*)$} $line -> head values tail]} {
+      set target [dict get $targets $port]
+      set values [lmap value [split $values ,] {string trim $value}]
+      if {[lindex $values 0] < $target && $port ni $early} {
+        lappend early $port
+      }
+      set most [expr {max($most, [lindex $values 0] - $target)}]
+      set line "$head[join [lmap value $values {format %.5f [expr {min($value, $target)}]}] ,]$tail"
+      incr tables
     }
     lappend kept $line
   }
-  if {$shifted != 2 * [dict size $shifts]} {
-    error "abstract: [dict size $shifts] outputs, but $shifted clock-to-output tables shifted in the budget view"
+  if {$tables != 2 * [dict size $targets]} {
+    error "abstract: [dict size $targets] outputs, but $tables clock-to-output tables set in the budget view"
   }
   set handle [open $build_dir/${top}_fast_budget.lib w]
   puts -nonewline $handle [string map [list "library (${top}_fast)" "library (${top}_fast_budget)"] [join $kept \n]]
   close $handle
-  set most [tcl::mathfunc::max {*}[dict values $shifts]]
-  puts [format "abstract: budget view, %d outputs, clock-to-output taken down by up to %.1f ps" [dict size $shifts] $most]
+  puts [format "abstract: budget view, %d outputs, mean %.1f ps, clock-to-output taken down by up to %.1f ps" \
+    [dict size $targets] $mean $most]
+  puts "abstract: [llength $early] outputs earlier than their hold budget, left as they are: [lrange $early 0 9]"
 }
 
 if {$corner eq "typical"} {

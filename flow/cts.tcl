@@ -216,7 +216,7 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 if {[info exists output_hold_cells]} {
   source flow/top/geometry.tcl
   source flow/output_hold.tcl
-  repair_output_hold $hold_margin placement
+  repair_output_hold [output_margin $hold_margin] placement
 }
 set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 

@@ -75,10 +75,31 @@ if {![info exists eco_hold_margin]} {
   set eco_hold_margin $hold_margin
 }
 
+# A partition's outputs below the hold that the budget table asks of it
+# (output_hold_floor) are repaired again, by delay cells ahead of their
+# drivers.
+if {[info exists output_hold_cells]} {
+  source flow/top/geometry.tcl
+  source flow/output_hold.tcl
+}
+proc outputs_short_of_hold {floor} {
+  set short 0
+  foreach port [get_ports -filter "direction == output"] {
+    set hold [port_slack $port min]
+    if {$hold ne "" && $hold < $floor} {
+      incr short
+    }
+  }
+  return $short
+}
+
 proc violations {} {
   set counts [dict create electrical [electrical_violations]]
   if {[info exists ::eco_script]} {
     dict set counts own [eco_needed]
+  }
+  if {[info exists ::output_hold_floor]} {
+    dict set counts output_hold [outputs_short_of_hold $::output_hold_floor]
   }
   foreach corner {slow fast} {
     dict set counts setup_$corner [expr {[worst_slack -max -scene $corner] < 0}]
@@ -121,9 +142,7 @@ if {$total} {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
   if {[info exists output_hold_cells]} {
-    source flow/top/geometry.tcl
-    source flow/output_hold.tcl
-    lappend lines "eco: [repair_output_hold $eco_hold_margin extraction] delay cells ahead of output drivers"
+    lappend lines "eco: [repair_output_hold [output_margin $eco_hold_margin] extraction] delay cells ahead of output drivers"
   }
   set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 

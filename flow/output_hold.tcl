@@ -8,14 +8,25 @@
 # placement). Here each output short of the hold margin at the fast corner
 # gets delay cells ahead of its driver, one a round, the cell chosen by the
 # shortfall from the fast corner's delays of the HB cells. An output whose
-# setup slack could not take the cell at the slow corner (1.8 times its fast
-# delay) keeps its miss, and the stage reports it.
+# setup slack could not take the cell at the slow corner keeps its miss, and
+# the stage reports it. The library's slow delays are 1.77 times the fast
+# ones, and the late and early derates of 1.05 and 0.95 bring that to 2.0.
 
 # {cell fast_delay_ps} from the shortest, the delay at a light load.
 if {![info exists output_hold_cells]} {
   error "output_hold: no output_hold_cells"
 }
 set output_hold_rounds 6
+set output_hold_setup_factor 2.0
+
+# The level's output margin (output_hold_margin) where it asks more than the
+# stage's own hold margin.
+proc output_margin {margin} {
+  if {[info exists ::output_hold_margin]} {
+    return [expr {max($margin, $::output_hold_margin)}]
+  }
+  return $margin
+}
 
 proc port_slack {port kind} {
   set path [find_timing_paths -to $port -path_delay $kind -group_path_count 1]
@@ -44,7 +55,7 @@ proc port_driver {bterm} {
 # (placement or global_routing), or, in the ECO, on the extraction that the
 # stage read, with the new nets estimated.
 proc repair_output_hold {margin estimate} {
-  global output_hold_cells output_hold_rounds
+  global output_hold_cells output_hold_rounds output_hold_setup_factor
   set block [ord::get_db_block]
   set inserted 0
   set left {}
@@ -71,7 +82,7 @@ proc repair_output_hold {margin estimate} {
       set setup [port_slack $port max]
       set bterm [$block findBTerm $name]
       set driver [port_driver $bterm]
-      if {$driver eq "" || ($setup ne "" && $setup - 1.8 * $delay < 0)} {
+      if {$driver eq "" || ($setup ne "" && $setup - $output_hold_setup_factor * $delay < 0)} {
         lappend left [format "%s hold %.1f ps setup %s ps" $name $hold $setup]
         continue
       }

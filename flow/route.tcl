@@ -115,7 +115,7 @@ if {$repair_on_global_routes} {
   if {[info exists output_hold_cells]} {
     source flow/top/geometry.tcl
     source flow/output_hold.tcl
-    repair_output_hold $hold_margin global_routing
+    repair_output_hold [output_margin $hold_margin] global_routing
   }
   set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
   detailed_placement

@@ -15,6 +15,11 @@ set clock_pin_transition 17
 # The budgets that the SDC sets on the ports, from which the abstract stage
 # also writes the fast view that the top's own flow reads (Partition budgets).
 set budget_file constraints/rx_port_budgets.tcl
+# The budget view counts from the top's clock at the partition's pin, 147.8 to
+# 150.9 ps after the clock port at the fast corner (run 24), which the top
+# derates by 0.95 with the view's arcs.
+set top_clock_arrival_fast 148
+set top_early_derate 0.95
 
 # INPUT PORT BUFFERS
 # Each input that meets a logic gate gets a buffer beside its pin at
@@ -61,18 +66,24 @@ set scan_chains 2
 set place_density 0.45
 
 # REPAIR MARGINS
-# Hold is repaired to 7 ps inside the partition, because flat timing across
-# the levels reads hold inside a block 4 to 6 ps worse than the block alone.
-# A margin of 12 ps took 2,701 hold buffers after the tree, 8.6% of the cell
-# area against the 8% target, most of them one a path on the PHY inputs.
+# Hold is repaired to 10 ps inside the partition. Flat timing across the
+# levels reads hold inside a block 4 to 6 ps worse than the block alone, and
+# the budget table asks 10 ps of each side at the boundary. Most hold buffers
+# sit one a path on the PHY inputs, and their minimum budget moved up by the
+# same 3 ps as the margin, so their count stays as in run 24 (a margin of
+# 12 ps on a budget of 0 took 2,701, 8.6% of the cell area).
 # Slew and capacitance are repaired on the global routes to 15% inside their
 # limits, because the extracted capacitance of the long nets beside the SRAM
 # column came out near twice the global-route estimate.
-set hold_margin 7
+set hold_margin 10
 # The outputs' hold is repaired by delay cells ahead of their drivers
 # (flow/output_hold.tcl), chosen from these by their fast delay in ps at a
 # light load.
 set output_hold_cells {
   {HB1xp67_ASAP7_75t_L 10} {HB2xp67_ASAP7_75t_L 15} {HB3xp67_ASAP7_75t_L 21} {HB4xp67_ASAP7_75t_L 28}
 }
+# They are repaired to 12 ps, since the cells stop at their margin (run 24
+# ended at 6.6 to 10.5 ps with 7), and again in the ECO below 10 ps.
+set output_hold_margin 12
+set output_hold_floor 10
 set slew_margin 15
