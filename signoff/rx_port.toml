@@ -25,12 +25,12 @@ sdc = ["constraints/rx_port_shift.sdc"]
 [[timing.port]]
 name = ["phy_*"]
 modes = ["func"]
-input_ns = [0.000, 0.546]
+input_ns = [0.003, 0.546]
 
 [[timing.port]]
 name = ["xbar_valid", "xbar_first", "xbar_last", "xbar_vc*", "xbar_cancel"]
 modes = ["func"]
-output_ns = [-0.051, 0.675]
+output_ns = [-0.033, 0.640]
 
 [[timing.port]]
 name = ["xbar_data*"]
@@ -65,7 +65,7 @@ input_ns = [0.020, 0.514]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.026, 0.608]
+input_ns = [0.026, 0.620]
 
 [[timing.port]]
 name = ["scan_out*"]
