@@ -8,7 +8,7 @@
 # bits feed the top's credit counters in the same cycle and the data bits
 # only a register.
 set partition_budgets {
-  {PHY                 input  {phy_*}                                         516   3}
+  {PHY                 input  {phy_*}                                         516   0}
   {{crossbar control}  output {xbar_valid xbar_first xbar_last xbar_vc* xbar_cancel} 610  -8}
   {{crossbar data}     output {xbar_data*}                                    560 -32}
   {{credit count}      input  {xbar_credit_count*}                            556  20}

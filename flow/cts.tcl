@@ -212,12 +212,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
-repair_timing -hold -hold_margin $hold_margin -verbose
 if {[info exists output_hold_cells]} {
   source flow/top/geometry.tcl
   source flow/output_hold.tcl
   repair_output_hold [output_margin $hold_margin] placement
 }
+repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 
 set hold_count 0

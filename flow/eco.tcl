@@ -140,10 +140,10 @@ if {$total} {
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   repair_timing -setup -setup_margin 5 -verbose
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
-  repair_timing -hold -hold_margin $eco_hold_margin -verbose
   if {[info exists output_hold_cells]} {
     lappend lines "eco: [repair_output_hold [output_margin $eco_hold_margin] extraction] delay cells ahead of output drivers"
   }
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
   set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 
   # Only new and resized cells move in legalization.

@@ -1,6 +1,7 @@
 # OUTPUT HOLD
 # Sourced by the clock tree, routing and ECO stages of a level that sets
-# output_hold_cells, after their own hold repair.
+# output_hold_cells, ahead of their own hold repair, which otherwise spent
+# 2,800 rounds on the outputs that it cannot mend (trial of the 10 ps margin).
 # repair_timing -hold leaves a partition's outputs short: it puts its delay
 # between the output's driver and the pin, where the driver was sized for the
 # top's 24 fF, and stopped at -21.1 ps on xbar_data[79] with the budgets that

@@ -111,12 +111,12 @@ if {$repair_on_global_routes} {
   set_max_fanout 10000 [current_design]
   repair_timing -setup -setup_margin 10 -verbose
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
-  repair_timing -hold -hold_margin $hold_margin -verbose
   if {[info exists output_hold_cells]} {
     source flow/top/geometry.tcl
     source flow/output_hold.tcl
     repair_output_hold [output_margin $hold_margin] global_routing
   }
+  repair_timing -hold -hold_margin $hold_margin -verbose
   set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
   detailed_placement
   check_placement -verbose

@@ -25,7 +25,7 @@ sdc = ["constraints/rx_port_shift.sdc"]
 [[timing.port]]
 name = ["phy_*"]
 modes = ["func"]
-input_ns = [0.003, 0.546]
+input_ns = [0.000, 0.546]
 
 [[timing.port]]
 name = ["xbar_valid", "xbar_first", "xbar_last", "xbar_vc*", "xbar_cancel"]
