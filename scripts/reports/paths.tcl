@@ -1,9 +1,10 @@
 package require json
 
 # PATHS
-# What the boundary, port group and budget scripts share: times in ps, the
-# worst timed path of a selection as the dict of sta's JSON report, the
-# partition's port groups and pins, and each copy's mean clock arrival.
+# What the boundary, port group, budget and allowance scripts share: times in
+# ps, the worst timed path of a selection as the dict of sta's JSON report,
+# the times of clk at a leaf pin, the partition's port groups and pins, and
+# each copy's mean clock arrival.
 proc ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
 }
@@ -43,6 +44,51 @@ proc path_of {name check selection} {
     }
   }
   return $path
+}
+
+# CLK AT LEAF PINS
+# The data of clk at a leaf pin, in ps, for each transition: the latest or
+# the earliest arrival, and the tightest required time where a check waits.
+# A launch of another clock and a path of the clock tree are left out.
+proc pin_times {pin side} {
+  set other [expr {$side eq "max" ? "min" : "max"}]
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach transition {rise fall} {
+    set paths [$vertex path_iterator $transition $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      set tag [$path tag]
+      if {![regexp {^\S+ \S+ [\^v](?:min|max) (\S+) } $tag -> clock] || $clock ne "clk"
+          || [string match {*(clock *} $tag]} {
+        continue
+      }
+      set arrival [sta::time_sta_ui [$path arrival]]
+      if {[dict exists $found $transition arrival]} {
+        set arrival [tcl::mathfunc::$side $arrival [dict get $found $transition arrival]]
+      }
+      dict set found $transition arrival $arrival
+      set required [sta::time_sta_ui [$path required]]
+      if {abs($required) < 1e9} {
+        if {[dict exists $found $transition required]} {
+          set required [tcl::mathfunc::$other $required [dict get $found $transition required]]
+        }
+        dict set found $transition required $required
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+proc leaf_pins {net direction} {
+  set found {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq $direction} {
+      lappend found $pin
+    }
+  }
+  return $found
 }
 
 # PORT GROUPS

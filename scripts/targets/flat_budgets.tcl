@@ -30,50 +30,6 @@ proc fixed {value} {
   return [format %.1f $value]
 }
 
-# The data of clk at a leaf pin, in ps, for each transition: the latest or
-# the earliest arrival, and the tightest required time where a check waits.
-# A launch of another clock and a path of the clock tree are left out.
-proc pin_times {pin side} {
-  set other [expr {$side eq "max" ? "min" : "max"}]
-  set found {}
-  set vertex [lindex [$pin vertices] 0]
-  foreach transition {rise fall} {
-    set paths [$vertex path_iterator $transition $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      set tag [$path tag]
-      if {![regexp {^\S+ \S+ [\^v](?:min|max) (\S+) } $tag -> clock] || $clock ne "clk"
-          || [string match {*(clock *} $tag]} {
-        continue
-      }
-      set arrival [sta::time_sta_ui [$path arrival]]
-      if {[dict exists $found $transition arrival]} {
-        set arrival [tcl::mathfunc::$side $arrival [dict get $found $transition arrival]]
-      }
-      dict set found $transition arrival $arrival
-      set required [sta::time_sta_ui [$path required]]
-      if {abs($required) < 1e9} {
-        if {[dict exists $found $transition required]} {
-          set required [tcl::mathfunc::$other $required [dict get $found $transition required]]
-        }
-        dict set found $transition required $required
-      }
-    }
-    $paths finish
-  }
-  return $found
-}
-
-proc leaf_pins {net direction} {
-  set found {}
-  foreach pin [get_pins -quiet -of_objects $net] {
-    if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq $direction} {
-      lappend found $pin
-    }
-  }
-  return $found
-}
-
 # The latest (max) or earliest (min) arrival at an input pin of a copy, read
 # at the copy's earliest load on the pin's net, so the whole boundary wire
 # counts to the top. Empty where no checked path crosses the pin.
