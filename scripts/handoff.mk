@@ -51,6 +51,30 @@ report-flat:
 	done > $(REPORTS_DIR)/partition_groups.txt
 	@echo "report-flat: $(REPORTS_DIR)/flat_boundary.txt, $(REPORTS_DIR)/partition_groups.txt"
 
+# BOUNDARY ALLOWANCE REPORT
+# What the partition's side of every boundary path reads in flat timing
+# against the same figure alone, pin by pin over the four copies, which the
+# budget allowance must cover. Each corner takes one session for the
+# partition alone and one for the cluster. ALLOWANCE_RUN labels the build.
+ALLOWANCE_RUN ?= an unlabelled build
+ALLOWANCE_DIR = $(REPORTS_DIR)/allowance
+
+report-allowance:
+	@rm -rf $(ALLOWANCE_DIR) $(REPORTS_DIR)/allowance.txt
+	@mkdir -p $(ALLOWANCE_DIR)
+	@failed=0; \
+	for corner in slow fast; do \
+	  for side in alone flat; do \
+	    echo "== boundary allowance $$corner, $$side"; \
+	    FLAT_CORNER=$$corner ALLOWANCE_SIDE=$$side FLAT_BUILD=$(BUILD) REPORTS_DIR=$(ALLOWANCE_DIR) THREADS=$(THREADS) \
+	      BUILD_LABEL="$(ALLOWANCE_RUN)" sta -no_splash -exit scripts/reports/boundary_allowance.tcl \
+	      > $(ALLOWANCE_DIR)/$${corner}_$$side.log 2>&1 || { failed=1; tail -n 5 $(ALLOWANCE_DIR)/$${corner}_$$side.log; break 2; }; \
+	  done; \
+	done; \
+	if ((failed)); then echo "report-allowance: a session failed, see $(ALLOWANCE_DIR)"; exit 1; fi; \
+	{ cat $(ALLOWANCE_DIR)/allowance_slow.txt; echo; tail -n +2 $(ALLOWANCE_DIR)/allowance_fast.txt; } > $(REPORTS_DIR)/allowance.txt
+	@echo "report-allowance: $(REPORTS_DIR)/allowance.txt, pins in $(ALLOWANCE_DIR)"
+
 # TAP SPREAD REPORT
 # The cluster's insertion and skew are the clock target script's, run on both
 # final databases. The taps and the spine are measured one corner a session,
@@ -104,4 +128,4 @@ report-taps:
 	echo "report-taps: $(REPORTS_DIR)/tap_spread.txt"; \
 	if ((failed)); then echo "report-taps: a session failed or a limit is missed, see $(TAPS_DIR)"; exit 1; fi
 
-.PHONY: handoff handoff-collect report-flat report-taps
+.PHONY: handoff handoff-collect report-flat report-taps report-allowance
