@@ -37,7 +37,7 @@ set spine [at_mean_arrival clk]
 foreach group_budget $partition_budgets {
   lassign $group_budget group_name group_direction group_patterns group_latest group_earliest
   set group_ports [get_ports $group_patterns]
-  set group_latest [expr {$group_latest + [dict get $budget_allowance setup]}]
+  set group_latest [expr {$group_latest + [dict get $budget_allowance ${group_direction}_setup]}]
   if {$group_direction eq "input"} {
     set group_earliest [expr {$group_earliest - [dict get $budget_allowance input_hold]}]
     set_input_delay {*}$spine -max $group_latest $group_ports

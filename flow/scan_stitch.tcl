@@ -60,6 +60,26 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     error "scan stitch: no ports for chain $chain"
   }
+  # The chain ends at its flop nearest the scan_out pin, because the last
+  # flop's path to the pin is timed against the port's budget in func. Run
+  # 24's partition had 61 um there and 23.0 ps of slack.
+  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+  set nearest -1
+  set distance 0
+  for {set i 0} {$i < [llength $members]} {incr i} {
+    set member [lindex $members $i]
+    if {$member eq "lockup" || ($last && [lsearch -exact $head $member] >= 0)} {
+      continue
+    }
+    set box [[lindex $member 2] getBBox]
+    set span [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+    if {$nearest < 0 || $span < $distance} {
+      set nearest $i
+      set distance $span
+    }
+  }
+  set members [concat [lreplace $members $nearest $nearest] [list [lindex $members $nearest]]]
+
   set previous [$scan_in getNet]
   if {$previous eq "NULL"} {
     set previous [odb::dbNet_create $block "$scan_in_port\[$chain\]"]

@@ -30,12 +30,12 @@ input_ns = [0.000, 0.546]
 [[timing.port]]
 name = ["xbar_valid", "xbar_first", "xbar_last", "xbar_vc*", "xbar_cancel"]
 modes = ["func"]
-output_ns = [-0.033, 0.640]
+output_ns = [-0.029, 0.637]
 
 [[timing.port]]
 name = ["xbar_data*"]
 modes = ["func"]
-output_ns = [-0.057, 0.590]
+output_ns = [-0.053, 0.577]
 
 [[timing.port]]
 name = ["xbar_credit_count*"]
@@ -45,7 +45,7 @@ input_ns = [0.020, 0.586]
 [[timing.port]]
 name = ["tx_*"]
 modes = ["func"]
-output_ns = [-0.043, 0.633]
+output_ns = [-0.039, 0.630]
 
 [[timing.port]]
 name = ["cfg_*"]
@@ -55,7 +55,7 @@ input_ns = [0.000, 0.630]
 [[timing.port]]
 name = ["sts_*"]
 modes = ["func"]
-output_ns = [-0.058, 0.601]
+output_ns = [-0.054, 0.587]
 
 [[timing.port]]
 name = ["rst_n"]
@@ -65,12 +65,12 @@ input_ns = [0.020, 0.514]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.026, 0.620]
+input_ns = [0.026, 0.615]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.013, 0.616]
+output_ns = [0.017, 0.613]
 
 [[timing.port]]
 name = ["*"]

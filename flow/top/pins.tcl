@@ -52,8 +52,10 @@ place_edge_pins [concat [port_bits tx0_*] [port_bits tx1_*]] notch_west $notch_x
 place_edge_pins [concat [port_bits tx2_*] [port_bits tx3_*]] notch_south $notch_y \
   [expr {$notch_x + $pin_gap}] $notch_south_end {M3 M5 M7}
 
-# APB and scan enter the west edge within the north band.
-place_edge_pins [concat [port_bits apb_*] [port_bits scan_*]] west 0 \
+# APB and scan enter the west edge within the north band, scan at its south
+# end, nearest the partitions that its chains cross. At the north end, run
+# 24's scan in and scan out took 556 and 571 ps of the top's share.
+place_edge_pins [concat [port_bits scan_*] [port_bits apb_*]] west 0 \
   [expr {$pair_height + $pin_gap}] [expr {$die_height - $pin_gap}] {M4 M6}
 
 set unplaced {}

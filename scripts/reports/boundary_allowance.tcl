@@ -152,7 +152,7 @@ set status [catch {
     set untimed {}
     foreach group_budget $partition_budgets {
       lassign $group_budget name direction patterns latest earliest
-      set delay_max [expr {$latest + [dict get $budget_allowance setup]}]
+      set delay_max [expr {$latest + [dict get $budget_allowance ${direction}_setup]}]
       set hold_allowance [dict get $budget_allowance [expr {$direction eq "input" ? "input_hold" : "output_hold"}]]
       set delay_min [expr {$earliest - $hold_allowance}]
       foreach port [get_ports $patterns] {
