@@ -136,6 +136,27 @@ proc set_parasitics_model {} {
   source flow/layer_rc.tcl
 }
 
+# EXTRACTION
+# The technology LEF gives the cuts no resistance, and the extraction then
+# counts none. The kit's via figures (setRC.tcl, in kilohms) are set on the
+# cut layers first. Run 24's final SPEF lacked them, and timing on it read up
+# to 0.56 ps off sign-off's own extraction at the slow corner.
+proc extract_routed_parasitics {spef} {
+  global platform
+  set handle [open $platform/setRC.tcl]
+  set cuts [regexp -all -inline {set_layer_rc -via (V\d+) -resistance (\S+)} [read $handle]]
+  close $handle
+  if {![llength $cuts]} {
+    error "no via resistance in $platform/setRC.tcl"
+  }
+  foreach {match layer kilohms} $cuts {
+    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+}
+
 # An unconstrained endpoint, an unclocked register, a loop or a clock
 # problem is an error. Ports without a delay are only listed, because the
 # scan ports in the functional mode carry a set_max_delay bound alone.

@@ -274,9 +274,7 @@ check_antennas -report_file $reports_dir/${prefix}_antennas.txt
 write_db $output.odb
 
 if {$total} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $output.spef
+  extract_routed_parasitics $output.spef
   read_parasitics $output.spef
   lappend lines {*}[summary after]
 }

@@ -63,9 +63,7 @@ if {![electrical_violations]} {
   lappend lines {*}[route_eco $prefix]
   check_antennas -report_file $reports_dir/${prefix}_antennas.txt
   write_db $output.odb
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $output.spef
+  extract_routed_parasitics $output.spef
   read_parasitics $output.spef
   lappend lines {*}[summary after]
 }

@@ -39,9 +39,7 @@ write_verilog -remove_cells $physical_only $build_dir/7_final.v
 
 # PARASITICS
 # The extracted SPEF serves the timing views and the hand-off.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/7_final.spef
+extract_routed_parasitics $build_dir/7_final.spef
 
 # ROUTED TIMING
 # The SPEF is read for each corner, and once more after the SDC, whose port

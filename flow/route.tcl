@@ -164,9 +164,7 @@ write_def $build_dir/6_route.def
 # ROUTED TIMING
 # The SPEF is read for each corner, since a single read leaves the fast
 # corner's hold a few picoseconds off.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/6_route.spef
+extract_routed_parasitics $build_dir/6_route.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_route.spef
 }
