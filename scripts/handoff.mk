@@ -2,6 +2,8 @@
 # The views for chip integration, gathered in one folder with a manifest.
 # handoff builds both levels to their final views first; handoff-collect only
 # copies and checks what is already built, so it serves an existing build.
+# The collection also writes each level's SDCs with the mean-arrival
+# reference resolved, and fails if they do not time as sign-off did.
 # HANDOFF_RUN labels the run that the views came from.
 HANDOFF_RUN ?= unlabelled
 HANDOFF_DIR ?= $(BUILD)/handoff
@@ -11,7 +13,24 @@ handoff: rx_port-final rx_port-abstract bremen_rx-final bremen_rx-abstract
 	@$(MAKE) --no-print-directory handoff-collect
 
 handoff-collect:
-	BUILD=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RUN="$(HANDOFF_RUN)" $(PYTHON_EXE) scripts/handoff.py
+	BUILD=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RUN="$(HANDOFF_RUN)" HANDOFF_LOGS=$(HANDOFF_LOGS) \
+	  $(PYTHON_EXE) scripts/handoff.py
+	@$(MAKE) --no-print-directory check-handoff-sdc HANDOFF_VIEWS=$(HANDOFF_DIR).partial
+	rm -rf $(HANDOFF_DIR)
+	mv $(HANDOFF_DIR).partial $(HANDOFF_DIR)
+
+# RESOLVED SDC CHECK
+# Each level's resolved SDC, read with nothing but the hand-off folder's own
+# views and the kit's libraries, must give sign-off's worst setup and hold
+# slack of its mode within 0.5 ps at the slow, typical and fast corners.
+# Sign-off's figures come from the last signoff run of each level.
+HANDOFF_VIEWS ?= $(HANDOFF_DIR)
+HANDOFF_LOGS ?= $(REPORTS_DIR)/handoff_sdc
+SIGNOFF_DIR ?= $(BUILD)/signoff
+
+check-handoff-sdc:
+	HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_LOGS=$(HANDOFF_LOGS) SIGNOFF_DIR=$(SIGNOFF_DIR) \
+	  SDC_TABLE=$(REPORTS_DIR)/handoff_sdc.txt $(PYTHON_EXE) scripts/handoff_sdc.py check
 
 # FLAT BOUNDARY REPORT
 # The worst path of each boundary class and of each partition port group
@@ -104,4 +123,4 @@ report-taps:
 	echo "report-taps: $(REPORTS_DIR)/tap_spread.txt"; \
 	if ((failed)); then echo "report-taps: a session failed or a limit is missed, see $(TAPS_DIR)"; exit 1; fi
 
-.PHONY: handoff handoff-collect report-flat report-taps
+.PHONY: handoff handoff-collect check-handoff-sdc report-flat report-taps

@@ -7,6 +7,8 @@ import sys
 
 import klayout.db as kdb
 
+import handoff_sdc
+
 TOP = "bremen_rx"
 PARTITION = "rx_port"
 LEVELS = (TOP, PARTITION)
@@ -191,10 +193,15 @@ Run label: {run}. The views were collected in a checkout at commit
 
 Each level has its GDS, LEF abstract, Liberty at the slow, typical and fast
 corners, final netlist and SPEF. The kit has one RC set, so one SPEF serves
-every corner. The constraints folder has each level's SDC for the functional
-(func) and scan shift (shift) modes, with the partition's port budgets that
-its functional SDC reads (rx_port_budgets.tcl). Read the SDCs from this
-folder, since they name that file by its path here.
+every corner.
+
+Each level's folder also has its SDCs for the functional (func) and scan
+shift (shift) modes, one for each corner (LEVEL_MODE_CORNER.sdc). They stand
+alone: the partition's port budgets are written in, and each port delay
+names the register clock pin that sign-off takes at that corner as its
+reference. A chip flow reads these. The constraints folder keeps the SDCs as
+sign-off reads them, which source the sign-off command's helper
+(/opt/signoff/sdc.tcl) and name rx_port_budgets.tcl by its path here.
 
 The SRAMs are the kit's fakeram7_64x256, an abstract view with typical timing
 only. The Liberty figures, the abstracts' sizes and pins and the SRAM cells in
@@ -207,6 +214,7 @@ def main():
     build = os.environ.get("BUILD", "build")
     folder = os.environ.get("HANDOFF_DIR", os.path.join(build, "handoff"))
     run = os.environ.get("HANDOFF_RUN") or "unlabelled"
+    logs = os.environ.get("HANDOFF_LOGS", os.path.join(build, "reports", "handoff_sdc"))
 
     files = views(build)
     missing = [view["source"] for view in files if not os.path.isfile(view["source"])]
@@ -226,8 +234,9 @@ def main():
         fail(f"{len(problems)} views fail their checks")
 
     # COPY
-    # The folder is written beside the old one and swapped in only when
-    # complete, so that a failed run never leaves a partial hand-off.
+    # The folder is written beside the old one, and make swaps it in only
+    # when it is complete and its SDCs pass their check, so that a failed run
+    # never leaves a partial hand-off.
     partial = folder + ".partial"
     shutil.rmtree(partial, ignore_errors=True)
     for view in files:
@@ -239,8 +248,20 @@ def main():
         if view["sha256"] != sha256(view["source"]):
             fail(f"{path} differs from {view['source']} after the copy")
 
+    # RESOLVED SDCS
+    # Each level's SDCs with the mean-arrival reference written out, timed on
+    # the views just copied.
     commit = git("rev-parse", "HEAD")
     changes = git("status", "--porcelain")
+    try:
+        resolved = handoff_sdc.resolve(partial, logs, run, commit)
+    except handoff_sdc.Failed as error:
+        fail(str(error))
+    for view in resolved:
+        path = os.path.join(partial, view["file"])
+        view["bytes"] = os.path.getsize(path)
+        view["sha256"] = sha256(path)
+    files += resolved
     manifest = {
         "design": TOP,
         "run": run,
@@ -259,12 +280,10 @@ def main():
         handle.write(README.format(run=run, commit=commit, size=outline(f"{build}/{TOP}/{TOP}.lef"),
                                    dirty=", with uncommitted changes in the tree" if changes else ""))
 
-    shutil.rmtree(folder, ignore_errors=True)
-    os.rename(partial, folder)
     for view in files:
         mark = " (estimate)" if view["estimate"] else ""
         print(f"{view['bytes']:>12} {view['sha256'][:16]} {view['file']}{mark}")
-    print(f"handoff: {len(files)} views in {folder}, run {run}, commit {commit[:7]}{' (dirty)' if changes else ''}")
+    print(f"handoff: {len(files)} views in {partial}, run {run}, commit {commit[:7]}{' (dirty)' if changes else ''}")
 
 
 if __name__ == "__main__":
