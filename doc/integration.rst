@@ -52,9 +52,73 @@ with the partition's SDCs and the port budgets that its functional SDC reads
 (``constraints/rx_port_budgets.tcl``), into ``build/handoff/``, together with
 a manifest that gives each file's size and checksum, the commit and the run,
 and marks every file whose figures rest on the SRAM's abstract views. From
-run 24 it gathered 19 views. The SDCs also source the sign-off command's own
-helper (``/opt/signoff/sdc.tcl``) for the mean clock arrival, which is not
-part of the hand-off.
+run 24 it gathered 19 views.
+
+Resolved constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The SDCs in ``constraints/`` source the sign-off command's own helper
+(``/opt/signoff/sdc.tcl``), whose ``at_mean_arrival`` names the register clock
+pin nearest the mean clock arrival as the reference of every port delay. The
+helper is not part of the hand-off, so the collection also writes each level's
+SDCs in a form that stands alone, one for each mode and corner
+(``LEVEL/LEVEL_MODE_CORNER.sdc``). An openroad session of one corner reads the
+source SDC with the helper on the hand-off's own netlist, SPEF and LEF views,
+as sign-off does, and the pin that each call took is written in place of the
+call. The partition's budgets are inlined and the clocks are propagated, as
+the helper propagates them. The nearest register moves by corner, and on
+run 24 no one register lay within 0.5 ps of all three corners' choices (at
+best 1.09 ps for the partition in func and 3.68 ps for the top's ``clk``), so
+each corner has its own file.
+
+``make check-handoff-sdc`` times every resolved SDC in a fresh sta session
+that reads nothing but the kit's libraries and the hand-off folder, and
+compares the worst setup and hold slack with the figures of the level's last
+sign-off run (``build/signoff/LEVEL/report.json``, by mode at SS, TT and FF).
+It fails on a difference over 0.5 ps, a missing file or figure, an unread
+line or a failed session. ``make handoff-collect`` runs it on the new folder
+and swaps that folder in only when it passes.
+
+On run 24's build every resolved SDC gives exactly the slack of the helper's
+SDC on the same views, but the check fails on 10 of its 24 figures, because
+the hand-off's views are not those that sign-off times:
+
+- ``7_final.spef`` is extracted without via resistance, since the technology
+  LEF gives none, while sign-off extracts afresh with the kit's via
+  resistances. With sign-off's own SPEF in its place, every func figure of
+  both levels matched to 0.001 ps.
+- Sign-off reads the kit's sequential libraries with the ``when`` condition
+  of the clock gates' clock-to-output arcs removed. With the libraries as
+  installed, shift slack reads up to 8.2 ps more than sign-off's. With
+  sign-off's copies of those libraries as well, the three shift sessions that
+  we tried (rx_port at slow and typical, the top at fast) matched within
+  0.002 ps.
+
+======================  ========  =============  =============  ==========
+level, mode, corner     check     hand-off (ns)  sign-off (ns)  difference
+======================  ========  =============  =============  ==========
+rx_port func slow       setup     0.003146       0.003704       -0.56 ps
+rx_port shift slow      setup     5.717514       5.715591       +1.92 ps
+rx_port shift slow      hold      0.025527       0.019788       +5.74 ps
+bremen_rx func slow     hold      0.026247       0.024083       +2.16 ps
+bremen_rx shift slow    hold      0.032243       0.024083       +8.16 ps
+bremen_rx shift fast    hold      0.012039       0.011530       +0.51 ps
+======================  ========  =============  =============  ==========
+
+The table lists the slow and fast figures that fail. rx_port's shift figures
+at the typical and fast corners miss too, by 1.0 to 3.1 ps. The other 14
+figures lie within 0.21 ps. The full table is written to
+``build/reports/handoff_sdc.txt``. Until the views match,
+``make handoff-collect`` fails on run 24's build and leaves the earlier
+collection in place.
+
+The check was seen to fail on two bad inputs. In a copy of the collected
+folder whose top func SDC at the fast corner named
+``u_reset.g_top[5].stage[0]_reg/CLK`` in place of the helper's
+``xbar1_data[185]_reg/CLK``, it read setup 33.2 ps and hold 10.0 ps below
+sign-off there, where the right pin gives -0.13 and -0.01 ps. With
+``rx_port/rx_port_slow.lib`` deleted, the four slow sessions stopped on the
+missing file and every one of their figures failed.
 
 Pins
 ----

@@ -129,9 +129,16 @@ Open, and listed as weaknesses of release 1.1:
   partition budgets).
 - The partition's skew is 46.1 ps (release 1.0: 30.9 ps), not examined.
 - Both levels' SDCs source the sign-off command's helper
-  (`/opt/signoff/sdc.tcl`) for the mean clock arrival, which the hand-off
-  does not carry, so a chip flow without the command must supply that
-  procedure.
+  (`/opt/signoff/sdc.tcl`) for the mean clock arrival. The hand-off now also
+  carries SDCs for each level, mode and corner with that reference written
+  out, which need no helper, and `make check-handoff-sdc` compares their
+  slack on the hand-off's views with sign-off's. On run 24 they give the
+  helper's slack on those views exactly, but 10 of 24 figures miss
+  sign-off's by more than 0.5 ps (up to 8.2 ps of shift hold at the top),
+  because the hand-off's SPEF has no via resistance and sign-off reads the
+  clock gates' library arcs without their `when` conditions (the integration
+  notes, Resolved constraints). `make handoff-collect` therefore fails on
+  run 24's build.
 - The partition's setup margin is thin: +3.7 ps at the slow corner on the
   write data of SRAM 0, a path that rests on the SRAM's typical-only view.
   Flat setup is +5.4 ps (func, slow), on the same kind of path.
@@ -173,7 +180,9 @@ record, reports and pictures, the recorded figures, the documents and this
 README, and the hand-off collector's copy of the files that an SDC reads.
 `make handoff-collect` gathered 19 views from run 24's build with a manifest
 of sizes, checksums, the commit and the run, the partition's port budgets,
-which its functional SDC reads, among them.
+which its functional SDC reads, among them. The collection now also writes the 12
+resolved SDCs and runs their check, and it fails on run 24's build as
+described above.
 
 | tool | version |
 |---|---|
@@ -228,7 +237,8 @@ needs Debian's `rumur`.
 | `make ci` | lock, design, bench, coverage and mutants at both levels; the Verilator bench with the register block's clearing check (`make sim`); `rx_port` through placement; early sign-off of both levels; the floorplan check and its bad cases (about 13 minutes) |
 | `make` | both levels to GDS, with the partition's and the top's LEF and Liberty views (one corner a session) |
 | `make signoff` | `make`, then `signoff run` at each level and the project's own checks below; fails at the end if any step failed |
-| `make handoff`, `make report-flat`, `make report-taps` | both levels to their final views, copied with a manifest into `build/handoff/` (`make handoff-collect` copies an existing build); the worst boundary paths of flat timing and the tap spread, in `build/reports/` |
+| `make handoff`, `make report-flat`, `make report-taps` | both levels to their final views, copied with a manifest and SDCs that need no helper into `build/handoff/` (`make handoff-collect` copies an existing build and runs `make check-handoff-sdc`); the worst boundary paths of flat timing and the tap spread, in `build/reports/` |
+| `make check-handoff-sdc` | each resolved SDC of the hand-off timed on the hand-off's own views, against sign-off's worst setup and hold slack within 0.5 ps |
 | `make check-floorplan-bremen_rx` | the top's floorplan, pins and chains on its placement |
 | `make check-targets-rx_port`, `make check-targets-bremen_rx` | utilization, Vt mix, hold-buffer share, clock insertion, skew and tap spread, and at the top the IR sum |
 | `make check-targets-flat` | flat timing of both final netlists with each copy's SPEF, both modes, slow and fast |
