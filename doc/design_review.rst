@@ -319,13 +319,14 @@ run 24 built it. Its five findings follow. None changed run 24.
        more than 25 ps short alone gets no shift, without a message
        (``xbar_data[79]`` and ``sts_duplicate`` in the trial).
      - medium
-     - None in this release. The error is on the top's safe side and costs it
-       hold buffers. Computing the shift from the view's own arc and the mean
-       insertion, and listing the outputs left unshifted, change the abstract
-       stage and are left for the next build.
-     - run 24's flat budget check: every output group's top hold share
-       holds its budget at the fast corner, the least by 10.6 ps (crossbar
-       data), and the top's hold buffers take 7.41% of its cell area
+     - The view's arc is now set from the budget itself: (pin + mean -
+       budget) / 0.95 - pin, with the mean clock arrival of the partition
+       alone, the top's clock at the pin (148 ps) and the top's early derate,
+       and an output whose arc is already earlier is left as it is and listed
+       in the stage's log (``flow/abstract.tcl``). On run 24's partition the
+       new view lies 0.3 to 5.7 ps below the old one, and no output is listed.
+     - run 24's flat budget check for the old view (the least top hold margin
+       10.6 ps, crossbar data); the next build's flat budget check for the new
    * - 2
      - No pin was found where the top meets the view and misses its budget in
        flat timing. Common path credit (2.1 ps) and the top's derated clock to
@@ -341,10 +342,8 @@ run 24 built it. Its five findings follow. None changed run 24.
        2.0 (an HB4 costs about 59 ps at the slow corner, not 50.4), so a pin
        near its setup limit can take a cell that breaks it.
      - low
-     - None in this release. Setup is repaired and re-timed by the routing
-       and ECO stages after the step.
-     - run 24's partition sign-off: setup +3.7 ps, and every output group
-       keeps at least 5.5 ps of setup alone (crossbar control)
+     - The guard is 2.0 times the cell's fast delay (``flow/output_hold.tcl``).
+     - the next build's partition sign-off and its port groups alone
    * - 4
      - The flow repairs hold in func only. Credit count, reset and scan in keep
        functional minimums of 20, 20 and 26 ps while the shift mode gives 0,
@@ -362,6 +361,76 @@ run 24 built it. Its five findings follow. None changed run 24.
        picosecond of fast hold it costs the crossbar groups their setup.
        Referencing the SDC to the mean arrival would remove 9.7 ps of it.
      - medium
-     - None in this release. The allowance is to be measured on every output
-       of all four copies first, then set to the worst plus a few picoseconds.
-     - listed as a weakness
+     - Measured on every pin of the four copies of run 24 at both corners
+       (``make report-allowance``, ``runs/allowance_run24.txt``): output hold
+       needs at most 18.2 ps, output setup 24.0 ps and input setup 24.1 ps,
+       and input hold none. The allowance is now 21 ps for output hold, 27 ps
+       for output setup and 30 ps for input setup. Scan in and reset need 31.2
+       and 34.3 ps on one copy, from the top's slow edges at its pins, which
+       their partition slack covers. Referencing the SDC to the mean would
+       move about 18 ps from outputs to inputs, so the reference register
+       stays.
+     - the allowance report on the next build
+
+Review of the timing changes to the RTL
+---------------------------------------
+
+Two changes at the cause of run 24's thinnest paths were given to a reviewer
+with no part in them, with the requirements and run 24's flat paths, before
+the RTL was written. Both keep every cycle that the locked testbench sees:
+
+- the credit counters form ``count + credit_return`` and its two neighbours
+  from their own registers, and the partition pins' debit and restore only
+  select among them (``credit_select``), in place of an adder that took the
+  late pins at its inputs (226 ps of the crossbar control path);
+- the input buffer's write-data multiplexers take their selects from two
+  registers of their own, loaded with what ``hold_valid`` and ``hold_index``
+  will hold, in place of a decode after those registers (130 ps of the
+  partition's SRAM write-data path).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The counters' select as first written does not survive synthesis. ABC
+       sees every input arrive at once and rebuilds the next count as the
+       base count XOR a carry term that contains debit and restore. The
+       north station alone, unplaced at the slow corner, went from 212.9 to
+       204.9 ps between ``port_valid`` and ``credit_count[*]_reg/D``, with a
+       MAJ and an XOR cell still on the path.
+     - major (timing)
+     - The select is a module of its own, which synthesis maps apart from
+       the adders and flattens after mapping (``flow/synth.tcl``). The same
+       case then took 181.7 ps, and the select lies three cells after the
+       decode.
+     - top trial at the clock tree stage: the worst path into the counters
+       rose from +91.5 ps (run 24) to +176.3 ps; the next build's flat timing
+   * - 2
+     - No failing case for the registered selects. Reset, the first cycle
+       after reset, a conflict on each SRAM, back-to-back conflicts, a drain
+       on SRAM 3 beside a direct write to SRAM 0 and a reset in mid-traffic
+       were worked through, and a lockstep simulation of the old and new
+       input buffer over 200,000 random cycles (49,923 conflicts) matched on
+       every SRAM pin and output in every cycle. A seeded fault diverged at
+       cycle 32. The lockstep bench is not kept.
+     - none
+     - Assertions that each select equals its old decode after reset
+       (``select_low_held``, ``select_last_held``), and one that the counter's
+       select equals the old sum (``late_select``). The locked testbench is
+       built without assertions, so no testbench run checks them.
+     - the locked testbench (12 of 12 and 13 of 13), coverage and mutants at
+       release 1.1's figures, ``make model``
+   * - 3
+     - Copies of a select register with the same input are merged by
+       synthesis (three became one in a trial).
+     - note
+     - None needed. Each select drives its multiplexers from one register,
+       and per-SRAM selects from ``drain[k]`` would rest on an invariant that
+       nothing checks.
+     - the next build's flat timing at ``wd_in``
