@@ -139,10 +139,11 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   }
 
   # PORT BUFFER
-  # The chain's last flop reaches the port through a buffer placed at the pin.
-  set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+  # The chain's last flop reaches the port through a buffer placed at the pin,
+  # sized for the top's 24 fF. A BUFx2 there took 106 ps at the slow corner.
+  set buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
   if {$buffer_master eq "NULL"} {
-    error "scan stitch: no BUFx2_ASAP7_75t_L in the libraries"
+    error "scan stitch: no BUFx4f_ASAP7_75t_L in the libraries"
   }
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $previous
