@@ -77,13 +77,15 @@ proc sta_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Feeds each far register again and returns {fed buffered}.
+# Feeds each far register again and returns {fed buffered}. Every choice is
+# made on the tree as built before any register moves: timing read between
+# the edits stopped the stage with EST-0104 (inconsistent parasitics) once
+# the scan ports moved (trial).
 proc refeed_far_registers {} {
   global clock_refeed_reach clock_refeed_error clock_far_buffer
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set leaves [clock_leaves]
-  set fed 0
-  set buffered 0
+  set choices {}
   foreach far [far_clock_registers] {
     lassign $far iterm clock driver
     set inst [$iterm getInst]
@@ -109,6 +111,21 @@ proc refeed_far_registers {} {
       }
     }
     if {$best ne "NULL" && $best_error <= $clock_refeed_error} {
+      lappend choices [list feed $iterm $best $best_error $arrival]
+    } else {
+      lappend choices [list buffer $iterm $driver]
+    }
+  }
+
+  # Buffers go in ahead of the moves, since insert_buffer after a move made
+  # at the database was where the stage stopped.
+  set fed 0
+  set buffered 0
+  set choices [concat [lsearch -all -inline -index 0 $choices buffer] [lsearch -all -inline -index 0 $choices feed]]
+  foreach choice $choices {
+    set iterm [lindex $choice 1]
+    if {[lindex $choice 0] eq "feed"} {
+      lassign $choice kind iterm best best_error arrival
       $iterm disconnect
       $iterm connect $best
       puts [format "%s fed from %s, whose arrival is %.1f ps from its own of %.1f ps" \
@@ -116,7 +133,8 @@ proc refeed_far_registers {} {
       incr fed
       continue
     }
-    lassign [$inst getLocation] x y
+    set driver [lindex $choice 2]
+    lassign [[$iterm getInst] getLocation] x y
     lassign [$driver getLocation] dx dy
     set mid [list [expr {($x + $dx) / 2.0 / $dbu}] [expr {($y + $dy) / 2.0 / $dbu}]]
     set name [free_name clock_far_buffer]
