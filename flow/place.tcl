@@ -4,6 +4,7 @@ read_libraries
 read_db $build_dir/4_1_global.odb
 read_constraints
 set_parasitics_model
+source flow/spare_cells.tcl
 
 # REPAIR
 # A level that asks for it (buffer_input_ports) buffers each input that
@@ -37,6 +38,7 @@ utl::redirectFileBegin $reports_dir/place_cells.txt
 report_cell_usage -verbose
 utl::redirectFileEnd
 report_design_area
+report_spare_cells $reports_dir/place_spares.txt
 report_checks -path_delay max -scenes slow -group_path_count 5 -format summary \
   > $reports_dir/place_setup_summary.txt
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 \

@@ -196,6 +196,7 @@ foreach item $capture {
   [lindex $item 1] setPlacementStatus PLACED
 }
 write_db $build_dir/4_1_global.odb
+source flow/spare_cells.tcl
 
 # REPAIR
 # The ports get their buffers first, and the nets that the SDC holds by
@@ -242,6 +243,7 @@ close $handle
 utl::redirectFileBegin $reports_dir/place_cells.txt
 report_cell_usage -verbose
 utl::redirectFileEnd
+report_spare_cells $reports_dir/place_spares.txt
 report_checks -path_delay max -scenes slow -group_path_count 10 -format summary \
   > $reports_dir/place_setup_summary.txt
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 \
