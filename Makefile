@@ -45,7 +45,7 @@ check-floorplan-bremen_rx: $(BUILD)/bremen_rx/4_place.odb
 # verdict, where every failure stands in signoff/pending.
 SIGNOFF_JOBS ?= $(THREADS)
 OWN_CHECKS := check-floorplan-bremen_rx check-targets-rx_port check-targets-bremen_rx check-targets-flat check-budgets-flat \
-  check-scan check-reset
+  check-spares check-scan check-reset
 
 signoff: rx_port-final rx_port-abstract bremen_rx-final bremen_rx-abstract
 	@failed=0; \

@@ -69,9 +69,30 @@ check-budgets-flat:
 	cat $(TARGETS_OUT)/flat/flat_budget_*.txt $(TARGETS_OUT)/flat/partition_insertion_*.txt | sed 's/^/  /' || true; \
 	exit $$failed
 
+# SPARE CELLS
+# The spare groups on each level's database: every group placed is there and
+# unused, its gates held and its flop on the clock, and every logic cell lies
+# within the plan's distance of one. The bad cases are then made from the
+# partition's database.
+SPARE_LEVELS ?= $(LEVELS)
+
+check-spares:
+	@mkdir -p $(TARGETS_OUT)
+	@failed=0; \
+	for level in $(SPARE_LEVELS); do \
+	  echo "== spare_cells $$level"; \
+	  mkdir -p $(TARGETS_OUT)/$$level; \
+	  $(OPENROAD_PYTHON) scripts/targets/spare_cells.py $$level $(BUILD)/$$level/$(TARGETS_STAGE).odb \
+	    2>&1 | tee $(TARGETS_OUT)/$$level/spare_cells.log || failed=1; \
+	done; \
+	echo "== bad cases"; \
+	level=$(firstword $(SPARE_LEVELS)); \
+	tests/cases/spare_cells/run.sh $(BUILD)/$$level/$(TARGETS_STAGE).odb $$level || failed=1; \
+	exit $$failed
+
 # The target scripts, each shown to fail on a bad input made from the
 # databases that exist.
 check-targets-cases:
 	tests/cases/targets/run.sh
 
-.PHONY: check-targets-flat check-budgets-flat check-targets-cases
+.PHONY: check-targets-flat check-budgets-flat check-targets-cases check-spares
