@@ -116,6 +116,23 @@ foreach partition $partitions {
 foreach iterm $tap_pins {
   $iterm disconnect
 }
+
+# SPARE FLOPS
+# The spare flops leave the clock net too, and are hung on the register tree
+# once it stands. As sinks of the spine's tree they pulled its clusters
+# apart: in the spare-cell trial its slow skew rose from 52.6 to 78.6 ps and
+# the hold buffers from 6.69 to 7.17% of the cell area, and with their clock
+# pins taken off on the same placement the tree came out as run 24's.
+set spare_clock_pins {}
+set spare_flops {}
+foreach iterm [$clock_net getITerms] {
+  if {[string match spare_*_flop [[$iterm getInst] getName]]} {
+    $iterm disconnect
+    lappend spare_clock_pins $iterm
+    lappend spare_flops [$iterm getInst]
+  }
+}
+
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -550,6 +567,81 @@ foreach entry $off_gates {
     $fast [gate_offset $pins fast $gate_mean(fast)]]
 }
 
+# SPARE FLOP LEAVES
+# A spare flop within the reach of a register leaf hangs on the nearest one.
+# The leaves of the tool's macro tree feed the clock gates 200 ps ahead of
+# the flops and are left out. A spare flop beyond the reach gets a buffer
+# halfway to the tree buffer within three times the reach whose arrival lies
+# closest to the spine's mean less about 40 ps, the buffer's own delay with
+# its wires at the slow corner. Fed through a buffer halfway to the nearest
+# leaf, seven spare flops arrived up to 40 ps after the spine's latest flop
+# (594.1 against 553.8 ps), and with the search held to twice the reach the
+# one in the band's north-west corner still 28 ps after it.
+set spare_buffer_delay 40.0
+set spare_leaves {}
+set spare_feeds {}
+foreach inst [free_tree $last_net] {
+  if {[string match htree_* [$inst getName]]} {
+    continue
+  }
+  lappend spare_feeds $inst
+  set net [[$inst findITerm Y] getNet]
+  foreach load [$net getITerms] {
+    if {[regexp {^(DFF|SDF)} [[[$load getInst] getMaster] getName]] && [$load getInst] ni $spare_flops} {
+      lappend spare_leaves $inst
+      break
+    }
+  }
+}
+sta::worst_slack_cmd max
+set spare_mean [mean_clock_arrival clk slow]
+set spare_far {}
+foreach iterm $spare_clock_pins {
+  set flop [$iterm getInst]
+  set nearest ""
+  foreach leaf $spare_leaves {
+    set distance [inst_distance $flop $leaf]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set feed $leaf
+    }
+  }
+  set far [expr {$nearest > $clock_leaf_reach}]
+  if {$far} {
+    set best_error ""
+    foreach candidate $spare_feeds {
+      if {[inst_distance $flop $candidate] > 3 * $clock_leaf_reach} {
+        continue
+      }
+      set arrival [slow_clock_arrival [sta_name [$candidate findITerm Y]]]
+      if {$arrival eq ""} {
+        continue
+      }
+      set error [expr {abs($arrival + $spare_buffer_delay - $spare_mean)}]
+      if {$best_error eq "" || $error < $best_error} {
+        set best_error $error
+        set feed $candidate
+      }
+    }
+  }
+  $iterm connect [[$feed findITerm Y] getNet]
+  if {$far} {
+    lappend spare_far [list $iterm $feed]
+  }
+}
+estimate_parasitics -placement
+foreach pair $spare_far {
+  lassign $pair iterm feed
+  lassign [[$iterm getInst] getLocation] x y
+  lassign [$feed getLocation] feed_x feed_y
+  set name [free_name clock_far_buffer]
+  insert_buffer -buffer_cell $clock_far_buffer -net [get_nets [[$iterm getNet] getName]] \
+    -load_pins [get_pins [sta_name $iterm]] \
+    -location [list [expr {($x + $feed_x) / 2.0 / $dbu}] [expr {($y + $feed_y) / 2.0 / $dbu}]] \
+    -buffer_name $name -net_name [string map {_buffer_ _buffer_net_} $name]
+}
+estimate_parasitics -placement
+
 # FAR REGISTERS
 # The tool's clusters leave a few lone registers at the north edge in a
 # cluster whose buffer stands 60 to 100 um south of them. Each is fed from a
@@ -576,6 +668,8 @@ puts $report [format "clock gates off the mean by more than %.0f ps %d, %d fed a
 foreach line $gate_lines {
   puts $report $line
 }
+puts $report [format "spare flops %d, %d through a buffer halfway to an earlier tree buffer" \
+  [llength $spare_clock_pins] [llength $spare_far]]
 puts $report [format "registers further than %.0f um from their leaf %d, %d fed from a nearer leaf, %d through a buffer halfway, %d left" \
   $clock_leaf_reach $far_before $far_fed $far_buffered [llength [far_clock_registers]]]
 close $report
