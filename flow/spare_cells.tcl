@@ -67,19 +67,22 @@ set spare_grid_rows [expr {int(ceil(($rows_north - $rows_south) / $spare_pitch))
 set spare_pitch_x [expr {double($rows_east - $rows_west) / $spare_columns}]
 set spare_pitch_y [expr {double($rows_north - $rows_south) / $spare_grid_rows}]
 
-set spare_blockages {}
+set hard_blockages {}
+set all_blockages {}
 foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend all_blockages $corners
   if {![$blockage isSoft]} {
-    set box [$blockage getBBox]
-    lappend spare_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend hard_blockages $corners
   }
 }
 
 # The nearest place to a point in a row that holds the whole group, clear of
-# hard blockages and within half a pitch. Returns {x y orient distance} of
-# the group's west end, or an empty list.
-proc group_site {x y} {
-  global spare_rows spare_width spare_blockages spare_pitch_x spare_pitch_y
+# the blockages given and within half a pitch. Returns {x y orient distance}
+# of the group's west end, or an empty list.
+proc group_site {x y blockages} {
+  global spare_rows spare_width spare_pitch_x spare_pitch_y
   set best {}
   set best_distance [expr {($spare_pitch_x + $spare_pitch_y) / 2}]
   foreach row $spare_rows {
@@ -94,7 +97,7 @@ proc group_site {x y} {
       continue
     }
     set blocked 0
-    foreach box $spare_blockages {
+    foreach box $blockages {
       lassign $box bx0 by0 bx1 by1
       if {$start < $bx1 && $start + $spare_width > $bx0 && $south < $by1 && $north > $by0} {
         set blocked 1
@@ -110,23 +113,28 @@ proc group_site {x y} {
 }
 
 # SITES
-# Points on the rows take their place first. A point that falls on a macro,
-# its keep-out, a partition or the notch then moves to the nearest row, which
-# gives the top's channels and the edges of its band their own groups, but
-# is dropped where a group already stands within half a pitch. Points off
-# the rows come second, so that they never crowd out a group on the rows.
+# Points on the rows take their place first, under soft blockages too, since
+# repair places its repeaters there. A point that falls on a macro, its
+# keep-out, a partition or the notch then moves to the nearest row, which
+# gives the edges of the top's band their own groups, but is dropped where a
+# group already stands within half a pitch. It never moves under a soft
+# blockage, which keeps groups out of the top's channels. Those hold the
+# H-tree's arms and four repeaters (run 24), and the spine's tree once
+# reached the flops of two groups moved into the west channel at 644 and
+# 649 ps, against at most 548 ps for every other flop.
 set on_rows {}
 set off_rows {}
 for {set row_index 0} {$row_index < $spare_grid_rows} {incr row_index} {
   for {set column 0} {$column < $spare_columns} {incr column} {
     set x [expr {round($rows_west + ($column + 0.5) * $spare_pitch_x)}]
     set y [expr {round($rows_south + ($row_index + 0.5) * $spare_pitch_y)}]
-    set site [group_site $x $y]
-    if {![llength $site]} {
-      continue
-    } elseif {[lindex $site 3] < $spare_width} {
+    set site [group_site $x $y $hard_blockages]
+    if {[llength $site] && [lindex $site 3] < $spare_width} {
       lappend on_rows $site
-    } else {
+      continue
+    }
+    set site [group_site $x $y $all_blockages]
+    if {[llength $site]} {
       lappend off_rows $site
     }
   }
