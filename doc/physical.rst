@@ -448,6 +448,107 @@ from the release build. The flat check holds the top to the same table on
 every build, and the partition's sign-off holds the partition to it. In the
 shift mode every port gets 40% of the 10 ns period each way, as at the top.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare gates, so that a fault found after the
+masks are made can be fixed by a metal-only ECO. Every group stands in one
+row, 4.914 um wide, and holds 13 cells in 1.327 um2:
+
+==========  ============  =====  =============================================
+cell        master        count  use
+==========  ============  =====  =============================================
+``tie``     TIELOx1       1      holds every input of the group low
+``nand2``   NAND2x1       2      NAND2, or an AND with an inverter
+``nor2``    NOR2x1        2      NOR2, or an OR with an inverter
+``inv``     INVx1         2      inversion, and the select of the mux
+``ao21``    AO21x1        1      AND-OR, the netlist's most common complex gate
+``mux``     AO22x1        1      2:1 multiplexer with one inverter on the select
+``xor2``    XOR2x2        1      XOR2, or XNOR2 with an inverter
+``buf``     BUFx2, BUFx4  1 + 1  a weak and a stronger driver
+``flop``    DFFHQNx1      1      plain D flop, the scan flop's twin without scan
+==========  ============  =====  =============================================
+
+Every cell is LVT, the flavour of 99% of the cells at both levels (run 24).
+The x1 drives are the smallest that placement may use, since the ``xp`` sizes
+are barred there. The kit has no 2:1 multiplexer, so the AO22 serves with an
+inverter on its select. The XOR is the x2, which is smaller than the x1 and is
+the one that synthesis picks. The buffers are no HB delay cells, because the
+hold buffer target counts every HB cell as a hold buffer. It also counts cells
+named ``hold<N>``, and the clock tree stage counts what its own hold repair
+adds, so the spares never count as hold buffers. They do count in the cell
+area and in the utilization.
+
+The placement stage of each level places the groups after global placement
+and after the scan stitch, so that no spare flop joins a chain, and ahead of
+repair. Inputs are tied to the group's tie cell and outputs are left open. The
+gates, the tie cells and the tie nets are ``dont_touch``, so that repair
+leaves them alone. The flop is left free, with its clock pin on ``clk``,
+because a held sink stops the tree builder (ODB-0370). Cells are named
+``spare_<group>_<cell>`` and tie nets ``spare_<group>_tie``, and the database
+keeps the number of groups placed in its ``spare_groups`` property. Detailed
+placement then legalizes the groups with the rest.
+
+The grid is derived from the level's cell area C after global placement and
+its row area R. The groups take 1% of the cell area, so the pitch is
+p = sqrt(R x 1.327 um2 / (0.01 x C)). The grid covers the rows' bounding box
+in whole steps no larger than p, with a group at the middle of each tile.
+Points on the rows are taken first, under soft blockages too, because repair
+places its repeaters there (the top's spine holds about 3,700 cells between
+its stations). A point that falls on a macro, a keep-out, a partition or the
+notch moves to the nearest row within half a pitch, unless a group already
+stands within half a pitch of that place or the place lies under a soft
+blockage. The top's band edges get their groups so, and its channels, which
+hold the H-tree's arms, none.
+
+=================================  ===================  ===================
+figure                             ``rx_port``          ``bremen_rx``
+=================================  ===================  ===================
+cell area C                        2,744 um2            2,015 um2
+row area R                         10,444 um2           43,322 um2
+pitch p                            22.5 um              53.4 um
+grid                               3 x 9 tiles          5 x 10 tiles
+tile                               17.71 x 21.84 um     47.00 x 52.65 um
+groups                             27                   22
+spare cells                        351                  286
+spare area                         35.82 um2            29.19 um2
+share of the placed cell area      1.28%                1.03%
+share at the clock tree stage      1.12%                0.92%
+largest distance, placed           19.74 um             51.37 um
+largest distance, clock tree       20.00 um             51.37 um
+limit                              22 um                55 um
+=================================  ===================  ===================
+
+The distance is Manhattan, from the centre of any logic cell to the middle of
+its nearest group. Within the grid it is at most half of the tile's width
+plus height, 19.8 um in the partition and 49.8 um at the top, and the limits
+leave room for cells that legalization and the later stages move and for the
+top's spine, whose single column stands 26 um from its edges. The figures are
+from the spare-cell trial on run 24's design (runs record, Spare cells). The
+cell area grows about a fifth by the final database, so the groups end near
+1.1% of it in the partition and 0.9% at the top. Added to run 24's routed
+partition, the 35.82 um2 take its utilization from 54.26% to 54.46%, inside
+the 53 to 55% window, with the outline unchanged.
+
+In the partition the clock tree takes the spare flops as sinks. At the top
+they pulled the spine's tree apart as sinks (slow skew 78.6 against 52.6 ps,
+hold buffers 7.17 against 6.69% of the cell area), so the top's clock tree
+stage takes them off ``clk`` before the spine's tree is built and hangs each
+on the register tree afterwards: on its nearest leaf within the 60 um reach,
+or else through a buffer halfway to the tree buffer whose arrival brings it
+nearest the spine's mean.
+
+``make check-spares`` judges the routed or final database of each level
+(``scripts/targets/spare_cells.py``). Every group that the placement stage
+recorded must be there and unused: its gates and tie cell of the listed
+masters and ``dont_touch``, every input on its own tie net, no output
+connected, and the flop's clock pin on a net that the tree's buffers lead back
+to ``clk``. Every logic cell must lie within the limit above of a group.
+``tests/cases/spare_cells/run.sh`` then removes a group, unties an input,
+resizes a gate and takes a flop off the clock in copies of the partition's
+database, and judges the database itself against a limit 0.1 um under its own
+distance. Each must fail.
+
 Floorplan check
 ---------------
 

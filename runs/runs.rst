@@ -118,6 +118,10 @@ T24  bremen_rx, counters in    535da86   clock tree   +34.2      0    +7.5      
 24   bremen_rx, release 1.1    ad1ba0d   ECO (three   +37.8      0    +11.5     0         0    3,165
                                          rounds),
                                          final
+S24  rx_port, spare cells      6c28a8d   clock tree   +16.2      0    +6.8      n/a       n/a  3,205
+     (trial)
+S24  bremen_rx, spare cells    6c28a8d   clock tree   +100.7     0    +8.0      n/a       n/a  3,171
+     (trial)
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the
@@ -133,5 +137,6 @@ the closure flow (``closure.rst``, runs 18 to 20), the clean run
 in two parts (``clean_run21.rst``, run 21) and the clean sign-off run in one
 piece with the release (``clean_run22.rst``, run 22), the crossbar counter
 trials (``crossbar_trial.rst``, trials 23 to 25 and run 23's first part) and
-the budget and insertion build (``clean_run23.rst``, run 23) and the release
-1.1 build (``clean_run24.rst``, run 24).
+the budget and insertion build (``clean_run23.rst``, run 23), the release
+1.1 build (``clean_run24.rst``, run 24) and the spare-cell trial on it
+(``spare_cells.rst``).
