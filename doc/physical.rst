@@ -485,7 +485,8 @@ repair. Inputs are tied to the group's tie cell and outputs are left open. The
 gates, the tie cells and the tie nets are ``dont_touch``, so that repair
 leaves them alone. The flop is left free, with its clock pin on ``clk``,
 because a held sink stops the tree builder (ODB-0370). Cells are named
-``spare_<group>_<cell>`` and tie nets ``spare_<group>_tie``, and the database
+``spare_<group>_<cell>`` and tie nets ``spare_<group>_low``, since a net may
+not share its name with the tie cell in the Verilog netlist, and the database
 keeps the number of groups placed in its ``spare_groups`` property. Detailed
 placement then legalizes the groups with the rest.
 

@@ -167,7 +167,7 @@ set spare_held {}
 foreach site $spare_sites {
   lassign $site cell_x cell_y orient
   set prefix spare_$spare_count
-  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
   foreach {name master_name} $spare_group {
     set inst [odb::dbInst_create $block [$db findMaster $master_name] ${prefix}_$name]
     if {$name ne "flop"} {
@@ -200,7 +200,7 @@ foreach site $spare_sites {
 # first, since global_connect skips a held cell (ODB-0383).
 global_connect
 set_dont_touch [get_cells $spare_held]
-set_dont_touch [get_nets spare_*_tie]
+set_dont_touch [get_nets spare_*_low]
 odb::dbIntProperty_create $block spare_groups $spare_count
 puts [format "spare cells: %d groups on a %d x %d grid at %.2f x %.2f um" \
   $spare_count $spare_columns $spare_grid_rows [expr {$spare_pitch_x / $dbu}] [expr {$spare_pitch_y / $dbu}]]

@@ -23,7 +23,7 @@ def spare(block, name):
 # A whole group is gone, its tie net too. A held net or cell must be freed
 # before it is changed (ODB-0362, ODB-0372).
 def missing_group(block):
-    net = block.findNet("spare_0_tie")
+    net = block.findNet("spare_0_low")
     net.setDoNotTouch(False)
     for inst in list(block.getInsts()):
         if inst.getName().startswith("spare_0_"):
@@ -34,7 +34,7 @@ def missing_group(block):
 
 # One input leaves the tie and floats.
 def untied_input(block):
-    net = block.findNet("spare_1_tie")
+    net = block.findNet("spare_1_low")
     gate = spare(block, "spare_1_nand2_0")
     net.setDoNotTouch(False)
     gate.setDoNotTouch(False)
