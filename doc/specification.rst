@@ -542,9 +542,10 @@ Scan
 
 Every flop except the reset and crossing synchronizers is a scan flop. Each
 partition has two chains and the top two, which gives ``scan_in[9:0]``.
-Scan leaves out the spare flops (physical plan, Spare cells), which are plain
-flops with their data input tied low, placed after the chains are stitched. Chains
-``2p`` and ``2p+1`` are those of port ``p``, and chains 8 and 9 are the top's.
+Chains ``2p`` and ``2p+1`` are those of port ``p``, and chains 8 and 9 are the
+top's.
 The ``apb_pclk`` flops sit at the head of chain 9 behind a lockup latch. Clock
 gates take ``scan_en`` on their test enable. In ``scan_mode`` the synchronized
 resets follow the reset pins directly, so that the tester controls them.
+Scan leaves out the spare flops (physical plan, Spare cells). They are plain
+flops with their data input tied low, placed after the chains are stitched.
