@@ -88,6 +88,17 @@ corner of the band, fed through a buffer halfway.
 The flops other than the spares now span 497.4 to 556.9 ps, 11.6 ps later at
 the latest than in run 24, because the spares load their leaves.
 
+Other checks on the trial's partition: the floorplan check passes at 51.6%
+placed utilization, ``signoff run --early`` on the placed database gives
+SIGNOFF PARTIAL with sdc, constrained, exceptions and placement passing, and
+the scan shift check on the placed netlist passes both chains and all 3,851
+scan flops, with the spare flops on none. Its first run stopped in Verilator,
+because the tie nets were named like the tie cells::
+
+    %Error: build/checks_sim/rx_port/netlist.v:63064:8: Found definition of 'spare_0_tie' as a CELL but expected a variable
+
+and the tie nets are named ``spare_<group>_low`` since.
+
 Not run: routing, the ECO rounds, the final stage and sign-off at either
 level. The equivalence, structure and clock checks have not seen a spare, and
 the spare check has not yet judged a routed database.

@@ -234,6 +234,7 @@ needs Debian's `rumur`.
 | `make check-targets-flat` | flat timing of both final netlists with each copy's SPEF, both modes, slow and fast |
 | `make check-budgets-flat` | the top's share of every partition port group against its budget on flat timing (slow and fast), and the partition's insertion in context against the figure beside each timing view (slow, typical and fast) |
 | `make check-scan`, `make check-reset` | the scan shift through every chain of the final netlists, and the four-state reset simulation |
+| `make check-spares` | the spare cell groups of both levels intact, and every logic cell within the plan's distance of one; then its bad cases |
 | `make check-targets-cases` | each target script failing on a bad input |
 | `make sim` | the testbench runs in Verilator |
 | `make model` | the Murphi models (outside CI) |
