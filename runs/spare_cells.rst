@@ -88,11 +88,13 @@ corner of the band, fed through a buffer halfway.
 The flops other than the spares now span 497.4 to 556.9 ps, 11.6 ps later at
 the latest than in run 24, because the spares load their leaves.
 
-Other checks on the trial's partition: the floorplan check passes at 51.6%
-placed utilization, ``signoff run --early`` on the placed database gives
-SIGNOFF PARTIAL with sdc, constrained, exceptions and placement passing, and
-the scan shift check on the placed netlist passes both chains and all 3,851
-scan flops, with the spare flops on none. Its first run stopped in Verilator,
+Other checks on the trial's placed databases: ``make check-floorplan`` passes
+at 51.6% placed utilization with its seven bad cases failing,
+``make rx_port-modes`` reads both modes' SDCs, ``signoff run --early`` on the
+placed partition gives SIGNOFF PARTIAL with sdc, constrained, exceptions and
+placement passing, and the top's floorplan check passes. The scan shift check
+(``SCAN_STAGE=4_place``) passes every chain at both levels, 3,851 and 18,402
+scan stages, with the spare flops on none. The partition's first run stopped in Verilator,
 because the tie nets were named like the tie cells::
 
     %Error: build/checks_sim/rx_port/netlist.v:63064:8: Found definition of 'spare_0_tie' as a CELL but expected a variable
