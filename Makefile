@@ -45,7 +45,7 @@ check-floorplan-bremen_rx: $(BUILD)/bremen_rx/4_place.odb
 # verdict, where every failure stands in signoff/pending.
 SIGNOFF_JOBS ?= $(THREADS)
 OWN_CHECKS := check-floorplan-bremen_rx check-targets-rx_port check-targets-bremen_rx check-targets-flat check-budgets-flat \
-  check-scan check-reset
+  check-spares check-scan check-reset
 
 signoff: rx_port-final rx_port-abstract bremen_rx-final bremen_rx-abstract
 	@failed=0; \
@@ -91,7 +91,7 @@ MACRO_PLACEMENT_rx_port := flow/sram_column.tcl
 FLOORPLAN_rx_port := flow/floorplan.tcl flow/scan_swap.tcl flow/sram_column.tcl flow/macro_check.tcl flow/pins.tcl
 PDN_rx_port := flow/pdn.tcl flow/supply_check.tcl
 GLOBAL_rx_port := flow/global_place.tcl flow/scan_stitch.tcl
-PLACE_rx_port := flow/place.tcl flow/supply_check.tcl flow/macro_check.tcl flow/top/geometry.tcl flow/top/port_buffers.tcl
+PLACE_rx_port := flow/place.tcl flow/spare_cells.tcl flow/supply_check.tcl flow/macro_check.tcl flow/top/geometry.tcl flow/top/port_buffers.tcl
 CTS_rx_port := flow/output_hold.tcl flow/top/geometry.tcl
 ROUTE_rx_port := flow/output_hold.tcl flow/top/geometry.tcl
 ECO_rx_port := flow/output_hold.tcl flow/top/geometry.tcl
@@ -102,7 +102,7 @@ TOP_COMMON := flow/top/geometry.tcl flow/top/settings.tcl
 POWER_SOURCES_bremen_rx := signoff/bremen_rx_bumps.toml
 FLOORPLAN_bremen_rx := flow/top_floorplan.tcl flow/scan_swap.tcl $(TOP_COMMON)
 PDN_bremen_rx := flow/top_pdn.tcl flow/top/pins.tcl $(TOP_COMMON)
-GLOBAL_bremen_rx := flow/top_place.tcl flow/scan_stitch.tcl flow/top/port_buffers.tcl $(TOP_COMMON)
+GLOBAL_bremen_rx := flow/top_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/top/port_buffers.tcl $(TOP_COMMON)
 PLACE_bremen_rx := flow/top_place.tcl
 CTS_bremen_rx := flow/top/htree.tcl flow/top/clock_leaves.tcl $(TOP_COMMON)
 ECO_bremen_rx := flow/top/eco_steps.tcl flow/top/port_buffers.tcl flow/top/clock_leaves.tcl flow/top/geometry.tcl
