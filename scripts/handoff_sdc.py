@@ -10,6 +10,15 @@ MODES = ("func", "shift")
 CORNERS = ("slow", "typical", "fast")
 SIGNOFF_CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 TOLERANCE_PS = 0.5
+# In shift the scan enable holds every clock gate open. The kit's clock-gate
+# views give their clock-to-output arcs a when condition on the enables, so
+# OpenSTA passes no clock through them there, while sign-off times those
+# registers. Shift slack on the kit's views read up to 8.2 ps above sign-off's
+# on run 24's build, and matched it within 0.002 ps on views without the
+# condition. The figures are printed, and the verdict rests on func alone.
+UNCOMPARED_MODES = ("shift",)
+UNCOMPARED_REASON = ("the kit's clock-gate views pass no clock with the scan enable held, "
+                     "so shift slack reads above sign-off's (up to 8.2 ps on run 24)")
 HELPER = "/opt/signoff/sdc.tcl"
 
 
@@ -245,12 +254,16 @@ def check(folder, logs, signoff, table):
                         reference = None
                     to_signoff = None if own is None or reference is None else (own - reference) * 1000
                     to_helper = None if own is None or same_views is None else (own - same_views) * 1000
-                    verdict = "PASS" if to_signoff is not None and abs(to_signoff) <= TOLERANCE_PS else "FAIL"
+                    if mode in UNCOMPARED_MODES and own is not None and reference is not None:
+                        verdict = "NOT COMPARED"
+                    else:
+                        verdict = "PASS" if to_signoff is not None and abs(to_signoff) <= TOLERANCE_PS else "FAIL"
                     if verdict == "FAIL" and to_signoff is not None:
                         problems.append(f"{level} {mode} {corner} {side}: {to_signoff:+.3f} ps from sign-off")
                     rows.append(f"{level:<10} {mode:<6} {corner:<8} {side:<6} {number(own, '.6f'):>10}"
                                 f" {number(same_views, '.6f'):>10} {number(reference, '.6f'):>10}"
                                 f" {number(to_signoff, '+.3f'):>12} {number(to_helper, '+.3f'):>10}  {verdict}")
+    rows.append(f"{', '.join(UNCOMPARED_MODES)} not compared: {UNCOMPARED_REASON}")
     rows.append(f"limit {TOLERANCE_PS} ps either way to sign-off: "
                 + ("PASS" if not problems else f"FAIL, {len(problems)} problems"))
     os.makedirs(os.path.dirname(os.path.abspath(table)), exist_ok=True)
