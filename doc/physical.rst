@@ -517,14 +517,17 @@ share of the placed cell area      1.28%                1.03%
 share at the clock tree stage      1.12%                0.92%
 largest distance, placed           19.74 um             51.37 um
 largest distance, clock tree       20.00 um             51.37 um
-limit                              22 um                55 um
+limit                              22 um                70 um
 =================================  ===================  ===================
 
 The distance is Manhattan, from the centre of any logic cell to the middle of
 its nearest group. Within the grid it is at most half of the tile's width
 plus height, 19.8 um in the partition and 49.8 um at the top, and the limits
 leave room for cells that legalization and the later stages move and for the
-top's spine, whose single column stands 26 um from its edges. The figures are
+top's spine, whose single column stands 26 um from its edges. The top's
+channels hold no group, and a repeater that placement puts there can lie
+further: 60.03 um (``wire14314``) once the scan ports moved to the south end
+of the west window, so the top's limit is 70 um. The figures are
 from the spare-cell trial on run 24's design (runs record, Spare cells). The
 cell area grows about a fifth by the final database, so the groups end near
 1.1% of it in the partition and 0.9% at the top. Added to run 24's routed

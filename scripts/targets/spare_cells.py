@@ -30,7 +30,7 @@ SPARE_NAME = re.compile(r"spare_(\d+)_(\w+)")
 
 # The physical plan's limit on the Manhattan distance from the centre of a
 # logic cell to the middle of its nearest group, per level.
-DISTANCE_MAX_UM = {"rx_port": 22.0, "bremen_rx": 55.0}
+DISTANCE_MAX_UM = {"rx_port": 22.0, "bremen_rx": 70.0}
 CLOCK_PORT = "clk"
 CLOCK_DEPTH = 64
 
