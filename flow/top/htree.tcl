@@ -567,6 +567,70 @@ foreach entry $off_gates {
     $fast [gate_offset $pins fast $gate_mean(fast)]]
 }
 
+# EARLY LEAVES
+# A leaf of the register tree can hang on the clock gates' tree, which runs
+# about 200 ps ahead. The tool hung one leaf of reset flops so, through three
+# long-wire repeaters, 69 ps before the spine's mean at the slow corner once
+# the counters' select was mapped apart (trial), and no buffer of the free
+# tree stood within reach to feed it again. A leaf whose latest register lies
+# more than htree_trim before the mean gets delay buffers ahead of it, one a
+# round, while each brings it nearer at the slow corner.
+set leaf_mean [mean_clock_arrival clk slow]
+set leaf_registers {}
+foreach pin [all_registers -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match ICG* $master] || $master eq "rx_port"} {
+    continue
+  }
+  set sta_net [get_nets -quiet -of_objects $pin]
+  if {$sta_net eq ""} {
+    continue
+  }
+  set driver [[sta::sta_to_db_net $sta_net] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  dict lappend leaf_registers [[$driver getInst] getName] [get_full_name $pin]
+}
+set early_leaves {}
+dict for {name pins} $leaf_registers {
+  set latest [tcl::mathfunc::max {*}[lmap pin $pins {pin_arrival $pin slow}]]
+  if {$latest < $leaf_mean - $htree_trim} {
+    dict set early_leaves $name [list $pins 0.0]
+  }
+}
+set leaf_delays 0
+set early_leaf_count [dict size $early_leaves]
+for {set round 0} {$round < $htree_gate_delay_limit && [dict size $early_leaves]} {incr round} {
+  set added 0
+  dict for {name state} $early_leaves {
+    lassign $state pins step
+    set offset [gate_offset $pins slow $leaf_mean]
+    if {-$offset <= $step / 2 || -$offset <= $htree_gate_trim} {
+      dict unset early_leaves $name
+      continue
+    }
+    set leaf [$block findInst $name]
+    set input_iterm [$leaf findITerm A]
+    lassign [$leaf getLocation] x y
+    set delay [add_buffer [free_name clock_leaf_delay] $htree_gate_delay_buffer $x $y [$input_iterm getNet]]
+    $input_iterm disconnect
+    $input_iterm connect [[$delay findITerm Y] getNet]
+    dict set early_leaves $name [list $pins $offset]
+    incr leaf_delays
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  dict for {name state} $early_leaves {
+    lassign $state pins before
+    dict set early_leaves $name [list $pins [expr {[gate_offset $pins slow $leaf_mean] - $before}]]
+  }
+}
+
 # SPARE FLOP LEAVES
 # A spare flop within the reach of a register leaf hangs on the nearest one.
 # The leaves of the tool's macro tree feed the clock gates 200 ps ahead of
@@ -663,6 +727,7 @@ foreach corner {slow fast} {
 }
 puts $report [format "delay chain %d buffers, slow target %.1f ps" $delays $target]
 puts $report [format "late or early leaves fed again %d" $trimmed]
+puts $report [format "leaves still early by more than %.0f ps %d, %d delay buffers" $htree_trim $early_leaf_count $leaf_delays]
 puts $report [format "clock gates off the mean by more than %.0f ps %d, %d fed again, %d delay buffers" \
   $htree_gate_trim [llength $off_gates] $gates_fed $gate_delays]
 foreach line $gate_lines {
