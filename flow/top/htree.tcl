@@ -590,33 +590,32 @@ foreach pin [all_registers -clock_pins] {
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  dict lappend leaf_registers [[$driver getInst] getName] [get_full_name $pin]
+  dict lappend leaf_registers [$driver getInst] [get_full_name $pin]
 }
 set early_leaves {}
-dict for {name pins} $leaf_registers {
+dict for {leaf pins} $leaf_registers {
   set latest [tcl::mathfunc::max {*}[lmap pin $pins {pin_arrival $pin slow}]]
   if {$latest < $leaf_mean - $htree_trim} {
-    dict set early_leaves $name [list $pins 0.0]
+    dict set early_leaves $leaf [list $pins 0.0]
   }
 }
 set leaf_delays 0
 set early_leaf_count [dict size $early_leaves]
 for {set round 0} {$round < $htree_gate_delay_limit && [dict size $early_leaves]} {incr round} {
   set added 0
-  dict for {name state} $early_leaves {
+  dict for {leaf state} $early_leaves {
     lassign $state pins step
     set offset [gate_offset $pins slow $leaf_mean]
     if {-$offset <= $step / 2 || -$offset <= $htree_gate_trim} {
-      dict unset early_leaves $name
+      dict unset early_leaves $leaf
       continue
     }
-    set leaf [$block findInst $name]
     set input_iterm [$leaf findITerm A]
     lassign [$leaf getLocation] x y
     set delay [add_buffer [free_name clock_leaf_delay] $htree_gate_delay_buffer $x $y [$input_iterm getNet]]
     $input_iterm disconnect
     $input_iterm connect [[$delay findITerm Y] getNet]
-    dict set early_leaves $name [list $pins $offset]
+    dict set early_leaves $leaf [list $pins $offset]
     incr leaf_delays
     incr added
   }
@@ -625,9 +624,9 @@ for {set round 0} {$round < $htree_gate_delay_limit && [dict size $early_leaves]
   }
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  dict for {name state} $early_leaves {
+  dict for {leaf state} $early_leaves {
     lassign $state pins before
-    dict set early_leaves $name [list $pins [expr {[gate_offset $pins slow $leaf_mean] - $before}]]
+    dict set early_leaves $leaf [list $pins [expr {[gate_offset $pins slow $leaf_mean] - $before}]]
   }
 }
 
