@@ -567,69 +567,6 @@ foreach entry $off_gates {
     $fast [gate_offset $pins fast $gate_mean(fast)]]
 }
 
-# EARLY LEAVES
-# A leaf of the register tree can hang on the clock gates' tree, which runs
-# about 200 ps ahead. The tool hung one leaf of reset flops so, through three
-# long-wire repeaters, 69 ps before the spine's mean at the slow corner once
-# the counters' select was mapped apart (trial), and no buffer of the free
-# tree stood within reach to feed it again. A leaf whose latest register lies
-# more than htree_trim before the mean gets delay buffers ahead of it, one a
-# round, while each brings it nearer at the slow corner.
-set leaf_mean [mean_clock_arrival clk slow]
-set leaf_registers {}
-foreach pin [all_registers -clock_pins] {
-  set master [get_property [get_cells -of_objects $pin] ref_name]
-  if {[string match ICG* $master] || $master eq "rx_port"} {
-    continue
-  }
-  set sta_net [get_nets -quiet -of_objects $pin]
-  if {$sta_net eq ""} {
-    continue
-  }
-  set driver [[sta::sta_to_db_net $sta_net] getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  dict lappend leaf_registers [$driver getInst] [get_full_name $pin]
-}
-set early_leaves {}
-dict for {leaf pins} $leaf_registers {
-  set latest [tcl::mathfunc::max {*}[lmap pin $pins {pin_arrival $pin slow}]]
-  if {$latest < $leaf_mean - $htree_trim} {
-    dict set early_leaves $leaf [list $pins 0.0]
-  }
-}
-set leaf_delays 0
-set early_leaf_count [dict size $early_leaves]
-for {set round 0} {$round < $htree_gate_delay_limit && [dict size $early_leaves]} {incr round} {
-  set added 0
-  dict for {leaf state} $early_leaves {
-    lassign $state pins step
-    set offset [gate_offset $pins slow $leaf_mean]
-    if {-$offset <= $step / 2 || -$offset <= $htree_gate_trim} {
-      dict unset early_leaves $leaf
-      continue
-    }
-    set input_iterm [$leaf findITerm A]
-    lassign [$leaf getLocation] x y
-    set delay [add_buffer [free_name clock_leaf_delay] $htree_gate_delay_buffer $x $y [$input_iterm getNet]]
-    $input_iterm disconnect
-    $input_iterm connect [[$delay findITerm Y] getNet]
-    dict set early_leaves $leaf [list $pins $offset]
-    incr leaf_delays
-    incr added
-  }
-  if {!$added} {
-    break
-  }
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  dict for {leaf state} $early_leaves {
-    lassign $state pins before
-    dict set early_leaves $leaf [list $pins [expr {[gate_offset $pins slow $leaf_mean] - $before}]]
-  }
-}
-
 # SPARE FLOP LEAVES
 # A spare flop within the reach of a register leaf hangs on the nearest one.
 # The leaves of the tool's macro tree feed the clock gates 200 ps ahead of
@@ -705,6 +642,77 @@ foreach pair $spare_far {
 }
 estimate_parasitics -placement
 
+# EARLY REGISTERS
+# The tool can hang registers of the register tree on the clock gates' tree,
+# which runs about 200 ps ahead. Once the counters' select was mapped apart,
+# it hung a leaf of reset flops there through three long-wire repeaters, 69 ps
+# before the spine's mean at the slow corner, and three south station flops
+# on a buffer that also feeds three leaves, 53 ps before it, with no buffer of
+# the free tree within reach to feed them again (trial skew 116.4 ps). The
+# registers of one buffer that lie more than htree_trim before the mean get a
+# delay buffer of their own ahead of them, one a round, while each brings
+# them nearer at the slow corner. The spare flops are hung first, so that
+# those on such a buffer are brought in too.
+proc early_register_groups {mean trim} {
+  set groups {}
+  foreach pin [all_registers -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master] || $master eq "rx_port"} {
+      continue
+    }
+    set sta_net [get_nets -quiet -of_objects $pin]
+    if {$sta_net eq ""} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $sta_net]
+    if {$db_net eq "NULL" || [$db_net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    get_property $pin arrival_max_rise
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times clk slow]} {
+      continue
+    }
+    if {[sta::time_sta_ui [dict get $times clk slow]] < $mean - $trim} {
+      dict lappend groups [$db_net getName] [get_full_name $pin]
+    }
+  }
+  return $groups
+}
+
+set leaf_mean [mean_clock_arrival clk slow]
+set early_groups [early_register_groups $leaf_mean $htree_trim]
+set early_registers [llength [concat {*}[dict values $early_groups]]]
+set leaf_delays 0
+set steps {}
+for {set round 0} {$round < $htree_gate_delay_limit && [dict size $early_groups]} {incr round} {
+  dict for {net_name pins} $early_groups {
+    set offset [gate_offset $pins slow $leaf_mean]
+    if {[dict exists $steps [lindex $pins 0]]} {
+      set step [dict get $steps [lindex $pins 0]]
+      if {$step < 1.0 || -$offset <= $step / 2} {
+        continue
+      }
+    }
+    puts [format "early registers %d on %s: slow %+.1f ps, round %d" [llength $pins] $net_name $offset $round]
+    set name [free_name clock_leaf_delay]
+    insert_buffer -buffer_cell $htree_gate_delay_buffer -net [get_nets $net_name] -load_pins [get_pins $pins] \
+      -buffer_name $name -net_name ${name}_out
+    dict set steps [lindex $pins 0] $offset
+    incr leaf_delays
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set before $steps
+  set steps {}
+  set early_groups [early_register_groups $leaf_mean $htree_trim]
+  dict for {net_name pins} $early_groups {
+    if {[dict exists $before [lindex $pins 0]]} {
+      dict set steps [lindex $pins 0] [expr {[gate_offset $pins slow $leaf_mean] - [dict get $before [lindex $pins 0]]}]
+    }
+  }
+}
+
 # FAR REGISTERS
 # The tool's clusters leave a few lone registers at the north edge in a
 # cluster whose buffer stands 60 to 100 um south of them. Each is fed from a
@@ -726,7 +734,7 @@ foreach corner {slow fast} {
 }
 puts $report [format "delay chain %d buffers, slow target %.1f ps" $delays $target]
 puts $report [format "late or early leaves fed again %d" $trimmed]
-puts $report [format "leaves still early by more than %.0f ps %d, %d delay buffers" $htree_trim $early_leaf_count $leaf_delays]
+puts $report [format "registers more than %.0f ps early %d, %d delay buffers" $htree_trim $early_registers $leaf_delays]
 puts $report [format "clock gates off the mean by more than %.0f ps %d, %d fed again, %d delay buffers" \
   $htree_gate_trim [llength $off_gates] $gates_fed $gate_delays]
 foreach line $gate_lines {
