@@ -122,6 +122,16 @@ S24  rx_port, spare cells      6c28a8d   clock tree   +16.2      0    +6.8      
      (trial)
 S24  bremen_rx, spare cells    6c28a8d   clock tree   +100.7     0    +8.0      n/a       n/a  3,171
      (trial)
+T25  rx_port, registered      6b2e054   clock tree   +11.5      0    +7.0      n/a       n/a  n/a
+     write selects (trial)
+T25  rx_port, registered      6b2e054   route        -0.8       n/a  +2.7      0         0    n/a
+     write selects (trial)
+T25  bremen_rx, counters'     917887b   clock tree   +84.9      0    +7.9      n/a       n/a  n/a
+     select, run 24's views
+     (trial)
+T25  bremen_rx, spares,       b166288   clock tree   +75.5      0    +7.8      n/a       n/a  n/a
+     early registers, run
+     24's views (trial)
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the
@@ -139,4 +149,5 @@ piece with the release (``clean_run22.rst``, run 22), the crossbar counter
 trials (``crossbar_trial.rst``, trials 23 to 25 and run 23's first part) and
 the budget and insertion build (``clean_run23.rst``, run 23), the release
 1.1 build (``clean_run24.rst``, run 24) and the spare-cell trial on it
-(``spare_cells.rst``).
+(``spare_cells.rst``), and the release 1.2 build with its trials
+(``clean_run25.rst``, run 25).

@@ -119,9 +119,9 @@ def resolve_text(sdc, calls, header):
     return "\n".join(out) + "\n"
 
 
-def resolve(folder, logs, run, commit):
-    """Writes LEVEL/LEVEL_MODE_CORNER.sdc into the hand-off folder and returns their records."""
-    work = os.path.join(logs, "references")
+def session_jobs(folder, logs, kind, variable):
+    """One session for each level, mode and corner, each writing a fresh file of its own."""
+    work = os.path.join(logs, kind)
     os.makedirs(work, exist_ok=True)
     jobs = []
     for level in LEVELS:
@@ -130,7 +130,13 @@ def resolve(folder, logs, run, commit):
                 path = os.path.join(work, f"{level}_{mode}_{corner}.txt")
                 if os.path.exists(path):
                     os.remove(path)
-                jobs.append((corner, level, mode, {"HANDOFF_VIEWS": folder, "REFERENCES": path}))
+                jobs.append((corner, level, mode, {"HANDOFF_VIEWS": folder, variable: path}))
+    return work, jobs
+
+
+def resolve(folder, logs, run, commit):
+    """Writes LEVEL/LEVEL_MODE_CORNER.sdc into the hand-off folder and returns their records."""
+    work, jobs = session_jobs(folder, logs, "references", "REFERENCES")
     run_sessions(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", "scripts/handoff_arrival.tcl"],
                  jobs, logs)
 
@@ -202,16 +208,7 @@ def helper_slacks(folder):
 # views, from the manifest, tells a fault of the resolution from a difference
 # in the views.
 def check(folder, logs, signoff, table):
-    work = os.path.join(logs, "slacks")
-    os.makedirs(work, exist_ok=True)
-    jobs = []
-    for level in LEVELS:
-        for mode in MODES:
-            for corner in CORNERS:
-                path = os.path.join(work, f"{level}_{mode}_{corner}.txt")
-                if os.path.exists(path):
-                    os.remove(path)
-                jobs.append((corner, level, mode, {"HANDOFF_VIEWS": folder, "SLACKS": path}))
+    work, jobs = session_jobs(folder, logs, "slacks", "SLACKS")
     problems = []
     try:
         run_sessions(["sta", "-no_splash", "-exit", "scripts/handoff_timing.tcl"], jobs, logs)

@@ -1,6 +1,6 @@
 import re
 
-from target_common import finish, record, run_target
+from target_common import finish, logic_cells, record, run_target
 
 # The specification's limit on hold buffers at each level, as a share of the
 # cell area.
@@ -18,17 +18,12 @@ HOLD_MASTER = re.compile(r"HB\d+xp67_ASAP7_75t_\w+")
 # Cell area is that of the logic cells. Fill, decap, taps, the SRAMs and the
 # partitions are left out.
 def measure(block):
-    dbu = block.getDbUnitsPerMicron()
-    scale = float(dbu * dbu)
     cell_area = 0.0
     by_name = by_master = 0
     hold_area = 0.0
     hold_count = 0
-    for inst in block.getInsts():
+    for inst, area in logic_cells(block):
         master = inst.getMaster()
-        if master.isBlock() or master.getType() in ("CORE_SPACER", "CORE_WELLTAP"):
-            continue
-        area = master.getWidth() * master.getHeight() / scale
         cell_area += area
         named = bool(HOLD_NAME.fullmatch(inst.getName()))
         delay_cell = bool(HOLD_MASTER.fullmatch(master.getName()))

@@ -4,7 +4,7 @@ import re
 
 import odb
 
-from target_common import LEVELS, finish, load, record
+from target_common import LEVELS, finish, load, logic_cells, record
 
 # GROUP
 # Every group holds these cells, named spare_<group>_<cell>, all inputs on
@@ -108,16 +108,11 @@ def centre(inst):
 
 def judge(level, block, folder, limit):
     dbu = block.getDbUnitsPerMicron()
-    scale = float(dbu * dbu)
     planned = odb_property(block, "spare_groups")
     groups = {}
     logic = []
     cell_area = spare_area = 0.0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.isBlock() or master.getType() in ("CORE_SPACER", "CORE_WELLTAP"):
-            continue
-        area = master.getWidth() * master.getHeight() / scale
+    for inst, area in logic_cells(block):
         cell_area += area
         match = SPARE_NAME.fullmatch(inst.getName())
         if match:

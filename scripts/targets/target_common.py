@@ -10,6 +10,17 @@ LEVELS = ("rx_port", "bremen_rx")
 # RECORDS
 # One line a target, KEY VALUE LIMIT VERDICT, which the pending list and the
 # README take their figures from.
+def logic_cells(block):
+    """Each logic cell with its area in um2: fill, decap, taps, SRAMs and partitions left out."""
+    dbu = block.getDbUnitsPerMicron()
+    scale = float(dbu * dbu)
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() in ("CORE_SPACER", "CORE_WELLTAP"):
+            continue
+        yield inst, master.getWidth() * master.getHeight() / scale
+
+
 def record(folder, key, value, limit, ok):
     os.makedirs(folder, exist_ok=True)
     verdict = "PASS" if ok else "FAIL"
