@@ -346,12 +346,28 @@ from its need to the budget.
 
 The partition alone times its boundary from an ideal clock at its pin. In the
 cluster the top's clock to that pin (247 ps at the slow corner, 153 ps at the
-fast one) is derated 5% each way with no common path. On the same paths, run
-22 read 17 to 28 ps more on the partition's side of a setup path in flat timing
-than alone, and 24 ps less hold at an output, while input hold read 7 to 15 ps
-more alone. The partition's SDC therefore adds 30 ps to every maximum and
-takes 25 ps from every output minimum (``budget_allowance``), and the
-partition's limits below are the SDC's less these.
+fast one) is derated 5% each way with no common path, so a path's partition
+side reads differently in flat timing than alone. The partition's SDC
+therefore adds an allowance to every budget (``budget_allowance``), and the
+partition's limits below are the SDC's less it. We measured the allowance on
+every pin of the four copies of run 24 at both corners (``make
+report-allowance``, ``runs/allowance_run24.txt``): the largest top share that
+the partition's side accepts in flat timing, against the same limit alone.
+
+============  ==========  ================================  =========
+check         worst need  pin                               allowance
+============  ==========  ================================  =========
+input setup   24.1 ps     u_port1 ``xbar_credit_count[5]``  30 ps
+output setup  24.0 ps     u_port2 ``xbar_data[206]``        27 ps
+output hold   18.2 ps     u_port1 ``xbar_cancel``           21 ps
+input hold    none        (worst -2.0 ps)                   0
+============  ==========  ================================  =========
+
+Scan in and reset needed 31.2 and 34.3 ps on u_port1, from the top's slow
+edges at its pins (188 ps of slew), and their partition slack (49.0 and
+208.1 ps) covers that. Referencing the SDC to the mean arrival in place of the
+nearest register would move about 18 ps from the outputs' needs to the
+inputs', so the reference stays.
 
 The crossbar beats are split into control and data, because the control bits
 feed the counters in the same cycle and the data bits only a register.
