@@ -352,13 +352,13 @@ the latest and the earliest arrival that the top delivers at the pin. For an
 output it bounds the time that the top's side takes after the pin, and the
 hold that the top asks of the partition. The partition signs off against the
 budgets with an allowance for the derated top clock that it cannot see alone
-(30 ps on every maximum, 25 ps off every output minimum), and ``make
+(30 ps on an input's maximum, 27 ps on an output's, 21 ps off an output's
+minimum), and ``make
 check-budgets-flat`` holds the top to them on flat timing of both final
 netlists, pin by pin over the four copies. The bremen-rx physical plan,
-Partition budgets, derives the split from run 23's needs. The top's flow is
-repaired against a fast view of the partition whose clock-to-output is taken
-down to the hold budgets, so that the top's side keeps them whatever the
-partition gives. That view lies in the build beside the timing views
+Partition budgets, derives the split. The top's flow is repaired against a
+fast view of the partition whose clock-to-output is set to the hold budgets,
+so that the top's side keeps them whatever the partition gives. That view lies in the build beside the timing views
 (``rx_port_fast_budget.lib``) and is not part of the hand-off, which carries
 the true views.
 

@@ -237,7 +237,15 @@ spine's mean to 496.9 ps (run 19's clock tree, on run 13's partition views). The
 them, which left a few leaf buffers of the free (ungated) tree up to 90 ps
 late and 50 ps early; each leaf with a flop more than 30 ps off the mean is
 then fed from the net of the free tree, within 80 um of it, that brings it
-nearest the mean.
+nearest the mean. The tool can also hang registers of the register tree on
+the clock gates' tree, which runs about 200 ps ahead: on the placement of
+release 1.2's trial it hung a leaf of reset flops there through three
+long-wire repeaters, 69 ps early, and three south station flops on a buffer
+that also feeds three leaves, 53 ps early, out of reach of the free tree
+(slow skew 116.4 ps at the clock tree stage). Registers of one buffer that
+still lie more than 30 ps before the mean therefore get a BUFx4 delay buffer
+of their own, one a round, while each brings them nearer (71.0 ps in the
+same trial).
 
 The tool takes the spine's 20 clock gates as macro sinks, balances them by
 its own estimate of the tree behind each, and clusters them up to 397 um
@@ -275,6 +283,17 @@ pin to the centre and on to a tap          150         256
 partition tree, tap to flops               300         223
 margin to the 595 ps limit                 145         116
 =========================================  ==========  ==========
+
+Inside ``rx_port`` the partition's skew rose from 30.9 ps (run 22) to 46.1 ps
+(runs 23 and 24) at the slow corner with ``flow/cts.tcl`` unchanged, after run
+23's placement changed. Both ends lie in the deskew buffers' entry registers:
+their 32 clock gates sit at two depths of the gates' tree, one delay buffer
+stage apart, so 832 registers receive the clock at 217.8 to 236.7 ps and
+1,216 at 249.4 to 263.9 ps, with identical trees of 64 sinks below each gate.
+It costs no margin (run 24, read on its final database): those registers keep
+at least 64.5 ps of slow and 32.4 ps of fast hold with no hold cell and over
+600 ps of setup, and none of the partition's worst paths starts or ends
+there. We left the tree as it is.
 
 Inside ``rx_port`` the four SRAMs take their clock from a branch of their own
 about 50 ps ahead of the flops. Their inputs need 50 ps of hold at every
