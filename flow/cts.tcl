@@ -66,6 +66,49 @@ if {[info exists clock_tree_script]} {
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable \
     -repair_clock_nets
+
+  # SPARE FLOP LEAVES
+  # The spare flops stand where logic is thin, and the tool gave some of them
+  # leaves of their own: in run 25 a leaf of three spare flops spread over
+  # 44 um gave one clock pin 65.8 ps of slew at the typical corner against the
+  # 60 ps limit. A spare flop on a leaf that drives no other register moves
+  # to the nearest leaf of the ungated tree that does.
+  set leaf_loads {}
+  foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]] || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [regexp {^(DFF|SDF)} [[[$load getInst] getMaster] getName]]} {
+        dict lappend leaf_loads [$net getName] $load
+      }
+    }
+  }
+  set register_leaves {}
+  set lone_spares {}
+  dict for {net_name loads} $leaf_loads {
+    set spares [lsearch -all -inline -glob [lmap load $loads {[$load getInst] getName}] spare_*_flop]
+    if {[llength $spares] == [llength $loads]} {
+      lappend lone_spares {*}$loads
+    } elseif {[regexp {^clknet_leaf_\d+_clk(_regs)?$} $net_name]} {
+      lappend register_leaves [[[$block findNet $net_name] getFirstOutput] getInst]
+    }
+  }
+  foreach iterm $lone_spares {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    foreach leaf $register_leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set feed $leaf
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$feed findITerm Y] getNet]
+  }
+  puts "cts: [llength $lone_spares] spare flops on leaves of their own moved to the nearest register leaf"
 }
 
 # PROPAGATED CLOCK

@@ -15,6 +15,7 @@ estimate_parasitics -placement
 if {[info exists buffer_input_ports] && $buffer_input_ports} {
   source flow/top/geometry.tcl
   set port_buffer_directions {INPUT}
+  set port_buffer_kinds {logic}
   source flow/top/port_buffers.tcl
   lassign [buffer_ports_meeting_logic] port_buffers gate_buffers
   puts "placement: $port_buffers input port buffers, $gate_buffers beside far gates of a port"

@@ -572,12 +572,14 @@ foreach entry $off_gates {
 # The leaves of the tool's macro tree feed the clock gates 200 ps ahead of
 # the flops and are left out. A spare flop beyond the reach gets a buffer
 # halfway to the tree buffer within three times the reach whose arrival lies
-# closest to the spine's mean less about 40 ps, the buffer's own delay with
-# its wires at the slow corner. Fed through a buffer halfway to the nearest
+# closest to the spine's mean less about 80 ps, the buffer's own delay with
+# its wires at the slow corner: with 40 allowed, run 25's three far spare
+# flops ended 8 to 9 ps after the spine's latest flop and set its routed skew
+# at 101.2 ps, where they land on the early side with 80 (trial). Fed through a buffer halfway to the nearest
 # leaf, seven spare flops arrived up to 40 ps after the spine's latest flop
 # (594.1 against 553.8 ps), and with the search held to twice the reach the
 # one in the band's north-west corner still 28 ps after it.
-set spare_buffer_delay 40.0
+set spare_buffer_delay 80.0
 set spare_leaves {}
 set spare_feeds {}
 foreach inst [free_tree $last_net] {

@@ -15,10 +15,17 @@ set port_buffer_reach 40.0
 if {![info exists port_buffer_directions]} {
   set port_buffer_directions {INPUT OUTPUT}
 }
+# The top's ports are buffered where they meet a register too. In run 25 the
+# scan ports stood nearer the APB flops, scan_in[9] met the SI pin of
+# access_address[0]_reg with no repeater between, and sign-off's electrical
+# check failed it. A partition's inputs all get a hold buffer at the pin.
+if {![info exists port_buffer_kinds]} {
+  set port_buffer_kinds {logic register}
+}
 
 # Signal ports, other than clocks, whose nets meet a logic gate.
 proc ports_meeting_logic {} {
-  global port_buffer_directions
+  global port_buffer_directions port_buffer_kinds
   set block [ord::get_db_block]
   set found {}
   foreach bterm [$block getBTerms] {
@@ -28,7 +35,7 @@ proc ports_meeting_logic {} {
       continue
     }
     foreach iterm [$net getITerms] {
-      if {[port_load_kind [[$iterm getInst] getMaster]] eq "logic"} {
+      if {[port_load_kind [[$iterm getInst] getMaster]] in $port_buffer_kinds} {
         lappend found $bterm
         break
       }

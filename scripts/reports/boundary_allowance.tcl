@@ -295,7 +295,7 @@ set status [catch {
               $alone_limit $flat_limit $need]
           }
         }
-        set kind [expr {$check eq "setup" ? "setup" : ($direction eq "input" ? "input_hold" : "output_hold")}]
+        set kind ${direction}_[expr {$check eq "setup" ? "setup" : "hold"}]
         set allowance [dict get $budget_allowance $kind]
         set sign [expr {($direction eq "output") == ($check eq "setup") ? -1 : 1}]
         set mean_need [expr {[lindex $worst 0] + $sign * [dict get $reference_offset $check]}]
