@@ -326,7 +326,8 @@ run 24 built it. Its five findings follow. None changed run 24.
        in the stage's log (``flow/abstract.tcl``). On run 24's partition the
        new view lies 0.3 to 5.7 ps below the old one, and no output is listed.
      - run 24's flat budget check for the old view (the least top hold margin
-       10.6 ps, crossbar data); the next build's flat budget check for the new
+       10.6 ps, crossbar data); run 25's for the new (the least 10.4 ps, PHY,
+       an input group, and 19.5 ps on an output group, crossbar data)
    * - 2
      - No pin was found where the top meets the view and misses its budget in
        flat timing. Common path credit (2.1 ps) and the top's derated clock to
@@ -343,7 +344,8 @@ run 24 built it. Its five findings follow. None changed run 24.
        near its setup limit can take a cell that breaks it.
      - low
      - The guard is 2.0 times the cell's fast delay (``flow/output_hold.tcl``).
-     - the next build's partition sign-off and its port groups alone
+     - run 25's partition sign-off, and its port groups alone, every output
+       group with at least 13.2 ps of setup (crossbar data)
    * - 4
      - The flow repairs hold in func only. Credit count, reset and scan in keep
        functional minimums of 20, 20 and 26 ps while the shift mode gives 0,
@@ -370,7 +372,8 @@ run 24 built it. Its five findings follow. None changed run 24.
        their partition slack covers. Referencing the SDC to the mean would
        move about 18 ps from outputs to inputs, so the reference register
        stays.
-     - the allowance report on the next build
+     - run 25's allowance report (``runs/allowance_run25.txt``): output hold
+       needs at most 18.4 ps at the fast corner against 21 ps
 
 Review of the timing changes to the RTL
 ---------------------------------------
@@ -410,7 +413,11 @@ the RTL was written. Both keep every cycle that the locked testbench sees:
        case then took 181.7 ps, and the select lies three cells after the
        decode.
      - top trial at the clock tree stage: the worst path into the counters
-       rose from +91.5 ps (run 24) to +176.3 ps; the next build's flat timing
+       rose from +91.5 ps (run 24) to +176.3 ps. Run 25's flat timing: the
+       worst path into the counters passes two decode gates, the select's
+       XNOR of debit and restore and two NAND2 after the top's repeaters, with
+       no MAJ cell, and the group's whole path closes at +120.5 ps (run 24:
+       +31.0 ps)
    * - 2
      - No failing case for the registered selects. Reset, the first cycle
        after reset, a conflict on each SRAM, back-to-back conflicts, a drain
@@ -433,4 +440,5 @@ the RTL was written. Both keep every cycle that the locked testbench sees:
      - None needed. Each select drives its multiplexers from one register,
        and per-SRAM selects from ``drain[k]`` would rest on an invariant that
        nothing checks.
-     - the next build's flat timing at ``wd_in``
+     - run 25: the write data closes at +5.6 ps in the partition's sign-off,
+       its path now starting at ``select_low_reg``

@@ -97,6 +97,11 @@ reasons:
   them, and a chip flow that times shift on the kit's views should expect
   the same optimism.
 
+On run 25's build, whose final SPEF carries the via resistance, every func
+figure of both levels at the three corners equals sign-off's to the last
+digit printed (1 fs), and the collection passed. Shift slack read up to
+12.2 ps above sign-off's there (the top's hold at the slow corner).
+
 Run 24's misses, before the extraction was changed:
 
 ======================  ========  =============  =============  ==========
@@ -367,40 +372,36 @@ group                 dir   top      budget   top      part.    top      budget 
                             setup    max      margin   margin   hold     min      margin   margin
                             (slow)            (worst)  (worst)  (fast)            (worst)  (worst)
 ====================  ====  =======  =======  =======  =======  =======  =======  =======  =======
-PHY                   in    459.9    516      56.1     62.3     15.0     0        15.0     8.8
-crossbar control      out   644.8    645      0.2      5.5      -8.2     -26      17.8     10.5
-crossbar data         out   522.7    560      37.3     13.6     -21.4    -32      10.6     6.6
-credit count          in    495.8    556      60.2     80.2     67.1     20       47.1     47.8
-ACK, NAK, credits     out   557.1    603      45.9     43.0     6.5      -18      24.5     7.0
-configuration         in    528.8    600      71.2     41.9     108.5    0        108.5    22.1
-status                out   499.3    571      71.7     27.6     -10.0    -33      23.0     8.3
-reset                 in    349.7    484      134.3    208.1    111.0    20       91.0     27.7
-scan in               in    560.1    578      17.9     49.0     91.2     26       65.2     47.4
-scan out              out   571.1    586      14.9     23.0     120.9    38       82.9     80.1
+PHY                   in    459.8    516      56.2     55.9     11.4     0        10.4     9.5
+crossbar control      out   587.5    610      22.5     72.5     12.2     -8       20.2     12.1
+crossbar data         out   495.6    550      54.4     13.2     -12.5    -32      19.5     11.7
+credit count          in    482.1    556      73.9     84.0     70.2     20       50.2     41.5
+ACK, NAK, credits     out   567.4    603      35.6     38.8     22.7     -18      40.7     13.0
+configuration         in    576.3    600      23.7     42.3     114.4    0        114.4    25.2
+status                out   442.0    560      118.0    38.6     -8.6     -33      24.4     13.6
+reset                 in    306.0    484      178.0    216.5    104.7    20       84.7     22.6
+scan in               in    493.0    585      92.0     34.4     50.2     26       24.2     47.5
+scan out              out   549.1    586      36.9     53.7     99.2     38       61.2     49.1
 ====================  ====  =======  =======  =======  =======  =======  =======  =======  =======
 
-The table gives run 24's figures, from ``make check-budgets-flat`` for the
+The table gives run 25's figures, from ``make check-budgets-flat`` for the
 top's side and the partition alone against its SDC for the partition's side.
 A share is the worst pin of the group over the four copies, setup at the slow
 corner and hold at the fast one. Each margin is the worse of the slow and fast
 corners, the partition's after the allowance. The table is printed by
-``scripts/reports/budget_table.py`` from those reports.
+``scripts/reports/budget_table.py`` from those reports. Run 25 is not signed
+off (its run record). Release 1.1, at ``ad1ba0d``, carries run 24's split and
+views.
 
-Every budget holds on both sides. Less than 20 ps is left in these places:
+Every budget holds on both sides, with at least 20 ps of setup and 10 ps of
+hold a side, except in two places:
 
-- Crossbar control setup has 0.2 ps on the top's side and 5.5 ps on the
-  partition's. Its worst path runs from ``sts_cancel_reg`` in the partition
-  through the top's credit counters' adders in the same cycle (+31.0 ps flat).
-  The partition's delay cells for its 26 ps hold budget and the top's own hold
-  repair spent the group's spare.
-- Crossbar data setup has 13.6 ps on the partition's side, and its hold
-  10.6 ps on the top's, since the north station's beat registers are clocked
-  up to 63 ps after the copies' mean at the fast corner (run 23).
-- The partition's hold margins on its output groups (6.6 to 10.5 ps) and on
-  PHY (8.8 ps) are its repair margin. PHY hold keeps 15.0 ps on the top's side,
-  because more hold inside the partition costs hold buffers on its 260 PHY
-  inputs.
-- Scan in and scan out setup keep 17.9 and 14.9 ps on the top's side.
+- Crossbar data setup keeps 13.2 ps on the partition's side. Its outputs
+  carry delay cells ahead of their drivers for the 32 ps hold budget, since
+  the north station's beat registers are clocked late at the fast corner.
+- PHY hold keeps 9.5 ps on the partition's side, its repair margin of 7 ps
+  after routing. A margin of 10 ps took 8.4% of the cell area in hold buffers
+  in a trial.
 
 A change on either side must be followed by flat timing of both final
 netlists and the flat budget check.

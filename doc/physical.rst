@@ -465,18 +465,70 @@ PHY hold stays at 0. Its spare is 23.7 ps at the fast corner, and more hold on
 the partition's side costs hold buffers on 260 inputs: a repair margin of
 12 ps took 2,701 of them, 8.6% of the cell area against the 8% target.
 
-The crossbar control group's setup spare is the thinnest. Its worst top path
-runs from the partition's ``xbar_first``, ``xbar_valid`` or ``sts_cancel``
-register to the north band's credit counters through their adders in the
-same cycle. Placing the south pair's counters in the spine beside their
-partitions gained the path 53.7 ps at the clock tree stage (trial 24), but in
-run 23's first part it cost the register block's read of the counters 84 ps
-after routing, and it was taken out again (the crossbar trials' run record).
-The fix lies in the counters' timing: the debit and restore taken from the
-north station's register outputs, one edge later, with a credit window one
-entry longer, so that the top's side of every control path is one register
-and a wire. That changes the RTL and the credit rules' timing, and needs the
-model, the bench and a review of its own before it is written.
+In run 24 the crossbar control group's setup spare was the thinnest: its
+worst top path ran from the partition's ``sts_cancel`` register to the north
+band's credit counters through their adders in the same cycle. Placing the
+south pair's counters in the spine beside their partitions gained 53.7 ps at
+the clock tree stage (trial 24) but cost the register block's read of the
+counters 84 ps after routing (the crossbar trials' run record), and the debit
+taken one edge later would change the credit window.
+
+The third split, for release 1.2, went to each short group's cause on run 24's
+paths rather than moving budgets alone:
+
+- Crossbar control. Run 24's worst path passed seven gates of a credit
+  counter's adder, which took the partition pins' debit and restore at its
+  inputs (226 ps of the top's 604). The counters now form the base count and
+  its two neighbours from their own registers, and the pins only select among
+  them. The group's hold moved to the top's side, where its hold-critical
+  branch is the north station's beat register and its setup-critical branch
+  the counter, so a delay there costs the counter nothing: the minimum went
+  from -26 to -8 ps and the partition's control drivers lost their delay
+  cells. The setup budget went from 645 to 610 ps.
+- Output hold on the partition's side is repaired to 12 ps, and again in the
+  ECO below 10 ps, since the delay cells stop at their margin.
+- Scan. The top's scan ports moved to the south end of the west window,
+  nearest the partitions, and each chain ends at its flop nearest its
+  ``scan_out`` pin, through a BUFx4f. Scan in's setup budget went from 578 to
+  585 ps.
+- Crossbar data and status setup budgets went from 560 to 550 and 571 to
+  560 ps, toward the partition's side, which the larger output hold margin
+  costs setup.
+- The allowance is the measured need above.
+
+PHY hold stays at 0. The partition keeps it at its repair margin of 7 ps: a
+margin of 10 ps took 2,769 hold buffers at the clock tree stage (8.4% of the
+cell area) in a trial.
+
+Run 25, setup at the slow corner and hold at the fast one, in ps, each side's
+worst pin over the four copies after the allowance:
+
+====================  ====  =======  =======  =======  =======  =======  =======  =======  =======
+group                 dir   top      budget   top      part.    top      budget   top      part.
+                            setup    max      margin   margin   hold     min      margin   margin
+                            (slow)            (worst)  (worst)  (fast)            (worst)  (worst)
+====================  ====  =======  =======  =======  =======  =======  =======  =======  =======
+PHY                   in    459.8    516      56.2     55.9     11.4     0        10.4     9.5
+crossbar control      out   587.5    610      22.5     72.5     12.2     -8       20.2     12.1
+crossbar data         out   495.6    550      54.4     13.2     -12.5    -32      19.5     11.7
+credit count          in    482.1    556      73.9     84.0     70.2     20       50.2     41.5
+ACK, NAK, credits     out   567.4    603      35.6     38.8     22.7     -18      40.7     13.0
+configuration         in    576.3    600      23.7     42.3     114.4    0        114.4    25.2
+status                out   442.0    560      118.0    38.6     -8.6     -33      24.4     13.6
+reset                 in    306.0    484      178.0    216.5    104.7    20       84.7     22.6
+scan in               in    493.0    585      92.0     34.4     50.2     26       24.2     47.5
+scan out              out   549.1    586      36.9     53.7     99.2     38       61.2     49.1
+====================  ====  =======  =======  =======  =======  =======  =======  =======  =======
+
+Every group keeps 20 ps of setup and 10 ps of hold a side except two.
+Crossbar data setup keeps 13.2 ps on the partition's side, whose outputs carry
+the delay cells that the 32 ps hold budget asks, because the north station's
+beat registers are clocked late at the fast corner. This is the third split
+that leaves it near 13 ps (13.6 and 13.2 ps in runs 24 and 25, after the
+budget moved from 603 to 560 and 550 ps), and the cause lies in the top's
+clock, not in either side's share. PHY hold keeps 9.5 ps on the partition's
+side, its repair margin. Both are listed as weaknesses. The flat check on run
+25 measured the crossbar control path at +120.5 ps (run 24: +31.0 ps).
 
 Groups with less than 20 ps a side are listed as weaknesses with their figures
 from the release build. The flat check holds the top to the same table on

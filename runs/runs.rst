@@ -132,6 +132,16 @@ T25  bremen_rx, counters'     917887b   clock tree   +84.9      0    +7.9      n
 T25  bremen_rx, spares,       b166288   clock tree   +75.5      0    +7.8      n/a       n/a  n/a
      early registers, run
      24's views (trial)
+25   rx_port, release 1.2      dcaabbd   route        -5.6       n/a  +2.1      0         0    n/a
+     candidate
+25   rx_port, release 1.2      dcaabbd   ECO (one     +5.6       0    +5.6      0         0    3,289
+     candidate                           round),
+                                         final
+25   bremen_rx, release 1.2    d4ae148   route        +21.1      n/a  -31.7     0         0    n/a
+     candidate
+25   bremen_rx, release 1.2    d4ae148   ECO (one     +32.6      0    +7.3      0         0    3,262
+     candidate                           round),
+                                         final
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the

@@ -14,11 +14,12 @@ TOLERANCE_PS = 0.5
 # views give their clock-to-output arcs a when condition on the enables, so
 # OpenSTA passes no clock through them there, while sign-off times those
 # registers. Shift slack on the kit's views read up to 8.2 ps above sign-off's
-# on run 24's build, and matched it within 0.002 ps on views without the
-# condition. The figures are printed, and the verdict rests on func alone.
+# on run 24's build and 12.2 ps on run 25's, and matched it within 0.002 ps on
+# views without the condition. The figures are printed, and the verdict rests
+# on func alone.
 UNCOMPARED_MODES = ("shift",)
 UNCOMPARED_REASON = ("the kit's clock-gate views pass no clock with the scan enable held, "
-                     "so shift slack reads above sign-off's (up to 8.2 ps on run 24)")
+                     "so shift slack reads above sign-off's (up to 12.2 ps on run 25)")
 HELPER = "/opt/signoff/sdc.tcl"
 
 

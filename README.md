@@ -21,6 +21,14 @@ and `make signoff` run again in the same clone, which rebuilt no stage, gave
 `SIGNOFF PASS` at both levels and passed every own check. That build is
 release 1.1 (below). Release 1.0 (run 22 at `3a16ba5`) stays as it was.
 
+Release 1.2 is in progress and not signed off. Its changes are built once, as
+run 25 (`runs/clean_run25.rst`): the partition passed every sign-off check but
+one clock pin's slew, at a spare flop, and the top failed that level, a port
+buffer, its port skew at the fast corner and the record, with two own-check
+figures missed (cluster skew 101.2 ps, flat hold -0.7 ps). The fixes for three
+of those are committed for the next build (the section Release 1.2, in
+progress). The table below stays release 1.1's.
+
 Every figure in the table comes from run 24 at `ad1ba0d`
 (`runs/clean_run24.rst`): the sign-off command's where it measures them, the
 project's own scripts' elsewhere. The layout pictures are run 24's.
@@ -65,8 +73,15 @@ notes, SRAM abstract views).
 
 ## RTL freeze
 
-The RTL is frozen at `d15bdc6`. No later run called for an RTL change: the
-misses since were physical. Outlines: the partition `rx_port` 91.584 x
+The RTL was frozen at `d15bdc6`. Release 1.2 changes two units at the cause
+of run 24's thinnest paths, both cycle-identical and reviewed before they were
+written (the design review, Review of the timing changes to the RTL): the
+credit counters' debit and restore only select among counts formed a cycle
+ahead, and the input buffer's write-data selects have registers of their own.
+The testbench is locked at release 1.1's and passes unchanged (12 of 12 and 13
+of 13 runs); coverage (rx_port 99.4% and 98.5%, the top 99.6% and 98.6%) and
+mutants (90% and 85%, 100% and 95%) are at or above release 1.1's, and `make
+model` passes. Outlines: the partition `rx_port` 91.584 x
 198.72 um (18,199.6 um2); the die 235.008 x 527.04 um (123,858.6 um2), with
 the notch of 58.752 x 105.57 um at its north-east corner. Later RTL changes
 need a reason from a report, a review or a failing test.
@@ -119,15 +134,21 @@ Open, and listed as weaknesses of release 1.1:
   buffers, which take 7.41% of its cell area against the 8% target. Outputs
   more than 25 ps short alone are left unshifted without a message. The 25 ps
   output hold allowance is larger than the 12 to 18 ps measured on seven pins.
-  (The design review, Review of the second split.)
+  (The design review, Review of the second split.) Release 1.2 sets the view
+  from the budget and the mean, lists the outputs left as they are, and sets
+  the allowance from every pin measured.
 - The shift mode's hold of the credit count, reset and scan in groups rests on
   their natural paths, since the flow repairs hold in func only; run 24 passes
   it.
 - One boundary register, `sts_cancel_reg`, drives both `xbar_cancel` and
-  `sts_cancel`, and in the shift mode the top's share of `scan_in` is
+  `sts_cancel` (synthesis merges the two registers of the RTL, and the shared
+  inverter costs the path about 3 ps, so release 1.2 leaves it), and in the shift mode the top's share of `scan_in` is
   4,400.6 ps against 40% of the period (the design review, Review of the
   partition budgets).
-- The partition's skew is 46.1 ps (release 1.0: 30.9 ps), not examined.
+- The partition's skew is 46.1 ps (release 1.0: 30.9 ps). Examined since: its
+  ends are the deskew entry registers behind gates at two depths of the
+  gates' tree, one delay buffer apart, and it costs no margin (the physical
+  plan, Clock).
 - Both levels' SDCs source the sign-off command's helper
   (`/opt/signoff/sdc.tcl`) for the mean clock arrival. The hand-off now also
   carries SDCs for each level, mode and corner with that reference written
@@ -138,7 +159,10 @@ Open, and listed as weaknesses of release 1.1:
   because the hand-off's SPEF has no via resistance and sign-off reads the
   clock gates' library arcs without their `when` conditions (the integration
   notes, Resolved constraints). `make handoff-collect` therefore fails on
-  run 24's build.
+  run 24's build. On run 25's build, whose SPEF carries the via resistance,
+  it passes: every func figure equals sign-off's, and shift, which the kit's
+  clock-gate views read up to 12.2 ps above sign-off, is printed without a
+  verdict.
 - The partition's setup margin is thin: +3.7 ps at the slow corner on the
   write data of SRAM 0, a path that rests on the SRAM's typical-only view.
   Flat setup is +5.4 ps (func, slow), on the same kind of path.
@@ -154,6 +178,61 @@ Open, and listed as weaknesses of release 1.1:
 - The two full ECO rounds keep their own copies of the steps that the spot
   round shares (`flow/eco_common.tcl`). Folding them together changes
   `flow/eco.tcl` and reruns every ECO round of both levels.
+
+## Release 1.2, in progress
+
+What changed from release 1.1, and why (run 24's paths and reviews):
+
+- **Crossbar control.** The counters' adder took the partition pins' debit and
+  restore at its inputs (226 ps of the top's 604). The pins now only select
+  among counts formed a cycle ahead, mapped apart in synthesis. The group's
+  hold moved to the top's short branch (minimum -26 to -8 ps), so the
+  partition's control drivers carry no delay cell.
+- **Partition setup.** The write-data selects, decoded after `hold_index`,
+  now have registers of their own.
+- **Budgets.** The allowance is the need measured on every pin of run 24
+  (input setup 30, output setup 27, output hold 21 ps). The budget view is set
+  from each group's budget and the mean clock arrival and lists outputs
+  earlier than their budget. The output hold step repairs to 12 ps with a
+  setup guard of 2.0, ahead of the stage's own hold repair. Crossbar control,
+  crossbar data, status and scan in budgets moved (the physical plan,
+  Partition budgets).
+- **Scan.** The top's scan ports sit at the south end of the west window, each
+  chain ends at its flop nearest its `scan_out` pin through a BUFx4f.
+- **Spare cells** at both levels: 27 groups (351 cells, 35.8 um2, 1.09% of the
+  cell area) in the partition and 23 (299 cells, 30.5 um2, 0.94%) at the top,
+  every logic cell within 20.1 and 59.6 um of a group (run 25; the physical
+  plan, Spare cells). Scan leaves the spare flops out.
+- **Hand-off SDCs** for each level, mode and corner with the mean-arrival
+  reference written out, read with no helper of the sign-off command; `make
+  check-handoff-sdc` gives sign-off's func slack on run 25's build exactly, at
+  every corner. Every extraction now carries the kit's via resistance.
+- **Top clock tree.** Registers that the tool hangs on the clock gates' tree
+  get a delay buffer of their own, and far registers are chosen before any
+  moves (EST-0104 in a trial).
+
+Run 25's figures against release 1.1, with the budget margins, are in its run
+record. Every port group now keeps 20 ps of setup and 10 ps of hold a side,
+except crossbar data setup on the partition's side (13.2 ps) and PHY hold on
+the partition's side (9.5 ps). The crossbar control path closes at +120.5 ps
+flat (release 1.1: +31.0 ps), and the top's margin on it is 22.5 ps (0.2 ps).
+Cells, run 25: 15,918 a partition and 12,054 at the top synthesized, with 351
+and 299 spare cells on top of them after placement.
+
+Open before the release:
+
+- The top's port skew at the fast corner, 47.4 ps against 44.4 ps, on
+  station 3's north beat registers, which lay within 15 ps of the mean at the
+  clock tree stage. No fix is committed.
+- The flat hold miss of -0.7 ps on the top's input `xbar2_credit[2]`, which
+  the top alone signs off at +9.7 ps. No fix is committed.
+- The committed fixes (the partition's spare flops moved off leaves of their
+  own, the top's port buffer at a register, the top's far spare flops counted
+  at 80 ps) are tried only at the clock tree stage.
+- The partition's own setup is +5.6 ps at the slow corner, now on the
+  registered select's fan-out to SRAM 0's write data, short of the +20 ps aim.
+- Then the build whose figures are recorded, and one `make THREADS=14
+  signoff` from a fresh clone of the release commit with the record included.
 
 ## Release 1.1
 
