@@ -136,8 +136,14 @@ Run 25 is not signed off. The partition failed one check and the top four::
   logic gate. The top now buffers a port that meets a register too.
 - **Port skew at the fast corner.** The beat registers of station 3's north
   gate arrived 47.4 ps after the port registers' mean (limit 44.4 ps), 256 of
-  2,170 port registers. Run 24 kept 33.4 ps. The gate was within 15 ps of the
-  mean at the clock tree stage, so only the routed tree shows it. Not fixed.
+  2,170 port registers. Run 24 kept 33.4 ps. The gate hangs on a leaf of the
+  gates' tree (``clkbuf_leaf_0_clk``) through two long-wire repeaters that the
+  tool added after balancing (60.3 and 53.6 ps at the fast corner, and 49.5 ps
+  more into the gate), so its clock pin arrives at 283.4 ps against 217.1 to
+  242.8 ps at the other three north gates. The tree stage's gate check, which
+  feeds again a gate more than 15 ps off the mean, did not catch it on the
+  placement estimate. Not fixed; the next build needs that check to see the
+  repeaters, or the gate fed from a nearer buffer of the free tree.
 - **Record.** The top's figures moved from release 1.1's record, as any
   changed build's do. The partition's figures were recorded from this build
   during the top's stages and passed.

@@ -222,8 +222,9 @@ and 299 spare cells on top of them after placement.
 Open before the release:
 
 - The top's port skew at the fast corner, 47.4 ps against 44.4 ps, on
-  station 3's north beat registers, which lay within 15 ps of the mean at the
-  clock tree stage. No fix is committed.
+  station 3's north beat registers, whose gate hangs on the gates' tree
+  through two long-wire repeaters the tool added after balancing. No fix is
+  committed.
 - The flat hold miss of -0.7 ps on the top's input `xbar2_credit[2]`, which
   the top alone signs off at +9.7 ps. No fix is committed.
 - The committed fixes (the partition's spare flops moved off leaves of their
