@@ -140,10 +140,12 @@ Run 25 is not signed off. The partition failed one check and the top four::
   gates' tree (``clkbuf_leaf_0_clk``) through two long-wire repeaters that the
   tool added after balancing (60.3 and 53.6 ps at the fast corner, and 49.5 ps
   more into the gate), so its clock pin arrives at 283.4 ps against 217.1 to
-  242.8 ps at the other three north gates. The tree stage's gate check, which
-  feeds again a gate more than 15 ps off the mean, did not catch it on the
-  placement estimate. Not fixed; the next build needs that check to see the
-  repeaters, or the gate fed from a nearer buffer of the free tree.
+  242.8 ps at the other three north gates. The tree stage's gate check found
+  its registers 20.8 ps late at the fast corner (2.9 ps at the slow one) on
+  the placement estimate, and no buffer of the free tree within reach that
+  brought them nearer, so it left the gate as it was; station 0's north gate
+  stayed 18 to 26 ps late the same way. Not fixed. The next build needs a
+  nearer feed for such a gate, ahead of the tool's long-wire repeaters.
 - **Record.** The top's figures moved from release 1.1's record, as any
   changed build's do. The partition's figures were recorded from this build
   during the top's stages and passed.
