@@ -124,12 +124,20 @@ Run 25 is not signed off. The partition failed one check and the top four::
 
 - **Spare flop clock slew.** The partition's tree gave three spare flops in the
   column beside the SRAM keep-out a leaf of their own, spread over 44 um, and
-  the farthest pin reached 65.8 ps of slew at the typical corner. The
-  estimate at the clock tree stage was under 41 ps. The fix for the next build
-  moves every spare flop on such a leaf to the nearest leaf of the ungated
-  tree that drives other registers; at the clock tree stage of a trial on run
-  25's placement that gave the spare pins at most 44.6 ps (estimate) and a
-  skew of 48.4 ps. The routed slew is not measured.
+  the farthest pin reached 65.8 ps of slew at the typical corner (77.8 ps at
+  the slow one). The estimate at the clock tree stage was under 41 ps. Two
+  fixes were tried on a partition built to routing from the same commit, and
+  neither served, so neither is kept:
+
+  - every spare flop on a leaf of its own moved to the nearest register leaf
+    after the tree: 74.9 ps at the slow corner on the same pin after routing,
+    and 69.6 ps on ``u_buffer.select_last_reg``, which shared the leaf;
+  - clusters held to 20 um of diameter: 78.0 ps on the same pin, and the
+    clock tree stage's skew rose from 46.5 to 63.4 ps.
+
+  Every spare pin over 65 ps at the slow corner lies in the grid's column at
+  x 47.6 um, the logic region's edge beside the SRAM keep-out, so the cause
+  lies in that column's routing, which is not examined yet.
 - **scan_in[9].** With the scan ports at the south end of the west window,
   the top's last chain began at ``access_address[0]_reg`` without a repeater
   between, and the top's port buffers were given only to ports that meet a
@@ -253,9 +261,9 @@ What failed or went unchecked
 -----------------------------
 
 - The four sign-off items and two own-check figures above. The fixes for the
-  spare flops, the scan port buffer and the allowance report are in the flow
-  for the next build; the port skew at the fast corner and the flat hold on
-  ``xbar2_credit[2]`` are not.
+  scan port buffer, the top's far spare flops and the allowance report are in
+  the flow for the next build; the partition's spare flop slew, the port skew
+  at the fast corner and the flat hold on ``xbar2_credit[2]`` are not.
 - The partition's own setup stays thin: +5.6 ps at the slow corner, now on
   ``select_low_reg`` to SRAM 0's write data, where the select still fans out
   to 256 multiplexers along the SRAM column, and next on the read select into

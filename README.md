@@ -227,9 +227,12 @@ Open before the release:
   committed.
 - The flat hold miss of -0.7 ps on the top's input `xbar2_credit[2]`, which
   the top alone signs off at +9.7 ps. No fix is committed.
-- The committed fixes (the partition's spare flops moved off leaves of their
-  own, the top's port buffer at a register, the top's far spare flops counted
-  at 80 ps) are tried only at the clock tree stage.
+- The partition's spare flop clock slew (65.8 ps against 60 at the typical
+  corner). Two fixes tried to routing did not serve (the run record). Every
+  pin over the limit lies in the spare grid's column beside the SRAM
+  keep-out.
+- The committed fixes (the top's port buffer at a register, the top's far
+  spare flops counted at 80 ps) are tried only at the clock tree stage.
 - The partition's own setup is +5.6 ps at the slow corner, now on the
   registered select's fan-out to SRAM 0's write data, short of the +20 ps aim.
 - Then the build whose figures are recorded, and one `make THREADS=14
