@@ -142,6 +142,11 @@ T25  bremen_rx, spares,       b166288   clock tree   +75.5      0    +7.8      n
 25   bremen_rx, release 1.2    d4ae148   ECO (one     +32.6      0    +7.3      0         0    3,262
      candidate                           round),
                                          final
+T25  rx_port, spare flops     af5034c   route        -15.9      n/a  +0.4      0         0    n/a
+     moved to register
+     leaves (trial)
+T25  rx_port, clusters of     working   route        -10.7      n/a  +2.5      0         0    n/a
+     20 um (trial)            copy
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the
