@@ -25,9 +25,11 @@ Release 1.2 is in progress and not signed off. Its changes are built once, as
 run 25 (`runs/clean_run25.rst`): the partition passed every sign-off check but
 one clock pin's slew, at a spare flop, and the top failed that level, a port
 buffer, its port skew at the fast corner and the record, with two own-check
-figures missed (cluster skew 101.2 ps, flat hold -0.7 ps). The fixes for three
-of those are committed for the next build (the section Release 1.2, in
-progress). The table below stays release 1.1's.
+figures missed (cluster skew 101.2 ps, flat hold -0.7 ps). Fixes for the port
+buffer and the cluster skew are committed for the next build, the others are
+open (the section Release 1.2, in progress). The table below stays release
+1.1's, and the repository's head builds release 1.2's changes, not release
+1.1, which is built from `ad1ba0d`.
 
 Every figure in the table comes from run 24 at `ad1ba0d`
 (`runs/clean_run24.rst`): the sign-off command's where it measures them, the
