@@ -54,6 +54,58 @@ proc add_buffer {name master x y input} {
   return $inst
 }
 
+# SPARE FLOP FEEDS
+# Nearly every register of the partition sits behind a clock gate, so the
+# spare flops, on the free clock, are lone sinks, and the tree builder
+# gathers them into leaves of their own that span a column of the spare
+# grid. In run 25 one such leaf held three flops of the grid's west column
+# over 44 um, beside the SRAM column, where the write data to the SRAM pins
+# takes most of the vertical tracks: its route ran 30 um east and back, and
+# the far flop had 65.8 ps of clock slew at the typical corner against 60
+# (77.8 and 75.6 ps on the two far flops at the slow corner). A spare flop
+# on a leaf that clocks nothing but spare flops, further than spare_feed_reach from the
+# leaf's buffer, gets a buffer of its own beside it, fed from the net that
+# feeds the leaf's buffer, so that its clock pin sees a wire of a few
+# microns at the leaf's depth of the tree.
+set spare_feed_reach 8.0
+proc feed_spare_flops {} {
+  global block spare_feed_reach
+  set dbu [$block getDbUnitsPerMicron]
+  set fed {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_*_flop [$inst getName]]} {
+      continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    set leaf [$clock_iterm getNet]
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "cts: the clock net of [$inst getName] has no driver"
+    }
+    set leaf_buffer [$driver getInst]
+    set shared 0
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"
+          && ![string match spare_*_flop [[$iterm getInst] getName]]} {
+        set shared 1
+      }
+    }
+    lassign [$inst getLocation] x y
+    lassign [$leaf_buffer getLocation] buffer_x buffer_y
+    set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
+    if {$shared || $distance <= $spare_feed_reach} {
+      continue
+    }
+    set feed [[$leaf_buffer findITerm A] getNet]
+    set name clkbuf_[string range [$inst getName] 0 end-5]
+    set buffer [add_buffer $name BUFx4_ASAP7_75t_L $x $y $feed]
+    $clock_iterm disconnect
+    $clock_iterm connect [[$buffer findITerm Y] getNet]
+    lappend fed [format "%s (%.1f um)" [$inst getName] $distance]
+  }
+  puts "cts: [llength $fed] spare flops fed beside them: $fed"
+}
+
 # CLOCK TREE
 # A level with a trunk of its own (the top's H-tree) names the script that
 # builds it, and the tree below its taps, in clock_tree_script.
@@ -66,6 +118,7 @@ if {[info exists clock_tree_script]} {
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable \
     -repair_clock_nets
+  feed_spare_flops
 }
 
 # PROPAGATED CLOCK
