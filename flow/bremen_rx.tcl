@@ -53,6 +53,10 @@ set slew_margin 15
 # final database 207 endpoints lay under 12 ps, which bounds the cost.
 set eco_hold_margin 12
 set eco_hold_floor 4
+# The crossbar's credit inputs are the top's only inputs on clk that end at
+# spine registers (the north stations' counters). The ECO repairs their hold
+# against the partitions' earlier clock (flow/top/eco_steps.tcl).
+set cluster_hold_inputs {xbar*_credit*}
 
 # CLOCK TREE
 # The top's own H-tree from the clock pin to the four partition taps, with the
