@@ -264,6 +264,26 @@ gate's registers then lay within -12.6 and +18.1 ps of the spine's mean
 after routing, against -28.2 and +54.2 ps in run 20 (``runs/closure.rst``,
 clock gate trial).
 
+The tool also hangs a gate behind its own long-wire repeaters, and the
+placement estimate can't tell such a gate from the others. In run 25 the
+north gate of station 3 hung 121, 109 and 151 um behind a leaf buffer 370 um
+to the south, with clock slews of 100 to 133 ps at the far ends. Its
+registers arrived 26.6 ps (slow) and 46.0 ps (fast) after the mean in the
+routed design, against the port skew limit of 44.4 ps, where the north gates
+of stations 0 to 2, fed from buffers near them, arrived within -19.9 and
++3.9 ps; the estimate at the tree stage had put all four 1.0 to 26.4 ps
+late. Wire delay barely shrinks from the slow corner to the fast one, where
+the cells take half the time, so such a branch falls behind at the fast
+corner. A gate whose driver is one of the tool's repeaters (``wire*``,
+``max_length*``) is therefore fed, before the gate check, from the nearest
+buffer within 160 um that is no repeater, already feeds another clock gate
+and does not stand behind that repeater. On run 25's placement that moves
+station 3's north gate onto the buffer of station 0's, 114 um away, and two
+south lane gates onto leaf buffers 14 and 19 um away. Fed instead from the
+nearest buffer that drives no register, the north gates of stations 1 and 3
+landed on inner buffers of the register tree, 78 to 88 ps late at the slow
+corner (trials on run 25's placement).
+
 The H-tree's nets route on M6 and M7. The global router gives one layer
 range to every clock net that drives no register, and held to M6 and M7 the
 south station's gated lane trees overflowed the spine's south end. The
@@ -293,7 +313,27 @@ stage apart, so 832 registers receive the clock at 217.8 to 236.7 ps and
 It costs no margin (run 24, read on its final database): those registers keep
 at least 64.5 ps of slow and 32.4 ps of fast hold with no hold cell and over
 600 ps of setup, and none of the partition's worst paths starts or ends
-there. We left the tree as it is.
+there. The tree is left as it is.
+
+Nearly every register of ``rx_port`` sits behind a clock gate, so the spare
+flops (Spare cells), on the free clock, are lone sinks, and the tree builder
+gathers them into leaves of their own that span a column of the spare grid.
+In run 25 one such leaf held three flops of the grid's west column over
+44 um, beside the SRAM column, where the write data to the SRAM pins takes
+most of the vertical tracks: its route ran 30 um east and back, and the far
+flop had 65.8 ps of clock slew at the typical corner against 60 (77.8 and
+75.6 ps on the two far flops at the slow corner). The clock tree stage
+therefore gives a spare flop on a leaf that clocks nothing but spare flops,
+more than 8 um from the leaf's buffer, a BUFx4 of its own beside it, fed from
+the net that feeds the leaf's buffer. At the clock tree stage of run 26 it
+fed 11 of the 27 spare flops and left every slack as run 25 had it; the
+slow skew there rose from 46.5 to 51.5 ps. A leaf that also clocks a
+register is left alone, and that leaves a weakness: in run 26 the leaf of
+``u_buffer.select_last_reg`` took three spare flops of the west column over
+43 um, and after routing the far one and the register had 63.0 and 62.9 ps
+of clock slew at the slow corner. Feeding every spare flop more than 8 um
+from both its leaf's buffer and the leaf's registers would take those two
+apart; it is not built yet.
 
 Inside ``rx_port`` the four SRAMs take their clock from a branch of their own
 about 50 ps ahead of the flops. Their inputs need 50 ps of hold at every
