@@ -11,6 +11,21 @@ set_parasitics_model
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# CLOCK PORTS
+# The clock ports are marked as clocks, so that the port buffers pass them
+# by. Once ports that meet a register got buffers too, clk got one at
+# placement, and the H-tree found no partition clock pin on the port's net
+# (run 26, first try).
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL"} {
+      error "placement: the clock [get_name $clock] has no port"
+    }
+    $bterm setSigType CLOCK
+  }
+}
+
 # OUTLINE
 # Partition size and die as the floorplan made them.
 set port_master [[ord::get_db] findMaster rx_port]
