@@ -399,76 +399,6 @@ for {set round 0} {$round < $htree_trim_rounds} {incr round} {
   estimate_parasitics -placement
 }
 
-# GATES BEHIND LONG-WIRE REPEATERS
-# The stock tree repairs its long wires after balancing them, with one
-# repeater (wire*, max_length*) every 100 to 150 um. Run 25's north gate of
-# station 3 hung 121, 109 and 151 um behind its leaf buffer 370 um to the
-# south, with clock slews of 100 to 133 ps at the far ends: its registers
-# arrived 26.6 ps (slow) and 46.0 ps (fast) after the mean, against the port
-# skew limit of 44.4, where the north gates of stations 0 to 2, fed from
-# buffers near them, arrived between -19.9 and +3.9 ps (run 25, routed). The
-# placement estimate here had put it 2.9 and 20.8 ps late, and the other
-# three 1.0 to 26.4 ps late, so the estimate can't tell such a gate apart.
-# A gate whose driver is one of those repeaters is fed instead from the
-# nearest buffer of the free tree within htree_gate_reach that is no
-# repeater, feeds another clock gate, and does not stand behind the
-# repeater, so that it shares a branch with the gates near it. Fed from the
-# nearest buffer that drives no register, the north gates of stations 1 and
-# 3 landed on inner buffers of the register tree, 78 to 88 ps late at the
-# slow corner (trial). In a trial on run 25's placement, station 3's north
-# gate moved to the buffer of station 0's, 114 um away. The gate check below
-# then trims it with the rest.
-set htree_gate_reach 160.0
-proc tool_repeater {inst} {
-  return [regexp {^(wire|max_length)[0-9]+$} [$inst getName]]
-}
-set repeater_feeds {}
-set gate_nodes {}
-foreach inst [free_tree $last_net] {
-  if {[tool_repeater $inst] || [string match htree_* [$inst getName]]} {
-    continue
-  }
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      lappend gate_nodes $inst
-      break
-    }
-  }
-}
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
-    continue
-  }
-  set clock_iterm [$gate findITerm CLK]
-  set driver [[$clock_iterm getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![tool_repeater [$driver getInst]]} {
-    continue
-  }
-  set behind {}
-  foreach inst [free_tree [[[$driver getInst] findITerm Y] getNet]] {
-    dict set behind [$inst getName] 1
-  }
-  set best ""
-  set best_distance $htree_gate_reach
-  foreach inst $gate_nodes {
-    if {[dict exists $behind [$inst getName]]} {
-      continue
-    }
-    set distance [inst_distance $inst $gate]
-    if {$distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  if {$best ne ""} {
-    $clock_iterm disconnect
-    $clock_iterm connect [[$best findITerm Y] getNet]
-    lappend repeater_feeds [format "clock gate %s fed from %s, %.0f um (was %s)" [$gate getName] \
-      [$best getName] $best_distance [[$driver getInst] getName]]
-  }
-}
-estimate_parasitics -placement
-
 # CLOCK GATES
 # The tool balances the spine's clock gates as macro sinks, by its own
 # estimate of the tree behind each, and clusters them up to 397 um apart. In
@@ -525,6 +455,89 @@ proc gate_offset {pins corner mean} {
 sta::worst_slack_cmd max
 set gate_mean(slow) [mean_clock_arrival clk slow]
 set gate_mean(fast) [mean_clock_arrival clk fast]
+
+# GATES BEHIND LONG-WIRE REPEATERS
+# The stock tree repairs its long wires after balancing them, with one
+# repeater (wire*, max_length*) every 100 to 150 um. Run 25's north gate of
+# station 3 hung 121, 109 and 151 um behind its leaf buffer 370 um to the
+# south, with clock slews of 100 to 133 ps at the far ends: its registers
+# arrived 26.6 ps (slow) and 46.0 ps (fast) after the mean, against the port
+# skew limit of 44.4, where the north gates of stations 0 to 2, fed from
+# buffers near them, arrived between -19.9 and +3.9 ps (run 25, routed). The
+# placement estimate here had put it 2.9 and 20.8 ps late, and the other
+# three 1.0 to 26.4 ps late, so the estimate can't tell such a gate apart.
+# A gate whose driver is one of those repeaters, and whose registers lie
+# more than htree_gate_trim after the spine's mean at the fast corner, is fed
+# instead from the nearest buffer of the free tree within htree_gate_reach
+# that is no repeater, feeds another clock gate, and does not stand behind
+# the repeater, so that it shares a branch with the gates near it. Applied to
+# every gate behind a repeater, it moved four early south lane gates onto
+# later leaves, the gate check fed ten lane gates again 28 to 49 ps late at
+# the slow corner, and the spine's registers were delayed until its mean lay
+# 33 ps after the partitions' (run 26's first clock tree, stopped). Fed from the
+# nearest buffer that drives no register, the north gates of stations 1 and
+# 3 landed on inner buffers of the register tree, 78 to 88 ps late at the
+# slow corner (trial). In a trial on run 25's placement, station 3's north
+# gate moved to the buffer of station 0's, 114 um away. The gate check below
+# then trims it with the rest.
+set htree_gate_reach 160.0
+proc tool_repeater {inst} {
+  return [regexp {^(wire|max_length)[0-9]+$} [$inst getName]]
+}
+set repeater_feeds {}
+set gate_nodes {}
+foreach inst [free_tree $last_net] {
+  if {[tool_repeater $inst] || [string match htree_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gate_nodes $inst
+      break
+    }
+  }
+}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set clock_iterm [$gate findITerm CLK]
+  set driver [[$clock_iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![tool_repeater [$driver getInst]]} {
+    continue
+  }
+  set pins [gate_registers $gate]
+  if {![llength $pins] || [gate_offset $pins fast $gate_mean(fast)] <= $htree_gate_trim} {
+    continue
+  }
+  set behind {}
+  foreach inst [free_tree [[[$driver getInst] findITerm Y] getNet]] {
+    dict set behind [$inst getName] 1
+  }
+  set best ""
+  set best_distance $htree_gate_reach
+  foreach inst $gate_nodes {
+    if {[dict exists $behind [$inst getName]]} {
+      continue
+    }
+    set distance [inst_distance $inst $gate]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best ne ""} {
+    $clock_iterm disconnect
+    $clock_iterm connect [[$best findITerm Y] getNet]
+    lappend repeater_feeds [format "clock gate %s fed from %s, %.0f um (was %s)" [$gate getName] \
+      [$best getName] $best_distance [[$driver getInst] getName]]
+  }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set gate_mean(slow) [mean_clock_arrival clk slow]
+set gate_mean(fast) [mean_clock_arrival clk fast]
+
 set in_tree {}
 foreach inst [free_tree $last_net] {
   dict set in_tree [$inst getName] 1
