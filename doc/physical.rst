@@ -275,14 +275,20 @@ of stations 0 to 2, fed from buffers near them, arrived within -19.9 and
 late. Wire delay barely shrinks from the slow corner to the fast one, where
 the cells take half the time, so such a branch falls behind at the fast
 corner. A gate whose driver is one of the tool's repeaters (``wire*``,
-``max_length*``) is therefore fed, before the gate check, from the nearest
+``max_length*``), and whose registers lie more than 15 ps after the mean at
+the fast corner, is therefore fed, before the gate check, from the nearest
 buffer within 160 um that is no repeater, already feeds another clock gate
 and does not stand behind that repeater. On run 25's placement that moves
-station 3's north gate onto the buffer of station 0's, 114 um away, and two
-south lane gates onto leaf buffers 14 and 19 um away. Fed instead from the
-nearest buffer that drives no register, the north gates of stations 1 and 3
-landed on inner buffers of the register tree, 78 to 88 ps late at the slow
-corner (trials on run 25's placement).
+station 3's north gate onto the buffer of station 0's, 114 um away. Fed
+instead from the nearest buffer that drives no register, the north gates of
+stations 1 and 3 landed on inner buffers of the register tree, 78 to 88 ps
+late at the slow corner (trials on run 25's placement). Applied to every
+gate behind a repeater, whatever its registers' offset, the rule moved four
+early south lane gates onto later leaves in run 26's first clock tree, and
+the steps after it left the spine's mean 33.1 ps after the partitions' at
+the slow corner. On run 26's placement the tool feeds all four north gates
+through two repeaters each from leaves 256 and 261 um up the spine, and the
+rule moves none (run 26's run record).
 
 The H-tree's nets route on M6 and M7. The global router gives one layer
 range to every clock net that drives no register, and held to M6 and M7 the

@@ -147,6 +147,21 @@ T25  rx_port, spare flops     af5034c   route        -15.9      n/a  +0.4      0
      leaves (trial)
 T25  rx_port, clusters of     working   route        -10.7      n/a  +2.5      0         0    n/a
      20 um (trial)            copy
+T26  bremen_rx, repeaters     working   clock tree   +56.0      0    +5.6      n/a       n/a  n/a
+     every 60 um on long      copy
+     clock wires, run 25's
+     placement (trial)
+T26  bremen_rx, long clock    working   clock tree   +69.7      0    +7.8      n/a       n/a  n/a
+     wires named for M6 and   copy
+     M7, run 25's placement
+     (trial)
+T26  bremen_rx, gates behind  working   clock tree   +78.2      0    +7.0      n/a       n/a  n/a
+     repeaters fed from the   copy
+     nearest buffer without
+     registers (trial)
+T26  bremen_rx, gates behind  45a5530   clock tree   +77.8      0    +7.8      n/a       n/a  n/a
+     repeaters fed from a
+     gate's buffer (trial)
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the
