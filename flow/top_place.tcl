@@ -217,7 +217,7 @@ source flow/spare_cells.tcl
 # The ports get their buffers first, and the nets that the SDC holds by
 # case analysis (scan_en and scan_mode) get their trees in the same repair.
 estimate_parasitics -placement
-lassign [buffer_ports_meeting_logic] port_buffers gate_buffers
+lassign [buffer_top_ports] port_buffers gate_buffers
 puts "placement: $port_buffers port buffers, $gate_buffers beside far gates of a port"
 repair_with_held_ports_free -max_wire_length $max_wire_length
 

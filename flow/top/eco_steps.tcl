@@ -6,14 +6,15 @@
 source flow/top/geometry.tcl
 source flow/top/port_buffers.tcl
 source flow/top/clock_leaves.tcl
+source flow/top/settings.tcl
 
 proc eco_needed {} {
-  return [expr {[llength [ports_meeting_logic]] + [llength [far_clock_registers]]}]
+  return [expr {[llength [top_ports_to_buffer]] + [llength [far_clock_registers]]}]
 }
 
 # Inserts the buffers and returns a line for the summary.
 proc eco_apply {} {
-  lassign [buffer_ports_meeting_logic] count local
+  lassign [buffer_top_ports] count local
   lassign [refeed_far_registers] fed buffered
   set lifted [repair_with_held_ports_free -slew_margin $::slew_margin -cap_margin $::slew_margin]
   return "eco: $count port buffers, $local buffers beside far gates of a port, $fed far registers fed from a nearer clock leaf, $buffered driven by a buffer halfway, repair_design on the nets of $lifted ports under case analysis"

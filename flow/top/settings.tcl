@@ -43,3 +43,42 @@ set south_station_height 0.33
 # Long partition nets get repeaters at least this often (um), since the
 # partition pins carry no transition limit of their own.
 set max_wire_length 100
+
+# PORT BUFFERS
+# Every port that meets a logic gate gets a buffer at its pin, and an input
+# that meets a register one too: in run 25 scan_in[9] met the SI pin of
+# access_address[0]_reg bare, and sign-off's electrical check failed it. An
+# output that a register drives needs none, and buffering those too put 1,103
+# port buffers in place of 77 and stopped run 26's second routing stage in
+# global routing's overflow passes. These wrap the port buffer procedures of
+# flow/top/port_buffers.tcl for the top's placement and its ECO.
+proc top_port_passes {body} {
+  global port_buffer_kinds port_buffer_directions
+  set kinds $port_buffer_kinds
+  set directions $port_buffer_directions
+  set results {}
+  foreach pass [list [list {logic} $directions] [list {register} {INPUT}]] {
+    lassign $pass port_buffer_kinds port_buffer_directions
+    lappend results [uplevel 1 $body]
+  }
+  set port_buffer_kinds $kinds
+  set port_buffer_directions $directions
+  return $results
+}
+
+# The ports that the top buffers.
+proc top_ports_to_buffer {} {
+  return [concat {*}[top_port_passes {ports_meeting_logic}]]
+}
+
+# Buffers them; returns {port_buffers gate_buffers}.
+proc buffer_top_ports {} {
+  set ports 0
+  set gates 0
+  foreach counts [top_port_passes {buffer_ports_meeting_logic}] {
+    lassign $counts port_count gate_count
+    incr ports $port_count
+    incr gates $gate_count
+  }
+  return [list $ports $gates]
+}
