@@ -1,6 +1,10 @@
 source flow/common.tcl
 source flow/top/geometry.tcl
 source flow/top/settings.tcl
+# Placement buffers the ports that meet a logic gate. Inputs that meet a
+# register get their hold cells from the repair, and the ECO buffers any
+# port still bare (flow/top/settings.tcl, PORT BUFFERS).
+set port_buffer_kinds {logic}
 source flow/top/port_buffers.tcl
 
 read_libraries budget
@@ -217,7 +221,7 @@ source flow/spare_cells.tcl
 # The ports get their buffers first, and the nets that the SDC holds by
 # case analysis (scan_en and scan_mode) get their trees in the same repair.
 estimate_parasitics -placement
-lassign [buffer_top_ports] port_buffers gate_buffers
+lassign [buffer_ports_meeting_logic] port_buffers gate_buffers
 puts "placement: $port_buffers port buffers, $gate_buffers beside far gates of a port"
 repair_with_held_ports_free -max_wire_length $max_wire_length
 

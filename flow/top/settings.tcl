@@ -45,13 +45,16 @@ set south_station_height 0.33
 set max_wire_length 100
 
 # PORT BUFFERS
-# Every port that meets a logic gate gets a buffer at its pin, and an input
-# that meets a register one too: in run 25 scan_in[9] met the SI pin of
-# access_address[0]_reg bare, and sign-off's electrical check failed it. An
-# output that a register drives needs none, and buffering those too put 1,103
-# port buffers in place of 77 and stopped run 26's second routing stage in
-# global routing's overflow passes. These wrap the port buffer procedures of
-# flow/top/port_buffers.tcl for the top's placement and its ECO.
+# Placement buffers every port that meets a logic gate. An input that meets
+# a register gets its hold cells from the repair, which sign-off's
+# electrical check takes for its buffer, except where none was needed: in
+# run 25 scan_in[9] met the SI pin of access_address[0]_reg bare, and the
+# check failed it. The ECO therefore buffers any input still meeting a
+# register, and any port still meeting a logic gate. Buffering every port
+# that met a register at placement put 1,103 port buffers in place of 77,
+# on the PHY inputs at the capture flops of the south stations, and held run
+# 26's third routing stage in global routing's overflow passes. These wrap
+# the port buffer procedures of flow/top/port_buffers.tcl for the ECO.
 proc top_port_passes {body} {
   global port_buffer_kinds port_buffer_directions
   set kinds $port_buffer_kinds
