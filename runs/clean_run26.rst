@@ -15,7 +15,19 @@ placement now marks its clock ports as clocks, which the port buffers pass
 by, and ``make THREADS=14 signoff`` ran again at ``6a7e9b7`` from the top's
 placement on. That second try was stopped at its routing stage, for the
 clock tree below (the top's clock gates), and the third ran at ``7e0937b``
-from the top's clock tree stage on.
+from the top's clock tree stage on. Its global routing was still in its
+overflow passes half an hour in (pass 32 of 50, where run 25 needed three):
+the same release-1.2 change had buffered every port that meets a register,
+1,103 port buffers in place of run 25's 77, the 1,024 new ones on the PHY
+inputs beside the south stations' capture flops at the spine's south end.
+It was stopped. A fourth try, which kept those for inputs and dropped them
+for outputs (``11376be``), placed the same 1,103 and was stopped too. In run
+25 the PHY inputs met the hold cells of the repair, which sign-off's
+electrical check takes for their buffer; only ``scan_in[9]``, whose path
+needed no hold cell, met its register bare. Placement now buffers the ports
+that meet a logic gate, as in run 25, the ECO buffers any port still bare
+in front of a register or a logic gate, and the fifth try ran at ``3553d37``
+from the top's floorplan on.
 
 The partition's spare flops
 ---------------------------
@@ -111,3 +123,28 @@ now give the crossbar's credit inputs, the top's only clock inputs that end
 at spine registers, a second minimum input delay from the SDC's own
 reference pin, earlier by that lag, and repair their hold against it. On run
 25's last ECO database the top then reads -2.84 ps on the same path.
+
+Hold cells on the PHY inputs
+----------------------------
+
+The fifth try's clock tree stage put 2,687 hold cells in the top, 8.30% of
+its cell area, against run 25's 2,050 (6.47%) at the same stage, and the
+limit is 8%. 2,388 of them sit on the PHY inputs in front of the south
+stations' capture flops (run 25: 1,747). Those flops hang behind the lane
+gates, and the PHY inputs' hold counts from the mean arrival with a minimum
+input delay of 0, so every picosecond that the lane gates come after the
+mean costs a hold cell's share on 1,024 inputs. In run 25 the gate check
+left the lane gates 4 to 17 ps before the mean at the fast corner; on run
+26's placement the tool fed them later and the gate check, aiming at the
+mean, left them 0 to 12 ps after it.
+
+One trial aimed the lane gates 20 ps before the mean, on the fifth try's
+placement. The gate check's choice of a new feed rests on the gate's own
+delay to its registers as the placement estimate gives it, and it fed all
+sixteen lane gates from one repeater near the root: they landed 143.8 to 234.5
+ps before the mean, the slow skew at the clock tree stage rose to 224.5 ps,
+and the trial was dropped (runs, T26). The fifth try goes on as it is, and
+the hold cells on the PHY inputs stay open: the lane gates need a feed
+chosen on the arrival at the feed point, and the spine's lag behind the
+partitions (10.6 ps at the slow corner and 24.0 ps at the fast one at this
+stage) adds to the same inputs in flat timing.

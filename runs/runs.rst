@@ -162,6 +162,10 @@ T26  bremen_rx, gates behind  working   clock tree   +78.2      0    +7.0      n
 T26  bremen_rx, gates behind  45a5530   clock tree   +77.8      0    +7.8      n/a       n/a  n/a
      repeaters fed from a
      gate's buffer (trial)
+T26  bremen_rx, lane gates    working   clock tree   +32.5      0    +7.0      n/a       n/a  n/a
+     aimed 20 ps before the   copy
+     mean, run 26's
+     placement (trial)
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the
