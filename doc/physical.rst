@@ -290,6 +290,19 @@ the slow corner. On run 26's placement the tool feeds all four north gates
 through two repeaters each from leaves 256 and 261 um up the spine, and the
 rule moves none (run 26's run record).
 
+Where the lane gates land decides the top's hold cells. The PHY inputs'
+hold counts from the mean arrival with a minimum input delay of 0, and
+their capture flops hang behind the south stations' lane gates, so every
+picosecond that those gates come after the mean costs a share of a hold
+cell on 1,024 inputs. Run 25's gate check left them 4 to 17 ps before the
+mean at the fast corner and the top's hold cells took 6.47% of its cell area
+at the tree stage; on run 26's placement the tool fed them later, the check
+left them 0 to 12 ps after the mean, and the hold cells took 8.30%, over
+the 8% limit. Aiming the lane gates before the mean needs a feed chosen one
+gate at a time with the arrivals measured again between: chosen all at once
+on the tree as it stood, the gates crowded onto one buffer whose arrival
+then fell behind under their load (run 26's trials). This is open.
+
 The H-tree's nets route on M6 and M7. The global router gives one layer
 range to every clock net that drives no register, and held to M6 and M7 the
 south station's gated lane trees overflowed the spine's south end. The

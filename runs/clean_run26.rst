@@ -143,8 +143,17 @@ placement. The gate check's choice of a new feed rests on the gate's own
 delay to its registers as the placement estimate gives it, and it fed all
 sixteen lane gates from one repeater near the root: they landed 143.8 to 234.5
 ps before the mean, the slow skew at the clock tree stage rose to 224.5 ps,
-and the trial was dropped (runs, T26). The fifth try goes on as it is, and
-the hold cells on the PHY inputs stay open: the lane gates need a feed
-chosen on the arrival at the feed point, and the spine's lag behind the
+and the trial was dropped (runs, T26). Two more trials chose the feed on the
+arrival at the feed buffer's output instead. Held to 15 ps of the aim at both
+corners, no buffer within reach qualified and nothing moved (8.03% of the
+cell area in hold cells, the lanes 13 to 41 ps after the mean at the slow
+corner). Allowed any buffer that brought a gate 10 ps nearer, eleven lane
+gates all went to ``delaybuf_6_clk``, whose arrival then fell behind under
+their load: the lanes ended 11 to 41 ps late at the slow corner and 8.83% of
+the cell area went to hold cells. Every choice is made on the tree as it
+stood before any gate moved, so the load of the gates moved before it is
+not seen. The fifth try goes on as it is, and the hold cells on the PHY
+inputs stay open: the lane gates need their feed chosen one gate at a time
+with the arrivals measured again between, and the spine's lag behind the
 partitions (10.6 ps at the slow corner and 24.0 ps at the fast one at this
 stage) adds to the same inputs in flat timing.

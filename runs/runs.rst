@@ -166,6 +166,13 @@ T26  bremen_rx, lane gates    working   clock tree   +32.5      0    +7.0      n
      aimed 20 ps before the   copy
      mean, run 26's
      placement (trial)
+T26  bremen_rx, lane gates    working   clock tree   +56.0      0    +7.1      n/a       n/a  n/a
+     aimed early, feed on     copy
+     its output arrival
+     within 15 ps (trial)
+T26  bremen_rx, lane gates    working   clock tree   +56.0      0    +8.0      n/a       n/a  n/a
+     aimed early, any feed    copy
+     10 ps nearer (trial)
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the

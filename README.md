@@ -21,15 +21,17 @@ and `make signoff` run again in the same clone, which rebuilt no stage, gave
 `SIGNOFF PASS` at both levels and passed every own check. That build is
 release 1.1 (below). Release 1.0 (run 22 at `3a16ba5`) stays as it was.
 
-Release 1.2 is in progress and not signed off. Its changes are built once, as
+Release 1.2 is in progress and not signed off. Its changes were built as
 run 25 (`runs/clean_run25.rst`): the partition passed every sign-off check but
 one clock pin's slew, at a spare flop, and the top failed that level, a port
 buffer, its port skew at the fast corner and the record, with two own-check
-figures missed (cluster skew 101.2 ps, flat hold -0.7 ps). Fixes for the port
-buffer and the cluster skew are committed for the next build, the others are
-open (the section Release 1.2, in progress). The table below stays release
-1.1's, and the repository's head builds release 1.2's changes, not release
-1.1, which is built from `ad1ba0d`.
+figures missed (cluster skew 101.2 ps, flat hold -0.7 ps). Run 26
+(`runs/clean_run26.rst`) built the fixes: the partition's clock slew passes,
+the top's north gates come out within the port skew limit after routing, and
+the top now takes more hold cells than the 8% limit on the PHY inputs (the
+section Release 1.2, in progress). The table below stays release 1.1's, and
+the repository's head builds release 1.2's changes, not release 1.1, which is
+built from `ad1ba0d`.
 
 Every figure in the table comes from run 24 at `ad1ba0d`
 (`runs/clean_run24.rst`): the sign-off command's where it measures them, the
@@ -221,22 +223,45 @@ flat (release 1.1: +31.0 ps), and the top's margin on it is 22.5 ps (0.2 ps).
 Cells, run 25: 15,918 a partition and 12,054 at the top synthesized, with 351
 and 299 spare cells on top of them after placement.
 
-Open before the release:
+Run 26 (`runs/clean_run26.rst`) built release 1.2 again with fixes for run
+25's misses, in one fresh clone at 14 threads:
 
-- The top's port skew at the fast corner, 47.4 ps against 44.4 ps, on
-  station 3's north beat registers, whose gate hangs on the gates' tree
-  through two long-wire repeaters the tool added after balancing. No fix is
-  committed.
-- The flat hold miss of -0.7 ps on the top's input `xbar2_credit[2]`, which
-  the top alone signs off at +9.7 ps. No fix is committed.
-- The partition's spare flop clock slew (65.8 ps against 60 at the typical
-  corner). Two fixes tried to routing did not serve (the run record). Every
-  pin over the limit lies in the spare grid's column beside the SRAM
-  keep-out.
-- The committed fixes (the top's port buffer at a register, the top's far
-  spare flops counted at 80 ps) are tried only at the clock tree stage.
-- The partition's own setup is +5.6 ps at the slow corner, now on the
-  registered select's fan-out to SRAM 0's write data, short of the +20 ps aim.
+- **The partition's spare flop clock slew.** A spare flop on a leaf of spare
+  flops alone, more than 8 um from the leaf's buffer, gets a buffer of its
+  own beside it. Run 26's partition passes `clocks` and `slack` in sign-off
+  (`--only clocks,timing`): clock slew 51.2 ps at the typical corner against
+  60, setup +5.7 ps (slow), hold +2.5 ps (fast, func) and +1.9 ps (fast,
+  shift).
+- **The top's clock gates behind the tool's long-wire repeaters.** A gate fed
+  by one of them, and more than 15 ps late at the fast corner, is fed from a
+  nearer gate's buffer. On run 26's placement the tool fed all four north
+  gates from leaves 256 and 261 um up the spine, and the rule moved none;
+  after routing (before the ECO) the north gates' registers lay on average
+  within -29.1 and +22.5 ps of the mean of all registers, the latest at
+  +35.2 ps (run 25, routed: station 3's +46.0 ps on average at the fast
+  corner).
+- **Flat hold on the crossbar credit inputs.** The top's ECO repairs their
+  hold against the partitions' earlier clock.
+- **Port buffers.** Placement buffers ports that meet a logic gate, the ECO any
+  port still bare in front of a register or a gate (run 25's `scan_in[9]`).
+  The clock ports are marked as clocks.
+
+Open before the release (run 26):
+
+- **Hold cells at the top**: 8.30% of the cell area at the clock tree stage
+  (run 25: 6.47%), against 8%. The lane gates of the south stations came out
+  0 to 12 ps after the mean at the fast corner (run 25: 4 to 17 ps before
+  it), and the PHY inputs' hold, counted from the mean with a minimum input
+  delay of 0, took 2,388 hold cells in front of their capture flops (run 25:
+  1,747). Aiming those gates 20 ps early through the gate check's feed choice
+  sent them 143.8 to 234.5 ps early (trial, dropped).
+- **The spine lags the partitions** at the fast corner: 30.4 ps on run 26's
+  routed top (run 25: 13.3 ps). The ECO's credit-input hold against that lag
+  could not repair `g_station[0].u_north.g_vc[2].u_counter.credit_return_reg`
+  past -18.7 ps on its own offset, so every ECO round repeats.
+- Run 26's top sign-off, flat timing and own checks: see the run record.
+- The partition's own setup is +5.7 ps at the slow corner, short of the
+  +20 ps aim.
 - Then the build whose figures are recorded, and one `make THREADS=14
   signoff` from a fresh clone of the release commit with the record included.
 
