@@ -48,6 +48,15 @@ from the net that feeds the leaf's buffer (physical plan, Clock). It fed 11
 of the 27 spare flops; the slack at the clock tree stage was run 25's to the
 tenth of a picosecond, and the slow skew there rose from 46.5 to 51.5 ps.
 
+The partition's whole sign-off on run 26's build (``signoff run -j 3`` in the
+same clone, during the top's ECO) gave ``SIGNOFF PASS rx_port``: 28 checks
+passed, none failed, and lock, frozen, antenna, rebuilt, levels and faults
+had nothing to judge there. Its figures: setup +5.69 ps (slow, func), hold
++1.89 ps (fast, shift; +2.54 ps func), clock slew 51.2 ps at the typical
+corner, power 55.4 mW, cell area 3,295 um2, 15,918 cells synthesized. The
+flow's final report puts 1,819 hold cells, 5.63% of the cell area, in the
+partition.
+
 A leaf that also clocks a register is left alone. Run 26's leaf of
 ``u_buffer.select_last_reg`` took three spare flops of the west column over
 43 um, and its far flop and the register had 63.0 and 62.9 ps of clock slew
@@ -157,3 +166,19 @@ inputs stay open: the lane gates need their feed chosen one gate at a time
 with the arrivals measured again between, and the spine's lag behind the
 partitions (10.6 ps at the slow corner and 24.0 ps at the fast one at this
 stage) adds to the same inputs in flat timing.
+
+The ECO and the credit inputs
+-----------------------------
+
+On the fifth try's routed top the spine's mean arrived 30.4 ps after the
+partitions' at the fast corner (317.4 against 287.0 ps), and the ECO held
+the 16 credit inputs that much earlier for its hold repair. The repair then
+stopped at -18.7 ps on that offset on
+``g_station[0].u_north.g_vc[2].u_counter.credit_return_reg`` (RSZ-0064, 330
+iterations without a gain there, 190 hold cells elsewhere), where the path is a
+port buffer, an AND2 and 32.4 ps of wire with 197 ps of setup to spare, and
+the SDC alone reads +11.7 ps. Every ECO round then finds the same miss and
+routes the whole design again (about 24 minutes a round). Why the repair
+makes no move on that path is not found; delay cells placed by the flow's
+own step, as the partition does ahead of its output drivers, would not
+depend on it.

@@ -173,6 +173,16 @@ T26  bremen_rx, lane gates    working   clock tree   +56.0      0    +7.1      n
 T26  bremen_rx, lane gates    working   clock tree   +56.0      0    +8.0      n/a       n/a  n/a
      aimed early, any feed    copy
      10 ps nearer (trial)
+26   rx_port, spare flop      1577bb8   route        +2.6       n/a  -0.9      0         0    n/a
+     feeds
+26   rx_port, spare flop      1577bb8   ECO (two     +5.7       0    +2.5      0         0    3,295
+     feeds                               rounds),
+                                         final
+26   bremen_rx, fifth try     3553d37   clock tree   +56.0      0    +7.1      n/a       n/a  n/a
+26   bremen_rx, fifth try     3553d37   route        +20.7      n/a  -17.4     0         0    n/a
+26   bremen_rx, fifth try,    3553d37   ECO (first   +24.9      0    -19.4     0         0    n/a
+     credit inputs held                  round)
+     30.4 ps early
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the
@@ -190,5 +200,6 @@ piece with the release (``clean_run22.rst``, run 22), the crossbar counter
 trials (``crossbar_trial.rst``, trials 23 to 25 and run 23's first part) and
 the budget and insertion build (``clean_run23.rst``, run 23), the release
 1.1 build (``clean_run24.rst``, run 24) and the spare-cell trial on it
-(``spare_cells.rst``), and the release 1.2 build with its trials
-(``clean_run25.rst``, run 25).
+(``spare_cells.rst``), the release 1.2 build with its trials
+(``clean_run25.rst``, run 25) and its second build (``clean_run26.rst``,
+run 26).

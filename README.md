@@ -26,10 +26,10 @@ run 25 (`runs/clean_run25.rst`): the partition passed every sign-off check but
 one clock pin's slew, at a spare flop, and the top failed that level, a port
 buffer, its port skew at the fast corner and the record, with two own-check
 figures missed (cluster skew 101.2 ps, flat hold -0.7 ps). Run 26
-(`runs/clean_run26.rst`) built the fixes: the partition's clock slew passes,
-the top's north gates come out within the port skew limit after routing, and
-the top now takes more hold cells than the 8% limit on the PHY inputs (the
-section Release 1.2, in progress). The table below stays release 1.1's, and
+(`runs/clean_run26.rst`) built the fixes: the partition signs off, the top's
+north gates come out within the port skew limit after routing, and the top
+now takes more hold cells than the 8% limit on the PHY inputs; its build was
+not finished (the section Release 1.2, in progress). The table below stays release 1.1's, and
 the repository's head builds release 1.2's changes, not release 1.1, which is
 built from `ad1ba0d`.
 
@@ -228,10 +228,10 @@ Run 26 (`runs/clean_run26.rst`) built release 1.2 again with fixes for run
 
 - **The partition's spare flop clock slew.** A spare flop on a leaf of spare
   flops alone, more than 8 um from the leaf's buffer, gets a buffer of its
-  own beside it. Run 26's partition passes `clocks` and `slack` in sign-off
-  (`--only clocks,timing`): clock slew 51.2 ps at the typical corner against
-  60, setup +5.7 ps (slow), hold +2.5 ps (fast, func) and +1.9 ps (fast,
-  shift).
+  own beside it. Run 26's partition gave `SIGNOFF PASS` on a whole sign-off
+  run of its build: clock slew 51.2 ps at the typical corner against 60,
+  setup +5.7 ps (slow), hold +2.5 ps (fast, func) and +1.9 ps (fast, shift).
+  Its figures are not recorded.
 - **The top's clock gates behind the tool's long-wire repeaters.** A gate fed
   by one of them, and more than 15 ps late at the fast corner, is fed from a
   nearer gate's buffer. On run 26's placement the tool fed all four north
@@ -259,7 +259,8 @@ Open before the release (run 26):
   routed top (run 25: 13.3 ps). The ECO's credit-input hold against that lag
   could not repair `g_station[0].u_north.g_vc[2].u_counter.credit_return_reg`
   past -18.7 ps on its own offset, so every ECO round repeats.
-- Run 26's top sign-off, flat timing and own checks: see the run record.
+- Run 26's top was in its second ECO round when this was written; it has no
+  sign-off run, flat timing or own checks.
 - The partition's own setup is +5.7 ps at the slow corner, short of the
   +20 ps aim.
 - Then the build whose figures are recorded, and one `make THREADS=14
