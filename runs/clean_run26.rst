@@ -55,7 +55,8 @@ had nothing to judge there. Its figures: setup +5.69 ps (slow, func), hold
 +1.89 ps (fast, shift; +2.54 ps func), clock slew 51.2 ps at the typical
 corner, power 55.4 mW, cell area 3,295 um2, 15,918 cells synthesized. The
 flow's final report puts 1,819 hold cells, 5.63% of the cell area, in the
-partition.
+partition. ``runs/rx_port_run26.png`` is its final layout, drawn by
+``scripts/layout_picture.py`` from run 26's final DEF.
 
 A leaf that also clocks a register is left alone. Run 26's leaf of
 ``u_buffer.select_last_reg`` took three spare flops of the west column over
