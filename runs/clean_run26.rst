@@ -179,7 +179,11 @@ stopped at -18.7 ps on that offset on
 iterations without a gain there, 190 hold cells elsewhere), where the path is a
 port buffer, an AND2 and 32.4 ps of wire with 197 ps of setup to spare, and
 the SDC alone reads +11.7 ps. Every ECO round then finds the same miss and
-routes the whole design again (about 24 minutes a round). Why the repair
+routes the whole design again (about 24 minutes a round). The second round
+began at -20.6 ps on the same path, stopped at -19.6 ps with 77 hold cells
+elsewhere and setup at +29.2 ps, and left two routing violations that a
+second pass on their nets did not clear. The build was stopped there, at
+the start of the third round, since it could not pass. Why the repair
 makes no move on that path is not found; delay cells placed by the flow's
 own step, as the partition does ahead of its output drivers, would not
 depend on it.

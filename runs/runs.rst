@@ -183,6 +183,9 @@ T26  bremen_rx, lane gates    working   clock tree   +56.0      0    +8.0      n
 26   bremen_rx, fifth try,    3553d37   ECO (first   +24.9      0    -19.4     0         0    n/a
      credit inputs held                  round)
      30.4 ps early
+26   bremen_rx, fifth try,    3553d37   ECO (second  +29.2      0    -19.6     0         2    n/a
+     credit inputs held                  round),
+     30.4 ps early                       stopped
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the

@@ -259,8 +259,9 @@ Open before the release (run 26):
   routed top (run 25: 13.3 ps). The ECO's credit-input hold against that lag
   could not repair `g_station[0].u_north.g_vc[2].u_counter.credit_return_reg`
   past -18.7 ps on its own offset, so every ECO round repeats.
-- Run 26's top was in its second ECO round when this was written; it has no
-  sign-off run, flat timing or own checks.
+- Run 26's top was stopped at its third ECO round: each round stopped on
+  the credit inputs' offset (-19.6 ps after the second) and the second left
+  two routing violations. It has no sign-off run, flat timing or own checks.
 - The partition's own setup is +5.7 ps at the slow corner, short of the
   +20 ps aim.
 - Then the build whose figures are recorded, and one `make THREADS=14
