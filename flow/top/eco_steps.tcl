@@ -17,7 +17,11 @@ proc eco_apply {} {
   lassign [buffer_top_ports] count local
   lassign [refeed_far_registers] fed buffered
   set lifted [repair_with_held_ports_free -slew_margin $::slew_margin -cap_margin $::slew_margin]
-  return "eco: $count port buffers, $local buffers beside far gates of a port, $fed far registers fed from a nearer clock leaf, $buffered driven by a buffer halfway, repair_design on the nets of $lifted ports under case analysis"
+  set line "eco: $count port buffers, $local buffers beside far gates of a port, $fed far registers fed from a nearer clock leaf, $buffered driven by a buffer halfway, repair_design on the nets of $lifted ports under case analysis"
+  if {[info exists ::cluster_hold_inputs]} {
+    append line "\n" [repair_input_hold $::eco_hold_margin]
+  }
+  return $line
 }
 
 # INPUT HOLD AGAINST THE CLUSTER
@@ -62,6 +66,78 @@ proc hold_inputs_to_cluster {} {
   return [format "eco: %d inputs held %.1f ps earlier for hold (spine %.1f ps, partitions %.1f ps at the fast corner)" \
     [llength $ports] $lag $spine $partitions]
 }
+
+# INPUT HOLD DELAY CELLS
+# The tool's hold repair makes no move on that offset: in run 26 it stopped
+# at -18.7 ps on g_station[0].u_north.g_vc[2].u_counter.credit_return_reg
+# (RSZ-0064, 330 iterations) although the path had 197 ps of setup to
+# spare, and every ECO round then routed the whole design again. Each of
+# these inputs short of the margin gets a delay cell between its pin and its
+# loads, one a round, chosen by the shortfall from the HB cells' delays at
+# the fast corner, as the partition's output hold step does. An input whose
+# setup can't take twice the cell's delay keeps its miss.
+set input_hold_cells {{HB1xp67_ASAP7_75t_L 10} {HB2xp67_ASAP7_75t_L 15} {HB3xp67_ASAP7_75t_L 21} {HB4xp67_ASAP7_75t_L 28}}
+set input_hold_rounds 4
+
+proc input_slack {port kind} {
+  set path [find_timing_paths -from $port -path_delay $kind -group_path_count 1]
+  if {![llength $path]} {
+    return ""
+  }
+  return [get_property [lindex $path 0] slack]
+}
+
+proc repair_input_hold {margin} {
+  global cluster_hold_inputs input_hold_cells input_hold_rounds
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inserted 0
+  set left {}
+  for {set round 1} {$round <= $input_hold_rounds} {incr round} {
+    set edits {}
+    set left {}
+    foreach port [get_ports $cluster_hold_inputs] {
+      set hold [input_slack $port min]
+      if {$hold eq "" || $hold >= $margin} {
+        continue
+      }
+      set choice [lindex $input_hold_cells 0]
+      foreach pair $input_hold_cells {
+        if {[lindex $pair 1] <= $margin - $hold} {
+          set choice $pair
+        }
+      }
+      set setup [input_slack $port max]
+      if {$setup ne "" && $setup < 2.0 * [lindex $choice 1]} {
+        lappend left [format "%s hold %.1f ps setup %.1f ps" [get_full_name $port] $hold $setup]
+        continue
+      }
+      lappend edits [list [get_full_name $port] [lindex $choice 0]]
+    }
+    foreach edit $edits {
+      lassign $edit name cell
+      set net [[$block findBTerm $name] getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [sta_name $iterm]
+        }
+      }
+      lassign [[[lindex [$net getITerms] 0] getInst] getLocation] x y
+      set buffer [free_name input_hold]
+      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins [get_pins $loads] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $buffer -net_name [string map {input_hold_ input_hold_net_} $buffer]
+      incr inserted
+    }
+    if {![llength $edits]} {
+      break
+    }
+  }
+  return [format "eco: %d delay cells on the inputs held for the cluster, %d left short: %s" \
+    $inserted [llength $left] [lrange $left 0 4]]
+}
+
 if {[info exists cluster_hold_inputs]} {
   puts [hold_inputs_to_cluster]
 }

@@ -456,6 +456,16 @@ sta::worst_slack_cmd max
 set gate_mean(slow) [mean_clock_arrival clk slow]
 set gate_mean(fast) [mean_clock_arrival clk fast]
 
+# The PHY lane gates get feeds of their own at the end, and the steps below
+# pass them by.
+set lane_gates {}
+foreach gate [$block getInsts] {
+  if {[info exists lane_gate_pattern] && [string match ICG* [[$gate getMaster] getName]]
+      && [string match $lane_gate_pattern [$gate getName]]} {
+    dict set lane_gates [$gate getName] $gate
+  }
+}
+
 # GATES BEHIND LONG-WIRE REPEATERS
 # The stock tree repairs its long wires after balancing them, with one
 # repeater (wire*, max_length*) every 100 to 150 um. Run 25's north gate of
@@ -503,7 +513,7 @@ foreach gate [$block getInsts] {
   }
   set clock_iterm [$gate findITerm CLK]
   set driver [[$clock_iterm getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![tool_repeater [$driver getInst]]} {
+  if {$driver eq "NULL" || ![tool_repeater [$driver getInst]] || [dict exists $lane_gates [$gate getName]]} {
     continue
   }
   set pins [gate_registers $gate]
@@ -552,7 +562,8 @@ foreach gate [$block getInsts] {
     continue
   }
   set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![dict exists $in_tree [[$driver getInst] getName]]} {
+  if {$driver eq "NULL" || ![dict exists $in_tree [[$driver getInst] getName]]
+      || [dict exists $lane_gates [$gate getName]]} {
     continue
   }
   set pins [gate_registers $gate]
@@ -806,6 +817,193 @@ set far_before [llength [far_clock_registers]]
 lassign [refeed_far_registers] far_fed far_buffered
 estimate_parasitics -placement
 
+# PHY LANE GATES
+# The PHY inputs' minimum input delay of 0 counts from the spine's mean
+# arrival, so every picosecond by which the lane registers follow the mean at
+# the fast corner costs hold delay on each of the 1,024 PHY inputs. Run 26's
+# tree fed the lane gates so that their registers came 0 to 12 ps after the
+# mean, and hold cells took 8.30% of the cell area, where run 25's lanes
+# came 4 to 17 ps before it with 6.47%. The lane gates of each station are
+# therefore fed from a buffer of their own among them, and the four buffers
+# from one lane root, whose feed is chosen by trial: each candidate is
+# connected and the lane registers measured again. The lanes hold a third
+# of the spine's registers and move its mean with them, and three trials
+# that chose every gate's feed on the tree as it stood before any move
+# missed by up to 235 ps (runs, T26). The nearest early feed then gets delay
+# buffers ahead of the root, one a trial, while each brings the lanes
+# nearer. The registers aim at htree_lane_aim ps before the spine's mean at
+# the fast corner, and no feed may put them more than htree_trim from it at
+# the slow corner. On run 26's placement an aim of 12 ps left the lanes
+# 10.5 ps early and 6.71% of the cell area in hold cells, and 16 ps left
+# them 18.7 ps early with 5.46% (trials).
+set htree_lane_aim 16.0
+set htree_lane_tolerance 3.0
+set htree_lane_reach 150.0
+set htree_lane_trials 6
+set htree_lane_buffer BUFx8_ASAP7_75t_L
+
+proc lane_offsets {pins} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set offsets {}
+  foreach corner {slow fast} {
+    lappend offsets [gate_offset $pins $corner [mean_clock_arrival clk $corner]]
+  }
+  return $offsets
+}
+
+# A trial's distance from the aim, with the slow corner's bound.
+proc lane_error {offsets} {
+  global htree_lane_aim htree_trim
+  lassign $offsets slow fast
+  if {abs($slow) > $htree_trim} {
+    return [expr {1000.0 + abs($slow)}]
+  }
+  return [expr {abs($fast + $htree_lane_aim)}]
+}
+
+proc centre_of {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+set lane_stations {}
+dict for {name gate} $lane_gates {
+  dict lappend lane_stations [join [lrange [split $name .] 0 end-2] .] $gate
+}
+set lane_lines {}
+set lane_pins {}
+set lane_delays {}
+if {[dict size $lane_stations]} {
+  set first_net [[[lindex [dict values $lane_gates] 0] findITerm CLK] getNet]
+  set station_feeds {}
+  dict for {station gates} $lane_stations {
+    set feed [add_buffer [free_name clock_lane_feed] $htree_lane_buffer {*}[centre_of $gates] $first_net]
+    foreach gate $gates {
+      set clock_iterm [$gate findITerm CLK]
+      $clock_iterm disconnect
+      $clock_iterm connect [[$feed findITerm Y] getNet]
+      lappend lane_pins {*}[gate_registers $gate]
+    }
+    lappend station_feeds $feed
+  }
+  set lane_root [add_buffer [free_name clock_lane_root] $htree_lane_buffer {*}[centre_of $station_feeds] $first_net]
+  foreach feed $station_feeds {
+    [$feed findITerm A] disconnect
+    [$feed findITerm A] connect [[$lane_root findITerm Y] getNet]
+  }
+  set root_input [$lane_root findITerm A]
+
+  # Feeds by trial, in the order of their predicted error. The lanes' share
+  # of the mean scales the move that the aim needs.
+  set lane_share [expr {double([llength $lane_pins]) / [llength [all_registers -clock_pins]]}]
+  set trials {}
+  set offsets [lane_offsets $lane_pins]
+  lappend trials [list [$root_input getNet] {*}$offsets]
+  lappend lane_lines [format "lane root from %s: slow %+.1f fast %+.1f ps" \
+    [[[[$root_input getNet] getFirstOutput] getInst] getName] {*}$offsets]
+  set tried {}
+  for {set trial 0} {$trial < $htree_lane_trials} {incr trial} {
+    set driver [[$root_input getNet] getFirstOutput]
+    dict set tried [[$driver getInst] getName] 1
+    set wanted [expr {[pin_arrival [sta_name $driver] fast]
+      - ([lindex $offsets 1] + $htree_lane_aim) / (1.0 - $lane_share)}]
+    set next ""
+    set next_error ""
+    foreach inst [free_tree $last_net] {
+      if {[dict exists $tried [$inst getName]] || [regexp {^(clock_lane|clock_gate_delay|htree_)} [$inst getName]]
+          || [inst_distance $inst $lane_root] > $htree_lane_reach} {
+        continue
+      }
+      set error [expr {abs([pin_arrival [sta_name [$inst findITerm Y]] fast] - $wanted)}]
+      if {$next eq "" || $error < $next_error} {
+        set next $inst
+        set next_error $error
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    $root_input disconnect
+    $root_input connect [[$next findITerm Y] getNet]
+    set offsets [lane_offsets $lane_pins]
+    lappend trials [list [$root_input getNet] {*}$offsets]
+    lappend lane_lines [format "lane root from %s: slow %+.1f fast %+.1f ps" [$next getName] {*}$offsets]
+    if {[lane_error $offsets] <= $htree_lane_tolerance} {
+      break
+    }
+  }
+
+  # The best trial, and the nearest early one with delay buffers.
+  set best ""
+  set early ""
+  foreach trial $trials {
+    lassign $trial net slow fast
+    if {$best eq "" || [lane_error [list $slow $fast]] < [lane_error [lrange $best 1 2]]} {
+      set best $trial
+    }
+    if {abs($slow) <= $htree_trim && $fast < -$htree_lane_aim && ($early eq "" || $fast > [lindex $early 2])} {
+      set early $trial
+    }
+  }
+  set best_error [lane_error [lrange $best 1 2]]
+  $root_input disconnect
+  $root_input connect [lindex $best 0]
+  if {$best_error > $htree_lane_tolerance && $early ne ""} {
+    $root_input disconnect
+    $root_input connect [lindex $early 0]
+    set delay_error [lane_error [lrange $early 1 2]]
+    lassign [$lane_root getLocation] x y
+    while {[llength $lane_delays] < $htree_gate_delay_limit} {
+      set delay [add_buffer [free_name clock_lane_delay] $htree_gate_delay_buffer $x $y [$root_input getNet]]
+      $root_input disconnect
+      $root_input connect [[$delay findITerm Y] getNet]
+      set offsets [lane_offsets $lane_pins]
+      lappend lane_lines [format "lane root behind %s: slow %+.1f fast %+.1f ps" [$delay getName] {*}$offsets]
+      if {[lane_error $offsets] >= $delay_error} {
+        $root_input disconnect
+        $root_input connect [[$delay findITerm A] getNet]
+        odb::dbNet_destroy [[$delay findITerm Y] getNet]
+        odb::dbInst_destroy $delay
+        break
+      }
+      lappend lane_delays $delay
+      set delay_error [lane_error $offsets]
+    }
+    if {$delay_error >= $best_error} {
+      $root_input disconnect
+      $root_input connect [lindex $best 0]
+      foreach delay $lane_delays {
+        odb::dbNet_destroy [[$delay findITerm Y] getNet]
+        odb::dbInst_destroy $delay
+      }
+      set lane_delays {}
+    }
+  }
+  set offsets [lane_offsets $lane_pins]
+  set chain_input $root_input
+  if {[llength $lane_delays]} {
+    set chain_input [[lindex $lane_delays 0] findITerm A]
+  }
+  lappend lane_lines [format "lane registers %d behind %s and %d delay buffers from %s: slow %+.1f fast %+.1f ps" \
+    [llength $lane_pins] [$lane_root getName] [llength $lane_delays] \
+    [[[[$chain_input getNet] getFirstOutput] getInst] getName] {*}$offsets]
+  dict for {station gates} $lane_stations {
+    set pins {}
+    foreach gate $gates {
+      lappend pins {*}[gate_registers $gate]
+    }
+    lappend lane_lines [format "%s lane registers %d: slow %+.1f fast %+.1f ps" $station [llength $pins] \
+      [gate_offset $pins slow [mean_clock_arrival clk slow]] [gate_offset $pins fast [mean_clock_arrival clk fast]]]
+  }
+}
+
 set report [open $reports_dir/cts_htree.txt w]
 foreach corner {slow fast} {
   set taps {}
@@ -827,6 +1025,11 @@ puts $report [format "registers more than %.0f ps early %d, %d delay buffers" $h
 puts $report [format "clock gates off the mean by more than %.0f ps %d, %d fed again, %d delay buffers" \
   $htree_gate_trim [llength $off_gates] $gates_fed $gate_delays]
 foreach line $gate_lines {
+  puts $report $line
+}
+puts $report [format "PHY lane stations %d, aim %.0f ps before the mean at the fast corner" \
+  [dict size $lane_stations] $htree_lane_aim]
+foreach line $lane_lines {
   puts $report $line
 }
 puts $report [format "spare flops %d, %d through a buffer halfway to an earlier tree buffer" \
