@@ -71,9 +71,6 @@ set clock_tree_script flow/top/htree.tcl
 # registers at the north edge lumped into a cluster further south, so the
 # clock tree stage feeds such registers again itself.
 set clock_leaf_reach 60.0
-# The gates of the south stations' lanes, whose registers capture the PHY
-# inputs; the clock tree stage feeds them early (flow/top/htree.tcl).
-set lane_gate_pattern {*.u_south.g_lane*.u_gate}
 
 # ECO
 # The ECO stage buffers any port that still meets a logic gate and feeds

@@ -456,11 +456,12 @@ sta::worst_slack_cmd max
 set gate_mean(slow) [mean_clock_arrival clk slow]
 set gate_mean(fast) [mean_clock_arrival clk fast]
 
-# The PHY lane gates get feeds of their own at the end, and the steps below
-# pass them by.
+# The gates of the south stations' lanes, whose registers capture the PHY
+# inputs, get feeds of their own at the end, and the steps below pass them by.
+set lane_gate_pattern {*.u_south.g_lane*.u_gate}
 set lane_gates {}
 foreach gate [$block getInsts] {
-  if {[info exists lane_gate_pattern] && [string match ICG* [[$gate getMaster] getName]]
+  if {[string match ICG* [[$gate getMaster] getName]]
       && [string match $lane_gate_pattern [$gate getName]]} {
     dict set lane_gates [$gate getName] $gate
   }
