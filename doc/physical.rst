@@ -298,10 +298,28 @@ cell on 1,024 inputs. Run 25's gate check left them 4 to 17 ps before the
 mean at the fast corner and the top's hold cells took 6.47% of its cell area
 at the tree stage; on run 26's placement the tool fed them later, the check
 left them 0 to 12 ps after the mean, and the hold cells took 8.30%, over
-the 8% limit. Aiming the lane gates before the mean needs a feed chosen one
-gate at a time with the arrivals measured again between: chosen all at once
-on the tree as it stood, the gates crowded onto one buffer whose arrival
-then fell behind under their load (run 26's trials). This is open.
+the 8% limit.
+
+The lane gates therefore leave the gate check. The four gates of each south
+station hang on a BUFx8 of their own at their centre, and the four station
+buffers on one lane root, a BUFx8 at theirs. The root's feed is chosen by
+trial among the free tree's buffers within 150 um: each candidate, in the
+order of its predicted error, is connected and the 1,024 lane registers are
+measured again, up to six times, and the best is kept. The nearest early
+feed then gets BUFx4 delay buffers ahead of the root, one a trial, while
+each brings the lanes nearer. The lanes hold a third of the spine's
+registers and move its mean with them, and any choice made on the tree as
+it stood before the move missed: chosen gate by gate, the gates crowded onto
+one buffer whose arrival then fell behind under their load (run 26's
+trials), and one buffer a station, tuned a station at a time, left all four
+on one feed 2 ps early (7.18%). The lanes aim at 16 ps before the spine's
+mean at the fast corner and may not lie more than 30 ps from it at the slow
+one. On run 26's placement the root landed on ``delaybuf_12_clk`` with the
+lanes 18.7 ps early at the fast corner and 10.1 ps at the slow one, and the
+hold cells took 5.46% of the cell area at the tree stage (an aim of 12 ps
+gave 10.5 ps and 6.71%). The spine's mean then lies 4.2 ps before the
+partitions' taps plus insertion at the slow corner and 11.8 ps after it at
+the fast one, where it lay 10.6 and 24.0 ps after it before.
 
 The H-tree's nets route on M6 and M7. The global router gives one layer
 range to every clock net that drives no register, and held to M6 and M7 the
@@ -353,6 +371,22 @@ register is left alone, and that leaves a weakness: in run 26 the leaf of
 of clock slew at the slow corner. Feeding every spare flop more than 8 um
 from both its leaf's buffer and the leaf's registers would take those two
 apart; it is not built yet.
+
+The tool delays the partition's free clock tree to balance it against the
+gated trees, three BUFx12 stages (``delaybuf_9`` to ``delaybuf_11``) ahead
+of its own root. In run 26 the four ``read_select`` registers, the select of
+the crossbar data multiplexer, sat on that tree at 257 ps (slow), and the
+crossbar data registers behind ``u_output``'s gate captured at 211 ps: every
+partition path under +11 ps of setup ran from ``read_select[2]`` into those
+registers, at +5.7 ps worst, while the next paths had 63 ps. The select
+registers had over 300 ps of setup on their own inputs and 16 to 64 ps of
+hold in and out. The partition names them in ``early_launch_registers``, and
+the clock tree stage feeds each from the net that feeds its leaf's buffer,
+one stage up the tree: on run 26's placement they launch 29 ps earlier at the
+slow corner, and the hold out of ``read_select[0]`` into the scan input of
+``u_buffer.select_low_reg`` falls from 29.5 to 8.2 ps at the fast corner,
+above the stage's 7 ps repair margin. A BUFx4 of their own beside them took
+36.6 ps against the leaf's 38.4 and gained nothing (trial).
 
 Inside ``rx_port`` the four SRAMs take their clock from a branch of their own
 about 50 ps ahead of the flops. Their inputs need 50 ps of hold at every

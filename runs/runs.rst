@@ -186,6 +186,20 @@ T26  bremen_rx, lane gates    working   clock tree   +56.0      0    +8.0      n
 26   bremen_rx, fifth try,    3553d37   ECO (second  +29.2      0    -19.6     0         2    n/a
      credit inputs held                  round),
      30.4 ps early                       stopped
+T27  bremen_rx, lane gates    working   clock tree   +56.0      0    +7.8      n/a       n/a  n/a
+     of each station on a     copy
+     buffer, feed by trial,
+     run 26's placement
+     (trial)
+T27  bremen_rx, lane root,    working   clock tree   +56.0      0    +8.0      n/a       n/a  n/a
+     aim 12 ps early (trial)  copy
+T27  bremen_rx, lane root,    12521f8   clock tree   +56.0      0    +7.8      n/a       n/a  n/a
+     aim 16 ps early (trial)
+T27  rx_port, read_select on  working   clock tree   +19.1      0    +7.0      n/a       n/a  n/a
+     a buffer of its own      copy
+     (trial)
+T27  rx_port, read_select     c9d0af8   clock tree   +19.1      0    +7.0      n/a       n/a  n/a
+     one stage up (trial)
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the
