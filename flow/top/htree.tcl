@@ -160,6 +160,7 @@ set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 set root_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 set root [htree_buffer htree_root $htree_buffer $root_x $root_y $clock_net]
 set centre [htree_run htree_trunk $root_x $root_y $centre_x $centre_y $root]
+set centre_net $centre
 
 # ARMS AND TAPS
 # From the centre one arm goes to each spine edge, and from there one run
@@ -457,13 +458,21 @@ set gate_mean(slow) [mean_clock_arrival clk slow]
 set gate_mean(fast) [mean_clock_arrival clk fast]
 
 # The gates of the south stations' lanes, whose registers capture the PHY
-# inputs, get feeds of their own at the end, and the steps below pass them by.
-set lane_gate_pattern {*.u_south.g_lane*.u_gate}
+# inputs, and the north stations' gates get feeds of their own at the end
+# (GATE ROOTS), and the steps below pass them by.
+set root_groups {
+  north {*.u_north.g_stage*.u_gate} 0.0
+  lanes {*.u_south.g_lane*.u_gate} 16.0
+}
 set lane_gates {}
 foreach gate [$block getInsts] {
-  if {[string match ICG* [[$gate getMaster] getName]]
-      && [string match $lane_gate_pattern [$gate getName]]} {
-    dict set lane_gates [$gate getName] $gate
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  foreach {group pattern aim} $root_groups {
+    if {[string match $pattern [$gate getName]]} {
+      dict set lane_gates [$gate getName] $gate
+    }
   }
 }
 
@@ -818,30 +827,37 @@ set far_before [llength [far_clock_registers]]
 lassign [refeed_far_registers] far_fed far_buffered
 estimate_parasitics -placement
 
-# PHY LANE GATES
+# GATE ROOTS
 # The PHY inputs' minimum input delay of 0 counts from the spine's mean
 # arrival, so every picosecond by which the lane registers follow the mean at
 # the fast corner costs hold delay on each of the 1,024 PHY inputs. Run 26's
 # tree fed the lane gates so that their registers came 0 to 12 ps after the
 # mean, and hold cells took 8.30% of the cell area, where run 25's lanes
-# came 4 to 17 ps before it with 6.47%. The lane gates of each station are
-# therefore fed from a buffer of their own among them, and the four buffers
-# from one lane root, whose feed is chosen by trial: each candidate is
-# connected and the lane registers measured again. The lanes hold a third
-# of the spine's registers and move its mean with them, and three trials
-# that chose every gate's feed on the tree as it stood before any move
-# missed by up to 235 ps (runs, T26). The nearest early feed then gets delay
-# buffers ahead of the root, one a trial, while each brings the lanes
-# nearer. The registers aim at htree_lane_aim ps before the spine's mean at
-# the fast corner, and no feed may put them more than htree_trim from it at
-# the slow corner. On run 26's placement an aim of 12 ps left the lanes
-# 10.5 ps early and 6.71% of the cell area in hold cells, and 16 ps left
-# them 18.7 ps early with 5.46% (trials).
-set htree_lane_aim 16.0
+# came 4 to 17 ps before it with 6.47%. The north gates hang 260 um up the
+# spine behind two of the tool's long-wire repeaters, which the placement
+# estimate reads 25 to 45 ps early: with the lanes early, stations 0 and 2
+# came 47 and 55 ps after the mean at the fast corner once routed (run 27's
+# first try, limit 44.4), where the estimate had put them within 15 ps.
+# Each group therefore hangs on a root of its own at the centre of its
+# gates, the lanes of each station through a BUFx8 at theirs. The root's
+# feed is chosen by trial among the free tree's buffers within 150 um: each
+# candidate, in the order of its predicted error, is connected and the
+# group's registers measured again, and the best of six is kept. The nearest
+# early feed then gets delay buffers ahead of the root, one a trial, while
+# each brings the group nearer. The lanes and the north stations each hold a
+# third of the spine's registers and move its mean with them, so each group
+# is tuned twice, and three trials that chose every lane gate's feed on the
+# tree as it stood missed by up to 235 ps (runs, T26). The lanes aim at 16 ps
+# before the spine's mean at the fast corner and the north gates at the
+# mean (root_groups), and no feed may put a group more than htree_trim from
+# it at the slow corner. On run 26's placement a lane aim of 12 ps left the
+# lanes 10.5 ps early and 6.71% of the cell area in hold cells, and 16 ps
+# left them 18.7 ps early with 5.46% (trials).
 set htree_lane_tolerance 3.0
 set htree_lane_reach 150.0
 set htree_lane_trials 6
 set htree_lane_buffer BUFx8_ASAP7_75t_L
+set htree_root_delay_limit 8
 
 proc lane_offsets {pins} {
   estimate_parasitics -placement
@@ -854,13 +870,13 @@ proc lane_offsets {pins} {
 }
 
 # A trial's distance from the aim, with the slow corner's bound.
-proc lane_error {offsets} {
-  global htree_lane_aim htree_trim
+proc lane_error {offsets aim} {
+  global htree_trim
   lassign $offsets slow fast
   if {abs($slow) > $htree_trim} {
     return [expr {1000.0 + abs($slow)}]
   }
-  return [expr {abs($fast + $htree_lane_aim)}]
+  return [expr {abs($fast + $aim)}]
 }
 
 proc centre_of {insts} {
@@ -874,52 +890,39 @@ proc centre_of {insts} {
   return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
 
-set lane_stations {}
-dict for {name gate} $lane_gates {
-  dict lappend lane_stations [join [lrange [split $name .] 0 end-2] .] $gate
-}
-set lane_lines {}
-set lane_pins {}
-set lane_delays {}
-if {[dict size $lane_stations]} {
-  set first_net [[[lindex [dict values $lane_gates] 0] findITerm CLK] getNet]
-  set station_feeds {}
-  dict for {station gates} $lane_stations {
-    set feed [add_buffer [free_name clock_lane_feed] $htree_lane_buffer {*}[centre_of $gates] $first_net]
-    foreach gate $gates {
-      set clock_iterm [$gate findITerm CLK]
-      $clock_iterm disconnect
-      $clock_iterm connect [[$feed findITerm Y] getNet]
-      lappend lane_pins {*}[gate_registers $gate]
-    }
-    lappend station_feeds $feed
+# The root's feed by trial and its delay buffers; returns the report lines.
+proc tune_root {group root pins aim} {
+  global htree_lane_trials htree_lane_reach htree_lane_tolerance htree_trim last_net
+  global htree_gate_delay_buffer htree_root_delay_limit
+  set lines {}
+  set root_input [$root findITerm A]
+  # Delay buffers of an earlier tuning come out first.
+  while {[string match clock_root_delay* [[[[$root_input getNet] getFirstOutput] getInst] getName]]} {
+    set delay [[[$root_input getNet] getFirstOutput] getInst]
+    set source [[$delay findITerm A] getNet]
+    $root_input disconnect
+    odb::dbNet_destroy [[$delay findITerm Y] getNet]
+    odb::dbInst_destroy $delay
+    $root_input connect $source
   }
-  set lane_root [add_buffer [free_name clock_lane_root] $htree_lane_buffer {*}[centre_of $station_feeds] $first_net]
-  foreach feed $station_feeds {
-    [$feed findITerm A] disconnect
-    [$feed findITerm A] connect [[$lane_root findITerm Y] getNet]
-  }
-  set root_input [$lane_root findITerm A]
-
-  # Feeds by trial, in the order of their predicted error. The lanes' share
-  # of the mean scales the move that the aim needs.
-  set lane_share [expr {double([llength $lane_pins]) / [llength [all_registers -clock_pins]]}]
+  set share [expr {double([llength $pins]) / [llength [all_registers -clock_pins]]}]
   set trials {}
-  set offsets [lane_offsets $lane_pins]
+  set offsets [lane_offsets $pins]
   lappend trials [list [$root_input getNet] {*}$offsets]
-  lappend lane_lines [format "lane root from %s: slow %+.1f fast %+.1f ps" \
-    [[[[$root_input getNet] getFirstOutput] getInst] getName] {*}$offsets]
+  if {[lane_error $offsets $aim] <= $htree_lane_tolerance} {
+    return [list [format "%s root kept on %s: slow %+.1f fast %+.1f ps" $group \
+      [[[[$root_input getNet] getFirstOutput] getInst] getName] {*}$offsets]]
+  }
   set tried {}
   for {set trial 0} {$trial < $htree_lane_trials} {incr trial} {
     set driver [[$root_input getNet] getFirstOutput]
     dict set tried [[$driver getInst] getName] 1
-    set wanted [expr {[pin_arrival [sta_name $driver] fast]
-      - ([lindex $offsets 1] + $htree_lane_aim) / (1.0 - $lane_share)}]
+    set wanted [expr {[pin_arrival [sta_name $driver] fast] - ([lindex $offsets 1] + $aim) / (1.0 - $share)}]
     set next ""
     set next_error ""
     foreach inst [free_tree $last_net] {
-      if {[dict exists $tried [$inst getName]] || [regexp {^(clock_lane|clock_gate_delay|htree_)} [$inst getName]]
-          || [inst_distance $inst $lane_root] > $htree_lane_reach} {
+      if {[dict exists $tried [$inst getName]] || [regexp {^(clock_root|clock_lane|clock_gate_delay|htree_)} [$inst getName]]
+          || [inst_distance $inst $root] > $htree_lane_reach} {
         continue
       }
       set error [expr {abs([pin_arrival [sta_name [$inst findITerm Y]] fast] - $wanted)}]
@@ -933,10 +936,10 @@ if {[dict size $lane_stations]} {
     }
     $root_input disconnect
     $root_input connect [[$next findITerm Y] getNet]
-    set offsets [lane_offsets $lane_pins]
+    set offsets [lane_offsets $pins]
     lappend trials [list [$root_input getNet] {*}$offsets]
-    lappend lane_lines [format "lane root from %s: slow %+.1f fast %+.1f ps" [$next getName] {*}$offsets]
-    if {[lane_error $offsets] <= $htree_lane_tolerance} {
+    lappend lines [format "%s root from %s: slow %+.1f fast %+.1f ps" $group [$next getName] {*}$offsets]
+    if {[lane_error $offsets $aim] <= $htree_lane_tolerance} {
       break
     }
   }
@@ -946,63 +949,141 @@ if {[dict size $lane_stations]} {
   set early ""
   foreach trial $trials {
     lassign $trial net slow fast
-    if {$best eq "" || [lane_error [list $slow $fast]] < [lane_error [lrange $best 1 2]]} {
+    if {$best eq "" || [lane_error [list $slow $fast] $aim] < [lane_error [lrange $best 1 2] $aim]} {
       set best $trial
     }
-    if {abs($slow) <= $htree_trim && $fast < -$htree_lane_aim && ($early eq "" || $fast > [lindex $early 2])} {
+    if {abs($slow) <= $htree_trim && $fast < -$aim && ($early eq "" || $fast > [lindex $early 2])} {
       set early $trial
     }
   }
-  set best_error [lane_error [lrange $best 1 2]]
+  set best_error [lane_error [lrange $best 1 2] $aim]
   $root_input disconnect
   $root_input connect [lindex $best 0]
+  set delays {}
   if {$best_error > $htree_lane_tolerance && $early ne ""} {
     $root_input disconnect
     $root_input connect [lindex $early 0]
-    set delay_error [lane_error [lrange $early 1 2]]
-    lassign [$lane_root getLocation] x y
-    while {[llength $lane_delays] < $htree_gate_delay_limit} {
-      set delay [add_buffer [free_name clock_lane_delay] $htree_gate_delay_buffer $x $y [$root_input getNet]]
+    set delay_error [lane_error [lrange $early 1 2] $aim]
+    lassign [$root getLocation] x y
+    while {[llength $delays] < $htree_root_delay_limit} {
+      set delay [add_buffer [free_name clock_root_delay] $htree_gate_delay_buffer $x $y [$root_input getNet]]
       $root_input disconnect
       $root_input connect [[$delay findITerm Y] getNet]
-      set offsets [lane_offsets $lane_pins]
-      lappend lane_lines [format "lane root behind %s: slow %+.1f fast %+.1f ps" [$delay getName] {*}$offsets]
-      if {[lane_error $offsets] >= $delay_error} {
+      set offsets [lane_offsets $pins]
+      lappend lines [format "%s root behind %s: slow %+.1f fast %+.1f ps" $group [$delay getName] {*}$offsets]
+      if {[lane_error $offsets $aim] >= $delay_error} {
         $root_input disconnect
         $root_input connect [[$delay findITerm A] getNet]
         odb::dbNet_destroy [[$delay findITerm Y] getNet]
         odb::dbInst_destroy $delay
         break
       }
-      lappend lane_delays $delay
-      set delay_error [lane_error $offsets]
+      lappend delays $delay
+      set delay_error [lane_error $offsets $aim]
     }
     if {$delay_error >= $best_error} {
       $root_input disconnect
       $root_input connect [lindex $best 0]
-      foreach delay $lane_delays {
+      foreach delay $delays {
         odb::dbNet_destroy [[$delay findITerm Y] getNet]
         odb::dbInst_destroy $delay
       }
-      set lane_delays {}
+      set delays {}
     }
   }
-  set offsets [lane_offsets $lane_pins]
   set chain_input $root_input
-  if {[llength $lane_delays]} {
-    set chain_input [[lindex $lane_delays 0] findITerm A]
+  if {[llength $delays]} {
+    set chain_input [[lindex $delays 0] findITerm A]
   }
-  lappend lane_lines [format "lane registers %d behind %s and %d delay buffers from %s: slow %+.1f fast %+.1f ps" \
-    [llength $lane_pins] [$lane_root getName] [llength $lane_delays] \
-    [[[[$chain_input getNet] getFirstOutput] getInst] getName] {*}$offsets]
-  dict for {station gates} $lane_stations {
-    set pins {}
-    foreach gate $gates {
+  lappend lines [format "%s registers %d behind %s and %d delay buffers from %s: slow %+.1f fast %+.1f ps" \
+    $group [llength $pins] [$root getName] [llength $delays] \
+    [[[[$chain_input getNet] getFirstOutput] getInst] getName] {*}[lane_offsets $pins]]
+  return $lines
+}
+
+set lane_lines {}
+set roots {}
+foreach {group pattern aim} $root_groups {
+  set stations {}
+  dict for {name gate} $lane_gates {
+    if {[string match $pattern $name]} {
+      dict lappend stations [join [lrange [split $name .] 0 end-2] .] $gate
+    }
+  }
+  if {![dict size $stations]} {
+    continue
+  }
+  set gates [concat {*}[dict values $stations]]
+  set first_net [[[lindex $gates 0] findITerm CLK] getNet]
+  set group_root [add_buffer [free_name clock_root] $htree_lane_buffer {*}[centre_of $gates] $first_net]
+  set pins {}
+  dict for {station members} $stations {
+    set feed $group_root
+    if {[llength $members] > 1} {
+      set feed [add_buffer [free_name clock_lane_feed] $htree_lane_buffer {*}[centre_of $members] \
+        [[$group_root findITerm Y] getNet]]
+    }
+    foreach gate $members {
+      set clock_iterm [$gate findITerm CLK]
+      $clock_iterm disconnect
+      $clock_iterm connect [[$feed findITerm Y] getNet]
       lappend pins {*}[gate_registers $gate]
     }
-    lappend lane_lines [format "%s lane registers %d: slow %+.1f fast %+.1f ps" $station [llength $pins] \
-      [gate_offset $pins slow [mean_clock_arrival clk slow]] [gate_offset $pins fast [mean_clock_arrival clk fast]]]
   }
+  dict set roots $group [list $group_root $pins $aim]
+}
+
+# The north gates hang instead on a branch of the H-tree up the middle of
+# the spine from its centre, on M6 and M7 like the trunk, whose last
+# repeater stands at their centre and is their root. No buffer of the free
+# tree within reach arrives early enough: +14 to +50 ps at the fast corner
+# on run 26's placement, and +10 ps from the branch's end through a root
+# of its own (trials).
+if {[dict exists $roots north]} {
+  lassign [dict get $roots north] group_root pins aim
+  lassign [$group_root getLocation] group_x group_y
+  set branch [htree_run htree_north $centre_x $centre_y [expr {$group_x / double($dbu)}] \
+    [expr {$group_y / double($dbu)}] $centre_net]
+  foreach net [$block getNets] {
+    if {[string match htree_north* [$net getName]]} {
+      assign_ndr -ndr htree -net [$net getName]
+    }
+  }
+  foreach iterm [[[$group_root findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+  }
+  [$group_root findITerm A] disconnect
+  odb::dbNet_destroy [[$group_root findITerm Y] getNet]
+  odb::dbInst_destroy $group_root
+  dict set roots north [list [[$branch getFirstOutput] getInst] $pins $aim]
+}
+
+# Each group moves the mean that the other aims at, so each is tuned twice.
+foreach group {lanes north lanes north} {
+  if {[dict exists $roots $group]} {
+    lappend lane_lines {*}[tune_root $group {*}[dict get $roots $group]]
+  }
+}
+# A repeater of the branch left without a load when the trials fed its root
+# from elsewhere.
+for {set cleared 1} {$cleared} {} {
+  set cleared 0
+  foreach inst [$block getInsts] {
+    if {[string match htree_north_* [$inst getName]] && [[[$inst findITerm Y] getNet] getITermCount] == 1} {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set cleared 1
+    }
+  }
+}
+dict for {name gate} $lane_gates {
+  set pins [gate_registers $gate]
+  lappend lane_lines [format "%s registers %d: slow %+.1f fast %+.1f ps" $name [llength $pins] \
+    [gate_offset $pins slow [mean_clock_arrival clk slow]] [gate_offset $pins fast [mean_clock_arrival clk fast]]]
 }
 
 set report [open $reports_dir/cts_htree.txt w]
@@ -1028,8 +1109,7 @@ puts $report [format "clock gates off the mean by more than %.0f ps %d, %d fed a
 foreach line $gate_lines {
   puts $report $line
 }
-puts $report [format "PHY lane stations %d, aim %.0f ps before the mean at the fast corner" \
-  [dict size $lane_stations] $htree_lane_aim]
+puts $report [format "gate roots %d (%s)" [dict size $roots] [join [dict keys $roots] {, }]]
 foreach line $lane_lines {
   puts $report $line
 }
