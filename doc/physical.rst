@@ -307,19 +307,37 @@ trial among the free tree's buffers within 150 um: each candidate, in the
 order of its predicted error, is connected and the 1,024 lane registers are
 measured again, up to six times, and the best is kept. The nearest early
 feed then gets BUFx4 delay buffers ahead of the root, one a trial, while
-each brings the lanes nearer. The lanes hold a third of the spine's
-registers and move its mean with them, and any choice made on the tree as
-it stood before the move missed: chosen gate by gate, the gates crowded onto
-one buffer whose arrival then fell behind under their load (run 26's
-trials), and one buffer a station, tuned a station at a time, left all four
-on one feed 2 ps early (7.18%). The lanes aim at 16 ps before the spine's
+each brings the lanes nearer. The lanes aim at 16 ps before the spine's
 mean at the fast corner and may not lie more than 30 ps from it at the slow
-one. On run 26's placement the root landed on ``delaybuf_12_clk`` with the
-lanes 18.7 ps early at the fast corner and 10.1 ps at the slow one, and the
-hold cells took 5.46% of the cell area at the tree stage (an aim of 12 ps
-gave 10.5 ps and 6.71%). The spine's mean then lies 4.2 ps before the
-partitions' taps plus insertion at the slow corner and 11.8 ps after it at
-the fast one, where it lay 10.6 and 24.0 ps after it before.
+one. Any choice made on the tree as it stood before the move missed: chosen
+gate by gate, the gates crowded onto one buffer whose arrival then fell
+behind under their load (run 26's trials), and one buffer a station, tuned
+a station at a time, left all four on one feed 2 ps early (7.18%). An aim
+of 12 ps left the lanes 10.5 ps early and 6.71% of the cell area in hold
+cells at the tree stage, and 16 ps 18.7 ps early with 5.46% (trials on run
+26's placement).
+
+The north stations' four gates hung 260 um up the spine behind two of the
+tool's long-wire repeaters (run 26's placement). With the lanes early the
+mean moved earlier, and the first try of run 27 routed the registers of
+stations 0 and 2 47 and 55 ps after it at the fast corner, over the port
+skew limit of 44.4 ps, where the placement estimate had put them within 15
+ps. No buffer of the free tree within 150 um of them arrives early enough
+(+14 to +50 ps at the fast corner through a root of their own), so the
+north gates hang on a branch of the H-tree from its centre up the middle
+of the spine, five BUFx12 repeaters on M6 and M7 like the trunk, whose last
+repeater stands at the gates' centre and is their root. The lanes and the
+north stations each hold a third of the spine's registers and move its
+mean with them, so each group is tuned twice, lanes first. On run 26's
+placement the lanes then lie 21.5 ps (slow) and 16.0 ps (fast) before the
+spine's mean and the north registers 10.3 and 4.2 ps after it, the four
+north gates within +0.5 and +22.6 ps at the slow corner, and hold cells
+take 5.25% of the cell area at the tree stage (trial at ``5283571``). The
+branch loads the H-tree's centre and moves every tap 9.4 ps later at the
+slow corner, with the taps still within 0.5 ps of each other. The spine's
+mean then lies 21.8 ps before the partitions' taps plus insertion at the
+slow corner and 7.5 ps before it at the fast one, where it lay 10.6 and
+24.0 ps after it before.
 
 The H-tree's nets route on M6 and M7. The global router gives one layer
 range to every clock net that drives no register, and held to M6 and M7 the

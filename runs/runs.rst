@@ -195,6 +195,16 @@ T27  bremen_rx, lane root,    working   clock tree   +56.0      0    +8.0      n
      aim 12 ps early (trial)  copy
 T27  bremen_rx, lane root,    12521f8   clock tree   +56.0      0    +7.8      n/a       n/a  n/a
      aim 16 ps early (trial)
+T27  bremen_rx, north gates   working   clock tree   +56.6      0    +7.9      n/a       n/a  n/a
+     on a root fed from the   copy
+     free tree (trial)
+T27  bremen_rx, north root    working   clock tree   +56.0      0    +7.9      n/a       n/a  n/a
+     on an H-tree branch,     copy
+     each group tuned twice
+     (trial)
+T27  bremen_rx, the branch's  5283571   clock tree   +56.0      0    +7.8      n/a       n/a  n/a
+     last repeater as the
+     north root (trial)
 T27  rx_port, read_select on  working   clock tree   +19.1      0    +7.0      n/a       n/a  n/a
      a buffer of its own      copy
      (trial)
