@@ -106,39 +106,6 @@ proc feed_spare_flops {} {
   puts "cts: [llength $fed] spare flops fed beside them: $fed"
 }
 
-# EARLY LAUNCH REGISTERS
-# The tool delays the free clock's tree to balance it against the gated
-# trees, and a register on it that launches into a gated register can lose
-# its setup to that skew. In run 26 the partition's read_select registers,
-# the select of the crossbar data multiplexer, launched at 257 ps at the
-# slow corner and the crossbar data registers behind u_output's gate
-# captured at 211 ps: every partition path under +11 ps of setup ran from
-# read_select[2], at +5.7 ps worst, where the registers' own setup had over
-# 300 ps and their hold, in and out, 16 to 64 ps. A level names such
-# registers in early_launch_registers, and each is fed from the net that
-# feeds its leaf's buffer, one stage up the tree. A buffer of their own
-# beside them took 36.6 ps against the leaf's 38.4 and gained nothing
-# (trial on run 26's placement).
-proc feed_early_registers {pattern} {
-  global block
-  set lines {}
-  foreach inst [$block getInsts] {
-    if {![string match $pattern [$inst getName]] || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set clock_iterm [$inst findITerm CLK]
-    set driver [[$clock_iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      error "cts: the clock net of [$inst getName] has no driver"
-    }
-    set feed [[[$driver getInst] findITerm A] getNet]
-    $clock_iterm disconnect
-    $clock_iterm connect $feed
-    lappend lines "[$inst getName] on [$feed getName] (was [[$driver getInst] getName])"
-  }
-  puts "cts: early launch registers [join $lines {, }]"
-}
-
 # CLOCK TREE
 # A level with a trunk of its own (the top's H-tree) names the script that
 # builds it, and the tree below its taps, in clock_tree_script.
@@ -152,9 +119,6 @@ if {[info exists clock_tree_script]} {
     -sink_clustering_enable \
     -repair_clock_nets
   feed_spare_flops
-  if {[info exists early_launch_registers]} {
-    feed_early_registers $early_launch_registers
-  }
 }
 
 # PROPAGATED CLOCK

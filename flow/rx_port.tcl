@@ -74,9 +74,6 @@ set place_density 0.45
 # limits, because the extracted capacitance of the long nets beside the SRAM
 # column came out near twice the global-route estimate.
 set hold_margin 7
-# The crossbar data multiplexer's select, whose fan-out sets the partition's
-# worst setup paths, launches from an early clock (flow/cts.tcl).
-set early_launch_registers {read_select*_reg}
 # The outputs' hold is repaired by delay cells ahead of their drivers
 # (flow/output_hold.tcl), chosen from these by their fast delay in ps at a
 # light load.
