@@ -461,15 +461,15 @@ set gate_mean(fast) [mean_clock_arrival clk fast]
 # inputs, and the north stations' gates get feeds of their own at the end
 # (GATE ROOTS), and the steps below pass them by.
 set root_groups {
-  north {*.u_north.g_stage*.u_gate} 0.0
-  lanes {*.u_south.g_lane*.u_gate} 16.0
+  north {*.u_north.g_stage*.u_gate} 0.0 30.0
+  lanes {*.u_south.g_lane*.u_gate} 16.0 20.0
 }
 set lane_gates {}
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     continue
   }
-  foreach {group pattern aim} $root_groups {
+  foreach {group pattern aim bound} $root_groups {
     if {[string match $pattern [$gate getName]]} {
       dict set lane_gates [$gate getName] $gate
     }
@@ -849,8 +849,11 @@ estimate_parasitics -placement
 # is tuned twice, and three trials that chose every lane gate's feed on the
 # tree as it stood missed by up to 235 ps (runs, T26). The lanes aim at 16 ps
 # before the spine's mean at the fast corner and the north gates at the
-# mean (root_groups), and no feed may put a group more than htree_trim from
-# it at the slow corner. On run 26's placement a lane aim of 12 ps left the
+# mean (root_groups), and no feed may put a group further from it at the
+# slow corner than its bound there. Routed, run 27's lanes came 18 to 19 ps
+# earlier at the slow corner than the estimate that chose their feed (-47.5
+# ps the earliest, against the port skew limit of 44.4 at every corner), so
+# the lanes are held within 20 ps at the slow corner. On run 26's placement a lane aim of 12 ps left the
 # lanes 10.5 ps early and 6.71% of the cell area in hold cells, and 16 ps
 # left them 18.7 ps early with 5.46% (trials).
 set htree_lane_tolerance 3.0
@@ -870,10 +873,9 @@ proc lane_offsets {pins} {
 }
 
 # A trial's distance from the aim, with the slow corner's bound.
-proc lane_error {offsets aim} {
-  global htree_trim
+proc lane_error {offsets aim bound} {
   lassign $offsets slow fast
-  if {abs($slow) > $htree_trim} {
+  if {abs($slow) > $bound} {
     return [expr {1000.0 + abs($slow)}]
   }
   return [expr {abs($fast + $aim)}]
@@ -891,7 +893,7 @@ proc centre_of {insts} {
 }
 
 # The root's feed by trial and its delay buffers; returns the report lines.
-proc tune_root {group root pins aim} {
+proc tune_root {group root pins aim bound} {
   global htree_lane_trials htree_lane_reach htree_lane_tolerance htree_trim last_net
   global htree_gate_delay_buffer htree_root_delay_limit
   set lines {}
@@ -909,7 +911,7 @@ proc tune_root {group root pins aim} {
   set trials {}
   set offsets [lane_offsets $pins]
   lappend trials [list [$root_input getNet] {*}$offsets]
-  if {[lane_error $offsets $aim] <= $htree_lane_tolerance} {
+  if {[lane_error $offsets $aim $bound] <= $htree_lane_tolerance} {
     return [list [format "%s root kept on %s: slow %+.1f fast %+.1f ps" $group \
       [[[[$root_input getNet] getFirstOutput] getInst] getName] {*}$offsets]]
   }
@@ -939,7 +941,7 @@ proc tune_root {group root pins aim} {
     set offsets [lane_offsets $pins]
     lappend trials [list [$root_input getNet] {*}$offsets]
     lappend lines [format "%s root from %s: slow %+.1f fast %+.1f ps" $group [$next getName] {*}$offsets]
-    if {[lane_error $offsets $aim] <= $htree_lane_tolerance} {
+    if {[lane_error $offsets $aim $bound] <= $htree_lane_tolerance} {
       break
     }
   }
@@ -949,21 +951,21 @@ proc tune_root {group root pins aim} {
   set early ""
   foreach trial $trials {
     lassign $trial net slow fast
-    if {$best eq "" || [lane_error [list $slow $fast] $aim] < [lane_error [lrange $best 1 2] $aim]} {
+    if {$best eq "" || [lane_error [list $slow $fast] $aim $bound] < [lane_error [lrange $best 1 2] $aim $bound]} {
       set best $trial
     }
-    if {abs($slow) <= $htree_trim && $fast < -$aim && ($early eq "" || $fast > [lindex $early 2])} {
+    if {abs($slow) <= $bound && $fast < -$aim && ($early eq "" || $fast > [lindex $early 2])} {
       set early $trial
     }
   }
-  set best_error [lane_error [lrange $best 1 2] $aim]
+  set best_error [lane_error [lrange $best 1 2] $aim $bound]
   $root_input disconnect
   $root_input connect [lindex $best 0]
   set delays {}
   if {$best_error > $htree_lane_tolerance && $early ne ""} {
     $root_input disconnect
     $root_input connect [lindex $early 0]
-    set delay_error [lane_error [lrange $early 1 2] $aim]
+    set delay_error [lane_error [lrange $early 1 2] $aim $bound]
     lassign [$root getLocation] x y
     while {[llength $delays] < $htree_root_delay_limit} {
       set delay [add_buffer [free_name clock_root_delay] $htree_gate_delay_buffer $x $y [$root_input getNet]]
@@ -971,7 +973,7 @@ proc tune_root {group root pins aim} {
       $root_input connect [[$delay findITerm Y] getNet]
       set offsets [lane_offsets $pins]
       lappend lines [format "%s root behind %s: slow %+.1f fast %+.1f ps" $group [$delay getName] {*}$offsets]
-      if {[lane_error $offsets $aim] >= $delay_error} {
+      if {[lane_error $offsets $aim $bound] >= $delay_error} {
         $root_input disconnect
         $root_input connect [[$delay findITerm A] getNet]
         odb::dbNet_destroy [[$delay findITerm Y] getNet]
@@ -979,7 +981,7 @@ proc tune_root {group root pins aim} {
         break
       }
       lappend delays $delay
-      set delay_error [lane_error $offsets $aim]
+      set delay_error [lane_error $offsets $aim $bound]
     }
     if {$delay_error >= $best_error} {
       $root_input disconnect
@@ -1003,7 +1005,7 @@ proc tune_root {group root pins aim} {
 
 set lane_lines {}
 set roots {}
-foreach {group pattern aim} $root_groups {
+foreach {group pattern aim bound} $root_groups {
   set stations {}
   dict for {name gate} $lane_gates {
     if {[string match $pattern $name]} {
@@ -1030,7 +1032,7 @@ foreach {group pattern aim} $root_groups {
       lappend pins {*}[gate_registers $gate]
     }
   }
-  dict set roots $group [list $group_root $pins $aim]
+  dict set roots $group [list $group_root $pins $aim $bound]
 }
 
 # The north gates hang instead on a branch of the H-tree up the middle of
@@ -1040,7 +1042,7 @@ foreach {group pattern aim} $root_groups {
 # on run 26's placement, and +10 ps from the branch's end through a root
 # of its own (trials).
 if {[dict exists $roots north]} {
-  lassign [dict get $roots north] group_root pins aim
+  lassign [dict get $roots north] group_root pins aim bound
   lassign [$group_root getLocation] group_x group_y
   set branch [htree_run htree_north $centre_x $centre_y [expr {$group_x / double($dbu)}] \
     [expr {$group_y / double($dbu)}] $centre_net]
@@ -1058,7 +1060,7 @@ if {[dict exists $roots north]} {
   [$group_root findITerm A] disconnect
   odb::dbNet_destroy [[$group_root findITerm Y] getNet]
   odb::dbInst_destroy $group_root
-  dict set roots north [list [[$branch getFirstOutput] getInst] $pins $aim]
+  dict set roots north [list [[$branch getFirstOutput] getInst] $pins $aim $bound]
 }
 
 # Each group moves the mean that the other aims at, so each is tuned twice.
