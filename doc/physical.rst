@@ -332,7 +332,14 @@ mean with them, so each group is tuned twice, lanes first. On run 26's
 placement the lanes then lie 21.5 ps (slow) and 16.0 ps (fast) before the
 spine's mean and the north registers 10.3 and 4.2 ps after it, the four
 north gates within +0.5 and +22.6 ps at the slow corner, and hold cells
-take 5.25% of the cell area at the tree stage (trial at ``5283571``). The
+take 5.25% of the cell area at the tree stage (trial at ``5283571``).
+Routed in run 27's first whole build, the lanes came 18 to 19 ps earlier at
+the slow corner than the estimate that chose their feed, -47.5 ps the
+earliest against the port skew limit of 44.4 ps, which holds at every
+corner, and the north registers 20 ps earlier too (-29.7 to -2.3 ps). The
+lanes are therefore held within 20 ps of the mean at the slow corner: on
+run 26's placement they lie 7.7 ps (slow) and 7.9 ps (fast) before it, with
+6.44% of the cell area in hold cells at the tree stage. The
 branch loads the H-tree's centre and moves every tap 9.4 ps later at the
 slow corner, with the taps still within 0.5 ps of each other. The spine's
 mean then lies 21.8 ps before the partitions' taps plus insertion at the
@@ -396,15 +403,16 @@ of its own root. In run 26 the four ``read_select`` registers, the select of
 the crossbar data multiplexer, sat on that tree at 257 ps (slow), and the
 crossbar data registers behind ``u_output``'s gate captured at 211 ps: every
 partition path under +11 ps of setup ran from ``read_select[2]`` into those
-registers, at +5.7 ps worst, while the next paths had 63 ps. The select
-registers had over 300 ps of setup on their own inputs and 16 to 64 ps of
-hold in and out. The partition names them in ``early_launch_registers``, and
-the clock tree stage feeds each from the net that feeds its leaf's buffer,
-one stage up the tree: on run 26's placement they launch 29 ps earlier at the
-slow corner, and the hold out of ``read_select[0]`` into the scan input of
-``u_buffer.select_low_reg`` falls from 29.5 to 8.2 ps at the fast corner,
-above the stage's 7 ps repair margin. A BUFx4 of their own beside them took
-36.6 ps against the leaf's 38.4 and gained nothing (trial).
+registers, at +5.7 ps worst, while the next paths had 63 ps. Fed one stage
+up the tree, from the net that feeds their leaf's buffer, the select
+registers launched 29 ps earlier at the clock tree stage (a BUFx4 of their
+own took 36.6 ps against the leaf's 38.4 and gained nothing). Routed in run
+27's first whole build, the added load on that level-3 net slowed its
+other leaves, among them ``u_buffer.select_low_reg``'s: the write data to
+SRAM 0 routed at -21.6 ps and ended the second ECO round at -0.9 ps, and the
+crossbar data paths kept only +4.8 ps. The change was reverted, and the
+partition's setup stays at run 26's +5.7 ps, limited by the select's
+fan-out into the crossbar data registers and the write data to SRAM 0.
 
 Inside ``rx_port`` the four SRAMs take their clock from a branch of their own
 about 50 ps ahead of the flops. Their inputs need 50 ps of hold at every

@@ -205,11 +205,25 @@ T27  bremen_rx, north root    working   clock tree   +56.0      0    +7.9      n
 T27  bremen_rx, the branch's  5283571   clock tree   +56.0      0    +7.8      n/a       n/a  n/a
      last repeater as the
      north root (trial)
+T27  bremen_rx, lanes held    52f0bf6   clock tree   +56.0      0    +8.1      n/a       n/a  n/a
+     within 20 ps at the
+     slow corner (trial)
 T27  rx_port, read_select on  working   clock tree   +19.1      0    +7.0      n/a       n/a  n/a
      a buffer of its own      copy
      (trial)
 T27  rx_port, read_select     c9d0af8   clock tree   +19.1      0    +7.0      n/a       n/a  n/a
      one stage up (trial)
+27   bremen_rx, first try on  bd7f866   route        +24.3      n/a  -40.9     0         0    n/a
+     run 26's partition,
+     stopped in the ECO
+27   rx_port, first whole     c9d0af8   route        -21.6      n/a  +1.9      0         0    n/a
+     build
+27   rx_port, first whole     c9d0af8   ECO (two     -0.9       n/a  +1.5      0         0    3,293
+     build                               rounds),
+                                         final
+27   bremen_rx, first whole   5283571   route        +54.5      n/a  -30.8     0         0    n/a
+     build, stopped in the
+     ECO
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the
