@@ -339,12 +339,16 @@ earliest against the port skew limit of 44.4 ps, which holds at every
 corner, and the north registers 20 ps earlier too (-29.7 to -2.3 ps). The
 lanes are therefore held within 20 ps of the mean at the slow corner: on
 run 26's placement they lie 7.7 ps (slow) and 7.9 ps (fast) before it, with
-6.44% of the cell area in hold cells at the tree stage. The
+6.44% of the cell area in hold cells at the tree stage, and the spine's mean
+lies 14.5 ps (slow) and 3.2 ps (fast) before the partitions' taps plus
+insertion, where it lay 10.6 and 24.0 ps after them in run 26. Routed on
+that placement (run 27) the offsets turned the other way: the lanes came
++0.3 to +11.0 ps from the mean at the slow corner and -2.3 to +4.8 ps at the
+fast one, 8 to 19 ps later than estimated, and the north registers -33.0 to
+-13.4 ps (slow). The placement estimate of these trees errs by up to 20 ps
+either way after routing, and no rule at the tree stage corrects for it. The
 branch loads the H-tree's centre and moves every tap 9.4 ps later at the
-slow corner, with the taps still within 0.5 ps of each other. The spine's
-mean then lies 21.8 ps before the partitions' taps plus insertion at the
-slow corner and 7.5 ps before it at the fast one, where it lay 10.6 and
-24.0 ps after it before.
+slow corner, with the taps still within 0.5 ps of each other.
 
 The H-tree's nets route on M6 and M7. The global router gives one layer
 range to every clock net that drives no register, and held to M6 and M7 the

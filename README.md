@@ -21,17 +21,17 @@ and `make signoff` run again in the same clone, which rebuilt no stage, gave
 `SIGNOFF PASS` at both levels and passed every own check. That build is
 release 1.1 (below). Release 1.0 (run 22 at `3a16ba5`) stays as it was.
 
-Release 1.2 is in progress and not signed off. Its changes were built as
-run 25 (`runs/clean_run25.rst`): the partition passed every sign-off check but
-one clock pin's slew, at a spare flop, and the top failed that level, a port
-buffer, its port skew at the fast corner and the record, with two own-check
-figures missed (cluster skew 101.2 ps, flat hold -0.7 ps). Run 26
-(`runs/clean_run26.rst`) built the fixes: the partition signs off, the top's
-north gates come out within the port skew limit after routing, and the top
-now takes more hold cells than the 8% limit on the PHY inputs; its build was
-not finished (the section Release 1.2, in progress). The table below stays release 1.1's, and
-the repository's head builds release 1.2's changes, not release 1.1, which is
-built from `ad1ba0d`.
+Release 1.2 is in progress and not signed off. Run 25
+(`runs/clean_run25.rst`) and run 26 (`runs/clean_run26.rst`) built its
+changes: run 26's partition gives `SIGNOFF PASS` on a whole sign-off run,
+and its top took more hold cells than the 8% limit. Run 27
+(`runs/clean_run27.rst`) built the fixes for the top's hold cells, its north
+gates and the ECO's stall on the credit inputs on run 26's partition; its
+top was in its second ECO round with routing violations at the spine's south
+edge when this was written, and has no sign-off run (the section Release 1.2,
+in progress). The table below stays release 1.1's, and the repository's head
+builds release 1.2's changes, not release 1.1, which is built from
+`ad1ba0d`.
 
 Every figure in the table comes from run 24 at `ad1ba0d`
 (`runs/clean_run24.rst`): the sign-off command's where it measures them, the
@@ -246,24 +246,58 @@ Run 26 (`runs/clean_run26.rst`) built release 1.2 again with fixes for run
   port still bare in front of a register or a gate (run 25's `scan_in[9]`).
   The clock ports are marked as clocks.
 
-Open before the release (run 26):
+Run 27 (`runs/clean_run27.rst`) built the fixes for run 26's open items, at
+14 threads, on run 26's partition:
 
-- **Hold cells at the top**: 8.30% of the cell area at the clock tree stage
-  (run 25: 6.47%), against 8%. The lane gates of the south stations came out
-  0 to 12 ps after the mean at the fast corner (run 25: 4 to 17 ps before
-  it), and the PHY inputs' hold, counted from the mean with a minimum input
-  delay of 0, took 2,388 hold cells in front of their capture flops (run 25:
-  1,747). Aiming those gates 20 ps early through the gate check's feed choice
-  sent them 143.8 to 234.5 ps early (trial, dropped).
-- **The spine lags the partitions** at the fast corner: 30.4 ps on run 26's
-  routed top (run 25: 13.3 ps). The ECO's credit-input hold against that lag
-  could not repair `g_station[0].u_north.g_vc[2].u_counter.credit_return_reg`
-  past -18.7 ps on its own offset, so every ECO round repeats.
-- Run 26's top was stopped at its third ECO round: each round stopped on
-  the credit inputs' offset (-19.6 ps after the second) and the second left
-  two routing violations. It has no sign-off run, flat timing or own checks.
-- The partition's own setup is +5.7 ps at the slow corner, short of the
-  +20 ps aim.
+- **Hold cells on the PHY inputs.** The lane gates of each south station
+  hang on a buffer of their own and the stations on one lane root, whose
+  feed the clock tree stage chooses by trial, measuring the 1,024 lane
+  registers again after each move. The lanes are held within 20 ps of the
+  mean at the slow corner, since run 27's first whole build routed them
+  18 to 19 ps earlier there than the estimate (-47.5 ps against the port
+  skew limit of 44.4). Hold cells at the clock tree stage: 6.44% (run 26:
+  8.30%).
+- **North gates.** The north stations' gates hang on a branch of the H-tree
+  up the middle of the spine, whose last repeater stands at their centre, in
+  place of the tool's feed through two long-wire repeaters from 260 um down
+  the spine, which routed station 2's registers 55.1 ps late at the fast
+  corner once the lanes had moved the mean (first try).
+- **The spine's lag.** On the routed top the spine's mean arrives 10.0 ps
+  before the partitions' at the fast corner (run 26: 30.4 ps after), so the
+  credit inputs' second minimum input delay is 0. The ECO puts delay cells on
+  those inputs itself where they fall short, in place of the tool's repair
+  that stalled in run 26.
+- **The partition's setup.** Feeding the crossbar data multiplexer's select
+  registers one stage up the clock tree was tried in the first whole build
+  and reverted: the added load slowed the other leaves of that net, and the
+  partition ended at -0.9 ps (SRAM 0's write data). The partition stays at
+  run 26's build (+5.7 ps).
+
+Open before the release (run 27):
+
+- **Routing at the spine's south edge.** The top's first ECO round put 443
+  hold buffers in, many on the lanes, and its route left 102 violations
+  within x 100 to 110 um and y 0 to 5 um, among the PHY pins of ports 0 and
+  2 and station 2's lane gates (run 27). The second round was running when
+  this was written; no sign-off run of run 27's top exists.
+- **Hold cells at the top**: 6.44% of the cell area at the clock tree stage,
+  7.75% after the first ECO round, under the 8% limit but not half a point
+  under it. The lanes routed 8 to 19 ps later than the tree stage's
+  estimate, and the ECO added about 300 hold cells on them.
+- **The clock tree estimate.** The placement estimate of the lane and north
+  trees errs by up to 20 ps either way after routing (run 27's two
+  builds), and the trees are chosen on it.
+- **The partition's own setup** is +5.7 ps at the slow corner (run 26), short
+  of the +20 ps aim. Registers of their own for the write-data selects (run
+  25) and an earlier clock for the multiplexer's select (run 27, reverted)
+  did not reach it; what limits it is the select's fan-out into the crossbar
+  data registers and the write data from `u_buffer.select_low_reg` to
+  SRAM 0.
+- The spot ECO round repairs slew, capacitance and fanout only. A setup
+  repair there, tried on run 27's first partition, swapped five cells'
+  threshold voltage and left +7.3 ps, but routing their nets again did not
+  converge in half an hour; a swap that keeps the footprint needs no route,
+  and that is not built.
 - Then the build whose figures are recorded, and one `make THREADS=14
   signoff` from a fresh clone of the release commit with the record included.
 
