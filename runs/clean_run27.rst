@@ -137,5 +137,7 @@ and routed every net again. The router left 92 violations, and 102 after a
 second pass on their 56 nets, all within x 100 to 110 um and y 0 to 5 um at
 the spine's south edge, where the PHY pins of ports 0 and 2 come in beside
 station 2's lane gates and their hold cells (shorts and end-of-line
-spacing on M2 to M4). Hold cells then took 7.75% of the cell area
-(scripts' count on the first round's database), 2,093 of them on the lanes.
+spacing on M2 to M4). That box of 14 by 6 um holds 416 of the PHY pins,
+72 lane flops and 419 HB4 hold cells on the first round's database. Hold
+cells then took 7.75% of the cell area (counted as the own check counts
+them, on the first round's database), 2,093 of them on the lanes.
