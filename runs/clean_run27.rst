@@ -117,6 +117,7 @@ top                           slow               fast
 clock tree stage              setup +56.0        hold +8.1
 route                         setup +26.2        hold -28.5
 first ECO round               setup +26.7        hold +1.5
+second ECO round, final       setup +25.5        hold +11.2
 ============================  =================  =================
 
 At the clock tree stage the lanes lay -7.7 and -7.9 ps from the mean (slow,
@@ -141,3 +142,12 @@ spacing on M2 to M4). That box of 14 by 6 um holds 416 of the PHY pins,
 72 lane flops and 419 HB4 hold cells on the first round's database. Hold
 cells then took 7.75% of the cell area (counted as the own check counts
 them, on the first round's database), 2,093 of them on the lanes.
+
+The second round found 26 hold endpoints, put in 4 hold buffers and no
+credit delay cell, and routed every net again: the router ended at 7
+violations, and a second pass on their 5 nets left 7, in the same box (a
+short between ``phy2_data[12]`` and a hold cell's net on M2, end-of-line
+spacing on M2, and a lane clock net against VDD on M3). The spot round had
+no slew, capacitance or fanout miss to repair, and the final database keeps
+the 7 violations. Hold cells take 7.82% of the cell area on the final
+database, under the 8% limit but not half a point under it.

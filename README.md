@@ -27,9 +27,9 @@ changes: run 26's partition gives `SIGNOFF PASS` on a whole sign-off run,
 and its top took more hold cells than the 8% limit. Run 27
 (`runs/clean_run27.rst`) built the fixes for the top's hold cells, its north
 gates and the ECO's stall on the credit inputs on run 26's partition; its
-top was in its second ECO round with routing violations at the spine's south
-edge when this was written, and has no sign-off run (the section Release 1.2,
-in progress). The table below stays release 1.1's, and the repository's head
+top ended its ECO at setup +25.5 ps and hold +11.2 ps with 7 routing
+violations at the spine's south edge, among the PHY pins (the section
+Release 1.2, in progress). The table below stays release 1.1's, and the repository's head
 builds release 1.2's changes, not release 1.1, which is built from
 `ad1ba0d`.
 
@@ -277,11 +277,12 @@ Open before the release (run 27):
 
 - **Routing at the spine's south edge.** The top's first ECO round put 443
   hold buffers in, many on the lanes, and its route left 102 violations
-  within x 100 to 110 um and y 0 to 5 um, among the PHY pins of ports 0 and
-  2 and station 2's lane gates (run 27). The second round was running when
-  this was written; no sign-off run of run 27's top exists.
+  within x 100 to 110 um and y 0 to 5 um, a box that holds 416 PHY pins of
+  ports 0 and 2, 72 lane flops and 419 hold cells. The second round ended
+  at setup +25.5 ps and hold +11.2 ps with 7 of those violations left, which
+  the final database keeps (run 27).
 - **Hold cells at the top**: 6.44% of the cell area at the clock tree stage,
-  7.75% after the first ECO round, under the 8% limit but not half a point
+  7.82% on the final database, under the 8% limit but not half a point
   under it. The lanes routed 8 to 19 ps later than the tree stage's
   estimate, and the ECO added about 300 hold cells on them.
 - **The clock tree estimate.** The placement estimate of the lane and north
