@@ -151,3 +151,6 @@ spacing on M2, and a lane clock net against VDD on M3). The spot round had
 no slew, capacitance or fanout miss to repair, and the final database keeps
 the 7 violations. Hold cells take 7.82% of the cell area on the final
 database, under the 8% limit but not half a point under it.
+
+``runs/bremen_rx_run27.png`` is the top's final layout of this build, drawn
+by ``scripts/layout_picture.py`` from its final DEF.
