@@ -224,6 +224,16 @@ T27  rx_port, read_select     c9d0af8   clock tree   +19.1      0    +7.0      n
 27   bremen_rx, first whole   5283571   route        +54.5      n/a  -30.8     0         0    n/a
      build, stopped in the
      ECO
+27   bremen_rx, lanes within  52f0bf6   clock tree   +56.0      0    +8.1      n/a       n/a  n/a
+     20 ps, run 26's
+     partition
+27   bremen_rx, lanes within  52f0bf6   route        +26.2      n/a  -28.5     0         0    n/a
+     20 ps
+27   bremen_rx, lanes within  52f0bf6   ECO (first   +26.7      0    +1.5      0         102  n/a
+     20 ps                               round)
+27   bremen_rx, lanes within  52f0bf6   ECO (second  +25.5      0    +11.2     0         7    3,289
+     20 ps                               round),
+                                         final
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the
@@ -242,5 +252,5 @@ trials (``crossbar_trial.rst``, trials 23 to 25 and run 23's first part) and
 the budget and insertion build (``clean_run23.rst``, run 23), the release
 1.1 build (``clean_run24.rst``, run 24) and the spare-cell trial on it
 (``spare_cells.rst``), the release 1.2 build with its trials
-(``clean_run25.rst``, run 25) and its second build (``clean_run26.rst``,
-run 26).
+(``clean_run25.rst``, run 25), its second build (``clean_run26.rst``,
+run 26) and its third (``clean_run27.rst``, run 27).
