@@ -154,3 +154,27 @@ database, under the 8% limit but not half a point under it.
 
 ``runs/bremen_rx_run27.png`` is the top's final layout of this build, drawn
 by ``scripts/layout_picture.py`` from its final DEF.
+
+Sign-off of the top
+-------------------
+
+``signoff run`` on this build's top (in its clone, ``-j 14``) passed timing
+(slack 36 of 36, setup, hold and every corner), electrical, the layout's
+``drc`` deck (the 7 router violations are not errors under the sign-off
+deck), LVS, power and the bench groups, and failed ``clocks`` on the port
+skew at every corner, on one register of 2,170:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk: 0.088439 ns (at most 0.0444), g_station[1].u_north.g_vc[0].u_counter.credit_return_reg/CLK at 0.5384, mean 0.4499; 1 of 2170 port registers over
+   fail port_skew/func/TT/clk: 0.07304 ns (at most 0.0444) ...
+   fail port_skew/func/FF/clk: 0.065054 ns (at most 0.0444) ...
+
+That register hangs on ``clkbuf_leaf_78_clk_regs``, which the clock tree
+stage's trim of late and early leaves had fed from the net of another leaf,
+``clkbuf_leaf_13_clk_regs``, so that its clock passes two leaf stages (42.5
+and 56.0 ps at the slow corner). The trim runs before the gate roots, on
+the mean as it stood before the lanes moved it, and nothing checks the
+leaves again afterwards. The fix is to tune the gate roots before the trim
+and the early-register step, so that both see the mean that the roots
+leave; it is not built.

@@ -27,9 +27,9 @@ changes: run 26's partition gives `SIGNOFF PASS` on a whole sign-off run,
 and its top took more hold cells than the 8% limit. Run 27
 (`runs/clean_run27.rst`) built the fixes for the top's hold cells, its north
 gates and the ECO's stall on the credit inputs on run 26's partition; its
-top ended its ECO at setup +25.5 ps and hold +11.2 ps with 7 routing
-violations at the spine's south edge, among the PHY pins (the section
-Release 1.2, in progress). The table below stays release 1.1's, and the repository's head
+top ended its ECO at setup +25.5 ps and hold +11.2 ps, and its sign-off run
+failed the port skew on one register whose leaf the clock tree stage had
+fed behind another leaf (the section Release 1.2, in progress). The table below stays release 1.1's, and the repository's head
 builds release 1.2's changes, not release 1.1, which is built from
 `ad1ba0d`.
 
@@ -275,12 +275,20 @@ Run 27 (`runs/clean_run27.rst`) built the fixes for run 26's open items, at
 
 Open before the release (run 27):
 
+- **Port skew at the top.** Run 27's top failed the sign-off command's
+  `clocks` group on one register of 2,170:
+  `g_station[1].u_north.g_vc[0].u_counter.credit_return_reg` arrived 88.4,
+  73.0 and 65.1 ps after the mean (slow, typical, fast; limit 44.4). Its leaf
+  was fed from another leaf's net by the clock tree stage's trim of late and
+  early leaves, which runs before the gate roots move the mean, and nothing
+  checks the leaves again after them. Timing, electrical, DRC, LVS, IR and
+  power passed on that run.
 - **Routing at the spine's south edge.** The top's first ECO round put 443
   hold buffers in, many on the lanes, and its route left 102 violations
   within x 100 to 110 um and y 0 to 5 um, a box that holds 416 PHY pins of
   ports 0 and 2, 72 lane flops and 419 hold cells. The second round ended
   at setup +25.5 ps and hold +11.2 ps with 7 of those violations left, which
-  the final database keeps (run 27).
+  the final database keeps; the sign-off DRC deck passed on it (run 27).
 - **Hold cells at the top**: 6.44% of the cell area at the clock tree stage,
   7.82% on the final database, under the 8% limit but not half a point
   under it. The lanes routed 8 to 19 ps later than the tree stage's
