@@ -158,11 +158,17 @@ by ``scripts/layout_picture.py`` from its final DEF.
 Sign-off of the top
 -------------------
 
-``signoff run`` on this build's top (in its clone, ``-j 14``) passed timing
-(slack 36 of 36, setup, hold and every corner), electrical, the layout's
-``drc`` deck (the 7 router violations are not errors under the sign-off
-deck), LVS, power and the bench groups, and failed ``clocks`` on the port
-skew at every corner, on one register of 2,170:
+``signoff run`` on this build's top alone (in its clone, ``-j 14``; the
+partition's sign-off was not run again in that folder) ended ``SIGNOFF FAIL
+bremen_rx``: 26 groups passed, among them slack (36 of 36), electrical,
+``drc`` (the 7 router violations are not errors under the sign-off deck),
+LVS, IR, routing and the bench groups. Three failed. ``levels`` found no
+partition run in the same build folder, since only the top was run there.
+``record`` found the figures moved from release 1.1's record (cell area
+3,288.7 against 3,164.9 um2, 12,054 against 11,632 synthesized cells, and
+power 17.4 mW against 238.0, the partitions' power being read from the
+partition's own run, which was absent). ``clocks`` failed on the port skew
+at every corner, on one register of 2,170:
 
 .. code-block:: text
 
@@ -178,3 +184,5 @@ the mean as it stood before the lanes moved it, and nothing checks the
 leaves again afterwards. The fix is to tune the gate roots before the trim
 and the early-register step, so that both see the mean that the roots
 leave; it is not built.
+
+The project's own checks were not run on this build.

@@ -282,7 +282,9 @@ Open before the release (run 27):
   was fed from another leaf's net by the clock tree stage's trim of late and
   early leaves, which runs before the gate roots move the mean, and nothing
   checks the leaves again after them. Timing, electrical, DRC, LVS, IR and
-  power passed on that run.
+  routing passed on that run (`SIGNOFF FAIL`, with `levels` and `record`
+  failing too because the partition's run was not repeated in that folder
+  and no figures are recorded); the own checks were not run.
 - **Routing at the spine's south edge.** The top's first ECO round put 443
   hold buffers in, many on the lanes, and its route left 102 violations
   within x 100 to 110 um and y 0 to 5 um, a box that holds 416 PHY pins of
