@@ -253,7 +253,13 @@ if {$delays == $htree_delay_limit} {
 # spine's mean is fed instead from the net of the free tree, within
 # htree_reach um of it, whose arrival brings that flop nearest the mean. A
 # net behind a clock gate is never chosen, and the H-tree's own nets are left
-# alone.
+# alone. Nor is a leaf's own net: fed from one, a leaf puts a second leaf
+# stage into its flops' clock path, which the placement estimate reads as
+# 26 ps and the routed tree gave 56 ps with a 47 ps input slew. Run 27 fed
+# seven leaves so, and one port register behind them came 88.4 ps after the
+# mean at the slow corner, against the port skew limit of 44.4 (run 27's
+# sign-off). With leaves barred as feeds, 6 leaves were fed again on run 26's
+# placement where 29 had been, and none from another leaf (trial).
 set htree_trim 30.0
 set htree_reach 80.0
 set htree_trim_rounds 3
@@ -295,6 +301,18 @@ proc free_tree {feed} {
     }
   }
   return $buffers
+}
+
+# Whether a net reaches a register's clock pin directly. Such a net is a
+# leaf's, and a leaf fed from it puts a second leaf stage into its registers'
+# clock path.
+proc drives_register {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [port_load_kind [[$iterm getInst] getMaster]] eq "register"} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc inst_centre {inst} {
@@ -342,7 +360,7 @@ for {set round 0} {$round < $htree_trim_rounds} {incr round} {
   set candidates {}
   foreach inst $buffers {
     set output [sta_pin $inst Y]
-    if {$output ne ""} {
+    if {$output ne "" && ![drives_register [[$inst findITerm Y] getNet]]} {
       lappend candidates [list $inst [pin_slow_arrival $output] [inst_centre $inst]]
     }
   }
