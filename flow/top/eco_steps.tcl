@@ -9,11 +9,15 @@ source flow/top/clock_leaves.tcl
 source flow/top/settings.tcl
 
 proc eco_needed {} {
-  return [expr {[llength [top_ports_to_buffer]] + [llength [far_clock_registers]]}]
+  return [expr {[llength [top_ports_to_buffer]] + [llength [far_clock_registers]]
+    + [llength [port_registers_off_mean]]}]
 }
 
-# Inserts the buffers and returns a line for the summary.
+# Inserts the buffers and returns a line for the summary. The port
+# registers' new leaves are chosen on the extraction before any edit, and
+# they move last, after every insert_buffer of the round.
 proc eco_apply {} {
+  set port_moves [port_register_feeds]
   lassign [buffer_top_ports] count local
   lassign [refeed_far_registers] fed buffered
   set lifted [repair_with_held_ports_free -slew_margin $::slew_margin -cap_margin $::slew_margin]
@@ -21,7 +25,206 @@ proc eco_apply {} {
   if {[info exists ::cluster_hold_inputs]} {
     append line "\n" [repair_input_hold $::eco_hold_margin]
   }
+  append line "\n" [move_port_registers $port_moves]
   return $line
+}
+
+# PORT REGISTERS OFF THE MEAN
+# The port skew limit (44.4 ps) holds every register that meets a port
+# through logic within that much of the mean clock arrival at every corner.
+# The clock tree stage chooses its trees on the placement estimate, which
+# read the spine's free tree up to 18 ps early once routed: in run 28's
+# route, six credit_return_reg of stations 0 and 2, behind the leaf
+# clknet_leaf_1 at the end of a branch whose nets extracted at twice their
+# estimated capacitance, came 45.8 to 48.5 ps after the mean at the slow
+# corner and up to 44.4 at the fast, where the estimate had put every port
+# register within 41 ps (run 28, routed, before its ECO). The ECO therefore
+# measures the port registers on the extraction, and feeds each one further
+# than port_skew_guard from the mean at the slow or the fast corner from
+# the leaf of the free tree, within clock_leaf_reach, whose output arrival
+# plus the register's own wire from its present leaf puts it nearest the
+# mean at both corners, where that lies within port_skew_target. Leaves
+# 40 to 55 um from those registers predicted +9 to +19 ps (probe on run
+# 28's route). The guard leaves 10 ps under the limit for the reroute and
+# the longer wire to the new leaf.
+# No leaf takes more than port_skew_leaf_loads of them, latest first, since
+# each lengthens its wire and delays its other registers: with no bound,
+# 16 of 26 went to one leaf (dry run on run 28's route).
+set port_skew_guard 34.0
+set port_skew_target 24.0
+set port_skew_leaf_loads 3
+
+# Registers whose data pin a port reaches through logic, or whose output
+# reaches a port so, on the clock leaves of the free tree (clknet_leaf_*).
+# Clock ports start no search, nor ports that the SDC holds by case
+# analysis, whose nets reach every scan flop's enable.
+proc port_register_iterms {} {
+  set block [ord::get_db_block]
+  set clock_nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set clock_nets [get_full_name $source] 1
+    }
+  }
+  foreach {name value} [held_ports] {
+    dict set clock_nets $name 1
+  }
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [dict exists $clock_nets [$bterm getName]]} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      set insts {}
+      foreach iterm [$net getITerms] {
+        if {$input ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+          lappend insts [$iterm getInst]
+        }
+      }
+      foreach inst $insts {
+        if {[dict exists $seen [$inst getName]]} {
+          continue
+        }
+        dict set seen [$inst getName] 1
+        set kind [port_load_kind [$inst getMaster]]
+        if {$kind eq "block"} {
+          continue
+        }
+        if {$kind eq "register"} {
+          set clock_iterm [$inst findITerm CLK]
+          if {$clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL"
+              && [regexp {^clknet_leaf_\d+_} [[$clock_iterm getNet] getName]]} {
+            dict set found [$inst getName] $clock_iterm
+          }
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set next [$iterm getNet]
+          if {$next eq "NULL" || [$next isSpecial]} {
+            continue
+          }
+          if {$input ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
+            lappend queue $next
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc clock_arrival_at {pin_name corner} {
+  set pin [get_pins $pin_name]
+  get_property $pin arrival_max_rise
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  foreach key [dict keys $times] {
+    if {[dict exists $times $key $corner]} {
+      return [sta::time_sta_ui [dict get $times $key $corner]]
+    }
+  }
+  error "eco: no clock arrival at $pin_name for the $corner corner"
+}
+
+# Each port register further than the guard from the mean, as
+# {iterm slow_offset fast_offset}.
+proc port_registers_off_mean {} {
+  global port_skew_guard
+  sta::worst_slack_cmd max
+  set mean(slow) [mean_clock_arrival clk slow]
+  set mean(fast) [mean_clock_arrival clk fast]
+  set off {}
+  foreach iterm [port_register_iterms] {
+    set offsets {}
+    foreach corner {slow fast} {
+      lappend offsets [expr {[clock_arrival_at [sta_name $iterm] $corner] - $mean($corner)}]
+    }
+    if {max(abs([lindex $offsets 0]), abs([lindex $offsets 1])) > $port_skew_guard} {
+      lappend off [list $iterm {*}$offsets]
+    }
+  }
+  return $off
+}
+
+# The new leaf of each port register off the mean, as {iterm net line}.
+proc port_register_feeds {} {
+  global clock_leaf_reach port_skew_target port_skew_leaf_loads
+  set off [port_registers_off_mean]
+  if {![llength $off]} {
+    return {}
+  }
+  set mean(slow) [mean_clock_arrival clk slow]
+  set mean(fast) [mean_clock_arrival clk fast]
+  set leaves [clock_leaves]
+  set moves {}
+  set added {}
+  set latest_first [lsort -decreasing -command {apply {{a b} {
+    set x [expr {max(abs([lindex $a 1]), abs([lindex $a 2]))}]
+    set y [expr {max(abs([lindex $b 1]), abs([lindex $b 2]))}]
+    expr {$x < $y ? -1 : ($x > $y ? 1 : 0)}
+  }}} $off]
+  foreach entry $latest_first {
+    lassign $entry iterm slow fast
+    set net [$iterm getNet]
+    set driver [[$net getFirstOutput] getInst]
+    regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> clock
+    set wire {}
+    foreach corner {slow fast} {
+      dict set wire $corner [expr {[clock_arrival_at [sta_name $iterm] $corner]
+        - [clock_arrival_at [$driver getName]/Y $corner]}]
+    }
+    set best ""
+    set best_error [expr {max(abs($slow), abs($fast))}]
+    foreach pair [dict get $leaves $clock] {
+      lassign $pair candidate candidate_driver
+      if {$candidate eq $net || [inst_distance [$iterm getInst] $candidate_driver] > $clock_leaf_reach
+          || ([dict exists $added [$candidate getName]] && [dict get $added [$candidate getName]] >= $port_skew_leaf_loads)} {
+        continue
+      }
+      set predicted {}
+      foreach corner {slow fast} {
+        lappend predicted [expr {[clock_arrival_at [$candidate_driver getName]/Y $corner]
+          + [dict get $wire $corner] - $mean($corner)}]
+      }
+      set error [expr {max(abs([lindex $predicted 0]), abs([lindex $predicted 1]))}]
+      if {$error < $best_error} {
+        set best [list $candidate $predicted]
+        set best_error $error
+      }
+    }
+    if {$best ne "" && $best_error <= $port_skew_target} {
+      lassign $best candidate predicted
+      dict incr added [$candidate getName]
+      lappend moves [list $iterm $net $candidate [format "%s %+.1f/%+.1f ps from %s to %s, predicted %+.1f/%+.1f ps" \
+        [sta_name $iterm] $slow $fast [$net getName] [$candidate getName] {*}$predicted]]
+    } else {
+      lappend moves [list $iterm $net "" [format "%s %+.1f/%+.1f ps left on %s, the best leaf within reach %.1f ps" \
+        [sta_name $iterm] $slow $fast [$net getName] $best_error]]
+    }
+  }
+  return $moves
+}
+
+# Moves the registers chosen, unless an earlier step of the round moved one.
+proc move_port_registers {moves} {
+  set moved 0
+  set lines {}
+  foreach move $moves {
+    lassign $move iterm from to line
+    if {$to ne "" && [$iterm getNet] eq $from} {
+      $iterm disconnect
+      $iterm connect $to
+      incr moved
+    }
+    lappend lines "  $line"
+  }
+  set left [expr {[llength $moves] - $moved}]
+  return [join [concat [list "eco: $moved port registers fed from a leaf nearer the mean, $left left"] $lines] \n]
 }
 
 # INPUT HOLD AGAINST THE CLUSTER
