@@ -46,12 +46,14 @@ proc eco_apply {} {
 # mean at both corners, where that lies within port_skew_target. Leaves
 # 40 to 55 um from those registers predicted +9 to +19 ps (probe on run
 # 28's route). The guard leaves 10 ps under the limit for the reroute and
-# the longer wire to the new leaf.
+# the longer wire to the new leaf, and the target 16 ps. A target of 24 ps
+# left xbar0_vc[0]_reg at +43.3 ps, whose best leaf predicted +27.1, and
+# the first round's reroute took it to +43.5 (run 28's first ECO round).
 # No leaf takes more than port_skew_leaf_loads of them, latest first, since
 # each lengthens its wire and delays its other registers: with no bound,
 # 16 of 26 went to one leaf (dry run on run 28's route).
 set port_skew_guard 34.0
-set port_skew_target 24.0
+set port_skew_target 28.0
 set port_skew_leaf_loads 3
 
 # Registers whose data pin a port reaches through logic, or whose output
