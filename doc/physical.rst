@@ -237,7 +237,14 @@ spine's mean to 496.9 ps (run 19's clock tree, on run 13's partition views). The
 them, which left a few leaf buffers of the free (ungated) tree up to 90 ps
 late and 50 ps early; each leaf with a flop more than 30 ps off the mean is
 then fed from the net of the free tree, within 80 um of it, that brings it
-nearest the mean. The tool can also hang registers of the register tree on
+nearest the mean. No leaf is fed from another leaf's net, which puts a
+second leaf stage into its flops' clock path: the placement estimate read
+such a stage as 26 ps and the routed tree gave 56 ps behind a 47 ps input
+slew. Run 27 fed seven leaves so, and one port register behind them,
+``g_station[1].u_north.g_vc[0].u_counter.credit_return_reg``, came 88.4 ps
+after the mean at the slow corner (run 27's sign-off). With leaves barred as
+feeds the trim fed 6 leaves again on run 26's placement where it had fed 29,
+and the tree stage's hold cells fell from 6.44% to 5.20% (run 28). The tool can also hang registers of the register tree on
 the clock gates' tree, which runs about 200 ps ahead: on the placement of
 release 1.2's trial it hung a leaf of reset flops there through three
 long-wire repeaters, 69 ps early, and three south station flops on a buffer
@@ -349,6 +356,28 @@ fast one, 8 to 19 ps later than estimated, and the north registers -33.0 to
 either way after routing, and no rule at the tree stage corrects for it. The
 branch loads the H-tree's centre and moves every tap 9.4 ps later at the
 slow corner, with the taps still within 0.5 ps of each other.
+
+The same error reaches the free tree's port registers. Run 28's route put
+six ``credit_return_reg`` of stations 0 and 2 45.8 to 48.5 ps after the mean
+at the slow corner, against the port skew limit of 44.4 ps, behind the
+leaves at the end of one branch whose nets extracted at about twice their
+estimated capacitance; the estimate at the tree stage had put every port
+register within 41 ps. The top's ECO (``flow/top/eco_steps.tcl``) therefore
+reads the port registers on the free tree's leaves on the extraction,
+every register on a ``clknet_leaf_*`` net that a port reaches through
+logic, with the clock ports and the ports held by case analysis left out
+(``scan_en`` reaches every flop). Each that lies more than 34 ps from the
+mean at the slow or the fast corner is fed from the leaf within 60 um whose
+output arrival, plus the register's own wire from its present leaf, puts it
+nearest the mean, where that lies within 28 ps, at most three a leaf and
+the latest first. The choices are made on the round's extraction before
+any edit, and the moves come after every inserted cell. The prediction
+leaves out the longer wire to the new leaf: registers moved 40 to 55 um
+came out 10 to 14 ps later than predicted, which the 16 ps between the
+target and the limit allows for. In run 28 the first round moved 23
+registers and the second none, and the top's port skew at sign-off is 36.0
+ps at the slow corner, on ``xbar2_last_reg``, one of four registers that
+found no better leaf within reach (run 28's run record).
 
 The H-tree's nets route on M6 and M7. The global router gives one layer
 range to every clock net that drives no register, and held to M6 and M7 the

@@ -234,6 +234,21 @@ T27  rx_port, read_select     c9d0af8   clock tree   +19.1      0    +7.0      n
 27   bremen_rx, lanes within  52f0bf6   ECO (second  +25.5      0    +11.2     0         7    3,289
      20 ps                               round),
                                          final
+T28  bremen_rx, no leaf fed   working   clock tree   +56.0      0    +6.8      n/a       n/a  n/a
+     from a leaf, run 26's
+     placement
+28   bremen_rx, no leaf fed   97da72d   clock tree   +56.0      0    +6.8      n/a       n/a  n/a
+     from a leaf, run 26's
+     partition
+28   bremen_rx, no leaf fed   97da72d   route        +31.3      n/a  -39.1     0         0    n/a
+     from a leaf
+28   bremen_rx, port          475f277   ECO (first   +35.8      0    +3.2      0         0    n/a
+     registers, target 24              round)
+28   bremen_rx, port          f7011c7   ECO (first   +29.1      0    +3.2      0         0    n/a
+     registers, target 28              round)
+28   bremen_rx, port          f7011c7   ECO (second  +29.2      0    +8.1      0         0    3,271
+     registers, target 28              round),
+                                         final
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the
@@ -253,4 +268,5 @@ the budget and insertion build (``clean_run23.rst``, run 23), the release
 1.1 build (``clean_run24.rst``, run 24) and the spare-cell trial on it
 (``spare_cells.rst``), the release 1.2 build with its trials
 (``clean_run25.rst``, run 25), its second build (``clean_run26.rst``,
-run 26) and its third (``clean_run27.rst``, run 27).
+run 26), its third (``clean_run27.rst``, run 27) and the recorded build
+(``clean_run28.rst``, run 28).

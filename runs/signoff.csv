@@ -3,32 +3,32 @@ bremen_rx,bench_bypass_latency_cycles,7
 bremen_rx,bench_cancel_latency_cycles,2
 bremen_rx,bench_cluster_gbps,1150.88
 bremen_rx,bench_port_gbps,288
-bremen_rx,cell_area_um2,3164.88
+bremen_rx,cell_area_um2,3271.14
 bremen_rx,core_area_um2,123732
 bremen_rx,die_area_um2,123859
 bremen_rx,excepted_endpoints,2034
 bremen_rx,exceptions,13
-bremen_rx,hold_slack_ns,0.01153
+bremen_rx,hold_slack_ns,0.008143
 bremen_rx,max_delays_ns,6.888
 bremen_rx,period_ns,0.888
-bremen_rx,power_mw,237.976
-bremen_rx,setup_slack_ns,0.037911
-bremen_rx,synth_cells,11632
+bremen_rx,power_mw,239.005
+bremen_rx,setup_slack_ns,0.029185
+bremen_rx,synth_cells,12054
 bremen_rx,timed_endpoints,16990
-bremen_rx,wire_length_um,618576
+bremen_rx,wire_length_um,625590
 rx_port,bench_bypass_latency_cycles,7
 rx_port,bench_cancel_latency_cycles,2
 rx_port,bench_cluster_gbps,1150.88
 rx_port,bench_port_gbps,288
-rx_port,cell_area_um2,3249.77
+rx_port,cell_area_um2,3294.98
 rx_port,core_area_um2,17577.2
 rx_port,die_area_um2,18199.6
 rx_port,excepted_endpoints,0
 rx_port,exceptions,4
-rx_port,hold_slack_ns,0.005908
+rx_port,hold_slack_ns,0.001888
 rx_port,period_ns,0.888
-rx_port,power_mw,55.2514
-rx_port,setup_slack_ns,0.003704
-rx_port,synth_cells,15957
-rx_port,timed_endpoints,18180
-rx_port,wire_length_um,270928
+rx_port,power_mw,55.4275
+rx_port,setup_slack_ns,0.00569
+rx_port,synth_cells,15918
+rx_port,timed_endpoints,18188
+rx_port,wire_length_um,275449

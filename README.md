@@ -21,17 +21,19 @@ and `make signoff` run again in the same clone, which rebuilt no stage, gave
 `SIGNOFF PASS` at both levels and passed every own check. That build is
 release 1.1 (below). Release 1.0 (run 22 at `3a16ba5`) stays as it was.
 
-Release 1.2 is in progress and not signed off. Run 25
-(`runs/clean_run25.rst`) and run 26 (`runs/clean_run26.rst`) built its
-changes: run 26's partition gives `SIGNOFF PASS` on a whole sign-off run,
-and its top took more hold cells than the 8% limit. Run 27
-(`runs/clean_run27.rst`) built the fixes for the top's hold cells, its north
-gates and the ECO's stall on the credit inputs on run 26's partition; its
-top ended its ECO at setup +25.5 ps and hold +11.2 ps, and its sign-off run
-failed the port skew on one register whose leaf the clock tree stage had
-fed behind another leaf (the section Release 1.2, in progress). The table below stays release 1.1's, and the repository's head
-builds release 1.2's changes, not release 1.1, which is built from
-`ad1ba0d`.
+Release 1.2 is in progress and not signed off. Runs 25 to 27
+(`runs/clean_run25.rst` to `runs/clean_run27.rst`) built its changes and the
+fixes for what each left open. Run 28 (`runs/clean_run28.rst`) built the
+fix for run 27's one miss, the port skew on one register, on run 26's
+partition at 14 threads: `signoff run --record` gave `SIGNOFF PASS` at both
+levels on that build (the partition: setup +5.7 ps, hold +1.9 ps; the top:
+setup +29.2 ps, hold +8.1 ps, port skew 36.0 ps against 44.4), and its
+figures are recorded in `runs/signoff.csv`. The release itself, one `make
+THREADS=14 signoff` from a fresh clone of the release commit with the
+record check included, `signoff run --release` and the hand-off, is still
+to come (the section Release 1.2, in progress). The table below stays
+release 1.1's, and the repository's head builds release 1.2's changes, not
+release 1.1, which is built from `ad1ba0d`.
 
 Every figure in the table comes from run 24 at `ad1ba0d`
 (`runs/clean_run24.rst`): the sign-off command's where it measures them, the
@@ -273,44 +275,60 @@ Run 27 (`runs/clean_run27.rst`) built the fixes for run 26's open items, at
   partition ended at -0.9 ps (SRAM 0's write data). The partition stays at
   run 26's build (+5.7 ps).
 
-Open before the release (run 27):
+Run 28 (`runs/clean_run28.rst`) built the fix for run 27's port skew miss,
+at 14 threads, on run 26's partition and placement, from the top's clock
+tree stage on:
 
-- **Port skew at the top.** Run 27's top failed the sign-off command's
-  `clocks` group on one register of 2,170:
-  `g_station[1].u_north.g_vc[0].u_counter.credit_return_reg` arrived 88.4,
-  73.0 and 65.1 ps after the mean (slow, typical, fast; limit 44.4). Its leaf
-  was fed from another leaf's net by the clock tree stage's trim of late and
-  early leaves, which runs before the gate roots move the mean, and nothing
-  checks the leaves again after them. Timing, electrical, DRC, LVS, IR and
-  routing passed on that run (`SIGNOFF FAIL`, with `levels` and `record`
-  failing too because the partition's run was not repeated in that folder
-  and no figures are recorded); the own checks were not run.
-- **Routing at the spine's south edge.** The top's first ECO round put 443
-  hold buffers in, many on the lanes, and its route left 102 violations
-  within x 100 to 110 um and y 0 to 5 um, a box that holds 416 PHY pins of
-  ports 0 and 2, 72 lane flops and 419 hold cells. The second round ended
-  at setup +25.5 ps and hold +11.2 ps with 7 of those violations left, which
-  the final database keeps; the sign-off DRC deck passed on it (run 27).
-- **Hold cells at the top**: 6.44% of the cell area at the clock tree stage,
-  7.82% on the final database, under the 8% limit but not half a point
-  under it. The lanes routed 8 to 19 ps later than the tree stage's
-  estimate, and the ECO added about 300 hold cells on them.
-- **The clock tree estimate.** The placement estimate of the lane and north
-  trees errs by up to 20 ps either way after routing (run 27's two
-  builds), and the trees are chosen on it.
-- **The partition's own setup** is +5.7 ps at the slow corner (run 26), short
-  of the +20 ps aim. Registers of their own for the write-data selects (run
-  25) and an earlier clock for the multiplexer's select (run 27, reverted)
-  did not reach it; what limits it is the select's fan-out into the crossbar
-  data registers and the write data from `u_buffer.select_low_reg` to
-  SRAM 0.
+- **No leaf behind another leaf.** The clock tree stage's trim of late and
+  early leaves had fed seven leaves from other leaves' nets, and the
+  second leaf stage routed at 56 ps where the estimate read 26: run 27's
+  `g_station[1].u_north.g_vc[0].u_counter.credit_return_reg` came 88.4 ps
+  after the mean. The trim no longer feeds a leaf from a buffer that drives
+  a register. It fed 6 leaves again where it had fed 29, and the hold cells
+  at the clock tree stage fell from 6.44% to 5.20% of the cell area.
+- **Port registers in the ECO.** Routed, six `credit_return_reg` of
+  stations 0 and 2 still came 45.8 to 48.5 ps after the mean, behind one
+  branch of the free tree that extracted at about twice its estimated
+  capacitance. The top's ECO now reads the port registers on the
+  extraction and feeds each one more than 34 ps from the mean from a leaf
+  within 60 um that puts it nearer (the physical plan, Clock). The first
+  round moved 23; the top's port skew at sign-off is 36.0 ps (slow).
+- **Result.** `SIGNOFF PASS` at both levels on one sign-off run each with
+  `--record` in the build's clone. The top ended at setup +29.2 ps and
+  hold +8.1 ps with no routing violation (run 27's south-edge violations
+  are gone: its rounds put in 443 and 4 hold buffers, run 28's 246 and 43),
+  and its hold cells take 7.34% of its cell area. The partition's build is
+  run 26's, unchanged (setup +5.7 ps, hold +1.9 ps in shift at the fast
+  corner).
+
+Open before the release (run 28):
+
+- **The partition's own setup** is +5.7 ps at the slow corner, short of the
+  +20 ps aim. Registers of their own for the write-data selects (run 25) and
+  an earlier clock for the multiplexer's select (run 27, reverted) did not
+  reach it; what limits it is the select's fan-out into the crossbar data
+  registers and the write data from `u_buffer.select_low_reg` to SRAM 0.
+  Flat setup is +8.6 ps (func, slow).
+- **Budget margins on the top's side** (run 28, `make check-budgets-flat`):
+  PHY hold 3.1 ps (slow) and 3.2 ps (fast, `phy_data[150]` of `u_port1`),
+  since the lanes are held early at the fast corner to save hold cells, and
+  ACK, NAK and credits setup 5.1 ps (`tx_credit[1]` of `u_port0`, slow),
+  short of the 20 ps of setup and 10 ps of hold a side; every other group
+  keeps both on the top's side. The partition's side is run 26's build.
+- **The clock tree estimate.** The placement estimate of the spine's trees
+  errs by up to 20 ps either way after routing (runs 27 and 28), and the
+  trees are chosen on it. The ECO corrects the port registers on the free
+  tree only; the lanes and the north gates rest on the tree stage's choice.
+  The ECO's own prediction for a moved register leaves out the longer wire
+  to its new leaf (10 to 14 ps in run 28).
 - The spot ECO round repairs slew, capacitance and fanout only. A setup
   repair there, tried on run 27's first partition, swapped five cells'
   threshold voltage and left +7.3 ps, but routing their nets again did not
   converge in half an hour; a swap that keeps the footprint needs no route,
   and that is not built.
-- Then the build whose figures are recorded, and one `make THREADS=14
-  signoff` from a fresh clone of the release commit with the record included.
+- Then one `make THREADS=14 signoff` from a fresh clone of the release
+  commit with the record included, `signoff run --release`, `make
+  handoff-collect`, and the targets table from that run.
 
 ## Release 1.1
 
