@@ -158,6 +158,32 @@ insertion within 2.3 ps of its abstract's; the spare cells (27 and 23
 groups, 20.09 and 59.28 um); every scan chain flushed; and the four-state
 reset at both levels, each check with its bad cases failing as they should.
 
+Budgets
+-------
+
+On the top's side (``make check-budgets-flat``, setup at the slow corner
+and hold at the fast one) two groups fall short of 20 ps of setup or 10 ps
+of hold, where run 25 kept both:
+
+====================  ============  =======  =======
+group                 check         run 25   run 28
+====================  ============  =======  =======
+PHY                   hold          10.4     3.2
+ACK, NAK, credits     setup         35.6     5.1
+====================  ============  =======  =======
+
+The PHY inputs' hold counts from the spine's mean, which now comes before
+the partitions' mean at the fast corner, since the lane root is tuned early
+to save hold cells; the top's share at the partitions' PHY pins falls with
+it. The ACK, NAK and credits path from ``u_port0/tx_credit[1]`` to
+``tx0_credit[1]_reg`` runs about 500 um: an INVx2 at the pin drives 22.9 fF
+at 114.6 ps of slew into the first of three long-wire BUFx12 repeaters (127.6,
+90.0 and 115.4 ps), and three BUFx3 in series (64.4, 32.3 and 30.1 ps) come
+before the NOR2 at the register. The top alone reads +96.3 ps on that path
+against the partition's true view, so no repair of the top acts on its
+budget. Every other group keeps its margins on the top's side. The
+partition's side was not measured again; it is run 26's build.
+
 This build is the record, not the release: its partition and its top's
 stages before the clock tree come from run 26's clone. The release is one
 ``make THREADS=14 signoff`` from a fresh clone of the commit that carries

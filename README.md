@@ -309,12 +309,19 @@ Open before the release (run 28):
   reach it; what limits it is the select's fan-out into the crossbar data
   registers and the write data from `u_buffer.select_low_reg` to SRAM 0.
   Flat setup is +8.6 ps (func, slow).
-- **Budget margins on the top's side** (run 28, `make check-budgets-flat`):
-  PHY hold 3.1 ps (slow) and 3.2 ps (fast, `phy_data[150]` of `u_port1`),
-  since the lanes are held early at the fast corner to save hold cells, and
-  ACK, NAK and credits setup 5.1 ps (`tx_credit[1]` of `u_port0`, slow),
+- **Budget margins on the top's side** (run 28, `make check-budgets-flat`),
   short of the 20 ps of setup and 10 ps of hold a side; every other group
-  keeps both on the top's side. The partition's side is run 26's build.
+  keeps both on the top's side, and the partition's side is run 26's build.
+  - PHY hold 3.1 ps (slow) and 3.2 ps (fast, `phy_data[150]` of `u_port1`;
+    run 25: 10.4 ps). The PHY inputs' hold counts from the spine's mean,
+    which now lies before the partitions' at the fast corner, since the
+    lane root is tuned early to save the top's hold cells.
+  - ACK, NAK and credits setup 5.1 ps (`tx_credit[1]` of `u_port0`, slow;
+    run 25: 35.6 ps). Its route to `tx0_credit[1]_reg`, about 500 um, starts
+    on an INVx2 whose 114.6 ps slew feeds three long-wire repeaters, and
+    ends on three BUFx3 in series. The top's own timing reads +96.3 ps on
+    it against the partition's true view, so its repair never acts on the
+    budget; a slow budget view, as the fast one serves hold, would let it.
 - **The clock tree estimate.** The placement estimate of the spine's trees
   errs by up to 20 ps either way after routing (runs 27 and 28), and the
   trees are chosen on it. The ECO corrects the port registers on the free
