@@ -308,7 +308,12 @@ Open before the release (run 28):
   an earlier clock for the multiplexer's select (run 27, reverted) did not
   reach it; what limits it is the select's fan-out into the crossbar data
   registers and the write data from `u_buffer.select_low_reg` to SRAM 0.
-  Flat setup is +8.6 ps (func, slow).
+  Flat setup is +8.6 ps (func, slow). The flow's setup repair stops at its
+  margin, 10 ps at the clock tree and route stages and 5 ps in the ECO,
+  under the aim; on run 26's final database 31 of the partition's endpoints
+  lie under 20 ps (30 of them crossbar data registers). A repair to the aim
+  has 0.48 points of utilization to spend before the 55% bar, and is not
+  built.
 - **Budget margins on the top's side** (run 28, `make check-budgets-flat`),
   short of the 20 ps of setup and 10 ps of hold a side; every other group
   keeps both on the top's side, and the partition's side is run 26's build.
