@@ -338,6 +338,13 @@ Open before the release (run 28):
   threshold voltage and left +7.3 ps, but routing their nets again did not
   converge in half an hour; a swap that keeps the footprint needs no route,
   and that is not built.
+- **Reproducibility of the record.** Run 28's partition and its top's
+  stages before the clock tree come from run 26's clone. A fresh clone of
+  `f3571e1` at 14 threads rebuilt the partition to the same extraction, but
+  its top placement flips 5 lane flops of station 2 against run 26's, and
+  its top route reads setup +32.1 ps where run 28's read +31.3. The record
+  check allows 2%, so the release build's figures may need recording
+  again.
 - Then one `make THREADS=14 signoff` from a fresh clone of the release
   commit with the record included, `signoff run --release`, `make
   handoff-collect`, and the targets table from that run.
