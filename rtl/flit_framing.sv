@@ -90,15 +90,14 @@ module flit_framing (
 
   // SPECULATIVE CHECK
   // Until its verdict is applied, the previous flit is assumed to pass if it
-  // was taken and is not already doomed. The decision reads registers only,
-  // so a verdict in the header cycle is applied after it, and a failing one
-  // dooms the new flit.
+  // was taken and is not already doomed. A header in the verdict cycle is
+  // framed after the verdict, so it takes the verdict's outcome instead.
   logic previous_passing;
   logic match;
   logic take;
   logic full;
 
-  assign previous_passing = flit_taken && flit_open && !flit_doomed;
+  assign previous_passing = verdict_valid ? verdict_accept : flit_taken && flit_open && !flit_doomed;
   assign match            = previous_passing ? number == expected_next : number == expected;
   assign take             = header && match && !queue_full[vc];
   assign full             = header && match && queue_full[vc];
@@ -122,7 +121,7 @@ module flit_framing (
       flit_complete <= 1'b0;
       flit_taken    <= take;
       flit_forward  <= bypass;
-      flit_doomed   <= verdict_reject;
+      flit_doomed   <= 1'b0;
       flit_filled   <= 1'b0;
       flit_full     <= full;
       flit_vc       <= vc;

@@ -65,11 +65,15 @@ module input_buffer (
   // Pointers are a bit wider than the slot number, so that a full queue and an
   // empty one differ. A failed flit is always the youngest of its queue once
   // the flits started behind it have failed too, so removal steps the tail back.
+  // A header in the verdict cycle is framed after the verdict, so the slot
+  // check, the tail and the emptiness that it reads include the verdict's
+  // release and removal.
   for (genvar v = 0; v < 4; v++) begin : g_queue
     logic [4:0] head;
     logic [4:0] ready_end;            // end of the flits that passed their verdict
     logic [4:0] tail;
     logic [4:0] held;                 // slots in use, forwarded flits awaiting a verdict included
+    logic [4:0] next_tail;            // after a removal in this cycle
     logic       take;
     logic       store;
     logic       verdict;
@@ -97,15 +101,16 @@ module input_buffer (
       end else begin
         head      <= head + 5'(read_start);
         ready_end <= ready_end + 5'(keep);
-        tail      <= tail + 5'(store) - 5'(remove);
+        tail      <= next_tail + 5'(store);
         held      <= held + 5'(take) - 5'(read_done) - 5'(release_slot);
       end
     end
 
-    assign queue_empty[v]   = tail == head;
+    assign next_tail        = tail - 5'(remove);
+    assign queue_empty[v]   = next_tail == head;
     assign queue_ready[v]   = ready_end != head;
-    assign queue_full[v]    = held[4];
-    assign tail_slot[v]     = tail[3:0];
+    assign queue_full[v]    = held[4] && !release_slot;
+    assign tail_slot[v]     = next_tail[3:0];
     assign head_slot[v]     = head[3:0];
     assign credit_return[v] = read_done || (verdict && verdict_accept && pending_forward);
 
