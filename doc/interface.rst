@@ -122,6 +122,28 @@ Transmit cluster
 At most one ACK or NAK leaves a port in a cycle. ``tx{p}_credit[v]`` pulses
 once for each flit of VC ``v`` that frees its slot, at most once a cycle.
 
+The table gives the cycle in which each message and link credit leaves. ``M``
+is the cycle 9 cycles after a flit's last word is at the south pins, with
+latency counted as in the bremen-rx specification (Pipeline). It is the cycle
+in which the flit's cancel would leave the north pins.
+
+===============================  ===========================================================
+output                           leaves in
+===============================  ===========================================================
+NAK raised at a verdict          ``M`` of the judged flit
+ACK of a duplicate               ``M`` of the duplicate
+link credit of a forwarded flit  ``M`` of the flit
+ACK on count                     ``M + 1`` of the accept that completes the count
+ACK on timer                     ``max(ACK_TIMER, 1)`` cycles after ``M`` of the first accept
+                                 that it covers
+NAK repeat on timer              ``NAK_TIMER`` cycles after the NAK before it
+link credit of a buffered flit   one cycle before the flit's last beat leaves the north pins
+===============================  ===========================================================
+
+A timer ACK due in the ``M`` of an accept carries the number from before that
+accept. Messages due in one cycle are resolved as given under Requests that
+meet.
+
 Requests that meet
 ------------------
 
@@ -146,13 +168,15 @@ a configuration write while any port is enabled              refused with ``apb_
 NAK repetition and timers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While the drop state is set, a NAK of the committed ``E`` is repeated when a
-dropped flit with a bad CRC carries ``E`` in its header, and when
-``NAK_TIMER`` cycles have passed since the last NAK. The NAK timer restarts at
-every NAK. An ACK is sent once ``ACK_COUNT`` flits have been accepted since
-the last ACK (a count of 0 acts as 1), or once at least one has been accepted
-and ``ACK_TIMER`` cycles have passed since the first of them, and at once for a
-duplicate.
+The bremen-rx specification (Receiver rules) says when a NAK is repeated and
+when an ACK is due, and the table under Transmit cluster gives the cycle. An
+``ACK_COUNT`` of 0 acts as 1.
+
+A timer NAK due in the cycle of the accept that clears ``D`` is sent with the
+``E`` from before that accept, and the ACK follows in the next cycle. A new
+``NAK_TIMER`` applies from the next NAK, and a new ``ACK_TIMER`` from the next
+accept that is the first an ACK covers. An interval under way keeps the old
+value.
 
 Resets
 ~~~~~~
@@ -196,7 +220,12 @@ address       register                type  reset     fields
 
 The port counters of port ``p`` sit at ``0x100 + 0x20p`` and the credit
 counters at ``0x200 + 4p``. Counters saturate at ``0xFFFF``. RC means read and
-clear by write: any write sets the counter to 0. ``MARKER_PERIOD``,
-``NAK_TIMER`` and ``ACK_CONTROL`` are the configuration registers, and a write
-to them while any bit of ``CTRL`` is set is refused. Clearing a port's enable
-returns its lanes to searching, and its link and buffer state is kept.
+clear by write: any write sets the counter to 0. A flit dropped by the first
+row of the verdict table (bremen-rx specification, Receiver rules) is never
+signalled or counted as a sequence error or a duplicate.
+
+``MARKER_PERIOD``, ``NAK_TIMER`` and ``ACK_CONTROL`` are the configuration
+registers, and a write to them while any bit of ``CTRL`` is set is refused.
+
+Clearing a port's enable returns its lanes to searching. Its link and buffer
+state is kept, and its timers, ACKs, NAKs, link credits and buffer reads go on.

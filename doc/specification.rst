@@ -85,9 +85,9 @@ Each lane finds its markers as follows:
 - A locked lane removes the word at each marker position by position alone. It
   compares the word with the marker only to check lock. Payload that equals the
   marker is therefore never removed.
-- The port is aligned once all four lanes are locked. Reading then starts at
-  the first data word after a marker in each lane's buffer, and that word is
-  beat 0 of a flit.
+- The port is aligned once all four lanes are locked and each holds the words
+  since the same marker slot. Reading then starts at the first data word after
+  a marker in each lane's buffer, and that word is beat 0 of a flit.
 
 The port loses alignment, and every lane returns to searching, when a locked
 lane's marker position holds another word, when a lane's elastic buffer
@@ -107,7 +107,10 @@ below.
 
 Note that one candidate is tracked at a time, so payload that repeats the
 marker value more often than once a period can delay a lane's lock
-indefinitely. This is a known weakness of the rule. Marker-valued payload
+indefinitely. Payload that holds the marker value in two words ``P + 1`` valid
+words apart makes a searching lane lock on payload. Beats are then framed from
+the wrong words and fail their CRC until that lane's marker position holds
+another word. Both are known weaknesses of the rule. Marker-valued payload
 after lock is removed by nothing and delivered intact.
 
 Receiver rules
@@ -145,23 +148,27 @@ CRC good, other number, not ``D``                         dropped, NAK(``E``) se
 CRC good, other number, ``D``                             dropped
 ========================================================  ===========================================================
 
-The first row that matches applies. A filled flit is one that the port
-completed after losing alignment (see the bypass below). The VC-full row is
-never reached with a link partner that keeps to its credits, so an overflow
-count flags a partner fault.
+The first row that matches applies. A taken flit dropped by the first row
+also counts as failing, so a flit started while it awaited its verdict is
+dropped too. A filled flit is one that the port completed after losing
+alignment (see the bypass below). The VC-full row is never reached with a link
+partner that keeps to its credits. ``PORT_OVERFLOWS`` counts every flit that
+found its VC full at beat 0, whatever its verdict, and a flit whose VC field
+was corrupted can therefore count there too.
 
 When a taken flit fails, every later flit of the port that has started is
 dropped, and those already forwarded are cancelled. A NAK is therefore raised
 only once every earlier verdict is in, and it always carries the committed
-``E``. While ``D`` is set, the NAK is also repeated every ``NAK_TIMER`` cycles
-after the last one, so that a lost NAK or a failed resend never hangs the link.
+``E``. While ``D`` is set, the NAK is also repeated on the NAK timer
+(``NAK_TIMER``), so that a lost NAK or a failed resend never hangs the link.
 
 ACKs are coalesced. An ACK carries the last accepted number, ``E - 1``. It is
-sent once ``ACK_COUNT`` flits have been accepted since the last ACK, or once at
-least one has and ``ACK_TIMER`` cycles have passed since the first of them, and
-at once on a duplicate. A NAK and an ACK due in the same cycle send the NAK,
-and the ACK follows in the next cycle. At most one message leaves a port in a
-cycle.
+sent once ``ACK_COUNT`` flits have been accepted since the last ACK, or on the
+ACK timer (``ACK_TIMER``) once at least one has, and at once on a duplicate. A
+NAK and an ACK due in the same cycle send the NAK, and the ACK follows in the
+next cycle. At most one message leaves a port in a cycle. The cycle in which
+each message and link credit leaves is given in the interface specification
+(Transmit cluster).
 
 Link credits
 ~~~~~~~~~~~~
@@ -463,15 +470,17 @@ Lane deskew
 -----------
 
 Each lane has an elastic buffer of ``LANE_BUFFER_DEPTH`` words of 64 bits. A
-lane writes its data words from cycle 2 on; reading starts once all four lanes
-are locked, at the marker position in each buffer. The earliest lane must hold
+lane writes its data words from cycle 2 on, and reading starts once the port
+is aligned, at the marker position in each buffer. The earliest lane must hold
 every word that arrives before the latest lane's word of the same slot, and two
-entries cover the write and read stages, so the tolerated lane skew is
-``LANE_BUFFER_DEPTH - 2`` cycles of continuous words. A larger skew never
-aligns when words are continuous. With idle slots after a marker it can align
-and then lose alignment in a later period, which is counted, and no beat is
-ever framed from the wrong words. A skew beyond that overflows the earliest
-lane's buffer and the port loses alignment.
+entries cover the write and read stages. The tolerated lane skew is therefore
+``LANE_BUFFER_DEPTH - 2`` cycles of continuous words.
+
+A larger skew, below ``P + 1 - (LANE_BUFFER_DEPTH - 2)`` words, never aligns
+when words are continuous, because the earliest lane's buffer overflows while
+it waits for the latest lane's marker. With idle slots after a marker it can
+align, and it then loses alignment when that buffer overflows in a later
+period. The loss is counted, and no beat is ever framed from the wrong words.
 
 Resets
 ------
@@ -481,7 +490,10 @@ asserted asynchronously and released through a two-flop synchronizer in its
 own domain at the top. Every other register has a synchronous reset. The top
 carries the synchronized core reset to each partition through a reset
 pipeline, and the top's own core registers take it through a pipeline of the
-same depth, so every core register enters and leaves reset on the same edge.
+same depth, so every core register leaves reset on the same edge. Core
+registers enter it at the fourth rising edge of ``clk`` after ``rst_n`` falls,
+or the fifth. Until then inputs are still taken and outputs can still change,
+and the reset clears their effects.
 Every ``clock_gate`` is enabled while its domain's reset is asserted, so that
 gated registers see the synchronous reset.
 
