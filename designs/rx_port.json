@@ -60,7 +60,8 @@
       "+test=lanes +seed=1",
       "+test=resets +seed=1",
       "+test=sweep",
-      "+test=registers"
+      "+test=registers",
+      "+test=verdicts"
     ]
   },
   "spec": "doc/specification.rst",

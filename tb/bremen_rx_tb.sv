@@ -249,6 +249,31 @@ module bremen_rx_tb;
     end
   end
 
+  // PIN LOG
+  // One port's beat-0 slots, flits at the crossbar and ACK or NAK messages,
+  // for tests that name exact flits and cycles.
+  typedef struct {
+    int    cycle;
+    flit_t data;
+  } start_entry_t;
+
+  typedef struct {
+    int         cycle;
+    bit         nak;
+    logic [9:0] seq;
+  } message_entry_t;
+
+  int             logged_port = -1;
+  start_entry_t   start_log [$];
+  arrival_t       north_log [$];
+  message_entry_t message_log [$];
+
+  function automatic void clear_log();
+    start_log.delete();
+    north_log.delete();
+    message_log.delete();
+  endfunction
+
   // EVERY CYCLE
   function automatic void idle_check(int port);
     if (xbar_valid[port] !== 1'b0 || xbar_first[port] !== 1'b0 || xbar_last[port] !== 1'b0 ||
@@ -263,6 +288,7 @@ module bremen_rx_tb;
     slot_t        slot;
     logic [255:0] data;
     logic [3:0]   valid;
+    arrival_t     arrival;
 
     if (!armed[port]) begin
       if (rst_n && core_edge >= 6) begin
@@ -309,14 +335,24 @@ module bremen_rx_tb;
       beats_total[port]++;
     end
     while (crossbar[port].finished.size() > 0) begin
-      model[port].take_arrival(crossbar[port].finished.pop_front(), cycle);
+      arrival = crossbar[port].finished.pop_front();
+      if (port == logged_port) begin
+        north_log.push_back(arrival);
+      end
+      model[port].take_arrival(arrival, cycle);
     end
     model[port].check_credits(cycle, tx_credit[port]);
     partner[port].receive(cycle, tx_ack_valid[port], tx_ack_nak[port], tx_ack_seq[port], tx_credit[port]);
+    if (port == logged_port && tx_ack_valid[port]) begin
+      message_log.push_back('{cycle: cycle, nak: tx_ack_nak[port], seq: tx_ack_seq[port]});
+    end
 
     // Link partner
     slot = partner[port].step(cycle);
     model[port].take_slot(slot, cycle);
+    if (port == logged_port && slot.kind == SLOT_DATA && slot.word == 0) begin
+      start_log.push_back('{cycle: cycle, data: slot.whole});
+    end
     if (partner[port].training && model[port].aligned) begin
       partner[port].training = 1'b0;
     end
@@ -539,18 +575,22 @@ module bremen_rx_tb;
     end
   endtask
 
+  function automatic string counter_name(int index);
+    string names [COUNTERS];
+    names = '{"PORT_ACCEPTED", "PORT_CRC_ERRORS", "PORT_SEQ_ERRORS", "PORT_DUPLICATES", "PORT_NAKS",
+              "PORT_CANCELS", "PORT_OVERFLOWS", "PORT_LOCK_LOSSES"};
+    return names[index];
+  endfunction
+
   // Counter registers and crossbar credit counters against the model.
   task automatic check_registers(int port, string where);
     logic [31:0] data;
     bit          error;
     logic [31:0] credit_value;
-    string       names [COUNTERS];
-    names = '{"PORT_ACCEPTED", "PORT_CRC_ERRORS", "PORT_SEQ_ERRORS", "PORT_DUPLICATES", "PORT_NAKS",
-              "PORT_CANCELS", "PORT_OVERFLOWS", "PORT_LOCK_LOSSES"};
     for (int index = 0; index < COUNTERS; index++) begin
       apb_read(counter_address(port, index), data, error);
       if (error || !model[port].counter_matches(index, int'(data))) begin
-        bench_error($sformatf("port %0d: %s: %s reads %0d%s, model gives %0d to %0d", port, where, names[index],
+        bench_error($sformatf("port %0d: %s: %s reads %0d%s, model gives %0d to %0d", port, where, counter_name(index),
                               data, error ? " with pslverr" : "",
                               index == COUNT_NAKS ? model[port].naks_observed :
                               index == COUNT_CANCELS ? model[port].cancels_observed : model[port].low[index],
@@ -1716,6 +1756,328 @@ module bremen_rx_tb;
     end
   endtask
 
+  // VERDICTS
+  // Port 0 alone carries VC 2, with lanes in step and an ACK count of 1.
+  // Flit A, numbered E, has a payload bit of beat 1 flipped. Flit B follows
+  // it after two idle slots, so that its beat 0 is framed one cycle after
+  // A's verdict and is judged against the committed E and D. A beat 0 one
+  // slot earlier would still count as started while A was pending.
+  localparam int BYPASS_LATENCY = 7;       // south pins to north pins
+  localparam int FLIPPED_BIT    = 356;     // beat 1, bit 100
+  localparam int PAIR_GAP       = 2;       // idle slots between A and B
+  localparam int EARLY_CREDIT   = 5;       // slots from A's beat 0 to the crossbar credit
+
+  function automatic string flit_name(flit_t flit);
+    string name;
+    name = $sformatf("seq %0d VC %0d", flit_seq(flit), flit_vc(flit));
+    if (!flit_crc_good(flit)) begin
+      name = {name, " with a bad CRC"};
+    end
+    return name;
+  endfunction
+
+  // New flits on port 0, then a wait until every one is acknowledged
+  task automatic verdicts_send(int count, string where);
+    int waited;
+    partner[0].new_budget = count;
+    partner[0].sending    = 1'b1;
+    waited = 0;
+    while ((partner[0].new_budget != 0 || !partner[0].quiet()) && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= 2000) begin
+      bench_error($sformatf("verdicts %s: %0d flits unsent and %0d unacknowledged after %0d cycles", where,
+                            partner[0].new_budget, partner[0].unacked.size(), waited));
+    end
+    partner[0].sending    = 1'b0;
+    partner[0].new_budget = 0;
+  endtask
+
+  // Flits on VC 0 push the next marker past the words that follow.
+  task automatic verdicts_prepare(int flits);
+    int pattern [$];
+    pattern = partner[0].vc_pattern;
+    partner[0].vc_pattern = '{0};
+    while (partner[0].marker_period - partner[0].words_since_marker < BEATS * flits) begin
+      verdicts_send(1, "marker spacing");
+    end
+    partner[0].vc_pattern = pattern;
+    clear_counters(0);
+    clear_log();
+  endtask
+
+  // B is either a new flit numbered E + 1 or a clean copy of A sent ahead of
+  // the NAK, as after a timer replay.
+  task automatic verdicts_pair(bit resend, string where, output start_entry_t first, output start_entry_t second);
+    logic [9:0] number;
+    int         found;
+    number = partner[0].next_seq;
+    partner[0].add_fault(FAULT_PAYLOAD, int'(number), 1, FLIPPED_BIT / 256, 0, FLIPPED_BIT % 256);
+    if (resend) begin
+      partner[0].resend_gap = PAIR_GAP;
+      verdicts_send(1, where);
+    end else begin
+      partner[0].flit_gap = PAIR_GAP;
+      verdicts_send(2, where);
+    end
+    partner[0].flit_gap   = 0;
+    partner[0].resend_gap = -1;
+
+    // The pair as it went on the wire
+    found = -1;
+    foreach (start_log[index]) begin
+      if (found < 0 && flit_seq(start_log[index].data) == number && !flit_crc_good(start_log[index].data)) begin
+        found = index;
+      end
+    end
+    if (found < 0 || found + 1 >= start_log.size()) begin
+      bench_error($sformatf("verdicts %s: flits A and B never reached the wire", where));
+      first  = '{cycle: -1000, data: '0};
+      second = '{cycle: -1000, data: '0};
+      return;
+    end
+    first  = start_log[found];
+    second = start_log[found + 1];
+    if (second.cycle - first.cycle != BEATS + PAIR_GAP) begin
+      bench_error($sformatf("verdicts %s: B left %0d slots after A, not %0d", where, second.cycle - first.cycle,
+                            BEATS + PAIR_GAP));
+    end
+    if (flit_vc(first.data) != 2'd2 || flit_vc(second.data) != 2'd2 || !flit_crc_good(second.data)) begin
+      bench_error($sformatf("verdicts %s: A is %s and B %s with CRC %s", where, flit_name(first.data),
+                            flit_name(second.data), flit_crc_good(second.data) ? "good" : "bad"));
+    end
+    if (resend && (first.data ^ second.data) !== flit_t'(1) << FLIPPED_BIT) begin
+      bench_error($sformatf("verdicts %s: B is not the clean copy of A", where));
+    end
+    if (!resend && flit_seq(second.data) != seq_add(number, 1)) begin
+      bench_error($sformatf("verdicts %s: B is %s, not E + 1", where, flit_name(second.data)));
+    end
+    $display("NOTE verdicts %s: A (%s) in slot %0d, B (%s) in slot %0d", where, flit_name(first.data), first.cycle,
+             flit_name(second.data), second.cycle);
+  endtask
+
+  // CHECKS AT THE PINS
+  function automatic void expect_north(string where, int index, flit_t data, bit cancelled, int first_time);
+    if (index >= north_log.size()) begin
+      bench_error($sformatf("verdicts %s: crossbar flit %0d never came, expected %s", where, index, flit_name(data)));
+      return;
+    end
+    if (north_log[index].data !== data) begin
+      bench_error($sformatf("verdicts %s: crossbar flit %0d in cycle %0d carries %s, not the data of %s", where,
+                            index, north_log[index].first_time, flit_name(north_log[index].data), flit_name(data)));
+    end
+    if (north_log[index].cancelled && !cancelled) begin
+      bench_error($sformatf("verdicts %s: crossbar flit %0d (%s) was cancelled", where, index, flit_name(data)));
+    end
+    if (!north_log[index].cancelled && cancelled) begin
+      bench_error($sformatf("verdicts %s: crossbar flit %0d (%s) was not cancelled", where, index, flit_name(data)));
+    end
+    if (first_time >= 0 && north_log[index].first_time != first_time) begin
+      bench_error($sformatf("verdicts %s: crossbar flit %0d (%s) began in cycle %0d, not %0d", where, index,
+                            flit_name(data), north_log[index].first_time, first_time));
+    end
+  endfunction
+
+  function automatic void expect_flit_count(string where, int count);
+    if (north_log.size() != count) begin
+      bench_error($sformatf("verdicts %s: %0d flits at the crossbar, expected %0d", where, north_log.size(), count));
+    end
+  endfunction
+
+  // Messages from A's slot on. A's NAK and, for a resend, B's ACK come at
+  // the latencies that the run has held for each kind since its first
+  // message. Returns the ACKs of E beyond the first, which answer a replayed
+  // copy of A that arrived as a duplicate.
+  function automatic int expect_messages(string where, start_entry_t first, start_entry_t second, bit resend);
+    message_entry_t after [$];
+    message_entry_t wanted [$];
+    logic [9:0]     number;
+    int             nak_latency;
+    int             ack_latency;
+    int             repeats;
+    number      = flit_seq(first.data);
+    nak_latency = reference_model_pkg::message_latency[MESSAGE_NAK];
+    ack_latency = reference_model_pkg::message_latency[MESSAGE_ACK_COUNT];
+    if (nak_latency < 0 || ack_latency < 0) begin
+      bench_error($sformatf("verdicts %s: no NAK or ACK latency learnt for the timing check", where));
+    end
+    foreach (message_log[index]) begin
+      if (message_log[index].cycle > first.cycle) begin
+        after.push_back(message_log[index]);
+      end
+    end
+    wanted.push_back('{cycle: first.cycle + BEATS - 1 + nak_latency, nak: 1'b1, seq: number});
+    if (resend) begin
+      wanted.push_back('{cycle: second.cycle + BEATS - 1 + ack_latency, nak: 1'b0, seq: number});
+    end else begin
+      wanted.push_back('{cycle: -1, nak: 1'b0, seq: number});
+      wanted.push_back('{cycle: -1, nak: 1'b0, seq: seq_add(number, 1)});
+    end
+    repeats = 0;
+    for (int index = wanted.size(); index < after.size(); index++) begin
+      repeats += (!after[index].nak && after[index].seq == number) ? 1 : 0;
+    end
+    if (after.size() < wanted.size() || after.size() - wanted.size() > (resend ? 1 : 0)) begin
+      bench_error($sformatf("verdicts %s: %0d ACK or NAK messages after A, expected %0d", where, after.size(),
+                            wanted.size()));
+    end
+    foreach (after[index]) begin
+      if (index < wanted.size() ? (after[index].nak != wanted[index].nak || after[index].seq != wanted[index].seq)
+                                : (after[index].nak || after[index].seq != number)) begin
+        bench_error($sformatf("verdicts %s: message %0d in cycle %0d is %s(%0d), expected %s(%0d)", where, index,
+                              after[index].cycle, after[index].nak ? "NAK" : "ACK", after[index].seq,
+                              (index < wanted.size() && wanted[index].nak) ? "NAK" : "ACK",
+                              index < wanted.size() ? wanted[index].seq : number));
+      end else if (index < wanted.size() && wanted[index].cycle >= 0 && after[index].cycle != wanted[index].cycle) begin
+        bench_error($sformatf("verdicts %s: %s(%0d) in cycle %0d, expected in cycle %0d", where,
+                              after[index].nak ? "NAK" : "ACK", after[index].seq, after[index].cycle,
+                              wanted[index].cycle));
+      end
+    end
+    return repeats;
+  endfunction
+
+  // A duplicate that finds its VC full may count as an overflow or not, so
+  // the overflow count is a range.
+  task automatic expect_counters(string where, int accepted, int crc_errors, int seq_errors, int duplicates,
+                                 int naks, int cancels, int overflows_most);
+    logic [31:0] data;
+    bit          error;
+    int          least [COUNTERS];
+    int          most [COUNTERS];
+    least = '{accepted, crc_errors, seq_errors, duplicates, naks, cancels, 0, 0};
+    most  = '{accepted, crc_errors, seq_errors, duplicates, naks, cancels, overflows_most, 0};
+    for (int index = 0; index < COUNTERS; index++) begin
+      apb_read(counter_address(0, index), data, error);
+      if (error || int'(data) < least[index] || int'(data) > most[index]) begin
+        bench_error($sformatf("verdicts %s: %s reads %0d%s, expected %0d to %0d", where, counter_name(index), data,
+                              error ? " with pslverr" : "", least[index], most[index]));
+      end
+    end
+    check_registers(0, where);
+  endtask
+
+  // CASES
+  task automatic verdicts_start();
+    partner[0].vc_pattern = '{2};
+    quick_start(4'h1, 1024, 256, 1, 32);
+    wait_aligned(4'h1, 4000);
+    partner[0].new_budget = 0;
+    settle(4'h1, 2000, "verdicts start");
+  endtask
+
+  // B numbered E + 1 is not taken. At its verdict it is a good flit with
+  // another number while D is set, so it is dropped and counted.
+  task automatic verdicts_ahead();
+    start_entry_t first;
+    start_entry_t second;
+    verdicts_prepare(2);
+    verdicts_pair(1'b0, "case a", first, second);
+    settle(4'h1, 2000, "verdicts case a");
+
+    // A cancelled, then the resends of E and E + 1
+    expect_north("case a", 0, first.data, 1'b1, first.cycle + BYPASS_LATENCY);
+    expect_north("case a", 1, first.data ^ (flit_t'(1) << FLIPPED_BIT), 1'b0, -1);
+    expect_north("case a", 2, second.data, 1'b0, -1);
+    expect_flit_count("case a", 3);
+    foreach (north_log[index]) begin
+      if (north_log[index].first_time == second.cycle + BYPASS_LATENCY) begin
+        bench_error($sformatf("verdicts case a: B was forwarded in cycle %0d", north_log[index].first_time));
+      end
+    end
+    void'(expect_messages("case a", first, second, 1'b0));
+    expect_counters("case a", 2, 1, 1, 0, 1, 1, 0);
+  endtask
+
+  // B is A's good resend. It is taken against E, forwarded and accepted.
+  task automatic verdicts_resend();
+    start_entry_t first;
+    start_entry_t second;
+    int           duplicates;
+    verdicts_prepare(2);
+    verdicts_pair(1'b1, "case b", first, second);
+    settle(4'h1, 2000, "verdicts case b");
+
+    expect_north("case b", 0, first.data, 1'b1, first.cycle + BYPASS_LATENCY);
+    expect_north("case b", 1, second.data, 1'b0, second.cycle + BYPASS_LATENCY);
+    expect_flit_count("case b", 2);
+    duplicates = expect_messages("case b", first, second, 1'b1);
+    expect_counters("case b", 1, 1, 0, duplicates, 1, 1, 0);
+  endtask
+
+  // The crossbar holds VC 2's only credit with flit X, so A is buffered,
+  // with some flits buffered ahead of it. A's slot is freed at its verdict,
+  // and B, A's good resend, is written there and leaves with its own data
+  // once the crossbar returns the credit. With an early credit and nothing
+  // ahead, the credit is back for B's decision, which then finds VC 2 empty
+  // and forwards B.
+  task automatic verdicts_buffered(int ahead, bit early_credit, string where);
+    start_entry_t first;
+    start_entry_t second;
+    int           duplicates;
+    int           release_cycle;
+    verdicts_prepare(ahead + 3);
+    crossbar[0].stalled[2] = 1'b1;
+    verdicts_send(ahead + 1, {where, ", the flits ahead"});
+    if (partner[0].credits[2] != LINK_CREDITS - ahead) begin
+      bench_error($sformatf("verdicts %s: %0d link credits of VC 2 left for A, expected %0d", where,
+                            partner[0].credits[2], LINK_CREDITS - ahead));
+    end
+
+    // The early credit reaches the pins a cycle after A's decision and five
+    // cycles before B's, more than the four-cycle credit window, so the
+    // credit view's own latency does not decide the case.
+    if (early_credit) begin
+      fork
+        verdicts_pair(1'b1, where, first, second);
+        begin
+          while (start_log.size() <= ahead + 1) begin
+            wait_cycles(1);
+          end
+          release_cycle = start_log[ahead + 1].cycle + EARLY_CREDIT;
+          crossbar[0].release_at[2] = release_cycle;
+        end
+      join
+    end else begin
+      verdicts_pair(1'b1, where, first, second);
+      wait_cycles(40);
+      release_cycle = cycle;
+      crossbar[0].stalled[2] = 1'b0;
+    end
+    settle(4'h1, 2000, {"verdicts ", where});
+
+    // X forwarded, the rest after the release with B last
+    expect_north(where, 0, start_log[0].data, 1'b0, start_log[0].cycle + BYPASS_LATENCY);
+    for (int index = 1; index <= ahead; index++) begin
+      expect_north(where, index, start_log[index].data, 1'b0, -1);
+    end
+    expect_north(where, ahead + 1, second.data, 1'b0, early_credit ? second.cycle + BYPASS_LATENCY : -1);
+    expect_flit_count(where, ahead + 2);
+    if (north_log.size() > 1 && north_log[1].first_time <= release_cycle) begin
+      bench_error($sformatf("verdicts %s: a buffered flit left in cycle %0d, before the crossbar returned credit",
+                            where, north_log[1].first_time));
+    end
+    duplicates = expect_messages(where, first, second, 1'b1);
+    expect_counters(where, ahead + 2, 1, 0, duplicates, 1, 0, ahead == LINK_CREDITS - 1 ? duplicates : 0);
+  endtask
+
+  task automatic test_verdicts();
+    logged_port = 0;
+    power_on(4'h0);
+    verdicts_start();
+    verdicts_ahead();
+    verdicts_resend();
+
+    // One crossbar credit on VC 2
+    crossbar[0].depth[2] = 1;
+    power_on(4'h0);
+    verdicts_start();
+    verdicts_buffered(0, 1'b0, "case c");
+    verdicts_buffered(LINK_CREDITS - 1, 1'b0, "case d");
+    verdicts_buffered(0, 1'b1, "case e");
+  endtask
+
   // The byte table must agree with the bit-by-bit rule of the specification.
   function automatic void check_crc_table();
     flit_t flit;
@@ -1740,6 +2102,7 @@ module bremen_rx_tb;
       "sweep":     test_sweep();
       "registers": test_registers();
       "clearing":  test_clearing();
+      "verdicts":  test_verdicts();
       default:     bench_error($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);

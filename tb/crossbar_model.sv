@@ -18,6 +18,7 @@ package crossbar_model_pkg;
     int drain_delay    [VCS];              // cycles a flit stays before its credit returns
     int drain_interval [VCS];              // least cycles between two credits of a VC
     bit stalled        [VCS];
+    int release_at     [VCS];              // cycle that ends a stall, or -1
 
     // STATE
     bit       announcing;
@@ -44,6 +45,7 @@ package crossbar_model_pkg;
         drain_delay[vc]    = 2;
         drain_interval[vc] = 1;
         stalled[vc]        = 1'b0;
+        release_at[vc]     = -1;
       end
       reset();
     endfunction
@@ -202,6 +204,10 @@ package crossbar_model_pkg;
         return pulse;
       end
       for (int vc = 0; vc < VCS; vc++) begin
+        if (stalled[vc] && release_at[vc] >= 0 && cycle >= release_at[vc]) begin
+          stalled[vc]    = 1'b0;
+          release_at[vc] = -1;
+        end
         if (to_announce[vc] > 0) begin
           to_announce[vc]--;
           pulse[vc] = 1'b1;

@@ -45,6 +45,7 @@ package link_partner_pkg;
     int turnaround     = 3;                // idle slots ahead of every replay
     int max_unacked    = 512;
     int flit_gap       = 0;                // idle slots after every new flit
+    int resend_gap     = -1;               // idle slots before an early clean copy of a faulted new flit
 
     // TRAFFIC
     bit training       = 1'b0;             // flits that the receiver must never frame
@@ -89,6 +90,7 @@ package link_partner_pkg;
     bit         current_dropped;
     flit_t      last_new;
     bit         ahead_sent;
+    flit_t      early_copies [$];
 
     logic [255:0] history_data  [8];
     logic [3:0]   history_valid [8];
@@ -143,6 +145,8 @@ package link_partner_pkg;
       ignore_naks        = 1'b0;
       last_new           = '0;
       ahead_sent         = 1'b0;
+      resend_gap         = -1;
+      early_copies.delete();
       for (int index = 0; index < 8; index++) begin
         history_data[index]  = '0;
         history_valid[index] = '0;
@@ -356,9 +360,16 @@ package link_partner_pkg;
       int     fault_index;
       int     vc;
       bit     oversend;
+      flit_t  clean;
       stop_lane       = -1;
       current_dropped = 1'b0;
-      if (replaying && replay_index < unacked.size()) begin
+      if (early_copies.size() > 0) begin
+        // A resend ahead of the NAK, as after a timer replay. It spends no
+        // credit, and the replay window already holds the flit.
+        current          = early_copies.pop_front();
+        current_replay   = 1'b1;
+        current_true_seq = flit_seq(current);
+      end else if (replaying && replay_index < unacked.size()) begin
         current          = unacked[replay_index];
         current_replay   = 1'b1;
         current_true_seq = flit_seq(current);
@@ -422,11 +433,16 @@ package link_partner_pkg;
           idle_pending = flit_gap;
         end
       end
+      clean       = current;
       fault_index = find_fault(current_true_seq, current_replay);
       if (fault_index >= 0 && !training) begin
         fault = faults[fault_index];
         faults.delete(fault_index);
         apply_fault(fault);
+        if (resend_gap >= 0 && !current_replay) begin
+          early_copies.push_back(clean);
+          idle_pending = resend_gap;
+        end
       end
       current_active = 1'b1;
       current_word   = 0;

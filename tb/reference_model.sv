@@ -103,6 +103,7 @@ package reference_model_pkg;
   localparam int MESSAGE_LATENCY_MIN = 7;
   localparam int MESSAGE_LATENCY_MAX = 16;
   localparam int DECIDE_DELAY        = 6;
+  localparam int VERDICT_SEEN        = 8;  // from a flit's verdict_ref to the first occupancy time that sees its verdict
   localparam int MATCH_PATIENCE      = 48;
   localparam int PROGRESS_LIMIT      = 64;
 
@@ -429,7 +430,12 @@ package reference_model_pkg;
     // Bounds on the VC's taken flits still holding a slot at time T, from
     // the verdicts and from what the pins have shown by then. A passing
     // flit may have freed its slot only if some flit of its VC has begun
-    // to leave, forwarded or read.
+    // to leave, forwarded or read. No flit frees its slot before its
+    // verdict, and a decision at beat 0 sees a verdict only when its beat 0
+    // reaches the south pins three or more cycles after that flit's beat 3,
+    // which is T = verdict_ref + VERDICT_SEEN. A beat 0 two cycles after it
+    // is framed in the verdict cycle and still finds the slot held. A failed
+    // flit frees its slot exactly at its verdict.
     function void occupancy(int vc, int when, output int least, output int most);
       int taken_count;
       int maybe_count;
@@ -457,14 +463,14 @@ package reference_model_pkg;
           continue;
         end
         taken_count++;
-        if (entry.verdict_ref + 4 <= when) begin
+        if (entry.verdict_ref + VERDICT_SEEN <= when) begin
           if (entry.passed) begin
             passed_possible++;
           end else begin
             failed_possible++;
           end
         end
-        if (!entry.passed && entry.verdict_ref + 12 <= when) begin
+        if (!entry.passed && entry.verdict_ref + VERDICT_SEEN <= when) begin
           structure_freed++;
           failed_sure++;
         end else if (entry.passed && entry.delivered >= 0 && entry.delivered <= when) begin
@@ -584,6 +590,7 @@ package reference_model_pkg;
         result.high[COUNT_SEQ_ERRORS] = 1;
       end else begin
         result.kind = VERDICT_SILENT;
+        result.low[COUNT_SEQ_ERRORS]  = 1;
         result.high[COUNT_SEQ_ERRORS] = 1;
       end
       result.failed = (taken_now == 1) && !result.accept;

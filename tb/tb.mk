@@ -11,7 +11,7 @@ SIM_PERIOD  := 0.888
 # needs the register check, which only this build binds in, so the sign-off
 # bench does not list it.
 SIM_RUNS    := test=workload test=errors,seed=1 test=errors,seed=2 test=errors,seed=3 test=credits,seed=1 \
-               test=lanes,seed=1 test=resets,seed=1 test=sweep test=registers test=clearing
+               test=lanes,seed=1 test=resets,seed=1 test=sweep test=registers test=verdicts test=clearing
 
 SIM_BINARY  := $(SIM_DIR)/obj/V$(BENCH_TOP)
 
