@@ -249,6 +249,14 @@ T28  bremen_rx, no leaf fed   working   clock tree   +56.0      0    +6.8      n
 28   bremen_rx, port          f7011c7   ECO (second  +29.2      0    +8.1      0         0    3,271
      registers, target 28              round),
                                          final
+29   rx_port, verdict-cycle    b8f9495   clock tree   +18.8      0    +7.0      n/a       n/a  n/a
+     mend, from synthesis
+29   rx_port                   b8f9495   route        -3.3       n/a  +3.0      0         0    n/a
+29   rx_port                   b8f9495   ECO (first   -0.1       n/a  +6.0      0         0    n/a
+                                         round)
+29   rx_port                   b8f9495   ECO (second  +5.6       0    +5.8      0         0    3,303
+                                         round),
+                                         final
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the
@@ -268,5 +276,6 @@ the budget and insertion build (``clean_run23.rst``, run 23), the release
 1.1 build (``clean_run24.rst``, run 24) and the spare-cell trial on it
 (``spare_cells.rst``), the release 1.2 build with its trials
 (``clean_run25.rst``, run 25), its second build (``clean_run26.rst``,
-run 26), its third (``clean_run27.rst``, run 27) and the recorded build
-(``clean_run28.rst``, run 28).
+run 26), its third (``clean_run27.rst``, run 27), the recorded build
+(``clean_run28.rst``, run 28) and the build of the verdict-cycle mend from
+synthesis (``clean_run29.rst``, run 29).

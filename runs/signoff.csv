@@ -20,15 +20,15 @@ rx_port,bench_bypass_latency_cycles,7
 rx_port,bench_cancel_latency_cycles,2
 rx_port,bench_cluster_gbps,1150.88
 rx_port,bench_port_gbps,288
-rx_port,cell_area_um2,3294.98
+rx_port,cell_area_um2,3302.5
 rx_port,core_area_um2,17577.2
 rx_port,die_area_um2,18199.6
 rx_port,excepted_endpoints,0
 rx_port,exceptions,4
-rx_port,hold_slack_ns,0.001888
+rx_port,hold_slack_ns,0.001085
 rx_port,period_ns,0.888
-rx_port,power_mw,55.4275
-rx_port,setup_slack_ns,0.00569
-rx_port,synth_cells,15918
+rx_port,power_mw,55.3736
+rx_port,setup_slack_ns,0.005632
+rx_port,synth_cells,15944
 rx_port,timed_endpoints,18188
-rx_port,wire_length_um,275449
+rx_port,wire_length_um,274815

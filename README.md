@@ -10,62 +10,53 @@ each.
 
 ![bremen_rx routed](runs/bremen_rx_final.png)
 
-**Status:** release 1.1 is signed off. Run 24, one `make THREADS=14 signoff`
-from a fresh clone at `ad1ba0d` with `build/` linked to an empty folder, built
-both levels from synthesis to their final views and passed every check of the
-project's own. The sign-off command passed at the partition, and at the top
-every check but record, because the top's figures had moved from release
-1.0's record. Once run 24's figures were recorded (`runs/signoff.csv`),
-`signoff run --release` gave `SIGNOFF PASS` at both levels on the same build,
-and `make signoff` run again in the same clone, which rebuilt no stage, gave
-`SIGNOFF PASS` at both levels and passed every own check. That build is
-release 1.1 (below). Release 1.0 (run 22 at `3a16ba5`) stays as it was.
+**Status:** release 1.1 (run 24 at `ad1ba0d`) is the last release; release
+1.0 (run 22 at `3a16ba5`) stays as it was. The repository's head holds
+release 1.2's changes, which are not released, and the mend of the beat-0
+decisions in a verdict cycle (`b8f9495`, the section RTL freeze). Run 29
+(`runs/clean_run29.rst`) builds the head's RTL from synthesis at both levels,
+at 14 threads, in a fresh clone with `build/` linked to an empty folder. Its
+partition gave `SIGNOFF PASS` on one `signoff run -j 4 --record` (setup
++5.6 ps at the slow corner, hold +1.1 ps in shift at the fast corner), and
+its figures are recorded in `runs/signoff.csv`. Its top was in the first
+ECO round when this README was written (route: setup +42.2 ps, hold
+-30.7 ps, no violation), so the top of this RTL is not signed off, and the
+table below keeps the top's figures of run 24 (release 1.1), marked as such.
+No release make, `signoff run --release` or hand-off has been made of run 29.
 
-Release 1.2 is in progress and not signed off. Runs 25 to 27
-(`runs/clean_run25.rst` to `runs/clean_run27.rst`) built its changes and the
-fixes for what each left open. Run 28 (`runs/clean_run28.rst`) built the
-fix for run 27's one miss, the port skew on one register, on run 26's
-partition at 14 threads: `signoff run --record` gave `SIGNOFF PASS` at both
-levels on that build (the partition: setup +5.7 ps, hold +1.9 ps; the top:
-setup +29.2 ps, hold +8.1 ps, port skew 36.0 ps against 44.4), and its
-figures are recorded in `runs/signoff.csv`. The release itself, one `make
-THREADS=14 signoff` from a fresh clone of the release commit with the
-record check included, `signoff run --release` and the hand-off, is still
-to come (the section Release 1.2, in progress). The table below stays
-release 1.1's, and the repository's head builds release 1.2's changes, not
-release 1.1, which is built from `ad1ba0d`.
-
-Every figure in the table comes from run 24 at `ad1ba0d`
-(`runs/clean_run24.rst`): the sign-off command's where it measures them, the
-project's own scripts' elsewhere. The layout pictures are run 24's.
+Figures marked run 29 come from its build of `b8f9495`, with the sign-off
+runs in the same clone at `24be918`, whose later commits change no stage
+input; the others come from run 24 at `ad1ba0d` (`runs/clean_run24.rst`).
+They are the sign-off command's where it measures them, the project's own
+scripts' elsewhere. The layout picture is run 24's.
 
 | target | limit | measured |
 |---|---|---|
-| core clock, setup | 0.888 ns | rx_port +3.7 ps, top +37.9 ps (sign-off, slow, func); flat +5.4 ps (func, slow) |
-| hold | not negative | rx_port +5.9 ps, top +11.5 ps (sign-off, fast); flat +6.1 ps (func, fast), +7.0 ps (shift, fast) |
-| port rate | at least 288 Gb/s | 288.00 (bench `test=workload`) |
-| cluster rate | at least 1,150 Gb/s | 1,150.88 (bench `test=workload`) |
-| bypass latency | at most 11 cycles | 7 (bench `test=workload`) |
-| cancel latency | at most 3 cycles | 2 (bench `test=workload`) |
-| partition utilization | 54% (53 to 55 accepted) | 54.26% |
+| core clock, setup | 0.888 ns | rx_port +5.6 ps (run 29); top +37.9 ps and flat +5.4 ps (run 24) (sign-off, slow, func) |
+| hold | not negative | rx_port +5.8 ps (func), +1.1 ps (shift) (run 29); top +11.5 ps, flat +6.1 ps (func), +7.0 ps (shift) (run 24) (fast) |
+| port rate | at least 288 Gb/s | 288.00 (bench `test=workload`, run 29) |
+| cluster rate | at least 1,150 Gb/s | 1,150.88 (bench `test=workload`, run 29) |
+| bypass latency | at most 11 cycles | 7 (bench `test=workload`, run 29) |
+| cancel latency | at most 3 cycles | 2 (bench `test=workload`, run 29) |
+| partition utilization | 54% (53 to 55 accepted) | 54.56% (run 29) |
 | partition outline | 17,800 to 18,300 um2 | 91.584 x 198.72 um, 18,199.6 um2 |
 | cluster outline | 121,800 to 124,000 um2 | 235.008 x 527.04 um, 123,858.6 um2 |
 | channels between partitions | at most 12 um | 8.64 um |
-| SLVT share | at most 35% of cells | rx_port 0.64%, top 0.36% |
-| clock insertion | at most 595 ps | rx_port 251.0 ps, cluster 505.3 ps |
-| clock skew | at most 100 ps | rx_port 46.1 ps, cluster 71.7 ps; port skew at the top 33.4 ps against 44.4 ps (sign-off, slow) |
-| taps within | 20 ps | 4.3 ps |
-| H-tree layers | M6 and M7 | 687.3 of 701.3 um (98%) on M6 and M7, the rest in via landings at its pins (`runs/tap_spread_run24.txt`) |
-| hold buffers | under 8% of cell area | rx_port 6.69%, top 7.41% |
-| static IR drop | 3% per rail (0.5% + 2.5%) | rx_port 0.36% against 0.5%, top 2.05% against 2.5%, sum 2.41% |
-| power | (not a limit) | 238.0 mW for the cluster in the sustained workload, SRAMs at their assumed power (sign-off, typical) |
-| cells | about 105,000 planned, corrected to the synthesized 76,000 | 15,957 a partition and 11,632 at the top synthesized, about 75,000 in all (`runs/cell_count.rst`) |
-| coverage | 90% of lines and branches | rx_port 99.4% / 98.5%, top 99.6% / 98.6% (sign-off) |
-| mutants | 85% and 70% caught | rx_port 90% / 85%, top 100% / 95% (sign-off) |
-| scan shift | every chain | all ten chains return 1,990 bits as sent on the final netlists, inverted on the six odd-length chains as their length predicts |
-| four-state reset | no unknown control output | the top's RTL, with the partitions simulated from their synthesized netlist, and both synthesized netlists pass. Icarus cannot read `rtl/credit_view.sv` line 43 and `rtl/input_buffer.sv` line 201, so the partition's own RTL is not simulated |
-| flat timing | no negative slack | func: setup +5.4 ps (slow), hold +6.1 ps (fast); shift: setup +1,715.8 ps, hold +7.0 ps |
-| partition budgets | each side within its budget | every group on both sides; least margin +0.2 ps (crossbar control setup, top) and +10.6 ps (crossbar data hold, top), `make check-budgets-flat` |
+| SLVT share | at most 35% of cells | rx_port 0.54% (run 29), top 0.36% (run 24) |
+| clock insertion | at most 595 ps | rx_port 257.3 ps (run 29), cluster 505.3 ps (run 24) |
+| clock skew | at most 100 ps | rx_port 50.8 ps, port skew 31.1 ps against 44.4 ps (run 29); cluster 71.7 ps, port skew at the top 33.4 ps (run 24) (sign-off, slow) |
+| taps within | 20 ps | 4.3 ps (run 24) |
+| H-tree layers | M6 and M7 | 687.3 of 701.3 um (98%) on M6 and M7, the rest in via landings at its pins (run 24, `runs/tap_spread_run24.txt`) |
+| hold buffers | under 8% of cell area | rx_port 7.57% (run 29), top 7.41% (run 24) |
+| static IR drop | 3% per rail (0.5% + 2.5%) | rx_port 0.40% against 0.5% (run 29); top 2.05% against 2.5%, sum 2.41% (run 24) |
+| power | (not a limit) | 55.4 mW a partition (run 29), 238.0 mW for the cluster (run 24), in the sustained workload, SRAMs at their assumed power (sign-off, typical) |
+| cells | about 105,000 planned, corrected to the synthesized 76,000 | 15,944 a partition (run 29) and 12,054 at the top (run 28) synthesized, about 76,000 in all (`runs/cell_count.rst`) |
+| coverage | 90% of lines and branches | rx_port 99.4% / 98.6% (run 29), top 99.6% / 98.6% (run 24) (sign-off) |
+| mutants | 85% and 70% caught | rx_port 90% / 85% (run 29), top 100% / 95% (run 24) (sign-off) |
+| scan shift | every chain | (run 24) all ten chains return 1,990 bits as sent on the final netlists, inverted on the six odd-length chains as their length predicts |
+| four-state reset | no unknown control output | (run 24) the top's RTL, with the partitions simulated from their synthesized netlist, and both synthesized netlists pass. Icarus cannot read `rtl/credit_view.sv` line 43 and `rtl/input_buffer.sv` line 201, so the partition's own RTL is not simulated |
+| flat timing | no negative slack | func: setup +5.4 ps (slow), hold +6.1 ps (fast); shift: setup +1,715.8 ps, hold +7.0 ps (run 24) |
+| partition budgets | each side within its budget | every group on both sides; least margin +0.2 ps (crossbar control setup, top) and +10.6 ps (crossbar data hold, top), `make check-budgets-flat` (run 24) |
 
 The plan's first estimate was 105,000 cells. The RTL synthesizes to about
 16,000 cells a partition and 12,000 at the top, 76,000 in all at the largest
@@ -73,7 +64,7 @@ lane buffer depth (8), and the planned size is corrected to that;
 `runs/cell_count.rst` has the figures. No logic was added to reach a size.
 
 Figures that rest on the SRAM's abstract, typical-only views are estimates:
-the partition's worst setup path ends at an SRAM's write data, and the power
+the partition's paths to and from an SRAM, and the power
 and the static drop count each SRAM at an assumed power (the integration
 notes, SRAM abstract views).
 
@@ -84,13 +75,22 @@ of run 24's thinnest paths, both cycle-identical and reviewed before they were
 written (the design review, Review of the timing changes to the RTL): the
 credit counters' debit and restore only select among counts formed a cycle
 ahead, and the input buffer's write-data selects have registers of their own.
-The testbench is locked at release 1.1's and passes unchanged (12 of 12 and 13
-of 13 runs); coverage (rx_port 99.4% and 98.5%, the top 99.6% and 98.6%) and
-mutants (90% and 85%, 100% and 95%) are at or above release 1.1's, and `make
-model` passes. Outlines: the partition `rx_port` 91.584 x
-198.72 um (18,199.6 um2); the die 235.008 x 527.04 um (123,858.6 um2), with
-the notch of 58.752 x 105.57 um at its north-east corner. Later RTL changes
-need a reason from a report, a review or a failing test.
+Outlines: the partition `rx_port` 91.584 x 198.72 um (18,199.6 um2); the die
+235.008 x 527.04 um (123,858.6 um2), with the notch of 58.752 x 105.57 um at
+its north-east corner. Later RTL changes need a reason from a report, a
+review or a failing test.
+
+`b8f9495` mends the beat-0 decisions of a flit framed one cycle after the
+verdict of a failing flit, which the receiver rules judge against the
+committed `E` and `D` (the specification, Receiver rules). The framing now
+takes that verdict's outcome for the speculative number and the marking for
+dropping, and the input buffer's slot check, tail and emptiness include the
+slot that the verdict frees. The testbench's `verdicts` run (`24be918`)
+covers it in five cases and failed on the RTL before the mend in every case.
+The bench passes 13 of 13 and 14 of 14 runs at the two levels (sign-off,
+run 29), `make sim` 11 of 11; coverage is 99.4% and 98.6% at the partition,
+mutants 90% and 85%. `make model` was not run again, since neither model
+changed and the pipeline model already follows the rule.
 
 ## What is closed and what is open
 
@@ -175,7 +175,10 @@ Open, and listed as weaknesses of release 1.1:
 - Two mutants are listed as misses in the test plan: the lane fault flag's
   survivor at the partition and the lane overflow within the skew limit at
   the top. The lane lock rule can be delayed by payload that repeats the
-  marker value more often than once a period.
+  marker value more often than once a period, and a searching lane can lock
+  on payload that holds the marker value in two words a period apart, whose
+  beats then fail their CRC until that lane loses lock (the specification,
+  Alignment markers).
 - The sign-off drc check samples windows (40 of the partition's 200 and
   255 of the top's 1,272), and its LVS traces metal to pins without
   extracting devices.
@@ -185,7 +188,7 @@ Open, and listed as weaknesses of release 1.1:
   round shares (`flow/eco_common.tcl`). Folding them together changes
   `flow/eco.tcl` and reruns every ECO round of both levels.
 
-## Release 1.2, in progress
+## Release 1.2 changes, not released
 
 What changed from release 1.1, and why (run 24's paths and reviews):
 
@@ -301,19 +304,18 @@ tree stage on:
   run 26's, unchanged (setup +5.7 ps, hold +1.9 ps in shift at the fast
   corner).
 
-Open before the release (run 28):
+Open (runs 28 and 29):
 
-- **The partition's own setup** is +5.7 ps at the slow corner, short of the
-  +20 ps aim. Registers of their own for the write-data selects (run 25) and
-  an earlier clock for the multiplexer's select (run 27, reverted) did not
-  reach it; what limits it is the select's fan-out into the crossbar data
-  registers and the write data from `u_buffer.select_low_reg` to SRAM 0.
-  Flat setup is +8.6 ps (func, slow). The flow's setup repair stops at its
-  margin, 10 ps at the clock tree and route stages and 5 ps in the ECO,
-  under the aim; on run 26's final database 31 of the partition's endpoints
-  lie under 20 ps (30 of them crossbar data registers). A repair to the aim
-  has 0.48 points of utilization to spend before the 55% bar, and is not
-  built.
+- **The partition's own setup** is +5.6 ps at the slow corner (run 29;
+  run 28: +5.7 ps), short of the +20 ps aim. Registers of their own for the
+  write-data selects (run 25) and an earlier clock for the multiplexer's
+  select (run 27, reverted) did not reach it; what limits it is the
+  select's fan-out into the crossbar data registers. The flow's setup
+  repair stops at its margin, 10 ps at the clock tree and route stages and
+  5 ps in the ECO, under the aim; on run 26's final database 31 of the
+  partition's endpoints lie under 20 ps (30 of them crossbar data
+  registers). A repair to the aim has 0.44 points of utilization to spend
+  before the 55% bar (run 29: 54.56%), and is not built.
 - **Budget margins on the top's side** (run 28, `make check-budgets-flat`),
   short of the 20 ps of setup and 10 ps of hold a side; every other group
   keeps both on the top's side, and the partition's side is run 26's build.
@@ -338,16 +340,13 @@ Open before the release (run 28):
   threshold voltage and left +7.3 ps, but routing their nets again did not
   converge in half an hour; a swap that keeps the footprint needs no route,
   and that is not built.
-- **Reproducibility of the record.** Run 28's partition and its top's
-  stages before the clock tree come from run 26's clone. A fresh clone of
-  `f3571e1` at 14 threads rebuilt the partition to the same extraction, but
-  its top placement flips 5 lane flops of station 2 against run 26's, and
-  its top route reads setup +32.1 ps where run 28's read +31.3. The record
-  check allows 2%, so the release build's figures may need recording
-  again.
-- Then one `make THREADS=14 signoff` from a fresh clone of the release
-  commit with the record included, `signoff run --release`, `make
-  handoff-collect`, and the targets table from that run.
+- **The release.** No release make has been run of these changes: one
+  `make THREADS=14 signoff` from a fresh clone of the release commit with
+  the record check included, `signoff run --release`, `make
+  handoff-collect`, and the targets table from that run. A fresh clone of
+  `f3571e1` rebuilt run 28's partition to the same extraction but flipped 5
+  lane flops of the top's placement, so the top's figures of two builds of
+  one commit can differ by more than the record's 2%.
 
 ## Release 1.1
 
