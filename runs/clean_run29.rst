@@ -113,3 +113,56 @@ mutants, all / control            90 / 85%        90 / 85%
 7.57% (run 28: 7.06%), insertion 257.3 ps, skew 50.8 ps, every one within
 its limit. The hold cells rose by half a point and stand 0.43 points from
 the 8% limit.
+
+The top
+-------
+
+The top started from the partition's views at 15:45 and had reached its
+second ECO round when this record was written; it has no sign-off run, flat
+timing or own checks, and its build stops with the session.
+
+=============================  ===============  ===============
+top, slow / fast               run 28           run 29
+=============================  ===============  ===============
+clock tree stage               +56.0 / +6.8     +55.0 / +8.0
+global route                   n/a              +31.7 / -5.6
+route                          +31.3 / -39.1    +42.2 / -30.7
+first ECO round                +29.1 / +3.2     +31.7 / +2.4
+=============================  ===============  ===============
+
+At the clock tree stage the lanes lay -13.8 / -10.3 ps from the mean (slow /
+fast; run 28: -19.8 / -14.8) and the north gates' registers within -8.8 and
++10.7 ps. The route ended with no violation.
+
+The routed port registers are the open item. On the route's extraction the
+first ECO round found 69 port registers more than 34 ps from the mean,
+against 26 in run 28, the latest ``xbar2_cancel_reg`` at +64.4 ps (slow)
+on ``clknet_leaf_12_clk_regs``. It fed 45 from leaves nearer the mean and
+left 24, for want of a leaf within 60 um predicted within 28 ps; 23 of
+those lay over the port skew limit of 44.4 ps before the round:
+
+.. code-block:: text
+
+   xbar2_cancel_reg/CLK +64.4/+53.7 ps left on clknet_leaf_12_clk_regs, the best leaf within reach 39.9 ps
+   xbar2_first_reg/CLK +61.1/+50.6 ps left on clknet_leaf_12_clk_regs, the best leaf within reach 53.8 ps
+   xbar0_vc\[1\]_reg/CLK +61.1/+50.6 ps left on clknet_leaf_30_clk_regs, the best leaf within reach 55.7 ps
+   xbar1_cancel_reg/CLK +55.6/+45.5 ps left on clknet_leaf_79_clk_regs, the best leaf within reach 49.2 ps
+   tx1_ack_seq\[8\]_reg/CLK +54.8/+44.7 ps left on clknet_leaf_79_clk_regs, the best leaf within reach 33.4 ps
+
+They sit on the partitions' crossbar and transmit pins, on leaves 12, 30,
+31, 79 and 80, whose whole neighbourhood routed late; the best leaf within
+reach of most of them is itself over the limit. The ECO's leaf moves
+cannot close this, so the top of this placement would miss the port skew
+limit at sign-off by up to about 20 ps. The cause lies in the clock tree
+stage's choice of the free tree's leaves near the partitions' north-east
+pins, which its placement estimate put within the limit; it has not been
+examined further.
+
+Not run
+-------
+
+The top's sign-off, flat timing, budgets, spares, scan shift and four-state
+reset of this RTL; the release make, ``signoff run --release`` and the
+hand-off. ``make model`` was not run again. CI (``.ci/run`` with an empty
+HOME, on a clean clone of ``24be918``) passed 9 of 9 in 37 minutes, niced
+beside this build.

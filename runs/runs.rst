@@ -122,14 +122,14 @@ S24  rx_port, spare cells      6c28a8d   clock tree   +16.2      0    +6.8      
      (trial)
 S24  bremen_rx, spare cells    6c28a8d   clock tree   +100.7     0    +8.0      n/a       n/a  3,171
      (trial)
-T25  rx_port, registered      6b2e054   clock tree   +11.5      0    +7.0      n/a       n/a  n/a
+T25  rx_port, registered       6b2e054   clock tree   +11.5      0    +7.0      n/a       n/a  n/a
      write selects (trial)
-T25  rx_port, registered      6b2e054   route        -0.8       n/a  +2.7      0         0    n/a
+T25  rx_port, registered       6b2e054   route        -0.8       n/a  +2.7      0         0    n/a
      write selects (trial)
-T25  bremen_rx, counters'     917887b   clock tree   +84.9      0    +7.9      n/a       n/a  n/a
+T25  bremen_rx, counters'      917887b   clock tree   +84.9      0    +7.9      n/a       n/a  n/a
      select, run 24's views
      (trial)
-T25  bremen_rx, spares,       b166288   clock tree   +75.5      0    +7.8      n/a       n/a  n/a
+T25  bremen_rx, spares,        b166288   clock tree   +75.5      0    +7.8      n/a       n/a  n/a
      early registers, run
      24's views (trial)
 25   rx_port, release 1.2      dcaabbd   route        -5.6       n/a  +2.1      0         0    n/a
@@ -142,112 +142,112 @@ T25  bremen_rx, spares,       b166288   clock tree   +75.5      0    +7.8      n
 25   bremen_rx, release 1.2    d4ae148   ECO (one     +32.6      0    +7.3      0         0    3,262
      candidate                           round),
                                          final
-T25  rx_port, spare flops     af5034c   route        -15.9      n/a  +0.4      0         0    n/a
+T25  rx_port, spare flops      af5034c   route        -15.9      n/a  +0.4      0         0    n/a
      moved to register
      leaves (trial)
-T25  rx_port, clusters of     working   route        -10.7      n/a  +2.5      0         0    n/a
-     20 um (trial)            copy
-T26  bremen_rx, repeaters     working   clock tree   +56.0      0    +5.6      n/a       n/a  n/a
-     every 60 um on long      copy
+T25  rx_port, clusters of      working   route        -10.7      n/a  +2.5      0         0    n/a
+     20 um (trial)             copy
+T26  bremen_rx, repeaters      working   clock tree   +56.0      0    +5.6      n/a       n/a  n/a
+     every 60 um on long       copy
      clock wires, run 25's
      placement (trial)
-T26  bremen_rx, long clock    working   clock tree   +69.7      0    +7.8      n/a       n/a  n/a
-     wires named for M6 and   copy
+T26  bremen_rx, long clock     working   clock tree   +69.7      0    +7.8      n/a       n/a  n/a
+     wires named for M6 and    copy
      M7, run 25's placement
      (trial)
-T26  bremen_rx, gates behind  working   clock tree   +78.2      0    +7.0      n/a       n/a  n/a
-     repeaters fed from the   copy
+T26  bremen_rx, gates behind   working   clock tree   +78.2      0    +7.0      n/a       n/a  n/a
+     repeaters fed from the    copy
      nearest buffer without
      registers (trial)
-T26  bremen_rx, gates behind  45a5530   clock tree   +77.8      0    +7.8      n/a       n/a  n/a
+T26  bremen_rx, gates behind   45a5530   clock tree   +77.8      0    +7.8      n/a       n/a  n/a
      repeaters fed from a
      gate's buffer (trial)
-T26  bremen_rx, lane gates    working   clock tree   +32.5      0    +7.0      n/a       n/a  n/a
-     aimed 20 ps before the   copy
+T26  bremen_rx, lane gates     working   clock tree   +32.5      0    +7.0      n/a       n/a  n/a
+     aimed 20 ps before the    copy
      mean, run 26's
      placement (trial)
-T26  bremen_rx, lane gates    working   clock tree   +56.0      0    +7.1      n/a       n/a  n/a
-     aimed early, feed on     copy
+T26  bremen_rx, lane gates     working   clock tree   +56.0      0    +7.1      n/a       n/a  n/a
+     aimed early, feed on      copy
      its output arrival
      within 15 ps (trial)
-T26  bremen_rx, lane gates    working   clock tree   +56.0      0    +8.0      n/a       n/a  n/a
-     aimed early, any feed    copy
+T26  bremen_rx, lane gates     working   clock tree   +56.0      0    +8.0      n/a       n/a  n/a
+     aimed early, any feed     copy
      10 ps nearer (trial)
-26   rx_port, spare flop      1577bb8   route        +2.6       n/a  -0.9      0         0    n/a
+26   rx_port, spare flop       1577bb8   route        +2.6       n/a  -0.9      0         0    n/a
      feeds
-26   rx_port, spare flop      1577bb8   ECO (two     +5.7       0    +2.5      0         0    3,295
+26   rx_port, spare flop       1577bb8   ECO (two     +5.7       0    +2.5      0         0    3,295
      feeds                               rounds),
                                          final
-26   bremen_rx, fifth try     3553d37   clock tree   +56.0      0    +7.1      n/a       n/a  n/a
-26   bremen_rx, fifth try     3553d37   route        +20.7      n/a  -17.4     0         0    n/a
-26   bremen_rx, fifth try,    3553d37   ECO (first   +24.9      0    -19.4     0         0    n/a
+26   bremen_rx, fifth try      3553d37   clock tree   +56.0      0    +7.1      n/a       n/a  n/a
+26   bremen_rx, fifth try      3553d37   route        +20.7      n/a  -17.4     0         0    n/a
+26   bremen_rx, fifth try,     3553d37   ECO (first   +24.9      0    -19.4     0         0    n/a
      credit inputs held                  round)
      30.4 ps early
-26   bremen_rx, fifth try,    3553d37   ECO (second  +29.2      0    -19.6     0         2    n/a
+26   bremen_rx, fifth try,     3553d37   ECO (second  +29.2      0    -19.6     0         2    n/a
      credit inputs held                  round),
      30.4 ps early                       stopped
-T27  bremen_rx, lane gates    working   clock tree   +56.0      0    +7.8      n/a       n/a  n/a
-     of each station on a     copy
+T27  bremen_rx, lane gates     working   clock tree   +56.0      0    +7.8      n/a       n/a  n/a
+     of each station on a      copy
      buffer, feed by trial,
      run 26's placement
      (trial)
-T27  bremen_rx, lane root,    working   clock tree   +56.0      0    +8.0      n/a       n/a  n/a
-     aim 12 ps early (trial)  copy
-T27  bremen_rx, lane root,    12521f8   clock tree   +56.0      0    +7.8      n/a       n/a  n/a
+T27  bremen_rx, lane root,     working   clock tree   +56.0      0    +8.0      n/a       n/a  n/a
+     aim 12 ps early (trial)   copy
+T27  bremen_rx, lane root,     12521f8   clock tree   +56.0      0    +7.8      n/a       n/a  n/a
      aim 16 ps early (trial)
-T27  bremen_rx, north gates   working   clock tree   +56.6      0    +7.9      n/a       n/a  n/a
-     on a root fed from the   copy
+T27  bremen_rx, north gates    working   clock tree   +56.6      0    +7.9      n/a       n/a  n/a
+     on a root fed from the    copy
      free tree (trial)
-T27  bremen_rx, north root    working   clock tree   +56.0      0    +7.9      n/a       n/a  n/a
-     on an H-tree branch,     copy
+T27  bremen_rx, north root     working   clock tree   +56.0      0    +7.9      n/a       n/a  n/a
+     on an H-tree branch,      copy
      each group tuned twice
      (trial)
-T27  bremen_rx, the branch's  5283571   clock tree   +56.0      0    +7.8      n/a       n/a  n/a
+T27  bremen_rx, the branch's   5283571   clock tree   +56.0      0    +7.8      n/a       n/a  n/a
      last repeater as the
      north root (trial)
-T27  bremen_rx, lanes held    52f0bf6   clock tree   +56.0      0    +8.1      n/a       n/a  n/a
+T27  bremen_rx, lanes held     52f0bf6   clock tree   +56.0      0    +8.1      n/a       n/a  n/a
      within 20 ps at the
      slow corner (trial)
-T27  rx_port, read_select on  working   clock tree   +19.1      0    +7.0      n/a       n/a  n/a
-     a buffer of its own      copy
+T27  rx_port, read_select on   working   clock tree   +19.1      0    +7.0      n/a       n/a  n/a
+     a buffer of its own       copy
      (trial)
-T27  rx_port, read_select     c9d0af8   clock tree   +19.1      0    +7.0      n/a       n/a  n/a
+T27  rx_port, read_select      c9d0af8   clock tree   +19.1      0    +7.0      n/a       n/a  n/a
      one stage up (trial)
-27   bremen_rx, first try on  bd7f866   route        +24.3      n/a  -40.9     0         0    n/a
+27   bremen_rx, first try on   bd7f866   route        +24.3      n/a  -40.9     0         0    n/a
      run 26's partition,
      stopped in the ECO
-27   rx_port, first whole     c9d0af8   route        -21.6      n/a  +1.9      0         0    n/a
+27   rx_port, first whole      c9d0af8   route        -21.6      n/a  +1.9      0         0    n/a
      build
-27   rx_port, first whole     c9d0af8   ECO (two     -0.9       n/a  +1.5      0         0    3,293
+27   rx_port, first whole      c9d0af8   ECO (two     -0.9       n/a  +1.5      0         0    3,293
      build                               rounds),
                                          final
-27   bremen_rx, first whole   5283571   route        +54.5      n/a  -30.8     0         0    n/a
+27   bremen_rx, first whole    5283571   route        +54.5      n/a  -30.8     0         0    n/a
      build, stopped in the
      ECO
-27   bremen_rx, lanes within  52f0bf6   clock tree   +56.0      0    +8.1      n/a       n/a  n/a
+27   bremen_rx, lanes within   52f0bf6   clock tree   +56.0      0    +8.1      n/a       n/a  n/a
      20 ps, run 26's
      partition
-27   bremen_rx, lanes within  52f0bf6   route        +26.2      n/a  -28.5     0         0    n/a
+27   bremen_rx, lanes within   52f0bf6   route        +26.2      n/a  -28.5     0         0    n/a
      20 ps
-27   bremen_rx, lanes within  52f0bf6   ECO (first   +26.7      0    +1.5      0         102  n/a
+27   bremen_rx, lanes within   52f0bf6   ECO (first   +26.7      0    +1.5      0         102  n/a
      20 ps                               round)
-27   bremen_rx, lanes within  52f0bf6   ECO (second  +25.5      0    +11.2     0         7    3,289
+27   bremen_rx, lanes within   52f0bf6   ECO (second  +25.5      0    +11.2     0         7    3,289
      20 ps                               round),
                                          final
-T28  bremen_rx, no leaf fed   working   clock tree   +56.0      0    +6.8      n/a       n/a  n/a
+T28  bremen_rx, no leaf fed    working   clock tree   +56.0      0    +6.8      n/a       n/a  n/a
      from a leaf, run 26's
      placement
-28   bremen_rx, no leaf fed   97da72d   clock tree   +56.0      0    +6.8      n/a       n/a  n/a
+28   bremen_rx, no leaf fed    97da72d   clock tree   +56.0      0    +6.8      n/a       n/a  n/a
      from a leaf, run 26's
      partition
-28   bremen_rx, no leaf fed   97da72d   route        +31.3      n/a  -39.1     0         0    n/a
+28   bremen_rx, no leaf fed    97da72d   route        +31.3      n/a  -39.1     0         0    n/a
      from a leaf
-28   bremen_rx, port          475f277   ECO (first   +35.8      0    +3.2      0         0    n/a
-     registers, target 24              round)
-28   bremen_rx, port          f7011c7   ECO (first   +29.1      0    +3.2      0         0    n/a
-     registers, target 28              round)
-28   bremen_rx, port          f7011c7   ECO (second  +29.2      0    +8.1      0         0    3,271
-     registers, target 28              round),
+28   bremen_rx, port           475f277   ECO (first   +35.8      0    +3.2      0         0    n/a
+     registers, target 24                round)
+28   bremen_rx, port           f7011c7   ECO (first   +29.1      0    +3.2      0         0    n/a
+     registers, target 28                round)
+28   bremen_rx, port           f7011c7   ECO (second  +29.2      0    +8.1      0         0    3,271
+     registers, target 28                round),
                                          final
 29   rx_port, verdict-cycle    b8f9495   clock tree   +18.8      0    +7.0      n/a       n/a  n/a
      mend, from synthesis
@@ -257,6 +257,11 @@ T28  bremen_rx, no leaf fed   working   clock tree   +56.0      0    +6.8      n
 29   rx_port                   b8f9495   ECO (second  +5.6       0    +5.8      0         0    3,303
                                          round),
                                          final
+29   bremen_rx, views of the   b8f9495   clock tree   +55.0      0    +8.0      n/a       n/a  n/a
+     mended partition
+29   bremen_rx                 b8f9495   route        +42.2      n/a  -30.7     0         0    n/a
+29   bremen_rx, 24 port        b8f9495   ECO (first   +31.7      n/a  +2.4      0         0    n/a
+     registers left late                 round)
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the

@@ -18,11 +18,14 @@ decisions in a verdict cycle (`b8f9495`, the section RTL freeze). Run 29
 at 14 threads, in a fresh clone with `build/` linked to an empty folder. Its
 partition gave `SIGNOFF PASS` on one `signoff run -j 4 --record` (setup
 +5.6 ps at the slow corner, hold +1.1 ps in shift at the fast corner), and
-its figures are recorded in `runs/signoff.csv`. Its top was in the first
-ECO round when this README was written (route: setup +42.2 ps, hold
--30.7 ps, no violation), so the top of this RTL is not signed off, and the
-table below keeps the top's figures of run 24 (release 1.1), marked as such.
-No release make, `signoff run --release` or hand-off has been made of run 29.
+its figures are recorded in `runs/signoff.csv` (the top's rows there are
+still run 28's). Its top reached the second ECO round and has no sign-off
+run: routed, 69 port registers came more than 34 ps after the spine's mean,
+and the first round left 23 of them over the port skew limit of 44.4 ps
+(the latest `xbar2_cancel_reg` at +64.4 ps, slow), for want of a nearer
+leaf. The top of this RTL is therefore not signed off, and the table below
+keeps the top's figures of run 24 (release 1.1), marked as such. No release
+make, `signoff run --release` or hand-off has been made of run 29.
 
 Figures marked run 29 come from its build of `b8f9495`, with the sign-off
 runs in the same clone at `24be918`, whose later commits change no stage
@@ -329,6 +332,13 @@ Open (runs 28 and 29):
     ends on three BUFx3 in series. The top's own timing reads +96.3 ps on
     it against the partition's true view, so its repair never acts on the
     budget; a slow budget view, as the fast one serves hold, would let it.
+- **The top's port skew on run 29.** Routed, the free tree's leaves near
+  the partitions' crossbar and transmit pins (leaves 12, 30, 31, 79 and 80)
+  came late, and 23 port registers stayed over the port skew limit after
+  the first ECO round, up to +64.4 ps at the slow corner; the best leaf
+  within reach of most of them is late too. The clock tree stage's choice of
+  those leaves, made on the placement estimate, is the place to look; it has
+  not been examined (`runs/clean_run29.rst`).
 - **The clock tree estimate.** The placement estimate of the spine's trees
   errs by up to 20 ps either way after routing (runs 27 and 28), and the
   trees are chosen on it. The ECO corrects the port registers on the free
