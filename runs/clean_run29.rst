@@ -114,6 +114,9 @@ mutants, all / control            90 / 85%        90 / 85%
 its limit. The hold cells rose by half a point and stand 0.43 points from
 the 8% limit.
 
+``runs/rx_port_run29.png`` is the partition's final layout of this build,
+drawn by ``scripts/layout_picture.py`` from its final DEF.
+
 The top
 -------
 
