@@ -14,7 +14,7 @@ each.
 1.0 (run 22 at `3a16ba5`) stays as it was. The repository's head holds
 release 1.2's changes, which are not released, and the mend of the beat-0
 decisions in a verdict cycle (`b8f9495`, the section RTL freeze). Run 29
-(`runs/clean_run29.rst`) builds the head's RTL from synthesis at both levels,
+(`runs/clean_run29.rst`) built the head's RTL from synthesis at both levels,
 at 14 threads, in a fresh clone with `build/` linked to an empty folder. Its
 partition gave `SIGNOFF PASS` on one `signoff run -j 4 --record` (setup
 +5.6 ps at the slow corner, hold +1.1 ps in shift at the fast corner), and
@@ -28,8 +28,8 @@ keeps the top's figures of run 24 (release 1.1), marked as such. No release
 make, `signoff run --release` or hand-off has been made of run 29.
 
 Figures marked run 29 come from its build of `b8f9495`, with the sign-off
-runs in the same clone at `24be918`, whose later commits change no stage
-input; the others come from run 24 at `ad1ba0d` (`runs/clean_run24.rst`).
+runs in the same clone at `24be918`, whose commits after `b8f9495` change
+no stage input; the others come from run 24 at `ad1ba0d` (`runs/clean_run24.rst`).
 They are the sign-off command's where it measures them, the project's own
 scripts' elsewhere. The layout picture is run 24's.
 
