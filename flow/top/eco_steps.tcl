@@ -17,6 +17,7 @@ proc eco_needed {} {
 # registers' new leaves are chosen on the extraction before any edit, and
 # they move last, after every insert_buffer of the round.
 proc eco_apply {} {
+  set tree_feed [register_tree_feed]
   set port_moves [port_register_feeds]
   lassign [buffer_top_ports] count local
   lassign [refeed_far_registers] fed buffered
@@ -26,7 +27,221 @@ proc eco_apply {} {
     append line "\n" [repair_input_hold $::eco_hold_margin]
   }
   append line "\n" [move_port_registers $port_moves]
+  append line "\n" [apply_register_tree_feed $tree_feed]
   return $line
+}
+
+# REGISTER TREE FEED
+# The tool's tree hangs its register tree, the free tree of the spine's
+# flops, on a chain of its own delay buffers (delaybuf_*), whose length it
+# chooses on the placement estimate so that those flops meet the registers
+# behind the clock gates. Routed, the register tree ran later against the
+# gated trees than estimated: in run 29's route the leaves of the register
+# tree came 6 to 59 ps after the spine's mean at the slow corner, most of
+# them 20 to 35 ps later against it than the clock tree stage's estimate,
+# and the north gates' registers 31 ps before to 3 ps after the mean, where
+# the estimate had put them 10 ps before to 22 ps after it (probe on run
+# 29's route and clock tree stage). After the first round had fed 45 port
+# registers from nearer leaves, 23 were left over the port skew limit of
+# 44.4 ps, on leaves whose neighbours were late too (run 29's first ECO
+# round). No leaf move mends a branch that is late as a whole.
+# Each round therefore measures every port register that the mean counts
+# on the extraction, and may feed the register tree's root from a net
+# further up the chain, whose buffers below it are then removed. The
+# prediction: the tree's registers move by the difference of the two nets'
+# arrivals, and the mean by that times the tree's share of the registers
+# that the mean counts. The feed that puts the port registers nearest the
+# mean at both corners is taken where it gains register_tree_gain ps over
+# the present one, and the port register step of the round then reads the
+# predicted offsets. The root moves last, after every other edit of the
+# round. On run 29's route this chose the chain's net two buffers up
+# (-50.2 ps at the slow corner, -31.0 at the fast), and predicted every
+# port register within 32.0 ps of the mean, where the worst was 64.4 ps
+# (dry run).
+set register_tree_gain 4.0
+set register_tree_prediction {}
+
+proc arrival_at_net {net corner} {
+  return [clock_arrival_at [sta_name [$net getFirstOutput]] $corner]
+}
+
+# The root of the register tree, the first cell up from one of its leaves
+# whose input net the tool's delay chain drives, and the chain's nets from
+# that input upward, nearest first.
+proc register_tree_chain {} {
+  set leaf ""
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^clknet_leaf_\d+_clk_regs$} [$net getName]]} {
+      set leaf $net
+      break
+    }
+  }
+  if {$leaf eq ""} {
+    error "eco: no leaf of the register tree (clknet_leaf_*_clk_regs)"
+  }
+  set inst [[$leaf getFirstOutput] getInst]
+  while {1} {
+    set input [[$inst findITerm A] getNet]
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "eco: the register tree reaches the clock port without a delay chain"
+    }
+    if {[string match delaybuf_* [[$driver getInst] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+  }
+  set chain [list $input]
+  set stage [$driver getInst]
+  while {[string match delaybuf_* [$stage getName]]} {
+    set net [[$stage findITerm A] getNet]
+    lappend chain $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set stage [$driver getInst]
+  }
+  return [list $inst $chain]
+}
+
+# The names of the clock nets below a cell's output, through every cell but
+# the flops.
+proc clock_cone_nets {inst} {
+  set nets {}
+  set queue [list [[$inst findITerm Y] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || [regexp {^(DFF|SDF|DLL)} [[$load getMaster] getName]]
+          || [[$load getMaster] isBlock]} {
+        continue
+      }
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# The predicted change of a register's offset from the mean, at one corner,
+# for the register tree's feed chosen this round.
+proc register_tree_shift {net corner} {
+  global register_tree_prediction
+  if {![dict size $register_tree_prediction]} {
+    return 0.0
+  }
+  set shift [dict get $register_tree_prediction shift $corner]
+  set share [dict get $register_tree_prediction share]
+  set inside [dict exists [dict get $register_tree_prediction nets] [$net getName]]
+  return [expr {($inside ? $shift : 0.0) - $share * $shift}]
+}
+
+# Chooses the feed and returns {root feed line}; the feed is "" where the
+# present one stays.
+proc register_tree_feed {} {
+  global register_tree_gain register_tree_prediction
+  set register_tree_prediction {}
+  sta::worst_slack_cmd max
+  lassign [register_tree_chain] root chain
+  set nets [clock_cone_nets $root]
+  lassign [::clock_arrival::measure clk] name pins means
+  set counted 0
+  set inside 0
+  set members {}
+  dict for {pin corners} $pins {
+    incr counted
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      error "eco: the mean counts [sta::get_full_name $pin], which is no instance pin"
+    }
+    dict set members [sta_name $iterm] 1
+    if {[$iterm getNet] ne "NULL" && [dict exists $nets [[$iterm getNet] getName]]} {
+      incr inside
+    }
+  }
+  if {!$counted || !$inside} {
+    error "eco: the mean counts $counted registers, $inside of them on the register tree"
+  }
+  set share [expr {double($inside) / $counted}]
+  foreach corner {slow fast} {
+    set mean($corner) [mean_clock_arrival clk $corner]
+  }
+  set registers {}
+  foreach iterm [port_register_iterms 0] {
+    if {![dict exists $members [sta_name $iterm]]} {
+      continue
+    }
+    set offsets {}
+    foreach corner {slow fast} {
+      lappend offsets [expr {[clock_arrival_at [sta_name $iterm] $corner] - $mean($corner)}]
+    }
+    lappend registers [list [dict exists $nets [[$iterm getNet] getName]] {*}$offsets]
+  }
+  set present [lindex $chain 0]
+  set choices {}
+  foreach candidate $chain {
+    set worst 0.0
+    set shift {}
+    foreach corner {slow fast} index {1 2} {
+      set step [expr {[arrival_at_net $candidate $corner] - [arrival_at_net $present $corner]}]
+      dict set shift $corner $step
+      foreach register $registers {
+        set offset [expr {[lindex $register $index] + ([lindex $register 0] ? $step : 0.0) - $share * $step}]
+        set worst [expr {max($worst, abs($offset))}]
+      }
+    }
+    lappend choices [list $candidate $shift $worst]
+  }
+  set best [lindex [lsort -real -index 2 $choices] 0]
+  set now [lindex $choices 0 2]
+  lassign $best candidate shift worst
+  set line [format "eco: register tree root %s on %s, %d port registers at most %.1f ps from the mean; %d of %d registers counted by the mean on the tree" \
+    [$root getName] [$present getName] [llength $registers] $now $inside $counted]
+  if {$candidate eq $present || $now - $worst < $register_tree_gain} {
+    return [list $root "" "$line; the feed stays"]
+  }
+  set register_tree_prediction [dict create shift $shift share $share nets $nets]
+  append line [format "; fed from %s, predicted %.1f ps (tree %+.1f/%+.1f ps)" \
+    [$candidate getName] $worst [dict get $shift slow] [dict get $shift fast]]
+  return [list $root $candidate $line]
+}
+
+# Moves the root, and removes the chain's buffers that are then left
+# without a load.
+proc apply_register_tree_feed {choice} {
+  lassign $choice root feed line
+  if {$feed eq ""} {
+    return $line
+  }
+  set input [$root findITerm A]
+  set net [$input getNet]
+  $input disconnect
+  $input connect $feed
+  set removed 0
+  while {$net ne $feed} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        error "eco: [$net getName] still has loads once the register tree's root moved"
+      }
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $next
+  }
+  return "$line, $removed chain buffers removed"
 }
 
 # PORT REGISTERS OFF THE MEAN
@@ -57,10 +272,11 @@ set port_skew_target 28.0
 set port_skew_leaf_loads 3
 
 # Registers whose data pin a port reaches through logic, or whose output
-# reaches a port so, on the clock leaves of the free tree (clknet_leaf_*).
-# Clock ports start no search, nor ports that the SDC holds by case
-# analysis, whose nets reach every scan flop's enable.
-proc port_register_iterms {} {
+# reaches a port so, on the clock leaves of the tool's trees (clknet_leaf_*),
+# or on any clock net with leaves_only 0. Clock ports start no search, nor
+# ports that the SDC holds by case analysis, whose nets reach every scan
+# flop's enable.
+proc port_register_iterms {{leaves_only 1}} {
   set block [ord::get_db_block]
   set clock_nets {}
   foreach clock [all_clocks] {
@@ -101,7 +317,7 @@ proc port_register_iterms {} {
         if {$kind eq "register"} {
           set clock_iterm [$inst findITerm CLK]
           if {$clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL"
-              && [regexp {^clknet_leaf_\d+_} [[$clock_iterm getNet] getName]]} {
+              && (!$leaves_only || [regexp {^clknet_leaf_\d+_} [[$clock_iterm getNet] getName]])} {
             dict set found [$inst getName] $clock_iterm
           }
           continue
@@ -144,7 +360,8 @@ proc port_registers_off_mean {} {
   foreach iterm [port_register_iterms] {
     set offsets {}
     foreach corner {slow fast} {
-      lappend offsets [expr {[clock_arrival_at [sta_name $iterm] $corner] - $mean($corner)}]
+      lappend offsets [expr {[clock_arrival_at [sta_name $iterm] $corner] - $mean($corner)
+        + [register_tree_shift [$iterm getNet] $corner]}]
     }
     if {max(abs([lindex $offsets 0]), abs([lindex $offsets 1])) > $port_skew_guard} {
       lappend off [list $iterm {*}$offsets]
@@ -191,7 +408,7 @@ proc port_register_feeds {} {
       set predicted {}
       foreach corner {slow fast} {
         lappend predicted [expr {[clock_arrival_at [$candidate_driver getName]/Y $corner]
-          + [dict get $wire $corner] - $mean($corner)}]
+          + [dict get $wire $corner] - $mean($corner) + [register_tree_shift $candidate $corner]}]
       }
       set error [expr {max(abs([lindex $predicted 0]), abs([lindex $predicted 1]))}]
       if {$error < $best_error} {
