@@ -379,6 +379,28 @@ registers and the second none, and the top's port skew at sign-off is 36.0
 ps at the slow corner, on ``xbar2_last_reg``, one of four registers that
 found no better leaf within reach (run 28's run record).
 
+A branch can also come late as a whole. The tool hangs its register tree,
+the free tree of the spine's flops, on a chain of its own delay buffers
+(``delaybuf_*``), whose length it sets on the placement estimate so that
+those flops meet the registers behind the clock gates. Run 29's route put
+the register tree 20 to 35 ps later against the gated trees than the
+estimate had, its leaves 6 to 59 ps after the mean at the slow corner and
+the north gates' registers 31 ps before to 3 ps after it; the leaf moves
+above then left 23 port registers over the limit, on leaves whose
+neighbours were late too. Each ECO round therefore first measures every
+port register that the clock's mean counts, lanes and north gates
+included, and may feed the register tree's root from a net further up that
+chain, removing the chain buffers that it skips. It predicts that the
+tree's registers move by the difference of the two nets' arrivals and the
+mean by that times the tree's share of the registers that the mean counts
+(894 of 2,964), takes the feed that puts the port registers nearest the
+mean at both corners where that gains at least 4 ps, and runs the leaf
+moves on the predicted offsets. On run 29's route it fed the root two
+buffers further up (-50.2 ps at the slow corner, -31.0 at the fast) and
+predicted every port register within 32.0 ps of the mean, where the worst
+had lain 64.4 ps after it; the first round's routed result put the worst
+37.9 ps after it, at the fast corner (run 30's first ECO round).
+
 The H-tree's nets route on M6 and M7. The global router gives one layer
 range to every clock net that drives no register, and held to M6 and M7 the
 south station's gated lane trees overflowed the spine's south end. The
@@ -597,21 +619,21 @@ is the partition's, with the allowance taken off; a partition margin below 0
 is the delay that the partition's repair adds in the new build, and its setup
 margin is before that delay:
 
-====================  ===  ======  ======  ======  =====  =====  ======  ======  =====  =====  =====
-group                 dir  top     part.   budget  top    part.  top     part.   budget top    part.
-                           setup   limit   max     margin margin hold    limit   min    margin margin
-====================  ===  ======  ======  ======  =====  =====  ======  ======  =====  =====  =====
-PHY                   in   424.2   574.6   516     91.8   58.6   16.3    -7.4    0      16.3   7.4
-crossbar control      out  618.9   697.4   645     26.1   52.4   -15.9   -15.5   -26    10.1   -10.5
-crossbar data         out  534.3   640.4   560     25.7   80.4   -21.8   -6.3    -32    10.2   -25.7
-credit count          in   501.3   654.6   556     54.7   98.6   60.8    -16.5   20     40.8   36.5
-ACK, NAK, credits     out  539.6   684.6   603     63.4   81.6   2.7     -8.5    -18    20.7   -9.5
-configuration         in   543.3   744.1   600     56.7   144.1  115.8   22.6    0      115.8  -22.6
-status                out  431.6   649.3   571     139.4  78.3   -12.7   -7.0    -33    20.3   -26.0
-reset                 in   356.8   691.5   484     127.2  207.5  139.6   -8.8    20     119.6  28.8
-scan in               in   552.6   644.1   578     25.4   66.1   76.1    -20.5   26     50.1   46.5
-scan out              out  554.5   616.4   586     31.5   30.4   156.8   -36.7   38     118.8  74.7
-====================  ===  ======  ======  ======  =====  =====  ======  ======  =====  =====  =====
+====================  ===  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+group                 dir  top     part.   budget  top     part.   top     part.   budget  top     part.
+                           setup   limit   max     margin  margin  hold    limit   min     margin  margin
+====================  ===  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+PHY                   in   424.2   574.6   516     91.8    58.6    16.3    -7.4    0       16.3    7.4
+crossbar control      out  618.9   697.4   645     26.1    52.4    -15.9   -15.5   -26     10.1    -10.5
+crossbar data         out  534.3   640.4   560     25.7    80.4    -21.8   -6.3    -32     10.2    -25.7
+credit count          in   501.3   654.6   556     54.7    98.6    60.8    -16.5   20      40.8    36.5
+ACK, NAK, credits     out  539.6   684.6   603     63.4    81.6    2.7     -8.5    -18     20.7    -9.5
+configuration         in   543.3   744.1   600     56.7    144.1   115.8   22.6    0       115.8   -22.6
+status                out  431.6   649.3   571     139.4   78.3    -12.7   -7.0    -33     20.3    -26.0
+reset                 in   356.8   691.5   484     127.2   207.5   139.6   -8.8    20      119.6   28.8
+scan in               in   552.6   644.1   578     25.4    66.1    76.1    -20.5   26      50.1    46.5
+scan out              out  554.5   616.4   586     31.5    30.4    156.8   -36.7   38      118.8   74.7
+====================  ===  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
 
 PHY hold stays at 0. Its spare is 23.7 ps at the fast corner, and more hold on
 the partition's side costs hold buffers on 260 inputs: a repair margin of

@@ -7,16 +7,16 @@ fresh clone of the project, with ``build/`` a link to an empty folder under
 both levels and then the project's own checks. It ran in two parts in the
 same clone and build.
 
-=====  ==========  =================================================  ========
-part   commit      what ran                                           time
-=====  ==========  =================================================  ========
+=====  ===========  =================================================  ========
+part   commit       what ran                                           time
+=====  ===========  =================================================  ========
 1      ``0960704``  every stage of both levels from synthesis, the     181 min
-                   sign-off at both levels, every own check
+                    sign-off at both levels, every own check
 2      ``cb79d01``  the clone fast-forwarded to the spot ECO round:    see below
-                   the new stage at both levels, the stages after it
-                   whose inputs changed, the sign-off at both levels
-                   and every own check again
-=====  ==========  =================================================  ========
+                    the new stage at both levels, the stages after it
+                    whose inputs changed, the sign-off at both levels
+                    and every own check again
+=====  ===========  =================================================  ========
 
 A first start at ``9926f2a`` with ten threads was stopped after 40 minutes
 in the partition's routing, to take the clock gate fix of ``0960704``

@@ -33,16 +33,16 @@ feed is chosen by trial: each candidate is connected and the 1,024 lane
 registers are measured again (physical plan, Clock). On run 26's placement,
 at the clock tree stage:
 
-==========================================  ==========  ==========  ==========
-lane feed                                   lanes slow  lanes fast  hold cells
-==========================================  ==========  ==========  ==========
-run 26, the tool's feeds and the gate check +15 to +28  -1 to +12   8.30%
-one buffer a station, tuned in turn         +8 to +11   -2          7.18%
-lane root, aim 12 ps early                  +3.8        -10.5       6.71%
-lane root, aim 16 ps early                  -10.1       -18.7       5.46%
-lane root and north branch, tuned twice     -21.5       -16.0       5.25%
-the same, lanes within 20 ps (slow)         -7.7        -7.9        6.44%
-==========================================  ==========  ==========  ==========
+===========================================  ==========  ==========  ==========
+lane feed                                    lanes slow  lanes fast  hold cells
+===========================================  ==========  ==========  ==========
+run 26, the tool's feeds and the gate check  +15 to +28  -1 to +12   8.30%
+one buffer a station, tuned in turn          +8 to +11   -2          7.18%
+lane root, aim 12 ps early                   +3.8        -10.5       6.71%
+lane root, aim 16 ps early                   -10.1       -18.7       5.46%
+lane root and north branch, tuned twice      -21.5       -16.0       5.25%
+the same, lanes within 20 ps (slow)          -7.7        -7.9        6.44%
+===========================================  ==========  ==========  ==========
 
 Routed in the first whole build, the lanes came 18 to 19 ps earlier at the
 slow corner than the estimate that chose their feed (-28.7 ps estimated,

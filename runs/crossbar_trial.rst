@@ -1,5 +1,5 @@
 Crossbar counters in the spine (trials 23 to 25, run 23)
-=========================================
+========================================================
 
 Run 22's worst crossbar path runs from ``u_port0/xbar_first_reg`` to
 ``credit_count[9]_reg`` and closes at +6.7 ps flat at the slow corner. The
