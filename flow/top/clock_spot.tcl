@@ -112,9 +112,22 @@ if {![llength $far]} {
   set before [cells_as_placed]
   set_level_routing_layers
   global_route -start_incremental
+  # A flop fed from another leaf neither moves nor changes, so the nets that
+  # it leaves and joins are added to the touched ones by hand: kept, their
+  # wires still reached the old net's pin (268 violations after the first
+  # pass of the detailed router, trial on run 30).
+  set moved_nets {}
+  foreach entry $far {
+    set net [[lindex $entry 0] getNet]
+    dict set moved_nets [$net getName] $net
+  }
   lassign [refeed_far_registers] fed buffered
+  foreach entry $far {
+    set net [[lindex $entry 0] getNet]
+    dict set moved_nets [$net getName] $net
+  }
   set changed [legalize_changes $before]
-  set touched [touched_nets $before]
+  set touched [dict merge [touched_nets $before] $moved_nets]
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
