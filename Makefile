@@ -106,8 +106,6 @@ GLOBAL_bremen_rx := flow/top_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl
 PLACE_bremen_rx := flow/top_place.tcl
 CTS_bremen_rx := flow/top/htree.tcl flow/top/clock_leaves.tcl $(TOP_COMMON)
 ECO_bremen_rx := flow/top/eco_steps.tcl flow/top/port_buffers.tcl flow/top/clock_leaves.tcl flow/top/geometry.tcl flow/top/settings.tcl
-SPOT_SCRIPT_bremen_rx := flow/top/clock_spot.tcl
-SPOT_bremen_rx := $(SPOT_SCRIPT_bremen_rx) flow/top/clock_leaves.tcl flow/top/geometry.tcl
 
 # The top places the partitions from their final abstract and timing views.
 BLOCKS_bremen_rx := $(BUILD)/rx_port/rx_port.lef $(BUILD)/rx_port/rx_port_slow.lib $(BUILD)/rx_port/rx_port_fast.lib \

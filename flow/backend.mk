@@ -42,16 +42,13 @@ $(BUILD)/$(1)/6_2_eco.odb: $(BUILD)/$(1)/stamps/eco2
 	$$(call run_stage,$(1),eco2,ECO_ROUND=2 $$(OPENROAD) flow/eco.tcl)
 
 # A spot round repairs the slew, capacitance and fanout misses that the
-# second round's route left, and routes only the nets that it touches. A
-# level may add a script of its own, run on the spot round's result in the
-# same stage (SPOT_SCRIPT, with the files that it reads in SPOT).
+# second round's route left, and routes only the nets that it touches.
 $(BUILD)/$(1)/stamps/eco3: FORCE $(BUILD)/$(1)/6_2_eco.odb
 	@flow/stamp.sh $$@ $(BUILD)/$(1)/6_2_eco.odb $$(SDC_$(1)_func) $$(FLOW_COMMON) flow/$(1).tcl \
-	  flow/eco_common.tcl flow/eco_spot.tcl $$(SPOT_$(1))
+	  flow/eco_common.tcl flow/eco_spot.tcl
 
 $(BUILD)/$(1)/6_3_eco.odb: $(BUILD)/$(1)/stamps/eco3
 	$$(call run_stage,$(1),eco3,$$(OPENROAD) flow/eco_spot.tcl)
-	$$(if $$(SPOT_SCRIPT_$(1)),$$(call run_stage,$(1),eco3_clock,$$(OPENROAD) $$(SPOT_SCRIPT_$(1))))
 
 $(BUILD)/$(1)/stamps/final: FORCE $(BUILD)/$(1)/6_3_eco.odb $$(BLOCK_GDS_$(1))
 	@flow/stamp.sh $$@ $(BUILD)/$(1)/6_3_eco.odb $$(BLOCK_GDS_$(1)) $$(SDC_$(1)_func) $$(FLOW_COMMON) flow/$(1).tcl \

@@ -4,7 +4,18 @@ source flow/top/geometry.tcl
 source flow/top/clock_leaves.tcl
 
 # CLOCK SPOT ROUND
-# The top's last ECO step, run on the spot round's result in the same stage.
+# Not part of the build: no stage runs this script. It was written as the
+# top's last ECO step, run on the spot round's result in the same stage
+# (wired so at 490cc3d and 4c2255d), and was stopped in its trial on run
+# 30: it fed g_station[0].u_south.rst_n_reg from clknet_leaf_91_clk_regs,
+# whose arrival lay 6.9 ps from its own, but the detailed router then
+# passed over the whole die at about 10 minutes a pass, with 268 violations
+# after its first pass and 263 after its second, where the ECO rounds before
+# it had ended with none. Why the router met violations away from the two
+# clock nets was not found. Run by hand on a top built through its spot
+# round: LEVEL=bremen_rx BUILD_DIR=build/bremen_rx THREADS=N
+# SDC_FILE=constraints/bremen_rx_func.sdc openroad -no_init -exit
+# flow/top/clock_spot.tcl
 # The far register steps of the clock tree stage and of the ECO rounds read
 # the tool's leaf nets (clknet_leaf_*) only. The clock tree stage's early
 # register step gives the registers of one buffer a BUFx4 delay buffer of
