@@ -399,7 +399,12 @@ moves on the predicted offsets. On run 29's route it fed the root two
 buffers further up (-50.2 ps at the slow corner, -31.0 at the fast) and
 predicted every port register within 32.0 ps of the mean, where the worst
 had lain 64.4 ps after it; the first round's routed result put the worst
-37.9 ps after it, at the fast corner (run 30's first ECO round).
+37.9 ps after it, at the fast corner (run 30's first ECO round). The
+choice reads the port registers alone: moving the whole register tree 50 ps
+earlier put the top's earliest flop at 407.5 ps at the slow corner, 105.9
+ps before the latest partition flop, against the cluster's skew target of
+100 ps (run 30, ``make check-targets-bremen_rx``). A bound on that skew is
+not part of the choice.
 
 The H-tree's nets route on M6 and M7. The global router gives one layer
 range to every clock net that drives no register, and held to M6 and M7 the

@@ -262,6 +262,11 @@ T28  bremen_rx, no leaf fed    working   clock tree   +56.0      0    +6.8      
 29   bremen_rx                 b8f9495   route        +42.2      n/a  -30.7     0         0    n/a
 29   bremen_rx, 24 port        b8f9495   ECO (first   +31.7      n/a  +2.4      0         0    n/a
      registers left late                 round)
+30   bremen_rx, register tree  5bc008e   ECO (first   +38.5      n/a  +4.8      0         0    n/a
+     fed up the chain                    round)
+30   bremen_rx                 5bc008e   ECO (second  +46.5      n/a  +6.3      0         0    3,279
+                                         round),
+                                         final
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the
@@ -282,5 +287,6 @@ the budget and insertion build (``clean_run23.rst``, run 23), the release
 (``spare_cells.rst``), the release 1.2 build with its trials
 (``clean_run25.rst``, run 25), its second build (``clean_run26.rst``,
 run 26), its third (``clean_run27.rst``, run 27), the recorded build
-(``clean_run28.rst``, run 28) and the build of the verdict-cycle mend from
-synthesis (``clean_run29.rst``, run 29).
+(``clean_run28.rst``, run 28), the build of the verdict-cycle mend from
+synthesis (``clean_run29.rst``, run 29) and its top again from the first ECO
+round with the register tree's feed (``clean_run30.rst``, run 30).

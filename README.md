@@ -14,29 +14,35 @@ each.
 1.0 (run 22 at `3a16ba5`) stays as it was. The repository's head holds
 release 1.2's changes, which are not released, and the mend of the beat-0
 decisions in a verdict cycle (`b8f9495`, the section RTL freeze). Run 29
-(`runs/clean_run29.rst`) built the head's RTL from synthesis at both levels,
-at 14 threads, in a fresh clone with `build/` linked to an empty folder. Its
-partition gave `SIGNOFF PASS` on one `signoff run -j 4 --record` (setup
-+5.6 ps at the slow corner, hold +1.1 ps in shift at the fast corner), and
-its figures are recorded in `runs/signoff.csv` (the top's rows there are
-still run 28's). Its top reached the second ECO round and has no sign-off
-run: routed, 69 port registers came more than 34 ps after the spine's mean,
-and the first round left 23 of them over the port skew limit of 44.4 ps
-(the latest `xbar2_cancel_reg` at +64.4 ps, slow), for want of a nearer
-leaf. The top of this RTL is therefore not signed off, and the table below
-keeps the top's figures of run 24 (release 1.1), marked as such. No release
-make, `signoff run --release` or hand-off has been made of run 29.
+(`runs/clean_run29.rst`) built the head's RTL from synthesis at both levels;
+its partition gave `SIGNOFF PASS` (setup +5.6 ps at the slow corner, hold
++1.1 ps in shift at the fast corner), recorded in `runs/signoff.csv`. Run 30
+(`runs/clean_run30.rst`) rebuilt run 29's top from its first ECO round with
+the ECO's new register tree feed (`5bc008e`), which brought the worst port
+register from 64.4 ps after the mean to 35.7 ps (limit 44.4). The top is
+not signed off: `signoff run` gave `SIGNOFF FAIL bremen_rx` on one clock pin
+of 3,036 over the clock slew limit (`g_station[0].u_south.rst_n_reg`,
+77.3 ps against 60 at the typical corner), with every other group passed,
+`make check-targets-bremen_rx` misses the cluster's clock skew (105.9 ps
+against 100), and `make check-budgets-flat` two setup budgets on the top's
+side. All are open below. The top's rows in `runs/signoff.csv` are
+still run 28's. No release make, `signoff run --release` or hand-off has
+been made of runs 29 and 30.
 
-Figures marked run 29 come from its build of `b8f9495`, with the sign-off
-runs in the same clone at `24be918`, whose commits after `b8f9495` change
-no stage input; the others come from run 24 at `ad1ba0d` (`runs/clean_run24.rst`).
-They are the sign-off command's where it measures them, the project's own
-scripts' elsewhere. The layout picture is run 24's.
+Figures marked run 29 come from its build of `b8f9495` (sign-off at
+`24be918`); figures marked run 30 come from its top, built at `5bc008e` on
+run 29's partition, placement, clock tree and route, with its sign-off run
+and own checks in the same clone between `5bc008e` and `4c2255d`, whose
+commits change no file that either reads (the top's final database was
+written at `5bc008e`). The others come from run 24 at
+`ad1ba0d` (`runs/clean_run24.rst`). They are the sign-off command's where it
+measures them, the project's own scripts' elsewhere. The layout picture is
+run 30's top.
 
 | target | limit | measured |
 |---|---|---|
-| core clock, setup | 0.888 ns | rx_port +5.6 ps (run 29); top +37.9 ps and flat +5.4 ps (run 24) (sign-off, slow, func) |
-| hold | not negative | rx_port +5.8 ps (func), +1.1 ps (shift) (run 29); top +11.5 ps, flat +6.1 ps (func), +7.0 ps (shift) (run 24) (fast) |
+| core clock, setup | 0.888 ns | rx_port +5.6 ps (run 29); top +46.5 ps (run 30, not signed off); flat +8.3 ps (run 30) (slow, func; top sign-off, flat own script) |
+| hold | not negative | rx_port +5.8 ps (func), +1.1 ps (shift) (run 29); top +8.5 ps (func and shift) (run 30); flat +5.8 ps (func), +6.8 ps (shift) (run 30) (fast) |
 | port rate | at least 288 Gb/s | 288.00 (bench `test=workload`, run 29) |
 | cluster rate | at least 1,150 Gb/s | 1,150.88 (bench `test=workload`, run 29) |
 | bypass latency | at most 11 cycles | 7 (bench `test=workload`, run 29) |
@@ -45,21 +51,21 @@ scripts' elsewhere. The layout picture is run 24's.
 | partition outline | 17,800 to 18,300 um2 | 91.584 x 198.72 um, 18,199.6 um2 |
 | cluster outline | 121,800 to 124,000 um2 | 235.008 x 527.04 um, 123,858.6 um2 |
 | channels between partitions | at most 12 um | 8.64 um |
-| SLVT share | at most 35% of cells | rx_port 0.54% (run 29), top 0.36% (run 24) |
-| clock insertion | at most 595 ps | rx_port 257.3 ps (run 29), cluster 505.3 ps (run 24) |
-| clock skew | at most 100 ps | rx_port 50.8 ps, port skew 31.1 ps against 44.4 ps (run 29); cluster 71.7 ps, port skew at the top 33.4 ps (run 24) (sign-off, slow) |
-| taps within | 20 ps | 4.3 ps (run 24) |
+| SLVT share | at most 35% of cells | rx_port 0.54% (run 29), top 0.41% (run 30) |
+| clock insertion | at most 595 ps | rx_port 257.3 ps (run 29), cluster 513.3 ps (run 30) |
+| clock skew | at most 100 ps | rx_port 50.8 ps, port skew 31.1 ps against 44.4 ps (run 29); cluster **105.9 ps, missed**, port skew at the top 35.7 ps (run 30) (slow; port skew sign-off, the rest own scripts) |
+| taps within | 20 ps | 12.7 ps (run 30, slow) |
 | H-tree layers | M6 and M7 | 687.3 of 701.3 um (98%) on M6 and M7, the rest in via landings at its pins (run 24, `runs/tap_spread_run24.txt`) |
-| hold buffers | under 8% of cell area | rx_port 7.57% (run 29), top 7.41% (run 24) |
-| static IR drop | 3% per rail (0.5% + 2.5%) | rx_port 0.40% against 0.5% (run 29); top 2.05% against 2.5%, sum 2.41% (run 24) |
-| power | (not a limit) | 55.4 mW a partition (run 29), 238.0 mW for the cluster (run 24), in the sustained workload, SRAMs at their assumed power (sign-off, typical) |
-| cells | about 105,000 planned, corrected to the synthesized 76,000 | 15,944 a partition (run 29) and 12,054 at the top (run 28) synthesized, about 76,000 in all (`runs/cell_count.rst`) |
-| coverage | 90% of lines and branches | rx_port 99.4% / 98.6% (run 29), top 99.6% / 98.6% (run 24) (sign-off) |
-| mutants | 85% and 70% caught | rx_port 90% / 85% (run 29), top 100% / 95% (run 24) (sign-off) |
-| scan shift | every chain | (run 24) all ten chains return 1,990 bits as sent on the final netlists, inverted on the six odd-length chains as their length predicts |
-| four-state reset | no unknown control output | (run 24) the top's RTL, with the partitions simulated from their synthesized netlist, and both synthesized netlists pass. Icarus cannot read `rtl/credit_view.sv` line 43 and `rtl/input_buffer.sv` line 201, so the partition's own RTL is not simulated |
-| flat timing | no negative slack | func: setup +5.4 ps (slow), hold +6.1 ps (fast); shift: setup +1,715.8 ps, hold +7.0 ps (run 24) |
-| partition budgets | each side within its budget | every group on both sides; least margin +0.2 ps (crossbar control setup, top) and +10.6 ps (crossbar data hold, top), `make check-budgets-flat` (run 24) |
+| hold buffers | under 8% of cell area | rx_port 7.57% (run 29), top 7.56% (run 30) |
+| static IR drop | 3% per rail (0.5% + 2.5%) | rx_port 0.40% against 0.5% (run 29); top 2.05% against 2.5%, sum 2.45% (run 30) |
+| power | (not a limit) | 55.4 mW a partition (run 29), 238.8 mW for the cluster (run 30), in the sustained workload, SRAMs at their assumed power (sign-off, typical) |
+| cells | about 105,000 planned, corrected to the synthesized 76,000 | 15,944 a partition (run 29) and 12,054 at the top (run 30) synthesized, about 76,000 in all (`runs/cell_count.rst`) |
+| coverage | 90% of lines and branches | rx_port 99.4% / 98.6% (run 29), top 99.6% / 98.6% (run 30) (sign-off) |
+| mutants | 85% and 70% caught | rx_port 90% / 85% (run 29), top 100% / 95% (run 30) (sign-off) |
+| scan shift | every chain | (run 30) all ten chains return 1,991 bits as sent on the final netlists, inverted on the odd-length chains as their length predicts |
+| four-state reset | no unknown control output | (run 30) the top's RTL, with the partitions simulated from their synthesized netlist, and both synthesized netlists pass. Icarus cannot read `rtl/credit_view.sv` line 43 and `rtl/input_buffer.sv` line 201, so the partition's own RTL is not simulated |
+| flat timing | no negative slack | func: setup +8.3 ps (slow), hold +5.8 ps (fast); shift: setup +1,716.2 ps, hold +6.8 ps (run 30) |
+| partition budgets | each side within its budget | **missed** at the slow corner on the top's side: crossbar data setup -30.7 ps and crossbar control setup -13.9 ps; every other group and the fast corner pass (least margin +6.6 ps, fast), `make check-budgets-flat` (run 30) |
 
 The plan's first estimate was 105,000 cells. The RTL synthesizes to about
 16,000 cells a partition and 12,000 at the top, 76,000 in all at the largest
@@ -102,8 +108,9 @@ the port pipeline, the RTL of both levels, the self-checking testbench,
 constraints for both modes, both levels at the 54% outline through their
 final views, and two signed-off releases. At the top, detailed routing ends
 without violation inside its bound, the H-tree lies on M6 and M7 but for its
-via landings, the clock gates are fed within 15 ps of the spine's mean, and
-the ECO finds no port or clock-leaf work of its own.
+via landings (run 24), the clock gates are fed within 15 ps of the spine's
+mean, and the ECO's register tree feed and leaf moves leave every port
+register within the port skew limit (run 30).
 
 Closed in release 1.1, on run 24:
 
@@ -307,7 +314,25 @@ tree stage on:
   run 26's, unchanged (setup +5.7 ps, hold +1.9 ps in shift at the fast
   corner).
 
-Open (runs 28 and 29):
+Run 29 (`runs/clean_run29.rst`) built the verdict-cycle mend from synthesis
+at both levels; its partition signed off, and its top came out of the first
+ECO round with 23 port registers over the port skew limit. Run 30
+(`runs/clean_run30.rst`) rebuilt that top from its first ECO round:
+
+- **The register tree's feed.** Routed, the tool's register tree ran 20 to
+  35 ps later against the gated trees than the clock tree stage had
+  estimated, as a whole branch, which no leaf move mends. Each ECO round now
+  measures every port register that the mean counts and may feed the
+  register tree's root from a net further up the tool's delay chain (the
+  physical plan, Clock). The first round fed it two buffers up (-50.2 ps,
+  slow), the second moved 7 port registers to nearer leaves, and the top's
+  port skew at sign-off is 35.7 ps (slow; run 29 before the ECO: 64.4 ps).
+- **Result.** Setup +46.5 ps and hold +8.5 ps at sign-off with no routing
+  violation; every group passed but `clocks`, on one pin's clock slew. The
+  cluster's skew and two budget groups on the top's side miss their
+  targets. All three are open below.
+
+Open (runs 28 to 30):
 
 - **The partition's own setup** is +5.6 ps at the slow corner (run 29;
   run 28: +5.7 ps), short of the +20 ps aim. Registers of their own for the
@@ -332,19 +357,35 @@ Open (runs 28 and 29):
     ends on three BUFx3 in series. The top's own timing reads +96.3 ps on
     it against the partition's true view, so its repair never acts on the
     budget; a slow budget view, as the fast one serves hold, would let it.
-- **The top's port skew on run 29.** Routed, the free tree's leaves near
-  the partitions' crossbar and transmit pins (leaves 12, 30, 31, 79 and 80)
-  came late, and 23 port registers stayed over the port skew limit after
-  the first ECO round, up to +64.4 ps at the slow corner; the best leaf
-  within reach of most of them is late too. The clock tree stage's choice of
-  those leaves, made on the placement estimate, is the place to look; it has
-  not been examined (`runs/clean_run29.rst`).
+- **The top's clock slew (run 30).** `signoff run` failed one clock pin of
+  3,036: `g_station[0].u_south.rst_n_reg` at 77.3 ps against 60 at the
+  typical corner. The clock tree stage's early register step gave the
+  registers of one buffer a BUFx4 delay buffer of their own, which clocks
+  this flop 86 um north of it and five more up to 52 um south; no later step
+  looks at a net that is not a leaf. `flow/top/clock_spot.tcl` feeds such a
+  flop from a nearer leaf, but tried as a step of the spot round its route
+  passed over the whole die with 268 and then 263 violations, about 10
+  minutes a pass, and was stopped; it stands outside the build
+  (`runs/clean_run30.rst`).
+- **The cluster's clock skew (run 30)** is 105.9 ps against 100 (`make
+  check-targets-bremen_rx`, slow): the top's earliest flop at 407.5 ps, the
+  latest partition flop at 513.3 ps. The ECO's register tree feed moved the
+  register tree 50 ps earlier to bring the port registers in, and chose it
+  on the port registers alone; one buffer up would have kept the earliest
+  flop near 432 ps, and was not tried.
+- **Budgets on the top's side (run 30)**, slow corner: crossbar data setup
+  misses by 30.7 ps (`xbar_data[6]` of `u_port0`, captured behind station
+  0's north gate, cause not examined) and crossbar control setup by 13.9 ps
+  (`xbar_vc[0]` of `u_port1`, captured on the register tree, whose feed now
+  comes 50 ps earlier). Flat timing still passes (+8.3 ps).
 - **The clock tree estimate.** The placement estimate of the spine's trees
-  errs by up to 20 ps either way after routing (runs 27 and 28), and the
-  trees are chosen on it. The ECO corrects the port registers on the free
-  tree only; the lanes and the north gates rest on the tree stage's choice.
-  The ECO's own prediction for a moved register leaves out the longer wire
-  to its new leaf (10 to 14 ps in run 28).
+  errs by up to 20 ps either way after routing (runs 27 and 28), and by 20 to
+  35 ps for the register tree as a whole against the gated trees (run 29).
+  The ECO corrects the register tree's feed and the port registers on its
+  leaves; the lanes and the north gates rest on the tree stage's choice. The
+  ECO's prediction for a moved register leaves out the longer wire to its
+  new leaf (10 to 14 ps in run 28), and the register tree feed's prediction
+  read 32.0 ps where the route gave 37.9 ps (run 30).
 - The spot ECO round repairs slew, capacitance and fanout only. A setup
   repair there, tried on run 27's first partition, swapped five cells'
   threshold voltage and left +7.3 ps, but routing their nets again did not
