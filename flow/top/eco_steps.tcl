@@ -10,15 +10,22 @@ source flow/top/settings.tcl
 
 proc eco_needed {} {
   return [expr {[llength [top_ports_to_buffer]] + [llength [far_clock_registers]]
-    + [llength [port_registers_off_mean]]}]
+    + [llength [port_registers_off_mean]] + [llength [lindex [clock_gate_delays [counted_registers]] 0]]}]
 }
 
 # Inserts the buffers and returns a line for the summary. The port
 # registers' new leaves are chosen on the extraction before any edit, and
 # they move last, after every insert_buffer of the round.
 proc eco_apply {} {
-  set tree_feed [register_tree_feed]
+  global clock_shift_groups clock_shift_mean
+  set clock_shift_groups {}
+  set clock_shift_mean {slow 0.0 fast 0.0}
+  set registers [counted_registers]
+  set gate_delays [clock_gate_delays $registers]
+  predict_clock_gate_delays $gate_delays $registers
+  set tree_feed [register_tree_feed $registers]
   set port_moves [port_register_feeds]
+  set gate_line [apply_clock_gate_delays $gate_delays]
   lassign [buffer_top_ports] count local
   lassign [refeed_far_registers] fed buffered
   set lifted [repair_with_held_ports_free -slew_margin $::slew_margin -cap_margin $::slew_margin]
@@ -26,8 +33,11 @@ proc eco_apply {} {
   if {[info exists ::cluster_hold_inputs]} {
     append line "\n" [repair_input_hold $::eco_hold_margin]
   }
+  append line "\n" $gate_line
   append line "\n" [move_port_registers $port_moves]
   append line "\n" [apply_register_tree_feed $tree_feed]
+  set clock_shift_groups {}
+  set clock_shift_mean {slow 0.0 fast 0.0}
   return $line
 }
 
@@ -57,9 +67,16 @@ proc eco_apply {} {
 # round. On run 29's route this chose the chain's net two buffers up
 # (-50.2 ps at the slow corner, -31.0 at the fast), and predicted every
 # port register within 32.0 ps of the mean, where the worst was 64.4 ps
-# (dry run).
+# (dry run). That made the register tree's first register the top's
+# earliest: in run 30 the cluster's skew, from it to the partitions' latest
+# flop, was 105.9 ps against 100, and the crossbar control registers on the
+# tree missed their setup budget by 13.9 ps. No feed is therefore taken that
+# would put the tree's first register before the first of the registers off
+# it, with the shifts of the round's clock gate delays. With those delays
+# the dry run on run 29's route chose the net one buffer up (-25.1/-15.5
+# ps) and predicted 33.1 ps; the three nets further up were barred.
 set register_tree_gain 4.0
-set register_tree_prediction {}
+
 
 proc arrival_at_net {net corner} {
   return [clock_arrival_at [sta_name [$net getFirstOutput]] $corner]
@@ -105,11 +122,76 @@ proc register_tree_chain {} {
   return [list $inst $chain]
 }
 
-# The names of the clock nets below a cell's output, through every cell but
-# the flops.
-proc clock_cone_nets {inst} {
+# PREDICTED SHIFTS
+# A round chooses its clock edits on the extraction before any edit, and
+# the steps after each choice read every register's offset from the mean as
+# measured, plus the shift that the edits chosen before predict for its
+# clock net, less the mean's predicted shift. Each edit enters the nets that
+# it moves with their shift at each corner; the mean moves by that shift
+# times the share of the registers that it counts on those nets.
+set clock_shift_groups {}
+set clock_shift_mean {slow 0.0 fast 0.0}
+
+# The registers that the mean counts, each as {pin net slow fast}: its clock
+# pin, its clock net's name and its arrivals in ps.
+proc counted_registers {} {
+  sta::worst_slack_cmd max
+  lassign [::clock_arrival::measure clk] name pins means
+  set found {}
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      error "eco: the mean counts [sta::get_full_name $pin], which is no instance pin"
+    }
+    set net [$iterm getNet]
+    lappend found [list [sta_name $iterm] [expr {$net eq "NULL" ? "" : [$net getName]}] \
+      [sta::time_sta_ui [dict get $corners slow]] [sta::time_sta_ui [dict get $corners fast]]]
+  }
+  if {![llength $found]} {
+    error "eco: the mean counts no register"
+  }
+  return $found
+}
+
+# Enters the clock nets (a dict by name) that an edit moves by shifts
+# ({slow S fast F}, ps), and returns the share of the counted registers on
+# them.
+proc predict_shift {nets shifts registers} {
+  global clock_shift_groups clock_shift_mean
+  set inside 0
+  foreach register $registers {
+    if {[dict exists $nets [lindex $register 1]]} {
+      incr inside
+    }
+  }
+  set share [expr {double($inside) / [llength $registers]}]
+  lappend clock_shift_groups [list $nets $shifts]
+  foreach corner {slow fast} {
+    dict set clock_shift_mean $corner [expr {[dict get $clock_shift_mean $corner]
+      + $share * [dict get $shifts $corner]}]
+  }
+  return $share
+}
+
+# The predicted change of the offset from the mean, in ps, of a register on
+# the clock net of that name.
+proc predicted_shift {net_name corner} {
+  global clock_shift_groups clock_shift_mean
+  set shift [expr {-[dict get $clock_shift_mean $corner]}]
+  foreach group $clock_shift_groups {
+    lassign $group nets shifts
+    if {[dict exists $nets $net_name]} {
+      set shift [expr {$shift + [dict get $shifts $corner]}]
+    }
+  }
+  return $shift
+}
+
+# The names of the clock nets below a cell's output pin, through every cell
+# but the flops.
+proc clock_cone_nets {inst {output Y}} {
   set nets {}
-  set queue [list [[$inst findITerm Y] getNet]]
+  set queue [list [[$inst findITerm $output] getNet]]
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -133,84 +215,89 @@ proc clock_cone_nets {inst} {
   return $nets
 }
 
-# The predicted change of a register's offset from the mean, at one corner,
-# for the register tree's feed chosen this round.
-proc register_tree_shift {net corner} {
-  global register_tree_prediction
-  if {![dict size $register_tree_prediction]} {
-    return 0.0
-  }
-  set shift [dict get $register_tree_prediction shift $corner]
-  set share [dict get $register_tree_prediction share]
-  set inside [dict exists [dict get $register_tree_prediction nets] [$net getName]]
-  return [expr {($inside ? $shift : 0.0) - $share * $shift}]
-}
-
 # Chooses the feed and returns {root feed line}; the feed is "" where the
-# present one stays.
-proc register_tree_feed {} {
-  global register_tree_gain register_tree_prediction
-  set register_tree_prediction {}
-  sta::worst_slack_cmd max
+# present one stays. registers is counted_registers' list, read before any
+# edit of the round.
+proc register_tree_feed {registers} {
+  global register_tree_gain clock_shift_mean
   lassign [register_tree_chain] root chain
   set nets [clock_cone_nets $root]
-  lassign [::clock_arrival::measure clk] name pins means
-  set counted 0
   set inside 0
   set members {}
-  dict for {pin corners} $pins {
-    incr counted
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || $iterm eq ""} {
-      error "eco: the mean counts [sta::get_full_name $pin], which is no instance pin"
-    }
-    dict set members [sta_name $iterm] 1
-    if {[$iterm getNet] ne "NULL" && [dict exists $nets [[$iterm getNet] getName]]} {
+  foreach register $registers {
+    dict set members [lindex $register 0] 1
+    if {[dict exists $nets [lindex $register 1]]} {
       incr inside
     }
   }
-  if {!$counted || !$inside} {
-    error "eco: the mean counts $counted registers, $inside of them on the register tree"
+  if {!$inside} {
+    error "eco: the mean counts [llength $registers] registers, none of them on the register tree"
   }
-  set share [expr {double($inside) / $counted}]
+  set share [expr {double($inside) / [llength $registers]}]
   foreach corner {slow fast} {
     set mean($corner) [mean_clock_arrival clk $corner]
   }
-  set registers {}
+  set ports {}
   foreach iterm [port_register_iterms 0] {
-    if {![dict exists $members [sta_name $iterm]]} {
+    set pin [sta_name $iterm]
+    if {![dict exists $members $pin]} {
       continue
     }
+    set net [[$iterm getNet] getName]
     set offsets {}
     foreach corner {slow fast} {
-      lappend offsets [expr {[clock_arrival_at [sta_name $iterm] $corner] - $mean($corner)}]
+      lappend offsets [expr {[clock_arrival_at $pin $corner] - $mean($corner) + [predicted_shift $net $corner]}]
     }
-    lappend registers [list [dict exists $nets [[$iterm getNet] getName]] {*}$offsets]
+    lappend ports [list [dict exists $nets $net] {*}$offsets]
+  }
+  # The earliest register on the tree and off it, with the shifts of the
+  # edits chosen before.
+  foreach corner {slow fast} index {2 3} {
+    set first(tree,$corner) {}
+    set first(other,$corner) {}
+    foreach register $registers {
+      set net [lindex $register 1]
+      set time [expr {[lindex $register $index] + [predicted_shift $net $corner] + [dict get $clock_shift_mean $corner]}]
+      set side [expr {[dict exists $nets $net] ? "tree" : "other"}]
+      if {$first($side,$corner) eq "" || $time < $first($side,$corner)} {
+        set first($side,$corner) $time
+      }
+    }
   }
   set present [lindex $chain 0]
   set choices {}
+  set barred 0
   foreach candidate $chain {
     set worst 0.0
     set shift {}
+    set early 0
     foreach corner {slow fast} index {1 2} {
       set step [expr {[arrival_at_net $candidate $corner] - [arrival_at_net $present $corner]}]
       dict set shift $corner $step
-      foreach register $registers {
+      foreach register $ports {
         set offset [expr {[lindex $register $index] + ([lindex $register 0] ? $step : 0.0) - $share * $step}]
         set worst [expr {max($worst, abs($offset))}]
       }
+      if {$first(other,$corner) ne "" && $first(tree,$corner) + $step < $first(other,$corner)} {
+        set early 1
+      }
+    }
+    if {$candidate ne $present && $early} {
+      incr barred
+      continue
     }
     lappend choices [list $candidate $shift $worst]
   }
   set best [lindex [lsort -real -index 2 $choices] 0]
   set now [lindex $choices 0 2]
   lassign $best candidate shift worst
-  set line [format "eco: register tree root %s on %s, %d port registers at most %.1f ps from the mean; %d of %d registers counted by the mean on the tree" \
-    [$root getName] [$present getName] [llength $registers] $now $inside $counted]
+  set line [format "eco: register tree root %s on %s, %d port registers at most %.1f ps from the mean; %d of %d registers counted by the mean on the tree; first register on the tree %.1f/%.1f ps, off it %.1f/%.1f ps; %d feeds further up barred as earlier" \
+    [$root getName] [$present getName] [llength $ports] $now $inside [llength $registers] \
+    $first(tree,slow) $first(tree,fast) $first(other,slow) $first(other,fast) $barred]
   if {$candidate eq $present || $now - $worst < $register_tree_gain} {
     return [list $root "" "$line; the feed stays"]
   }
-  set register_tree_prediction [dict create shift $shift share $share nets $nets]
+  predict_shift $nets $shift $registers
   append line [format "; fed from %s, predicted %.1f ps (tree %+.1f/%+.1f ps)" \
     [$candidate getName] $worst [dict get $shift slow] [dict get $shift fast]]
   return [list $root $candidate $line]
@@ -242,6 +329,223 @@ proc apply_register_tree_feed {choice} {
     set net $next
   }
   return "$line, $removed chain buffers removed"
+}
+
+# LATE CLOCK GATES
+# The clock tree stage hangs the spine's clock gates and its register tree
+# on a delay chain that puts the spine's mean at the taps' mean arrival
+# plus the partitions' mean insertion, on the placement estimate. Routed,
+# the gated trees came early against that target and the register tree
+# late: on run 29's route, at the slow corner, the target was 476.6 ps, the
+# register tree clocked its registers at 448.1 to 515.6 ps (mean 487.9),
+# the first stage gates of the north stations 0 and 3 theirs at 420.6 to
+# 426.2 ps, and every other gate's registers came at 434.4 to 454.4 ps
+# (probe on run 29's route). Those first stages' crossbar data registers
+# capture the partitions' outputs: run 30's crossbar data setup budget
+# missed by 30.7 ps there, and the cluster's skew, from the top's earliest
+# register to the partitions' latest, was 105.9 ps against 100.
+# Each round therefore measures the mean arrival at each gate's registers
+# that the mean counts, and puts up to gate_delay_limit buffers
+# (gate_delay_cell) ahead of the gate's clock pin, as many as bring that
+# mean nearest the target at both corners by the cell's estimated delay
+# (gate_delay_estimate: the libraries' tables at 20 to 40 ps of input slew
+# and 3 fF of load). The gate and its tree stay as they are. The count is
+# bounded by the setup slack of the paths that the gate's registers launch,
+# less gate_setup_margin, over the slow corner's estimate, and by the hold
+# slack of the paths that they and the gate's enable capture, less
+# gate_hold_margin, over the fast corner's, where hold binds. On run 29's
+# route the dry run chose two buffers at the north gates of stations 0 and
+# 3, one at the other north gates and at the south lanes of stations 2 and
+# 3, and one at two of the eight south lanes of stations 0 and 1, whose
+# other lanes' hold (9.4 to 27.6 ps) allowed none: 18 buffers at 14 gates,
+# a predicted shift of the mean of +22.0/+13.9 ps.
+set gate_delay_cell BUFx4_ASAP7_75t_L
+set gate_delay_estimate {slow 30.0 fast 19.0}
+set gate_delay_limit 2
+set gate_setup_margin 20.0
+set gate_hold_margin 10.0
+
+# The cluster's target at one corner, in ps: the taps' mean arrival plus the
+# partitions' mean insertion from their run.
+proc cluster_target {corner} {
+  global build_dir
+  set taps {}
+  foreach inst [insts_of_master rx_port] {
+    lappend taps [clock_arrival_at [$inst getName]/clk $corner]
+  }
+  if {![llength $taps]} {
+    error "eco: no partition clock pins"
+  }
+  set file [file dirname $build_dir]/rx_port/rx_port_$corner.insertion
+  set handle [open $file]
+  set insertion [string trim [read $handle]]
+  close $handle
+  if {![string is double -strict $insertion]} {
+    error "eco: no insertion in $file"
+  }
+  return [expr {[tcl::mathop::+ {*}$taps] / [llength $taps] + $insertion}]
+}
+
+proc worst_path_slack {kind args} {
+  set paths [find_timing_paths {*}$args -path_delay $kind -group_path_count 1]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# The gates to delay, each as {gate count nets}, and a line for each gate
+# measured, as {choices lines}. registers is counted_registers' list.
+proc clock_gate_delays {registers} {
+  global gate_delay_estimate gate_delay_limit gate_setup_margin gate_hold_margin
+  set block [ord::get_db_block]
+  foreach corner {slow fast} {
+    set target($corner) [cluster_target $corner]
+    set cell($corner) [dict get $gate_delay_estimate $corner]
+  }
+  set by_net {}
+  foreach register $registers {
+    dict lappend by_net [lindex $register 1] [lrange $register 2 3]
+  }
+  set choices {}
+  set lines {}
+  foreach gate [insts_of_master ICG*] {
+    if {[[$gate findITerm CLK] getNet] eq "NULL"} {
+      continue
+    }
+    set nets [clock_cone_nets $gate GCLK]
+    set arrivals {}
+    set clock_pins {}
+    # Pins are looked up one by one: a list of escaped names given to
+    # get_pins is escaped again.
+    set data_pins [get_pins [$gate getName]/ENA]
+    foreach name [dict keys $nets] {
+      if {[dict exists $by_net $name]} {
+        lappend arrivals {*}[dict get $by_net $name]
+      }
+      foreach iterm [[$block findNet $name] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+          lappend clock_pins [get_pins [sta_name $iterm]]
+          if {[$inst findITerm D] ne "NULL"} {
+            lappend data_pins [get_pins [$inst getName]/D]
+          }
+        }
+      }
+    }
+    if {![llength $arrivals]} {
+      continue
+    }
+    foreach corner {slow fast} index {0 1} {
+      set values [lmap arrival $arrivals {lindex $arrival $index}]
+      set gap($corner) [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $target($corner)}]
+    }
+    set count 0
+    set best [expr {max(abs($gap(slow)), abs($gap(fast)))}]
+    for {set n 1} {$n <= $gate_delay_limit} {incr n} {
+      set error [expr {max(abs($gap(slow) + $n * $cell(slow)), abs($gap(fast) + $n * $cell(fast)))}]
+      if {$error < $best} {
+        set count $n
+        set best $error
+      }
+    }
+    if {!$count} {
+      continue
+    }
+    set setup [worst_path_slack max -from $clock_pins]
+    set hold [worst_path_slack min -to $data_pins]
+    set bound $count
+    if {$setup ne ""} {
+      set bound [expr {min($bound, int(floor(($setup - $gate_setup_margin) / $cell(slow))))}]
+    }
+    if {$hold ne ""} {
+      set bound [expr {min($bound, int(floor(($hold - $gate_hold_margin) / $cell(fast))))}]
+    }
+    set bound [expr {max(0, $bound)}]
+    lappend lines [format "%s: %d registers %+.1f/%+.1f ps from the target, launch setup %s ps, capture hold %s ps, %d of %d buffers" \
+      [$gate getName] [llength $arrivals] $gap(slow) $gap(fast) \
+      [expr {$setup eq "" ? "none" : [format %.1f $setup]}] [expr {$hold eq "" ? "none" : [format %.1f $hold]}] \
+      $bound $count]
+    if {$bound} {
+      lappend choices [list $gate $bound $nets]
+    }
+  }
+  return [list $choices $lines]
+}
+
+# Enters the chosen delays into the round's prediction.
+proc predict_clock_gate_delays {choice registers} {
+  global gate_delay_estimate
+  foreach entry [lindex $choice 0] {
+    lassign $entry gate count nets
+    predict_shift $nets [dict map {corner delay} $gate_delay_estimate {expr {$count * $delay}}] $registers
+  }
+}
+
+# Inserts the chosen buffers beside each gate and returns the summary.
+proc apply_clock_gate_delays {choice} {
+  global gate_delay_cell
+  lassign $choice choices lines
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inserted 0
+  foreach entry $choices {
+    lassign $entry gate count
+    lassign [$gate getLocation] x y
+    for {set n 0} {$n < $count} {incr n} {
+      set name [free_name gate_delay]
+      insert_buffer -buffer_cell $gate_delay_cell -net [get_nets [[[$gate findITerm CLK] getNet] getName]] \
+        -load_pins [get_pins [$gate getName]/CLK] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name [string map {gate_delay_ gate_delay_net_} $name]
+      incr inserted
+    }
+  }
+  return [join [concat [list "eco: $inserted buffers ahead of [llength $choices] clock gates"] \
+    [lmap line $lines {string cat "  " $line}]] \n]
+}
+
+# FAR REGISTERS BEHIND LEAF DELAY BUFFERS
+# The far register step of flow/top/clock_leaves.tcl reads the tool's leaf
+# nets alone. The clock tree stage's early register step gives the
+# registers of one leaf a delay buffer of their own (clock_leaf_delay_*),
+# whose net is no leaf: in run 30 the one behind clknet_leaf_92_clk_regs
+# clocked g_station[0].u_south.rst_n_reg 86 um north of it, and sign-off
+# read 77.3 ps of slew at that register's clock pin at the typical corner,
+# against the clock slew limit of 60 ps (run 30's sign-off; the only pin
+# over it of 3,036). The ECO's far register step therefore also reads the
+# registers on those buffers' nets, each with the clock of the leaf that
+# feeds its buffer, and feeds them again as it does a leaf's.
+rename far_clock_registers leaf_far_clock_registers
+proc far_clock_registers {} {
+  global clock_leaf_reach
+  set found [leaf_far_clock_registers]
+  foreach driver [[ord::get_db_block] getInsts] {
+    if {![string match clock_leaf_delay_* [$driver getName]]} {
+      continue
+    }
+    # The step may chain such buffers; the clock is the leaf's above them.
+    set input [[$driver findITerm A] getNet]
+    while {$input ne "NULL" && ![regexp {^clknet_leaf_\d+_(.+)$} [$input getName] -> clock]} {
+      set above [$input getFirstOutput]
+      if {$above eq "NULL" || ![string match clock_leaf_delay_* [[$above getInst] getName]]} {
+        set input NULL
+        break
+      }
+      set input [[[$above getInst] findITerm A] getNet]
+    }
+    if {$input eq "NULL"} {
+      error "eco: [$driver getName] hangs on no clock leaf"
+    }
+    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [port_load_kind [$inst getMaster]] ne "register"} {
+        continue
+      }
+      if {[inst_distance $inst $driver] > $clock_leaf_reach} {
+        lappend found [list $iterm $clock $driver]
+      }
+    }
+  }
+  return $found
 }
 
 # PORT REGISTERS OFF THE MEAN
@@ -361,7 +665,7 @@ proc port_registers_off_mean {} {
     set offsets {}
     foreach corner {slow fast} {
       lappend offsets [expr {[clock_arrival_at [sta_name $iterm] $corner] - $mean($corner)
-        + [register_tree_shift [$iterm getNet] $corner]}]
+        + [predicted_shift [[$iterm getNet] getName] $corner]}]
     }
     if {max(abs([lindex $offsets 0]), abs([lindex $offsets 1])) > $port_skew_guard} {
       lappend off [list $iterm {*}$offsets]
@@ -408,7 +712,7 @@ proc port_register_feeds {} {
       set predicted {}
       foreach corner {slow fast} {
         lappend predicted [expr {[clock_arrival_at [$candidate_driver getName]/Y $corner]
-          + [dict get $wire $corner] - $mean($corner) + [register_tree_shift $candidate $corner]}]
+          + [dict get $wire $corner] - $mean($corner) + [predicted_shift [$candidate getName] $corner]}]
       }
       set error [expr {max(abs([lindex $predicted 0]), abs([lindex $predicted 1]))}]
       if {$error < $best_error} {
