@@ -399,12 +399,50 @@ moves on the predicted offsets. On run 29's route it fed the root two
 buffers further up (-50.2 ps at the slow corner, -31.0 at the fast) and
 predicted every port register within 32.0 ps of the mean, where the worst
 had lain 64.4 ps after it; the first round's routed result put the worst
-37.9 ps after it, at the fast corner (run 30's first ECO round). The
-choice reads the port registers alone: moving the whole register tree 50 ps
+37.9 ps after it, at the fast corner (run 30's first ECO round). That
+choice read the port registers alone: moving the whole register tree 50 ps
 earlier put the top's earliest flop at 407.5 ps at the slow corner, 105.9
 ps before the latest partition flop, against the cluster's skew target of
-100 ps (run 30, ``make check-targets-bremen_rx``). A bound on that skew is
-not part of the choice.
+100 ps, and the crossbar control registers on the tree 13.9 ps over their
+setup budget (run 30, ``make check-targets-bremen_rx`` and
+``make check-budgets-flat``). No feed is now taken that would put the
+tree's first register before the first register off it.
+
+The gated trees err the other way. The delay chain of the clock tree stage
+puts the spine's mean at the taps' mean arrival plus the partitions' mean
+insertion on the placement estimate (476.6 ps at the slow corner on run
+29's route); routed, every gate's registers came early against it, the
+first stage gates of north stations 0 and 3 by 53 to 54 ps (31 ps at the
+fast corner) and the others by 32 to 42 ps, while the register tree's mean
+lay 11 ps after it (probe on run 29's route). The crossbar data registers
+of those first stages capture the partitions' outputs, so their early
+clock spends the top's side of the crossbar data budget: run 30 missed it
+by 30.7 ps on ``xbar0_data[6]_reg``. Each ECO round therefore measures the
+mean arrival at every gate's registers that the clock's mean counts, and
+puts up to two BUFx4 ahead of the gate's clock pin, as many as bring that
+mean nearest the target at both corners by the cell's delay in the
+libraries' tables (30 ps slow, 19 ps fast), bounded by the setup slack of
+the paths that the gate's registers launch (less 20 ps) and by the hold
+slack of the paths that they and the gate's enable capture (less 10 ps).
+The gate, its output and its tree stay as they are. The shifts enter the
+round's prediction before the register tree's feed is chosen. On run 29's
+route the first round put 16 buffers ahead of 14 gates, two at the north
+gates of stations 0 and 3; six of the eight south lanes of stations 0 and 1
+kept none, since their registers capture the PHY inputs with 9.4 to 27.6
+ps of hold; and the feed moved one buffer up (-25.1 ps at the slow corner),
+the three nets above barred. The first round's extraction put the top's
+flops at 423.1 to 494.7 ps (mean 462.7) at the slow corner and the
+cluster's skew at 90.3 ps (run 31's first ECO round).
+
+The far register step reads only the tool's leaf nets, and the tree
+stage's early register step hangs the early registers of a leaf on a BUFx4
+delay buffer of their own, whose net is no leaf. In run 30 one such buffer
+below ``clknet_leaf_92_clk_regs`` clocked
+``g_station[0].u_south.rst_n_reg`` 86 um away, 77.3 ps of slew at the
+typical corner against the limit of 60. The ECO rounds' far register step
+now also reads the registers on those buffers' nets, with the clock of the
+leaf above them; on run 29's route it drove ``rst_n_reg`` through a buffer
+halfway, since no leaf within 40 um lay within 15 ps of its arrival.
 
 The H-tree's nets route on M6 and M7. The global router gives one layer
 range to every clock net that drives no register, and held to M6 and M7 the

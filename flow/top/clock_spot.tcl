@@ -12,12 +12,14 @@ source flow/top/clock_leaves.tcl
 # passed over the whole die at about 10 minutes a pass, with 268 violations
 # after its first pass and 263 after its second, where the ECO rounds before
 # it had ended with none. Why the router met violations away from the two
-# clock nets was not found. Run by hand on a top built through its spot
-# round: LEVEL=bremen_rx BUILD_DIR=build/bremen_rx THREADS=N
-# SDC_FILE=constraints/bremen_rx_func.sdc openroad -no_init -exit
+# clock nets was not found. The ECO rounds' far register step has since
+# taken over its task, on each round's full reroute (flow/top/eco_steps.tcl,
+# far registers behind leaf delay buffers). Run by hand on a top built
+# through its spot round: LEVEL=bremen_rx BUILD_DIR=build/bremen_rx
+# THREADS=N SDC_FILE=constraints/bremen_rx_func.sdc openroad -no_init -exit
 # flow/top/clock_spot.tcl
-# The far register steps of the clock tree stage and of the ECO rounds read
-# the tool's leaf nets (clknet_leaf_*) only. The clock tree stage's early
+# When it was written, the far register steps of the clock tree stage and
+# of the ECO rounds read the tool's leaf nets (clknet_leaf_*) only. The clock tree stage's early
 # register step gives the registers of one buffer a BUFx4 delay buffer of
 # their own, whose net is no leaf: in run 30 the one behind
 # clknet_leaf_92_clk_regs clocked g_station[0].u_south.rst_n_reg 86 um
