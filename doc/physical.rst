@@ -432,7 +432,18 @@ kept none, since their registers capture the PHY inputs with 9.4 to 27.6
 ps of hold; and the feed moved one buffer up (-25.1 ps at the slow corner),
 the three nets above barred. The first round's extraction put the top's
 flops at 423.1 to 494.7 ps (mean 462.7) at the slow corner and the
-cluster's skew at 90.3 ps (run 31's first ECO round).
+cluster's skew at 90.3 ps (run 31's first ECO round). One BUFx4 moved a
+gate's registers 21 to 26 ps at the slow corner and 12 to 15 ps at the
+fast, less than the tables give. The register tree's registers also
+capture the crossbar control group, through the credit counters' adders,
+and with the feed one buffer up the earliest of them,
+``credit_count[23]_reg``, left that group's setup budget 7.6 ps short on
+the top's side (run 31, ``make check-budgets-flat``). Keeping the feed
+instead trades that for the port skew: with the feed taken only over the
+port skew limit and the measured delays, the first round put
+``g_station[0].u_south.port_valid[1]_reg``, on a leaf delay buffer's net
+that no ECO step moves, 42.0 ps before the top's mean, 2.4 ps inside the
+limit (trial at ``525b6c1``, the run record of run 31).
 
 The far register step reads only the tool's leaf nets, and the tree
 stage's early register step hangs the early registers of a leaf on a BUFx4

@@ -267,6 +267,11 @@ T28  bremen_rx, no leaf fed    working   clock tree   +56.0      0    +6.8      
 30   bremen_rx                 5bc008e   ECO (second  +46.5      n/a  +6.3      0         0    3,279
                                          round),
                                          final
+31   bremen_rx, late clock     cb53c99   ECO (first   +42.3      n/a  +6.3      0         0    n/a
+     gates, bounded feed                 round)
+31   bremen_rx                 cb53c99   ECO (second  +41.1      n/a  +11.5     0         0    3,263
+                                         round),
+                                         final
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the
@@ -288,5 +293,6 @@ the budget and insertion build (``clean_run23.rst``, run 23), the release
 (``clean_run25.rst``, run 25), its second build (``clean_run26.rst``,
 run 26), its third (``clean_run27.rst``, run 27), the recorded build
 (``clean_run28.rst``, run 28), the build of the verdict-cycle mend from
-synthesis (``clean_run29.rst``, run 29) and its top again from the first ECO
-round with the register tree's feed (``clean_run30.rst``, run 30).
+synthesis (``clean_run29.rst``, run 29), its top again from the first ECO
+round with the register tree's feed (``clean_run30.rst``, run 30), and with
+the late clock gates and the bounded feed (``clean_run31.rst``, run 31).

@@ -75,16 +75,8 @@ proc eco_apply {} {
 # it, with the shifts of the round's clock gate delays. With those delays
 # the first round on run 29's route fed the net one buffer up (-25.1/-15.5
 # ps), the three nets further up barred, and left every port register
-# within 35.2 ps of the mean; but the crossbar control registers on the
-# tree, which capture the partitions' outputs through the credit counters,
-# still missed that budget by 7.6 ps at the slow corner (run 31). A feed
-# moves every register on the tree and every path that they capture, so
-# one is now taken only where the present feed would leave a port register
-# further from the mean than the port skew limit (register_tree_limit) on
-# the round's prediction; the leaf moves of the port register step serve
-# the registers between its guard and the limit.
+# within 35.2 ps of the mean (run 31).
 set register_tree_gain 4.0
-set register_tree_limit 44.4
 
 
 proc arrival_at_net {net corner} {
@@ -228,7 +220,7 @@ proc clock_cone_nets {inst {output Y}} {
 # present one stays. registers is counted_registers' list, read before any
 # edit of the round.
 proc register_tree_feed {registers} {
-  global register_tree_gain register_tree_limit clock_shift_mean
+  global register_tree_gain clock_shift_mean
   lassign [register_tree_chain] root chain
   set nets [clock_cone_nets $root]
   set inside 0
@@ -303,7 +295,7 @@ proc register_tree_feed {registers} {
   set line [format "eco: register tree root %s on %s, %d port registers at most %.1f ps from the mean; %d of %d registers counted by the mean on the tree; first register on the tree %.1f/%.1f ps, off it %.1f/%.1f ps; %d feeds further up barred as earlier" \
     [$root getName] [$present getName] [llength $ports] $now $inside [llength $registers] \
     $first(tree,slow) $first(tree,fast) $first(other,slow) $first(other,fast) $barred]
-  if {$candidate eq $present || $now <= $register_tree_limit || $now - $worst < $register_tree_gain} {
+  if {$candidate eq $present || $now - $worst < $register_tree_gain} {
     return [list $root "" "$line; the feed stays"]
   }
   predict_shift $nets $shift $registers
@@ -356,27 +348,22 @@ proc apply_register_tree_feed {choice} {
 # Each round therefore measures the mean arrival at each gate's registers
 # that the mean counts, and puts up to gate_delay_limit buffers
 # (gate_delay_cell) ahead of the gate's clock pin, as many as bring that
-# mean nearest the target at both corners by the cell's delay as measured
-# (gate_delay_estimate): in run 31's first round one BUFx4 moved a gate's
+# mean nearest the target at both corners by the cell's estimated delay
+# (gate_delay_estimate: the libraries' tables at 20 to 40 ps of input slew
+# and 3 fF of load; in run 31's first round one BUFx4 moved a gate's
 # registers 21.1 to 25.8 ps at the slow corner and 12.4 to 15.2 ps at the
-# fast, where the libraries' tables at 20 to 40 ps of input slew and 3 fF
-# of load had given 30 and 19. The gate and its tree stay as they are. The count is
+# fast). The gate and its tree stay as they are. The count is
 # bounded by the setup slack of the paths that the gate's registers launch,
 # less gate_setup_margin, over the slow corner's estimate, and by the hold
 # slack of the paths that they and the gate's enable capture, less
 # gate_hold_margin, over the fast corner's, where hold binds. On run 29's
-# route, with the tables' delays, the first round of run 31 put 16 buffers
-# ahead of 14 gates; its extraction left the south lanes of stations 0 and
-# 1 33 to 36 ps before the target at the slow corner, those of stations 2
-# and 3 19 to 21 ps, and north gate 1 15 ps (probe on that round). With the
-# measured delays the dry run on run 29's route chooses two buffers at
-# every north gate and at three south lanes of stations 2 and 3, one at
-# the other south lanes of those stations and at four of the eight of
-# stations 0 and 1, and none at the other four, whose hold (9.4 to 12.8 ps)
-# allows none: 23 buffers at 16 gates, a predicted shift of the mean of
-# +23.3/+13.7 ps.
+# route the first round put two buffers at the north gates of stations 0
+# and 3, one at the other north gates and at the south lanes of stations 2
+# and 3, and one at two of the eight south lanes of stations 0 and 1, whose
+# other lanes' hold (9.4 to 27.6 ps) allowed none: 16 buffers at 14 gates,
+# a predicted shift of the mean of +22.0/+13.9 ps (run 31).
 set gate_delay_cell BUFx4_ASAP7_75t_L
-set gate_delay_estimate {slow 23.0 fast 13.5}
+set gate_delay_estimate {slow 30.0 fast 19.0}
 set gate_delay_limit 2
 set gate_setup_margin 20.0
 set gate_hold_margin 10.0

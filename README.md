@@ -16,33 +16,31 @@ release 1.2's changes, which are not released, and the mend of the beat-0
 decisions in a verdict cycle (`b8f9495`, the section RTL freeze). Run 29
 (`runs/clean_run29.rst`) built the head's RTL from synthesis at both levels;
 its partition gave `SIGNOFF PASS` (setup +5.6 ps at the slow corner, hold
-+1.1 ps in shift at the fast corner), recorded in `runs/signoff.csv`. Run 30
-(`runs/clean_run30.rst`) rebuilt run 29's top from its first ECO round with
-the ECO's new register tree feed (`5bc008e`), which brought the worst port
-register from 64.4 ps after the mean to 35.7 ps (limit 44.4). The top is
-not signed off: `signoff run` gave `SIGNOFF FAIL bremen_rx` on one clock pin
-of 3,036 over the clock slew limit (`g_station[0].u_south.rst_n_reg`,
-77.3 ps against 60 at the typical corner), with every other group passed,
-`make check-targets-bremen_rx` misses the cluster's clock skew (105.9 ps
-against 100), and `make check-budgets-flat` two setup budgets on the top's
-side. All are open below. The top's rows in `runs/signoff.csv` are
-still run 28's. No release make, `signoff run --release` or hand-off has
-been made of runs 29 and 30.
++1.1 ps in shift at the fast corner). Run 31 (`runs/clean_run31.rst`)
+rebuilt run 29's top from its first ECO round with the ECO's late clock
+gates, bounded register tree feed and far registers behind the tree's
+delay buffers (`cb53c99`). Its top gave `SIGNOFF PASS` (setup +41.1 ps,
+hold +11.5 ps, port skew 32.9 ps against 44.4, clock slew 57.1 ps against
+60), and both levels' figures are recorded in `runs/signoff.csv`. Every own
+check passes on that build but one: `make check-budgets-flat` misses the
+crossbar control group's setup budget on the top's side by 7.6 ps at the
+slow corner, open below. No release make, `signoff run --release` or
+hand-off has been made of runs 29 and 31.
 
 Figures marked run 29 come from its build of `b8f9495` (sign-off at
-`24be918`); figures marked run 30 come from its top, built at `5bc008e` on
+`24be918`); figures marked run 31 come from its top, built at `cb53c99` on
 run 29's partition, placement, clock tree and route, with its sign-off run
-and own checks in the same clone between `5bc008e` and `4c2255d`, whose
-commits change no file that either reads (the top's final database was
-written at `5bc008e`). The others come from run 24 at
-`ad1ba0d` (`runs/clean_run24.rst`). They are the sign-off command's where it
+and own checks in the same clone. Later commits change only comments in
+the top's ECO steps and documents, and a trial at `525b6c1` whose code was
+taken back. The others come from run 24 at `ad1ba0d`
+(`runs/clean_run24.rst`). They are the sign-off command's where it
 measures them, the project's own scripts' elsewhere. The layout picture is
-run 30's top.
+run 31's top.
 
 | target | limit | measured |
 |---|---|---|
-| core clock, setup | 0.888 ns | rx_port +5.6 ps (run 29); top +46.5 ps (run 30, not signed off); flat +8.3 ps (run 30) (slow, func; top sign-off, flat own script) |
-| hold | not negative | rx_port +5.8 ps (func), +1.1 ps (shift) (run 29); top +8.5 ps (func and shift) (run 30); flat +5.8 ps (func), +6.8 ps (shift) (run 30) (fast) |
+| core clock, setup | 0.888 ns | rx_port +5.6 ps (run 29); top +41.1 ps (run 31); flat +8.3 ps (run 31) (slow, func; sign-off, flat own script) |
+| hold | not negative | rx_port +5.8 ps (func), +1.1 ps (shift) (run 29); top +11.5 ps (func and shift) (run 31); flat +5.8 ps (func), +6.8 ps (shift) (run 31) (fast) |
 | port rate | at least 288 Gb/s | 288.00 (bench `test=workload`, run 29) |
 | cluster rate | at least 1,150 Gb/s | 1,150.88 (bench `test=workload`, run 29) |
 | bypass latency | at most 11 cycles | 7 (bench `test=workload`, run 29) |
@@ -51,21 +49,21 @@ run 30's top.
 | partition outline | 17,800 to 18,300 um2 | 91.584 x 198.72 um, 18,199.6 um2 |
 | cluster outline | 121,800 to 124,000 um2 | 235.008 x 527.04 um, 123,858.6 um2 |
 | channels between partitions | at most 12 um | 8.64 um |
-| SLVT share | at most 35% of cells | rx_port 0.54% (run 29), top 0.41% (run 30) |
-| clock insertion | at most 595 ps | rx_port 257.3 ps (run 29), cluster 513.3 ps (run 30) |
-| clock skew | at most 100 ps | rx_port 50.8 ps, port skew 31.1 ps against 44.4 ps (run 29); cluster **105.9 ps, missed**, port skew at the top 35.7 ps (run 30) (slow; port skew sign-off, the rest own scripts) |
-| taps within | 20 ps | 12.7 ps (run 30, slow) |
+| SLVT share | at most 35% of cells | rx_port 0.54% (run 29), top 0.41% (run 31) |
+| clock insertion | at most 595 ps | rx_port 257.3 ps (run 29), cluster 513.5 ps (run 31) |
+| clock skew | at most 100 ps | rx_port 50.8 ps, port skew 31.1 ps against 44.4 ps (run 29); cluster 90.5 ps, port skew at the top 32.9 ps (run 31) (slow; port skew sign-off, the worst corner, the rest own scripts) |
+| taps within | 20 ps | 12.4 ps (run 31, slow) |
 | H-tree layers | M6 and M7 | 687.3 of 701.3 um (98%) on M6 and M7, the rest in via landings at its pins (run 24, `runs/tap_spread_run24.txt`) |
-| hold buffers | under 8% of cell area | rx_port 7.57% (run 29), top 7.56% (run 30) |
-| static IR drop | 3% per rail (0.5% + 2.5%) | rx_port 0.40% against 0.5% (run 29); top 2.05% against 2.5%, sum 2.45% (run 30) |
-| power | (not a limit) | 55.4 mW a partition (run 29), 238.8 mW for the cluster (run 30), in the sustained workload, SRAMs at their assumed power (sign-off, typical) |
-| cells | about 105,000 planned, corrected to the synthesized 76,000 | 15,944 a partition (run 29) and 12,054 at the top (run 30) synthesized, about 76,000 in all (`runs/cell_count.rst`) |
-| coverage | 90% of lines and branches | rx_port 99.4% / 98.6% (run 29), top 99.6% / 98.6% (run 30) (sign-off) |
-| mutants | 85% and 70% caught | rx_port 90% / 85% (run 29), top 100% / 95% (run 30) (sign-off) |
-| scan shift | every chain | (run 30) all ten chains return 1,991 bits as sent on the final netlists, inverted on the odd-length chains as their length predicts |
-| four-state reset | no unknown control output | (run 30) the top's RTL, with the partitions simulated from their synthesized netlist, and both synthesized netlists pass. Icarus cannot read `rtl/credit_view.sv` line 43 and `rtl/input_buffer.sv` line 201, so the partition's own RTL is not simulated |
-| flat timing | no negative slack | func: setup +8.3 ps (slow), hold +5.8 ps (fast); shift: setup +1,716.2 ps, hold +6.8 ps (run 30) |
-| partition budgets | each side within its budget | **missed** at the slow corner on the top's side: crossbar data setup -30.7 ps and crossbar control setup -13.9 ps; every other group and the fast corner pass (least margin +6.6 ps, fast), `make check-budgets-flat` (run 30) |
+| hold buffers | under 8% of cell area | rx_port 7.57% (run 29), top 7.03% (run 31) |
+| static IR drop | 3% per rail (0.5% + 2.5%) | rx_port 0.40% against 0.5% (run 29); top 2.05% against 2.5%, sum 2.45% (run 31) |
+| power | (not a limit) | 55.4 mW a partition (run 29), 238.8 mW for the cluster (run 31), in the sustained workload, SRAMs at their assumed power (sign-off, typical) |
+| cells | about 105,000 planned, corrected to the synthesized 76,000 | 15,944 a partition (run 29) and 12,054 at the top (run 31) synthesized, about 76,000 in all (`runs/cell_count.rst`) |
+| coverage | 90% of lines and branches | rx_port 99.4% / 98.6% (run 29), top 99.6% / 98.6% (run 31) (sign-off) |
+| mutants | 85% and 70% caught | rx_port 90% / 85% (run 29), top 100% / 95% (run 31) (sign-off) |
+| scan shift | every chain | (run 31) all ten chains return 1,991 bits as sent on the final netlists, inverted on the odd-length chains as their length predicts |
+| four-state reset | no unknown control output | (run 31) the top's RTL, with the partitions simulated from their synthesized netlist, and both synthesized netlists pass. Icarus cannot read `rtl/credit_view.sv` line 43 and `rtl/input_buffer.sv` line 201, so the partition's own RTL is not simulated |
+| flat timing | no negative slack | func: setup +8.3 ps (slow), hold +5.8 ps (fast); shift: setup +1,719.2 ps, hold +6.8 ps (run 31) |
+| partition budgets | each side within its budget | **missed** at the slow corner on the top's side: crossbar control setup -7.6 ps; every other group and the fast corner pass (crossbar data setup +37.0 ps, least margin +5.8 ps at the fast corner), `make check-budgets-flat` (run 31) |
 
 The plan's first estimate was 105,000 cells. The RTL synthesizes to about
 16,000 cells a partition and 12,000 at the top, 76,000 in all at the largest
@@ -108,9 +106,9 @@ the port pipeline, the RTL of both levels, the self-checking testbench,
 constraints for both modes, both levels at the 54% outline through their
 final views, and two signed-off releases. At the top, detailed routing ends
 without violation inside its bound, the H-tree lies on M6 and M7 but for its
-via landings (run 24), the clock gates are fed within 15 ps of the spine's
-mean, and the ECO's register tree feed and leaf moves leave every port
-register within the port skew limit (run 30).
+via landings (run 24), and the ECO's gate buffers, register tree feed and
+leaf moves leave every port register within the port skew limit and the
+cluster's skew within its target (run 31).
 
 Closed in release 1.1, on run 24:
 
@@ -329,10 +327,32 @@ ECO round with 23 port registers over the port skew limit. Run 30
   port skew at sign-off is 35.7 ps (slow; run 29 before the ECO: 64.4 ps).
 - **Result.** Setup +46.5 ps and hold +8.5 ps at sign-off with no routing
   violation; every group passed but `clocks`, on one pin's clock slew. The
-  cluster's skew and two budget groups on the top's side miss their
-  targets. All three are open below.
+  cluster's skew and two budget groups on the top's side missed their
+  targets.
 
-Open (runs 28 to 30):
+Run 31 (`runs/clean_run31.rst`) rebuilt that top again from its first ECO
+round:
+
+- **Late clock gates.** Routed, every clock gate's registers came 32 to 54
+  ps before the cluster's target (the taps' mean plus the partitions'
+  insertion) at the slow corner, and the north stations' crossbar data
+  registers behind them spent the top's side of that budget. Each ECO round
+  now puts up to two BUFx4 ahead of an early gate's clock pin, bounded by
+  the setup that its registers launch and the hold that they capture (the
+  physical plan, Clock). The two rounds put 19 ahead of 16 gates.
+- **A bounded feed.** The register tree's feed may no longer put the tree's
+  first register before the first one off it; it moved one buffer up
+  (-25.1 ps, slow), and the cluster's skew is 90.5 ps (run 30: 105.9).
+- **Far registers behind the tree's delay buffers.** The far register step
+  also reads the registers on the clock tree stage's leaf delay buffers;
+  `rst_n_reg` got a buffer halfway, and the worst clock slew is 57.1 ps
+  (run 30: 77.3 ps against 60).
+- **Result.** `SIGNOFF PASS` on the top with `--record` (setup +41.1 ps,
+  hold +11.5 ps, port skew 32.9 ps), no routing violation, hold cells
+  7.03%. Crossbar data setup on the top's side is +37.0 ps (run 30:
+  -30.7); crossbar control setup is -7.6 ps, open below.
+
+Open (runs 28 to 31):
 
 - **The partition's own setup** is +5.6 ps at the slow corner (run 29;
   run 28: +5.7 ps), short of the +20 ps aim. Registers of their own for the
@@ -357,35 +377,31 @@ Open (runs 28 to 30):
     ends on three BUFx3 in series. The top's own timing reads +96.3 ps on
     it against the partition's true view, so its repair never acts on the
     budget; a slow budget view, as the fast one serves hold, would let it.
-- **The top's clock slew (run 30).** `signoff run` failed one clock pin of
-  3,036: `g_station[0].u_south.rst_n_reg` at 77.3 ps against 60 at the
-  typical corner. The clock tree stage's early register step gave the
-  registers of one buffer a BUFx4 delay buffer of their own, which clocks
-  this flop 86 um north of it and five more up to 52 um south; no later step
-  looks at a net that is not a leaf. `flow/top/clock_spot.tcl` feeds such a
-  flop from a nearer leaf, but tried as a step of the spot round its route
-  passed over the whole die with 268 and then 263 violations, about 10
-  minutes a pass, and was stopped; it stands outside the build
-  (`runs/clean_run30.rst`).
-- **The cluster's clock skew (run 30)** is 105.9 ps against 100 (`make
-  check-targets-bremen_rx`, slow): the top's earliest flop at 407.5 ps, the
-  latest partition flop at 513.3 ps. The ECO's register tree feed moved the
-  register tree 50 ps earlier to bring the port registers in, and chose it
-  on the port registers alone; one buffer up would have kept the earliest
-  flop near 432 ps, and was not tried.
-- **Budgets on the top's side (run 30)**, slow corner: crossbar data setup
-  misses by 30.7 ps (`xbar_data[6]` of `u_port0`, captured behind station
-  0's north gate, cause not examined) and crossbar control setup by 13.9 ps
-  (`xbar_vc[0]` of `u_port1`, captured on the register tree, whose feed now
-  comes 50 ps earlier). Flat timing still passes (+8.3 ps).
+- **Crossbar control budget on the top's side (run 31)**, slow corner:
+  setup misses by 7.6 ps on `xbar_vc[0]` of `u_port1`, captured by
+  `credit_count[23]_reg` on the register tree 55 ps before `u_port1`'s
+  mean, after 544 ps of the top's path through two long-wire repeaters and
+  the credit counter's adder. The feed one buffer up took that register
+  25 ps earlier. Keeping the feed (trial at `525b6c1`, taken back) left
+  `g_station[0].u_south.port_valid[1]_reg`, on a leaf delay buffer's net
+  that no ECO step moves, 42.0 ps before the mean after the first round,
+  2.4 ps inside the port skew limit. A repair that moves the crossbar
+  control registers, or the registers on the delay buffers' nets, is not
+  built. Flat timing passes (+8.3 ps).
+- **Gate buffers by estimate.** The gate step chooses its count by the
+  libraries' BUFx4 delay (30 ps slow, 19 fast), and one moved a gate's
+  registers 21 to 26 ps and 12 to 15 ps; the second round mends part of
+  the shortfall. Lanes 2 and 3 of stations 0 and 1 stay 33 to 36 ps early
+  at the slow corner, since their registers' hold allows no buffer.
 - **The clock tree estimate.** The placement estimate of the spine's trees
   errs by up to 20 ps either way after routing (runs 27 and 28), and by 20 to
   35 ps for the register tree as a whole against the gated trees (run 29).
   The ECO corrects the register tree's feed and the port registers on its
-  leaves; the lanes and the north gates rest on the tree stage's choice. The
-  ECO's prediction for a moved register leaves out the longer wire to its
-  new leaf (10 to 14 ps in run 28), and the register tree feed's prediction
-  read 32.0 ps where the route gave 37.9 ps (run 30).
+  leaves, and the gates' delay; the registers on the tree stage's leaf
+  delay buffers rest on its choice. The ECO's prediction for a moved
+  register leaves out the longer wire to its new leaf (10 to 14 ps in run
+  28), and the register tree feed's prediction read 32.0 ps where the
+  route gave 37.9 ps (run 30).
 - The spot ECO round repairs slew, capacitance and fanout only. A setup
   repair there, tried on run 27's first partition, swapped five cells'
   threshold voltage and left +7.3 ps, but routing their nets again did not
