@@ -443,7 +443,8 @@ instead trades that for the port skew: with the feed taken only over the
 port skew limit and the measured delays, the first round put
 ``g_station[0].u_south.port_valid[1]_reg``, on a leaf delay buffer's net
 that no ECO step moves, 42.0 ps before the top's mean, 2.4 ps inside the
-limit (trial at ``525b6c1``, the run record of run 31).
+limit, and the second round's gate buffers were predicted to take it to
+-45.3 ps (trial at ``525b6c1``, stopped; the run record of run 31).
 
 The far register step reads only the tool's leaf nets, and the tree
 stage's early register step hangs the early registers of a leaf on a BUFx4

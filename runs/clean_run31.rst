@@ -159,7 +159,12 @@ The crossbar control miss is on ``u_port1/xbar_vc[0]``, captured by
 ``credit_count[23]_reg`` on the register tree at 416.3 ps (slow, early
 arrival), 55 ps before ``u_port1``'s mean: 544 ps of the top's path runs
 through two long-wire repeaters and the credit counter's adder, and the
-feed one buffer up took the register 25 ps earlier.
+feed one buffer up took the register 25 ps earlier. A probe of the top's
+own timing on the final database (the partition's true view) found the
+group's worst paths all ending at port 1's credit counter registers,
+``credit_count[20]_reg`` to ``credit_count[39]_reg``: 18 of them on leaves
+60, 61, 62, 74 and 75 at 443.4 to 446.3 ps (slow, midway between early and
+late), and two on leaf 73 at 466 ps.
 
 Trial: the feed only over the port skew limit
 ---------------------------------------------
@@ -171,8 +176,11 @@ copy of run 29's build (``make bremen_rx-abstract THREADS=12``), its first
 round put 23 BUFx4 ahead of 16 gates, kept the feed and moved four port
 registers. Its extraction put the top's mean at 475.5 ps (slow), and
 ``g_station[0].u_south.port_valid[1]_reg``, on a leaf delay buffer's net that
-no ECO step moves, 42.0 ps before it, 2.4 ps inside the limit, with the
-second round's gate buffers still to raise the mean.
+no ECO step moves, 42.0 ps before it, 2.4 ps inside the limit. A dry run of
+the second round's choices on that extraction put five more buffers at
+south lanes of stations 2 and 3 and predicted that register at -45.3 ps,
+over the limit, with every feed up the chain barred; the trial was stopped
+in its second round, and the code went back to ``cb53c99``'s.
 
 ``runs/bremen_rx_final.png`` is the top's final layout of run 31, drawn by
 ``scripts/layout_picture.py`` from its final DEF with the partition's

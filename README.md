@@ -385,9 +385,13 @@ Open (runs 28 to 31):
   25 ps earlier. Keeping the feed (trial at `525b6c1`, taken back) left
   `g_station[0].u_south.port_valid[1]_reg`, on a leaf delay buffer's net
   that no ECO step moves, 42.0 ps before the mean after the first round,
-  2.4 ps inside the port skew limit. A repair that moves the crossbar
-  control registers, or the registers on the delay buffers' nets, is not
-  built. Flat timing passes (+8.3 ps).
+  and the second round was predicted to take it to -45.3 ps, over the
+  port skew limit; the trial was stopped. On run 31's final database the
+  worst paths end at port 1's credit counter registers (`credit_count[20]`
+  to `[39]`), 18 of them on five leaves at 443 to 446 ps (slow) and two on
+  a leaf at 466 ps (probe). A repair that moves those
+  registers to later leaves, or the registers on the delay buffers' nets,
+  is not built. Flat timing passes (+8.3 ps).
 - **Gate buffers by estimate.** The gate step chooses its count by the
   libraries' BUFx4 delay (30 ps slow, 19 fast), and one moved a gate's
   registers 21 to 26 ps and 12 to 15 ps; the second round mends part of
