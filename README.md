@@ -31,11 +31,11 @@ Figures marked run 29 come from its build of `b8f9495` (sign-off at
 `24be918`); figures marked run 31 come from its top, built at `cb53c99` on
 run 29's partition, placement, clock tree and route, with its sign-off run
 and own checks in the same clone. Later commits change only comments in
-the top's ECO steps and documents, and a trial at `525b6c1` whose code was
-taken back. The others come from run 24 at `ad1ba0d`
-(`runs/clean_run24.rst`). They are the sign-off command's where it
-measures them, the project's own scripts' elsewhere. The layout picture is
-run 31's top.
+the top's ECO steps and in `flow/top/clock_spot.tcl`, which no stage runs,
+and documents; the code of a trial at `525b6c1` was taken back. The others
+come from run 24 at `ad1ba0d` (`runs/clean_run24.rst`). They are the
+sign-off command's where it measures them, the project's own scripts'
+elsewhere. The layout picture is run 31's top.
 
 | target | limit | measured |
 |---|---|---|
