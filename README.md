@@ -346,7 +346,9 @@ round:
 - **Far registers behind the tree's delay buffers.** The far register step
   also reads the registers on the clock tree stage's leaf delay buffers;
   `rst_n_reg` got a buffer halfway, and the worst clock slew is 57.1 ps
-  (run 30: 77.3 ps against 60).
+  (run 30: 77.3 ps against 60). `flow/top/clock_spot.tcl`, written for the
+  same pin, stays in the tree outside the build and CI; it runs as the spot
+  round's last step at `4c2255d` (run 30's trial, stopped).
 - **Result.** `SIGNOFF PASS` on the top with `--record` (setup +41.1 ps,
   hold +11.5 ps, port skew 32.9 ps), no routing violation, hold cells
   7.03%. Crossbar data setup on the top's side is +37.0 ps (run 30:
