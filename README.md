@@ -51,7 +51,7 @@ elsewhere. The layout picture is run 31's top.
 | channels between partitions | at most 12 um | 8.64 um |
 | SLVT share | at most 35% of cells | rx_port 0.54% (run 29), top 0.41% (run 31) |
 | clock insertion | at most 595 ps | rx_port 257.3 ps (run 29), cluster 513.5 ps (run 31) |
-| clock skew | at most 100 ps | rx_port 50.8 ps, port skew 31.1 ps against 44.4 ps (run 29); cluster 90.5 ps, port skew at the top 32.9 ps (run 31) (slow; port skew sign-off, the worst corner, the rest own scripts) |
+| clock skew | at most 100 ps | rx_port 50.8 ps, port skew 31.1 ps against 44.4 ps (run 29); cluster 90.5 ps, port skew at the top 32.9 ps (run 31) (port skew: sign-off, worst corner; the rest: own scripts, slow corner) |
 | taps within | 20 ps | 12.4 ps (run 31, slow) |
 | H-tree layers | M6 and M7 | 687.3 of 701.3 um (98%) on M6 and M7, the rest in via landings at its pins (run 24, `runs/tap_spread_run24.txt`) |
 | hold buffers | under 8% of cell area | rx_port 7.57% (run 29), top 7.03% (run 31) |
