@@ -10,7 +10,8 @@ source flow/top/settings.tcl
 
 proc eco_needed {} {
   return [expr {[llength [top_ports_to_buffer]] + [llength [far_clock_registers]]
-    + [llength [port_registers_off_mean]] + [llength [lindex [clock_gate_delays [counted_registers]] 0]]}]
+    + [llength [port_registers_off_mean]] + [llength [lindex [clock_gate_delays [counted_registers]] 0]]
+    + [dict size [budget_capture_needs]]}]
 }
 
 # Inserts the buffers and returns a line for the summary. The port
@@ -25,6 +26,8 @@ proc eco_apply {} {
   predict_clock_gate_delays $gate_delays $registers
   set tree_feed [register_tree_feed $registers]
   set port_moves [port_register_feeds]
+  set capture_moves [budget_capture_feeds [lmap move $port_moves {
+    expr {[lindex $move 2] eq "" ? [continue] : [sta_name [lindex $move 0]]}}]]
   set gate_line [apply_clock_gate_delays $gate_delays]
   lassign [buffer_top_ports] count local
   lassign [refeed_far_registers] fed buffered
@@ -35,6 +38,7 @@ proc eco_apply {} {
   }
   append line "\n" $gate_line
   append line "\n" [move_port_registers $port_moves]
+  append line "\n" [move_registers $capture_moves "registers capturing partition outputs fed from a later leaf"]
   append line "\n" [apply_register_tree_feed $tree_feed]
   set clock_shift_groups {}
   set clock_shift_mean {slow 0.0 fast 0.0}
@@ -738,11 +742,15 @@ proc port_register_feeds {} {
 
 # Moves the registers chosen, unless an earlier step of the round moved one.
 proc move_port_registers {moves} {
+  return [move_registers $moves "port registers fed from a leaf nearer the mean"]
+}
+
+proc move_registers {moves what} {
   set moved 0
   set lines {}
   foreach move $moves {
     lassign $move iterm from to line
-    if {$to ne "" && [$iterm getNet] eq $from} {
+    if {$to ne "" && $iterm ne "" && [$iterm getNet] eq $from} {
       $iterm disconnect
       $iterm connect $to
       incr moved
@@ -750,7 +758,245 @@ proc move_port_registers {moves} {
     lappend lines "  $line"
   }
   set left [expr {[llength $moves] - $moved}]
-  return [join [concat [list "eco: $moved port registers fed from a leaf nearer the mean, $left left"] $lines] \n]
+  return [join [concat [list "eco: $moved $what, $left left"] $lines] \n]
+}
+
+# CAPTURE REGISTERS OF THE PARTITIONS' OUTPUTS
+# The budget table (constraints/rx_port_budgets.tcl; the physical plan,
+# Partition budgets) gives the top's side of each group of partition
+# outputs a share of the cycle: the period less the setup uncertainty, plus
+# the copy's mean clock arrival, less the pin's setup required time. The
+# crossbar control bits feed the top's credit counters in the same cycle,
+# through two repeaters on the wire from the copy and the counter's adder.
+# In run 31 the registers that capture them sat on register tree leaves at
+# 443 to 446 ps at the slow corner, 55 ps before the mean of u_port1's
+# registers, and the group's share was 617.6 ps against 610 (flat budget
+# check; 616.9 ps on the top's own extraction, with the copy's mean taken
+# as its clock pin's arrival plus the partitions' mean insertion). Leaves
+# 25 to 50 um away arrived up to 43 ps later (probe on run 31's final
+# database). Each round therefore reads the share on the top's extraction
+# at the slow corner, path by path, for every output pin with a setup
+# budget, and feeds each register that a path over the budget less
+# budget_capture_margin ends at from the leaf of its clock within
+# clock_leaf_reach that clocks it at least that much later, the least late
+# such leaf, with the round's predicted shifts. The leaf's shift is bounded
+# by the setup slack of the paths that the register launches, less
+# gate_setup_margin, at the slow corner, and by the hold slack of the paths
+# that it captures, less gate_hold_margin, at the fast corner; a register
+# that the mean counts is moved only within port_skew_target of the mean.
+# No leaf takes more than budget_leaf_loads of them. The registers move
+# last, with the port registers.
+source constraints/rx_port_budgets.tcl
+set budget_capture_margin 10.0
+set budget_leaf_loads 4
+
+# The partitions' mean insertion at one corner, in ps, from their run.
+proc partition_insertion_ps {corner} {
+  global build_dir
+  set file [file dirname $build_dir]/rx_port/rx_port_$corner.insertion
+  set handle [open $file]
+  set insertion [string trim [read $handle]]
+  close $handle
+  if {![string is double -strict $insertion]} {
+    error "eco: no insertion in $file"
+  }
+  return $insertion
+}
+
+# The setup uncertainty of clk in the SDC that the round read, in ps.
+proc setup_uncertainty_ps {} {
+  set handle [open $::env(SDC_FILE)]
+  set text [read $handle]
+  close $handle
+  foreach line [split $text \n] {
+    if {[regexp {^\s*set_clock_uncertainty\s+-setup\s+([\d.]+)\s+\[get_clocks\s+\{?([^\]\}]*)} $line -> value clocks]
+        && "clk" in $clocks} {
+      return $value
+    }
+  }
+  error "eco: $::env(SDC_FILE) sets no setup uncertainty on clk"
+}
+
+# The top's share of a path through an output pin, in ps: the period less
+# the uncertainty, plus the copy's mean, less the pin's required time on the
+# path (its arrival there plus the path's slack).
+proc path_share {path pin_name period uncertainty mean} {
+  foreach point [get_property $path points] {
+    if {[get_full_name [get_property $point pin]] eq $pin_name} {
+      set arrival [get_property $point arrival]
+      return [expr {$period - $uncertainty + $mean - $arrival - [get_property $path slack]}]
+    }
+  }
+  error "eco: a path through $pin_name does not list it"
+}
+
+# The registers that a path over its group's budget less the margin ends
+# at, as a dict by instance name of {iterm need line}: need is how much
+# later, in ps at the slow corner, the register's clock must come, after
+# the shifts that the round predicts. An end other than a register's data
+# pin has no clock pin in the entry, and is listed and left.
+proc budget_capture_needs {} {
+  global partition_budgets budget_capture_margin
+  set period [get_property [get_clocks clk] period]
+  set uncertainty [setup_uncertainty_ps]
+  set insertion [partition_insertion_ps slow]
+  set earliest 0.0
+  foreach group $::clock_shift_groups {
+    set earliest [expr {$earliest + min(0.0, [dict get [lindex $group 1] slow])}]
+  }
+  set needs {}
+  foreach copy [insts_of_master rx_port] {
+    set name [$copy getName]
+    set mean [expr {[clock_arrival_at $name/clk slow] + $insertion}]
+    foreach group $partition_budgets {
+      lassign $group group_name direction patterns latest
+      if {$direction ne "output"} {
+        continue
+      }
+      set limit [expr {$latest - $budget_capture_margin}]
+      foreach pattern $patterns {
+        foreach pin [get_pins $name/$pattern] {
+          set pin_name [get_full_name $pin]
+          # The worst path through the pin screens it: its share lies
+          # within the two transitions' spread of the pin's largest, and no
+          # end's clock moves earlier than the round's earliest shift.
+          set worst [find_timing_paths -through $pin -path_delay max -scene slow -group_path_count 1]
+          if {![llength $worst]
+              || [path_share [lindex $worst 0] $pin_name $period $uncertainty $mean] - $earliest <= $limit - 10.0} {
+            continue
+          }
+          foreach path [find_timing_paths -through $pin -path_delay max -scene slow -group_path_count 1000 \
+                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            set endpoint [get_property $path endpoint]
+            lassign [capture_end $endpoint] clock_iterm shift
+            set share [path_share $path $pin_name $period $uncertainty $mean]
+            set need [expr {$share - $shift - $limit}]
+            if {$need <= 0} {
+              continue
+            }
+            set key [get_full_name $endpoint]
+            if {![dict exists $needs $key] || [lindex [dict get $needs $key] 1] < $need} {
+              dict set needs $key [list $clock_iterm $need [format "%s share %.1f ps against %s from %s, predicted shift %+.1f ps" \
+                $key $share $latest $pin_name $shift]]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $needs
+}
+
+# A path's end as {clock_iterm shift}: a register's clock pin, or "" for
+# any other end, which this step leaves, and the capture clock's shift that
+# the round predicts at the slow corner (a clock gate's enable moves with
+# its gated clock).
+proc capture_end {endpoint} {
+  set iterm [sta::sta_to_db_pin $endpoint]
+  if {$iterm eq "" || $iterm eq "NULL" || [$iterm getMTerm] eq "NULL"} {
+    return {"" 0.0}
+  }
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[[$iterm getMTerm] getName] eq "D" && [port_load_kind [$inst getMaster]] eq "register"} {
+    set clock_iterm [$inst findITerm CLK]
+    return [list $clock_iterm [absolute_shift [[$clock_iterm getNet] getName] slow]]
+  }
+  if {[string match ICG* $master] && [$inst findITerm GCLK] ne "NULL" && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+    return [list "" [absolute_shift [[[$inst findITerm GCLK] getNet] getName] slow]]
+  }
+  return {"" 0.0}
+}
+
+# The absolute shift that the round predicts for a clock net, in ps.
+proc absolute_shift {net_name corner} {
+  global clock_shift_mean
+  return [expr {[predicted_shift $net_name $corner] + [dict get $clock_shift_mean $corner]}]
+}
+
+# The new leaf of each register that budget_capture_needs lists, as
+# {iterm net leaf line}; taken lists the clock pins that an earlier step of
+# the round moves.
+proc budget_capture_feeds {taken} {
+  global clock_leaf_reach budget_leaf_loads gate_setup_margin gate_hold_margin port_skew_target
+  set needs [budget_capture_needs]
+  if {![dict size $needs]} {
+    return {}
+  }
+  set counted {}
+  foreach register [counted_registers] {
+    dict set counted [lindex $register 0] 1
+  }
+  foreach corner {slow fast} {
+    set mean($corner) [mean_clock_arrival clk $corner]
+  }
+  set leaves [clock_leaves]
+  set added {}
+  set moves {}
+  dict for {name need} $needs {
+    lassign $need iterm shortfall line
+    if {$iterm eq ""} {
+      lappend moves [list "" "" "" [format "%s, %.1f ps short: no register's data pin, left" $line $shortfall]]
+      continue
+    }
+    set pin [sta_name $iterm]
+    set net [$iterm getNet]
+    if {$pin in $taken} {
+      lappend moves [list $iterm $net "" "$line: moved by the port register step"]
+      continue
+    }
+    if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> clock]} {
+      lappend moves [list $iterm $net "" "$line: on [$net getName], no leaf"]
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set inst [$iterm getInst]
+    set setup [worst_path_slack max -from [get_pins $pin] -scene slow]
+    set hold [worst_path_slack min -to [get_pins [$inst getName]/D] -scene fast]
+    foreach corner {slow fast} {
+      set own($corner) [expr {[clock_arrival_at $pin $corner] + [absolute_shift [$net getName] $corner]}]
+      set wire($corner) [expr {[clock_arrival_at $pin $corner] - [clock_arrival_at [$driver getName]/Y $corner]}]
+    }
+    set best ""
+    foreach pair [dict get $leaves $clock] {
+      lassign $pair candidate candidate_driver
+      if {$candidate eq $net || [inst_distance $inst $candidate_driver] > $clock_leaf_reach
+          || ([dict exists $added [$candidate getName]] && [dict get $added [$candidate getName]] >= $budget_leaf_loads)} {
+        continue
+      }
+      foreach corner {slow fast} {
+        set shift($corner) [expr {[clock_arrival_at [$candidate_driver getName]/Y $corner] + $wire($corner)
+          + [absolute_shift [$candidate getName] $corner] - $own($corner)}]
+      }
+      if {$shift(slow) < $shortfall
+          || ($setup ne "" && $setup - $shift(slow) < $gate_setup_margin)
+          || ($hold ne "" && $hold - $shift(fast) < $gate_hold_margin)} {
+        continue
+      }
+      if {[dict exists $counted $pin]} {
+        set offset [expr {max(abs($own(slow) + $shift(slow) - $mean(slow) - [dict get $::clock_shift_mean slow]),
+          abs($own(fast) + $shift(fast) - $mean(fast) - [dict get $::clock_shift_mean fast]))}]
+        if {$offset > $port_skew_target} {
+          continue
+        }
+      }
+      if {$best eq "" || $shift(slow) < [lindex $best 1]} {
+        set best [list $candidate $shift(slow) $shift(fast)]
+      }
+    }
+    set bounds [format "setup %s ps, hold %s ps" [expr {$setup eq "" ? "none" : [format %.1f $setup]}] \
+      [expr {$hold eq "" ? "none" : [format %.1f $hold]}]]
+    if {$best eq ""} {
+      lappend moves [list $iterm $net "" [format "%s, %.1f ps short, left on %s: no leaf within reach and bounds (%s)" \
+        $line $shortfall [$net getName] $bounds]]
+      continue
+    }
+    lassign $best candidate slow fast
+    dict incr added [$candidate getName]
+    lappend moves [list $iterm $net $candidate [format "%s, %.1f ps short, from %s to %s, predicted %+.1f/%+.1f ps (%s)" \
+      $line $shortfall [$net getName] [$candidate getName] $slow $fast $bounds]]
+  }
+  return $moves
 }
 
 # INPUT HOLD AGAINST THE CLUSTER
