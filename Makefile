@@ -105,7 +105,7 @@ PDN_bremen_rx := flow/top_pdn.tcl flow/top/pins.tcl $(TOP_COMMON)
 GLOBAL_bremen_rx := flow/top_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/top/port_buffers.tcl $(TOP_COMMON)
 PLACE_bremen_rx := flow/top_place.tcl
 CTS_bremen_rx := flow/top/htree.tcl flow/top/clock_leaves.tcl $(TOP_COMMON)
-ECO_bremen_rx := flow/top/eco_steps.tcl constraints/rx_port_budgets.tcl flow/top/port_buffers.tcl flow/top/clock_leaves.tcl flow/top/geometry.tcl flow/top/settings.tcl
+ECO_bremen_rx := flow/top/eco_steps.tcl flow/top/port_buffers.tcl flow/top/clock_leaves.tcl flow/top/geometry.tcl flow/top/settings.tcl
 
 # The top places the partitions from their final abstract and timing views.
 BLOCKS_bremen_rx := $(BUILD)/rx_port/rx_port.lef $(BUILD)/rx_port/rx_port_slow.lib $(BUILD)/rx_port/rx_port_fast.lib \
