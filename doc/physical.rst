@@ -442,9 +442,28 @@ the top's side (run 31, ``make check-budgets-flat``). Keeping the feed
 instead trades that for the port skew: with the feed taken only over the
 port skew limit and the measured delays, the first round put
 ``g_station[0].u_south.port_valid[1]_reg``, on a leaf delay buffer's net
-that no ECO step moves, 42.0 ps before the top's mean, 2.4 ps inside the
-limit, and the second round's gate buffers were predicted to take it to
--45.3 ps (trial at ``525b6c1``, stopped; the run record of run 31).
+that no ECO step moves, 42.0 ps before the top's mean, and the second
+round's gate buffers were predicted to take it to -45.3 ps, over the limit
+(trial at ``525b6c1``, stopped; the run record of run 31).
+
+Each ECO round therefore also reads the top's share of every partition
+output pin that has a setup budget (Partition budgets) on its extraction at
+the slow corner, path by path: the period less the setup uncertainty, plus
+the copy's mean (its clock pin's arrival plus the partitions' mean
+insertion), less the pin's required time on the path. On run 31's final
+database it read 616.9 ps on ``u_port1/xbar_vc[0]``, where flat timing
+reads 617.6. Each register that a path over its group's budget less 10 ps
+ends at, after the shifts that the round predicts for its gate buffers and
+feed, is fed from the least late leaf of its clock within 60 um that clocks
+it late enough, bounded by the setup slack of the paths that it launches
+(less 20 ps) and the hold slack of the paths that it captures (less 10
+ps), at most four a leaf; a register that the clock's mean counts stays
+within 28 ps of it. Ends at a clock gate's enable are listed and left. On
+run 29's route, with the feed one buffer up, the first round moved 14 of
+port 1's credit counter registers to later leaves (predicted +0.8 to +19.5
+ps at the slow corner), the second round found none over, and flat timing
+gives the group +9.0 ps on the top's side (run 32, ``make
+check-budgets-flat``).
 
 The far register step reads only the tool's leaf nets, and the tree
 stage's early register step hangs the early registers of a leaf on a BUFx4

@@ -272,6 +272,12 @@ T28  bremen_rx, no leaf fed    working   clock tree   +56.0      0    +6.8      
 31   bremen_rx                 cb53c99   ECO (second  +41.1      n/a  +11.5     0         0    3,263
                                          round),
                                          final
+32   bremen_rx, capture        c561f72   ECO (first   +40.4      n/a  +5.4      0         0    n/a
+     registers on later                  round)
+     leaves
+32   bremen_rx                 c561f72   ECO (second  +38.4      n/a  +11.0     0         0    3,264
+                                         round),
+                                         final
 ===  ========================  ========  ===========  =========  ===  ========  ========  ===  =======
 
 Records: the first placement and the outline (``rx_port_first_place.rst``), the
@@ -294,5 +300,7 @@ the budget and insertion build (``clean_run23.rst``, run 23), the release
 run 26), its third (``clean_run27.rst``, run 27), the recorded build
 (``clean_run28.rst``, run 28), the build of the verdict-cycle mend from
 synthesis (``clean_run29.rst``, run 29), its top again from the first ECO
-round with the register tree's feed (``clean_run30.rst``, run 30), and with
-the late clock gates and the bounded feed (``clean_run31.rst``, run 31).
+round with the register tree's feed (``clean_run30.rst``, run 30), with
+the late clock gates and the bounded feed (``clean_run31.rst``, run 31),
+and with the capture registers of the partitions' outputs on later leaves
+(``clean_run32.rst``, run 32).

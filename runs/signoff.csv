@@ -3,19 +3,19 @@ bremen_rx,bench_bypass_latency_cycles,7
 bremen_rx,bench_cancel_latency_cycles,2
 bremen_rx,bench_cluster_gbps,1150.88
 bremen_rx,bench_port_gbps,288
-bremen_rx,cell_area_um2,3262.73
+bremen_rx,cell_area_um2,3263.75
 bremen_rx,core_area_um2,123732
 bremen_rx,die_area_um2,123859
 bremen_rx,excepted_endpoints,2034
 bremen_rx,exceptions,13
-bremen_rx,hold_slack_ns,0.011468
+bremen_rx,hold_slack_ns,0.01101
 bremen_rx,max_delays_ns,6.888
 bremen_rx,period_ns,0.888
-bremen_rx,power_mw,238.804
-bremen_rx,setup_slack_ns,0.041081
+bremen_rx,power_mw,238.825
+bremen_rx,setup_slack_ns,0.03835
 bremen_rx,synth_cells,12054
 bremen_rx,timed_endpoints,16990
-bremen_rx,wire_length_um,626579
+bremen_rx,wire_length_um,626866
 rx_port,bench_bypass_latency_cycles,7
 rx_port,bench_cancel_latency_cycles,2
 rx_port,bench_cluster_gbps,1150.88

@@ -16,31 +16,33 @@ release 1.2's changes, which are not released, and the mend of the beat-0
 decisions in a verdict cycle (`b8f9495`, the section RTL freeze). Run 29
 (`runs/clean_run29.rst`) built the head's RTL from synthesis at both levels;
 its partition gave `SIGNOFF PASS` (setup +5.6 ps at the slow corner, hold
-+1.1 ps in shift at the fast corner). Run 31 (`runs/clean_run31.rst`)
++1.1 ps in shift at the fast corner). Run 32 (`runs/clean_run32.rst`)
 rebuilt run 29's top from its first ECO round with the ECO's late clock
-gates, bounded register tree feed and far registers behind the tree's
-delay buffers (`cb53c99`). Its top gave `SIGNOFF PASS` (setup +41.1 ps,
-hold +11.5 ps, port skew 32.9 ps against 44.4, clock slew 57.1 ps against
-60), and both levels' figures are recorded in `runs/signoff.csv`. Every own
-check passes on that build but one: `make check-budgets-flat` misses the
-crossbar control group's setup budget on the top's side by 7.6 ps at the
-slow corner, open below. No release make, `signoff run --release` or
-hand-off has been made of runs 29 and 31.
+gates, bounded register tree feed, far registers behind the tree's delay
+buffers (`cb53c99`, run 31) and capture registers of the partitions'
+outputs on later leaves (`c561f72`). Its top gave `SIGNOFF PASS` (setup
++38.4 ps, hold +11.0 ps, port skew 32.8 ps against 44.4, clock slew 58.3
+ps against 60), and both levels' figures are recorded in
+`runs/signoff.csv`. Every own check passes on that build, `make
+check-budgets-flat` included (crossbar control setup on the top's side
++9.0 ps, where run 31 missed by 7.6). Three budget groups keep less than
+the 20 ps of setup or 10 ps of hold a side that the plan aims at, listed
+below. No release make, `signoff run --release` or hand-off has been made
+of runs 29 and 32.
 
 Figures marked run 29 come from its build of `b8f9495` (sign-off at
-`24be918`); figures marked run 31 come from its top, built at `cb53c99` on
-run 29's partition, placement, clock tree and route, with its sign-off run
-and own checks in the same clone. Later commits change only comments in
-the top's ECO steps and in `flow/top/clock_spot.tcl`, which no stage runs,
-and documents; the code of a trial at `525b6c1` was taken back. The others
-come from run 24 at `ad1ba0d` (`runs/clean_run24.rst`). They are the
-sign-off command's where it measures them, the project's own scripts'
-elsewhere. The layout picture is run 31's top.
+`24be918`); figures marked run 32 come from its top, built at `662e594`
+(whose stage inputs are `c561f72`'s) on run 29's partition, placement,
+clock tree and route, with its sign-off run and own checks in the same
+clone. Later commits change only documents. The others come from run 24
+at `ad1ba0d` (`runs/clean_run24.rst`). They are the sign-off command's
+where it measures them, the project's own scripts' elsewhere. The layout
+picture is run 32's top.
 
 | target | limit | measured |
 |---|---|---|
-| core clock, setup | 0.888 ns | rx_port +5.6 ps (run 29); top +41.1 ps (run 31); flat +8.3 ps (run 31) (slow, func; sign-off, flat own script) |
-| hold | not negative | rx_port +5.8 ps (func), +1.1 ps (shift) (run 29); top +11.5 ps (func and shift) (run 31); flat +5.8 ps (func), +6.8 ps (shift) (run 31) (fast) |
+| core clock, setup | 0.888 ns | rx_port +5.6 ps (run 29); top +38.4 ps (run 32); flat +8.3 ps (run 32) (slow, func; sign-off, flat own script) |
+| hold | not negative | rx_port +5.8 ps (func), +1.1 ps (shift) (run 29); top +11.0 ps (func and shift) (run 32); flat +5.8 ps (func), +6.8 ps (shift) (run 32) (fast) |
 | port rate | at least 288 Gb/s | 288.00 (bench `test=workload`, run 29) |
 | cluster rate | at least 1,150 Gb/s | 1,150.88 (bench `test=workload`, run 29) |
 | bypass latency | at most 11 cycles | 7 (bench `test=workload`, run 29) |
@@ -49,21 +51,21 @@ elsewhere. The layout picture is run 31's top.
 | partition outline | 17,800 to 18,300 um2 | 91.584 x 198.72 um, 18,199.6 um2 |
 | cluster outline | 121,800 to 124,000 um2 | 235.008 x 527.04 um, 123,858.6 um2 |
 | channels between partitions | at most 12 um | 8.64 um |
-| SLVT share | at most 35% of cells | rx_port 0.54% (run 29), top 0.41% (run 31) |
-| clock insertion | at most 595 ps | rx_port 257.3 ps (run 29), cluster 513.5 ps (run 31) |
-| clock skew | at most 100 ps | rx_port 50.8 ps, port skew 31.1 ps against 44.4 ps (run 29); cluster 90.5 ps, port skew at the top 32.9 ps (run 31) (port skew: sign-off, worst corner; the rest: own scripts, slow corner) |
-| taps within | 20 ps | 12.4 ps (run 31, slow) |
+| SLVT share | at most 35% of cells | rx_port 0.54% (run 29), top 0.41% (run 32) |
+| clock insertion | at most 595 ps | rx_port 257.3 ps (run 29), cluster 513.2 ps (run 32) |
+| clock skew | at most 100 ps | rx_port 50.8 ps, port skew 31.1 ps against 44.4 ps (run 29); cluster 90.1 ps, port skew at the top 32.8 ps (run 32) (port skew: sign-off, worst corner; the rest: own scripts, slow corner) |
+| taps within | 20 ps | 12.3 ps (run 32, slow) |
 | H-tree layers | M6 and M7 | 687.3 of 701.3 um (98%) on M6 and M7, the rest in via landings at its pins (run 24, `runs/tap_spread_run24.txt`) |
-| hold buffers | under 8% of cell area | rx_port 7.57% (run 29), top 7.03% (run 31) |
-| static IR drop | 3% per rail (0.5% + 2.5%) | rx_port 0.40% against 0.5% (run 29); top 2.05% against 2.5%, sum 2.45% (run 31) |
-| power | (not a limit) | 55.4 mW a partition (run 29), 238.8 mW for the cluster (run 31), in the sustained workload, SRAMs at their assumed power (sign-off, typical) |
-| cells | about 105,000 planned, corrected to the synthesized 76,000 | 15,944 a partition (run 29) and 12,054 at the top (run 31) synthesized, about 76,000 in all (`runs/cell_count.rst`) |
-| coverage | 90% of lines and branches | rx_port 99.4% / 98.6% (run 29), top 99.6% / 98.6% (run 31) (sign-off) |
-| mutants | 85% and 70% caught | rx_port 90% / 85% (run 29), top 100% / 95% (run 31) (sign-off) |
-| scan shift | every chain | (run 31) all ten chains return 1,991 bits as sent on the final netlists, inverted on the odd-length chains as their length predicts |
-| four-state reset | no unknown control output | (run 31) the top's RTL, with the partitions simulated from their synthesized netlist, and both synthesized netlists pass. Icarus cannot read `rtl/credit_view.sv` line 43 and `rtl/input_buffer.sv` line 201, so the partition's own RTL is not simulated |
-| flat timing | no negative slack | func: setup +8.3 ps (slow), hold +5.8 ps (fast); shift: setup +1,719.2 ps, hold +6.8 ps (run 31) |
-| partition budgets | each side within its budget | **missed** at the slow corner on the top's side: crossbar control setup -7.6 ps; every other group and the fast corner pass (crossbar data setup +37.0 ps, least margin +5.8 ps at the fast corner), `make check-budgets-flat` (run 31) |
+| hold buffers | under 8% of cell area | rx_port 7.57% (run 29), top 7.05% (run 32) |
+| static IR drop | 3% per rail (0.5% + 2.5%) | rx_port 0.40% against 0.5% (run 29); top 2.05% against 2.5%, sum 2.45% (run 32) |
+| power | (not a limit) | 55.4 mW a partition (run 29), 238.8 mW for the cluster (run 32), in the sustained workload, SRAMs at their assumed power (sign-off, typical) |
+| cells | about 105,000 planned, corrected to the synthesized 76,000 | 15,944 a partition (run 29) and 12,054 at the top (run 32) synthesized, about 76,000 in all (`runs/cell_count.rst`) |
+| coverage | 90% of lines and branches | rx_port 99.4% / 98.6% (run 29), top 99.6% / 98.6% (run 32) (sign-off) |
+| mutants | 85% and 70% caught | rx_port 90% / 85% (run 29), top 100% / 95% (run 32) (sign-off) |
+| scan shift | every chain | (run 32) all ten chains return 1,991 bits as sent on the final netlists, inverted on the odd-length chains as their length predicts |
+| four-state reset | no unknown control output | (run 32) the top's RTL, with the partitions simulated from their synthesized netlist, and both synthesized netlists pass. Icarus cannot read `rtl/credit_view.sv` line 43 and `rtl/input_buffer.sv` line 201, so the partition's own RTL is not simulated |
+| flat timing | no negative slack | func: setup +8.3 ps (slow), hold +5.8 ps (fast); shift: setup +1,719.2 ps, hold +6.8 ps (run 32) |
+| partition budgets | each side within its budget | met on the top's side at both corners: least margin +5.5 ps at the slow corner (configuration setup), +5.9 ps at the fast (PHY hold); crossbar control setup +9.0 ps, `make check-budgets-flat` (run 32) |
 
 The plan's first estimate was 105,000 cells. The RTL synthesizes to about
 16,000 cells a partition and 12,000 at the top, 76,000 in all at the largest
@@ -107,8 +109,9 @@ constraints for both modes, both levels at the 54% outline through their
 final views, and two signed-off releases. At the top, detailed routing ends
 without violation inside its bound, the H-tree lies on M6 and M7 but for its
 via landings (run 24), and the ECO's gate buffers, register tree feed and
-leaf moves leave every port register within the port skew limit and the
-cluster's skew within its target (run 31).
+leaf moves leave every port register within the port skew limit, the
+cluster's skew within its target and every partition port group within
+its budget on the top's side (run 32).
 
 Closed in release 1.1, on run 24:
 
@@ -192,6 +195,11 @@ Open, and listed as weaknesses of release 1.1:
   extracting devices.
 - Scan capture (`scan_en` at 0, `scan_mode` at 1) is not a constrained mode
   and was not timed, and no test patterns have been generated.
+- The top's ECO steps read the partitions' mean insertion in three places
+  (`flow/top/eco_steps.tcl`: the cluster target, the capture registers'
+  step and the cluster hold inputs), and the clock tree stage in a fourth
+  (`flow/top/htree.tcl`). Folding them into one changes stage inputs and
+  reruns the top from its clock tree stage, so it waits for the next build.
 - The two full ECO rounds keep their own copies of the steps that the spot
   round shares (`flow/eco_common.tcl`). Folding them together changes
   `flow/eco.tcl` and reruns every ECO round of both levels.
@@ -352,9 +360,24 @@ round:
 - **Result.** `SIGNOFF PASS` on the top with `--record` (setup +41.1 ps,
   hold +11.5 ps, port skew 32.9 ps), no routing violation, hold cells
   7.03%. Crossbar data setup on the top's side is +37.0 ps (run 30:
-  -30.7); crossbar control setup is -7.6 ps, open below.
+  -30.7); crossbar control setup was -7.6 ps, which run 32 mends.
 
-Open (runs 28 to 31):
+Run 32 (`runs/clean_run32.rst`) rebuilt that top again from its first ECO
+round:
+
+- **Capture registers on later leaves.** Each ECO round now reads the
+  top's share of every partition output pin with a setup budget on its
+  extraction, path by path, and feeds each register that a path over the
+  budget less 10 ps ends at from the least late leaf within reach that
+  clocks it late enough, bounded by its launch setup and capture hold (the
+  physical plan, Clock; `c561f72`). The first round moved 14 of port 1's
+  credit counter registers, the second found none over.
+- **Result.** `SIGNOFF PASS` on the top with `--record` (setup +38.4 ps,
+  hold +11.0 ps, port skew 32.8 ps, clock slew 58.3 ps), no routing
+  violation. `make check-budgets-flat` passes at both corners: crossbar
+  control setup on the top's side is +9.0 ps (run 31: -7.6).
+
+Open (runs 28 to 32):
 
 - **The partition's own setup** is +5.6 ps at the slow corner (run 29;
   run 28: +5.7 ps), short of the +20 ps aim. Registers of their own for the
@@ -366,34 +389,22 @@ Open (runs 28 to 31):
   partition's endpoints lie under 20 ps (30 of them crossbar data
   registers). A repair to the aim has 0.44 points of utilization to spend
   before the 55% bar (run 29: 54.56%), and is not built.
-- **Budget margins on the top's side** (run 28, `make check-budgets-flat`),
+- **Budget margins on the top's side** (run 32, `make check-budgets-flat`)
   short of the 20 ps of setup and 10 ps of hold a side; every other group
-  keeps both on the top's side, and the partition's side is run 26's build.
-  - PHY hold 3.1 ps (slow) and 3.2 ps (fast, `phy_data[150]` of `u_port1`;
-    run 25: 10.4 ps). The PHY inputs' hold counts from the spine's mean,
-    which now lies before the partitions' at the fast corner, since the
-    lane root is tuned early to save the top's hold cells.
-  - ACK, NAK and credits setup 5.1 ps (`tx_credit[1]` of `u_port0`, slow;
-    run 25: 35.6 ps). Its route to `tx0_credit[1]_reg`, about 500 um, starts
-    on an INVx2 whose 114.6 ps slew feeds three long-wire repeaters, and
-    ends on three BUFx3 in series. The top's own timing reads +96.3 ps on
-    it against the partition's true view, so its repair never acts on the
-    budget; a slow budget view, as the fast one serves hold, would let it.
-- **Crossbar control budget on the top's side (run 31)**, slow corner:
-  setup misses by 7.6 ps on `xbar_vc[0]` of `u_port1`, captured by
-  `credit_count[23]_reg` on the register tree 55 ps before `u_port1`'s
-  mean, after 544 ps of the top's path through two long-wire repeaters and
-  the credit counter's adder. The feed one buffer up took that register
-  25 ps earlier. Keeping the feed (trial at `525b6c1`, taken back) left
-  `g_station[0].u_south.port_valid[1]_reg`, on a leaf delay buffer's net
-  that no ECO step moves, 42.0 ps before the mean after the first round,
-  and the second round was predicted to take it to -45.3 ps, over the
-  port skew limit; the trial was stopped. On run 31's final database the
-  worst paths end at port 1's credit counter registers (`credit_count[20]`
-  to `[39]`), 18 of them on five leaves at 443 to 446 ps (slow) and two on
-  a leaf at 466 ps (probe). A repair that moves those
-  registers to later leaves, or the registers on the delay buffers' nets,
-  is not built. Flat timing passes (+8.3 ps).
+  keeps both on the top's side.
+  - PHY hold 7.1 ps (slow) and 5.9 ps (fast, `phy_data[151]` of
+    `u_port1`). The PHY inputs' hold counts from the spine's mean, which
+    lies before the partitions' at the fast corner, since the lane root is
+    tuned early to save the top's hold cells.
+  - Crossbar control setup 9.0 ps (`xbar_cancel` of `u_port1`, slow): the
+    ECO step aims the capture registers 10 ps inside the budget on the
+    top's own extraction.
+  - Configuration setup 5.5 ps (`cfg_marker_period[10]` of `u_port0`, slow;
+    run 31: 23.0 ps). Both clocks moved by under 0.3 ps; the ECO's full
+    reroute routed the wire between two long-wire repeaters 10.7 ps slower,
+    and the path reached the pin 17.2 ps later. The top's own slack on it
+    is +85.4 ps, so no repair reads the budget there; a slow budget view,
+    as the fast one serves hold, would let it.
 - **Gate buffers by estimate.** The gate step chooses its count by the
   libraries' BUFx4 delay (30 ps slow, 19 fast), and one moved a gate's
   registers 21 to 26 ps and 12 to 15 ps; the second round mends part of
