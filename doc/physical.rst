@@ -451,7 +451,7 @@ output pin that has a setup budget (Partition budgets) on its extraction at
 the slow corner, path by path: the period less the setup uncertainty, plus
 the copy's mean (its clock pin's arrival plus the partitions' mean
 insertion), less the pin's required time on the path. On run 31's final
-database it read 616.9 ps on ``u_port1/xbar_vc[0]``, where flat timing
+database it read 616.0 ps on ``u_port1/xbar_vc[0]``, where flat timing
 reads 617.6. Each register that a path over its group's budget less 10 ps
 ends at, after the shifts that the round predicts for its gate buffers and
 feed, is fed from the least late leaf of its clock within 60 um that clocks

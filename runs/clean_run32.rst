@@ -18,7 +18,7 @@ Run 31 left the crossbar control group's setup budget on the top's side
 paths end at port 1's credit counter registers on the register tree, which
 the feed one buffer up had taken 25 ps earlier (run 31's record). A probe of
 the top's own timing on run 31's final database read the group's share on
-``u_port1/xbar_vc[0]`` as 616.9 ps, where flat timing reads 617.6 ps: the
+``u_port1/xbar_vc[0]`` as 616.0 ps, where flat timing reads 617.6 ps: the
 period less the setup uncertainty, plus the copy's mean (its clock pin's
 arrival, 250.0 ps, plus the partitions' mean insertion, 226.2 ps), less the
 pin's required time on the path (its arrival there plus the path's slack).

@@ -771,7 +771,7 @@ proc move_registers {moves what} {
 # In run 31 the registers that capture them sat on register tree leaves at
 # 443 to 446 ps at the slow corner, 55 ps before the mean of u_port1's
 # registers, and the group's share was 617.6 ps against 610 (flat budget
-# check; 616.9 ps on the top's own extraction, with the copy's mean taken
+# check; 616.0 ps on the top's own extraction, with the copy's mean taken
 # as its clock pin's arrival plus the partitions' mean insertion). Leaves
 # 25 to 50 um away arrived up to 43 ps later (probe on run 31's final
 # database). Each round therefore reads the share on the top's extraction
