@@ -35,10 +35,10 @@ Figures marked run 29 come from its build of `b8f9495` (sign-off at
 (whose stage inputs are `c561f72`'s) on run 29's partition, placement,
 clock tree and route, with its sign-off run and own checks in the same
 clone. Later commits change only documents and one figure in a comment of
-the top's ECO steps, which makes `make` run the top's ECO rounds again. The others come from run 24
-at `ad1ba0d` (`runs/clean_run24.rst`). They are the sign-off command's
-where it measures them, the project's own scripts' elsewhere. The layout
-picture is run 32's top.
+the top's ECO steps, which makes `make` run the top's ECO rounds again.
+The others come from run 24 at `ad1ba0d` (`runs/clean_run24.rst`). They
+are the sign-off command's where it measures them, the project's own
+scripts' elsewhere. The layout picture is run 32's top.
 
 | target | limit | measured |
 |---|---|---|
