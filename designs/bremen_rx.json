@@ -51,14 +51,15 @@
     }
   ],
   "bench": {
-    "top": "bremen_rx_tb",
+    "top": "bremen_rx_bench",
     "files": [
       "tb/flit_model.sv",
       "tb/crossbar_model.sv",
       "tb/reference_model.sv",
       "tb/link_partner.sv",
       "tb/apb_master.sv",
-      "tb/bremen_rx_tb.sv"
+      "tb/bremen_rx_tb.sv",
+      "tb/bremen_rx_bench.sv"
     ],
     "inc": [],
     "timescale": "1ns/1ps",

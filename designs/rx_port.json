@@ -29,7 +29,7 @@
     "sync": true
   },
   "bench": {
-    "top": "bremen_rx_tb",
+    "top": "bremen_rx_bench",
     "files": [
       "rtl/apb_bridge.sv",
       "rtl/bremen_rx.sv",
@@ -46,7 +46,8 @@
       "tb/reference_model.sv",
       "tb/link_partner.sv",
       "tb/apb_master.sv",
-      "tb/bremen_rx_tb.sv"
+      "tb/bremen_rx_tb.sv",
+      "tb/bremen_rx_bench.sv"
     ],
     "inc": [],
     "timescale": "1ns/1ps",

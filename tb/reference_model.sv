@@ -168,7 +168,6 @@ package reference_model_pkg;
     int         cancelled_time [$];
     occupant_t  occupants [VCS][$];
     int         credit_times [VCS][$];
-    int         credit_due   [VCS][$];     // cycle in which a delivered flit's link credit must leave
 
     // TOTALS
     int accepted_total [VCS];
@@ -233,7 +232,6 @@ package reference_model_pkg;
         delivered_time[vc].delete();
         occupants[vc].delete();
         credit_times[vc].delete();
-        credit_due[vc].delete();
         accepted_total[vc] = 0;
         credits_total[vc]  = 0;
         credit_allowed[vc] = 0;
@@ -1047,19 +1045,15 @@ package reference_model_pkg;
       end
     endfunction
 
-    // A flit read from the buffer leaves after its verdict, so an early
-    // first beat marks a bypass.
-    function bit forwarded(expected_t record, arrival_t arrival);
-      return arrival.first_time < record.verdict_ref + 6;
-    endfunction
-
     function void note_latency(expected_t record, arrival_t arrival);
       int latency;
       latency = arrival.first_time - record.t0_ref;
       if (measuring && latency > window_worst) begin
         window_worst = latency;
       end
-      if (forwarded(record, arrival)) begin
+      // A flit read from the buffer leaves after its verdict, so an early
+      // first beat marks a bypass.
+      if (arrival.first_time < record.verdict_ref + 6) begin
         if (bypass_latency < 0) begin
           bypass_latency = latency;
           $display("NOTE port %0d: bypass latency is %0d cycles", port, latency);
@@ -1105,11 +1099,6 @@ package reference_model_pkg;
                                   port, vc, flit_seq(record.data), arrival.first_time, flit_seq(arrival.data)));
           end
           note_latency(record, arrival);
-          if (forwarded(record, arrival)) begin
-            credit_due[vc].push_back(arrival.last_time + 2);
-          end else begin
-            credit_due[vc].push_back(arrival.last_time - 1);
-          end
           release_times[vc].push_back(now);
           last_vc_delivery[vc] = arrival.first_time;
           foreach (occupants[vc][index]) begin
@@ -1119,7 +1108,6 @@ package reference_model_pkg;
             end
           end
         end
-        check_credit_cycles(vc, now);
         if (delivered[vc].size() > 0 && delivered_time[vc][0] + MATCH_PATIENCE < now) begin
           arrival = delivered[vc].pop_front();
           void'(delivered_time[vc].pop_front());
@@ -1152,26 +1140,6 @@ package reference_model_pkg;
         end else begin
           break;
         end
-      end
-    endfunction
-
-    // LINK CREDIT CYCLES
-    // A forwarded flit's credit leaves in its M, the cycle in which its cancel
-    // would leave, and a buffered flit's one cycle before its last beat.
-    function void check_credit_cycles(int vc, int now);
-      bit found;
-      while (credit_due[vc].size() > 0 && credit_due[vc][0] <= now) begin
-        found = 1'b0;
-        foreach (credit_times[vc][index]) begin
-          if (credit_times[vc][index] == credit_due[vc][0]) begin
-            found = 1'b1;
-          end
-        end
-        if (!found) begin
-          bench_error($sformatf("port %0d: VC %0d link credit due in cycle %0d did not leave in that cycle",
-                                port, vc, credit_due[vc][0]));
-        end
-        void'(credit_due[vc].pop_front());
       end
     endfunction
 

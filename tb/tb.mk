@@ -1,8 +1,8 @@
 # SOURCES
 SIM_DIR     := build/sim
-BENCH_TOP   := bremen_rx_tb
+BENCH_TOP   := bremen_rx_bench
 BENCH_FILES := tb/flit_model.sv tb/crossbar_model.sv tb/reference_model.sv tb/link_partner.sv \
-               tb/apb_master.sv tb/bremen_rx_tb.sv tb/counter_clear_check.sv
+               tb/apb_master.sv tb/bremen_rx_tb.sv tb/bremen_rx_bench.sv tb/counter_clear_check.sv
 SIM_RTL     := rtl/bremen_pkg.sv $(filter-out rtl/bremen_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
                sim/fakeram7_64x256.sv
 SIM_PERIOD  := 0.888

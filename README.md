@@ -102,14 +102,17 @@ run 29), `make sim` 11 of 11; coverage is 99.4% and 98.6% at the partition,
 mutants 90% and 85%. `make model` was not run again, since neither model
 changed and the pipeline model already follows the rule.
 
-The bench holds each delivered flit's link credit to the cycle that the
+The bench top `bremen_rx_bench` holds the testbench and a check of the link
+credits' cycles. A delivered flit's credit must leave in the cycle that the
 interface gives (Transmit cluster): `M` of a forwarded flit, and one cycle
-before a buffered flit's last beat leaves the north pins. With the input
-buffer's `read_done` taken one stage early (`reading[2]`), the `errors`
-runs of seeds 1 to 3 and the `credits`, `lanes` and `verdicts` runs fail on
-it, while `workload`, `resets`, `sweep` and `registers` pass (`clearing` was
-not made). With the forwarded flit's credit expected a cycle early, the
-`workload` run fails. On the RTL, `make sim` passes 11 of 11.
+before a buffered flit's last beat leaves the north pins. The check pairs the
+flits at the north pins with the reference model's records as the model does,
+and uses the model's test for a bypass. With the input buffer's `read_done`
+taken one stage early (`reading[2]`), the `errors` runs of seeds 1 to 3 and
+the `credits`, `lanes` and `verdicts` runs fail on it, while `workload`,
+`resets`, `sweep`, `registers` and `clearing` pass. With a forwarded flit's
+credit expected a cycle early, the `workload` run fails. On the RTL,
+`make sim` passes 11 of 11 and the sign-off bench 14 of 14 at the top.
 
 ## What is closed and what is open
 
