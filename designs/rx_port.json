@@ -51,7 +51,7 @@
     ],
     "inc": [],
     "timescale": "1ns/1ps",
-    "instance": "dut.u_port0",
+    "instance": "bench.dut.u_port0",
     "plusargs": [
       "+test=workload",
       "+test=errors +seed=1",
